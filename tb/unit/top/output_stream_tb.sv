@@ -1,0 +1,164 @@
+// output_stream unit bench
+`timescale 1ns/1ps
+module output_stream_tb;
+  import prs_pkg::*;
+
+  localparam int CASE_LINES = 2 + 8 + 2048 + 1032;
+
+  logic             clk = 1'b0;
+  logic             rst_n;
+  logic             start;
+  logic             done;
+  logic             ir_enable;
+  logic [7:0][63:0] report;
+  logic [63:0]      m_axis_tdata;
+  logic             m_axis_tlast;
+  logic             m_axis_tvalid;
+  logic             m_axis_tready;
+  logic [7:0]       mem_ce;
+  logic [7:0]       mem_we;
+  logic [7:0][7:0]  mem_addr;
+  logic [7:0][63:0] mem_wdata;
+  logic [7:0][63:0] mem_rdata;
+
+  logic [64:0] vector [CASE_LINES];
+  string       directory;
+  int          cases;
+  int          ready_percent;
+  int          errors;
+  bit          busy;
+  logic [63:0] held_data;
+  logic        held_last;
+  logic        held_valid;
+
+  always #0.5 clk = !clk;
+
+  unit_banks u_banks (
+    .clk       (clk),
+    .mem_ce    (mem_ce),
+    .mem_we    (mem_we),
+    .mem_addr  (mem_addr),
+    .mem_wdata (mem_wdata),
+    .mem_rdata (mem_rdata)
+  );
+
+  output_stream dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (start),
+    .done          (done),
+    .ir_enable     (ir_enable),
+    .report        (report),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .mem_ce        (mem_ce),
+    .mem_we        (mem_we),
+    .mem_addr      (mem_addr),
+    .mem_wdata     (mem_wdata),
+    .mem_rdata     (mem_rdata)
+  );
+
+  // drive tready at random
+  always @(posedge clk) begin
+    m_axis_tready <= ($urandom_range(99) < ready_percent);
+  end
+
+  // check the stream and bank rules
+  always @(posedge clk) begin
+    if (rst_n && (mem_we != '0 || mem_wdata != '0)) begin
+      $error("output wrote to a bank");
+    end
+    if (rst_n && !busy && (mem_ce != '0 || mem_addr != '0 || m_axis_tvalid)) begin
+      $error("activity while idle: ce %h valid %b", mem_ce, m_axis_tvalid);
+    end
+    if (rst_n && held_valid && (!m_axis_tvalid || m_axis_tdata != held_data || m_axis_tlast != held_last)) begin
+      $error("word changed or dropped while stalled");
+    end
+    held_valid <= m_axis_tvalid && !m_axis_tready;
+    held_data <= m_axis_tdata;
+    held_last <= m_axis_tlast;
+  end
+
+  task automatic run_case(input int index);
+    string file;
+    int    expected;
+    int    received;
+    int    cycles;
+    file = $sformatf("%s/output_%02d.hex", directory, index);
+    $readmemh(file, vector);
+    ir_enable = vector[0][0];
+    expected = int'(vector[1]);
+    for (int word = 0; word < 8; word++) begin
+      report[word] = vector[2 + word][63:0];
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int row = 0; row < 256; row++) begin
+        u_banks.contents[bank][row] = vector[10 + bank * 256 + row][63:0];
+      end
+    end
+    @(posedge clk);
+    start <= 1'b1;
+    busy = 1'b1;
+    @(posedge clk);
+    start <= 1'b0;
+    @(negedge clk);
+    received = 0;
+    cycles = 1;
+    while (!done) begin
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (received >= expected) begin
+          $error("case %0d: word beyond the last", index);
+          errors++;
+        end else if ({m_axis_tlast, m_axis_tdata} !== vector[10 + 2048 + received]) begin
+          $display("case %0d word %0d: got %b %016h expected %017h", index, received, m_axis_tlast, m_axis_tdata, vector[10 + 2048 + received]);
+          errors++;
+        end
+        received++;
+      end
+      @(negedge clk);
+      cycles++;
+      if (cycles > 20000) begin
+        $error("case %0d: no done after %0d cycles", index, cycles);
+        $finish;
+      end
+    end
+    @(negedge clk);
+    busy = 1'b0;
+    if (received != expected) begin
+      $display("case %0d: %0d words, expected %0d", index, received, expected);
+      errors++;
+    end
+    $display("case %0d: %0d words in %0d cycles, tready %0d%%", index, received, cycles, ready_percent);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("dir=%s", directory)) begin
+      directory = "build/unit_top";
+    end
+    if (!$value$plusargs("cases=%d", cases)) begin
+      cases = 1;
+    end
+    if (!$value$plusargs("ready=%d", ready_percent)) begin
+      ready_percent = 100;
+    end
+    errors = 0;
+    busy = 1'b0;
+    held_valid = 1'b0;
+    rst_n = 1'b0;
+    start = 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    for (int index = 0; index < cases; index++) begin
+      run_case(index);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d mismatches", errors);
+    end
+    $finish;
+  end
+
+endmodule
