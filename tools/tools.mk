@@ -1,0 +1,16 @@
+# Tool commands of the PRS engine flow
+
+# Synthesis
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_VERSION = $(shell gatesyn --version 2>/dev/null | head -1)
+
+# Place and route, which takes OpenROAD's commands
+PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+PNR_VERSION = $(shell laypnr -version 2>/dev/null | head -1)
+
+# Pictures of the layout
+VIEW = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Equivalence
+REFERENCE = gatesyn ref
+EQUIV = eqcheck --config
