@@ -92,12 +92,10 @@ module path_search
   logic [31:0] noise;
 
   logic [4:0]  multiply_count;
-  logic [47:0] noise_multiplicand;
-  logic [47:0] peak_multiplicand;
-  logic [15:0] noise_multiplier;
-  logic [15:0] peak_multiplier;
   logic [47:0] noise_product;
   logic [47:0] peak_product;
+  logic [32:0] noise_partial;
+  logic [32:0] peak_partial;
   logic [39:0] threshold;
 
   logic        found_low;
@@ -113,6 +111,8 @@ module path_search
   logic [1:0]  fetch_count;
   logic [1:0]  gather_count;
   logic [3:0][31:0] neighbour;
+  logic [3:0]  status;
+  logic [7:0]  occasion;
 
   logic        read_pass;
   logic        pass_number;
@@ -387,16 +387,16 @@ module path_search
     end
   end
 
+  // Form noise * k_noise and peak * k_peak by shift and add, one multiplier bit a cycle from the low end.
+  assign noise_partial = {1'b0, noise_product[47:16]} + (noise_product[0] ? {1'b0, noise} : 33'd0);
+  assign peak_partial = {1'b0, peak_product[47:16]} + (peak_product[0] ? {1'b0, peak_power} : 33'd0);
+
   // noise floor and thresholds
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peak_power <= '0;
       peak_index <= '0;
       noise <= '0;
-      noise_multiplicand <= '0;
-      peak_multiplicand <= '0;
-      noise_multiplier <= '0;
-      peak_multiplier <= '0;
       noise_product <= '0;
       peak_product <= '0;
       threshold <= '0;
@@ -406,6 +406,7 @@ module path_search
         peak_index <= '0;
         noise <= '0;
       end
+
       if (phase == NOISE) begin
         noise <= 32'(noise_sum >> window_log2);
         if (peak_high_power > peak_low_power) begin
@@ -417,26 +418,13 @@ module path_search
         end
       end
 
-      // Form noise * k_noise and peak * k_peak by shift and add, one multiplier bit a cycle.
       if (phase == THRESHOLD) begin
         if (multiply_count == 5'd0) begin
-          noise_multiplicand <= {16'd0, noise};
-          peak_multiplicand <= {16'd0, peak_power};
-          noise_multiplier <= k_noise;
-          peak_multiplier <= k_peak;
-          noise_product <= '0;
-          peak_product <= '0;
+          noise_product <= {32'd0, k_noise};
+          peak_product <= {32'd0, k_peak};
         end else begin
-          noise_multiplicand <= noise_multiplicand << 1;
-          peak_multiplicand <= peak_multiplicand << 1;
-          noise_multiplier <= noise_multiplier >> 1;
-          peak_multiplier <= peak_multiplier >> 1;
-          if (noise_multiplier[0]) begin
-            noise_product <= noise_product + noise_multiplicand;
-          end
-          if (peak_multiplier[0]) begin
-            peak_product <= peak_product + peak_multiplicand;
-          end
+          noise_product <= {noise_partial, noise_product[15:1]};
+          peak_product <= {peak_partial, peak_product[15:1]};
         end
       end
 
@@ -486,33 +474,44 @@ module path_search
     end else if (data_valid && (phase == NEIGHBOURS || phase == NEIGHBOUR_DRAIN)) begin
       gather_count <= gather_count + 2'd1;
       neighbour[gather_count] <= data_half ? data_word[63:32] : data_word[31:0];
+    end else if (phase == REPORT && !first_found) begin
+      neighbour[0] <= '0;
+      neighbour[1] <= '0;
     end
   end
 
-  // report registers
+  // status and occasion
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      report <= '0;
+      status <= '0;
+      occasion <= '0;
     end else if (phase == REPORT) begin
-      report <= '0;
-      report[0][63:48] <= failed ? 16'd0 : transform_cycles;
-      report[0][47:40] <= occasion_number;
-      for (int pair = 0; pair < 3; pair++) begin
-        report[5 + pair][23:0] <= state_phase[pair];
-        report[5 + pair][47:24] <= state_slope[pair];
-        report[5 + pair][58:48] <= state_center[pair];
-      end
+      occasion <= occasion_number;
       if (failed) begin
-        report[0][35:32] <= fail_status;
+        status <= fail_status;
       end else begin
-        report[0][35:32] <= first_found ? STATUS_FOUND : STATUS_NO_PATH;
-        report[0][26:16] <= peak_index;
-        report[0][10:0] <= first_index;
-        report[1] <= {peak_power, first_power};
-        report[2] <= first_found ? {neighbour[1], neighbour[0]} : 64'd0;
-        report[3] <= {neighbour[3], neighbour[2]};
-        report[4] <= {32'd0, noise};
+        status <= first_found ? STATUS_FOUND : STATUS_NO_PATH;
       end
+    end
+  end
+
+  // Build the report from the held results. The calibration state and the transform cycle count stay
+  // unchanged until the next occasion starts, which waits for the report to be taken.
+  always_comb begin
+    report = '0;
+    report[0][10:0] = first_index;
+    report[0][26:16] = peak_index;
+    report[0][35:32] = status;
+    report[0][47:40] = occasion;
+    report[0][63:48] = failed ? 16'd0 : transform_cycles;
+    report[1] = {peak_power, first_power};
+    report[2] = {neighbour[1], neighbour[0]};
+    report[3] = {neighbour[3], neighbour[2]};
+    report[4] = {32'd0, noise};
+    for (int pair = 0; pair < 3; pair++) begin
+      report[5 + pair][23:0] = state_phase[pair];
+      report[5 + pair][47:24] = state_slope[pair];
+      report[5 + pair][58:48] = state_center[pair];
     end
   end
 
