@@ -20,18 +20,172 @@ module cal_loop
   output logic [3:0][23:0]       hop_slope
 );
 
+  localparam int LAST_BIT = 11;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    REFERENCE,
+    MOVE,
+    ERROR,
+    APPLY,
+    DERIVE,
+    SUM
+  } phase_t;
+
+  phase_t phase;
+  logic derive_pending;
+  logic [1:0] pair;
+  logic [23:0] target_phase;
+  logic [23:0] target_slope;
+  logic [10:0] target_center;
+  logic [23:0] work_phase;
+  logic [23:0] work_slope;
+  logic signed [23:0] phase_step;
+  logic signed [23:0] slope_step;
+
+  // serial multiplier, one bit of the 12-bit signed multiplier a cycle
+  logic [23:0] multiplicand;
+  logic [11:0] multiplier;
+  logic [23:0] product;
+  logic [3:0] bit_index;
+  logic [23:0] partial;
+
+  assign partial = multiplier[0] ? multiplicand : 24'd0;
+
+  // loop errors, shifted by the gain
+  logic signed [23:0] phase_error;
+  logic signed [23:0] slope_error;
+
+  assign phase_error = target_phase - work_phase;
+  assign slope_error = target_slope - work_slope;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      phase <= IDLE;
       meas_ready <= 1'b0;
       derive_done <= 1'b0;
+      derive_pending <= 1'b0;
+      pair <= 2'd0;
       state_phase <= '0;
       state_slope <= '0;
       state_center <= '0;
       hop_phase <= '0;
       hop_slope <= '0;
     end else begin
-      meas_ready <= 1'b1;
-      derive_done <= derive_start;
+      derive_done <= 1'b0;
+      if (derive_start) begin
+        derive_pending <= 1'b1;
+      end
+
+      case (phase)
+        IDLE: begin
+          meas_ready <= 1'b1;
+          if (meas_valid && meas_ready) begin
+            meas_ready <= 1'b0;
+            pair <= meas_pair;
+            phase <= (meas_center != state_center[meas_pair]) ? REFERENCE : ERROR;
+          end else if (derive_pending || derive_start) begin
+            meas_ready <= 1'b0;
+            derive_pending <= 1'b0;
+            pair <= 2'd0;
+            phase <= DERIVE;
+          end
+        end
+
+        // slope times the centre shift
+        REFERENCE: begin
+          if (bit_index == 4'(LAST_BIT)) begin
+            phase <= MOVE;
+          end
+        end
+
+        MOVE: begin
+          phase <= ERROR;
+        end
+
+        ERROR: begin
+          phase <= APPLY;
+        end
+
+        APPLY: begin
+          state_phase[pair] <= work_phase + phase_step;
+          state_slope[pair] <= work_slope + slope_step;
+          state_center[pair] <= target_center;
+          phase <= IDLE;
+        end
+
+        // slope times the centre, for the phase at grid index 0
+        DERIVE: begin
+          if (bit_index == 4'(LAST_BIT)) begin
+            phase <= SUM;
+          end
+        end
+
+        SUM: begin
+          hop_phase[pair + 2'd1] <= hop_phase[pair] + state_phase[pair] - product;
+          hop_slope[pair + 2'd1] <= hop_slope[pair] + state_slope[pair];
+          pair <= pair + 2'd1;
+          if (pair == 2'd2) begin
+            derive_done <= 1'b1;
+            phase <= IDLE;
+          end else begin
+            phase <= DERIVE;
+          end
+        end
+
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // datapath
+  always_ff @(posedge clk) begin
+    case (phase)
+      IDLE: begin
+        target_phase <= meas_phase;
+        target_slope <= meas_slope;
+        target_center <= meas_center;
+        work_phase <= state_phase[meas_pair];
+        work_slope <= state_slope[meas_pair];
+        multiplicand <= state_slope[meas_pair];
+        multiplier <= {1'b0, meas_center} - {1'b0, state_center[meas_pair]};
+        product <= 24'd0;
+        bit_index <= 4'd0;
+      end
+
+      REFERENCE, DERIVE: begin
+        product <= (bit_index == 4'(LAST_BIT)) ? product - partial : product + partial;
+        multiplicand <= multiplicand << 1;
+        multiplier <= multiplier >> 1;
+        bit_index <= bit_index + 4'd1;
+      end
+
+      MOVE: begin
+        work_phase <= work_phase + product;
+      end
+
+      ERROR: begin
+        phase_step <= phase_error >>> gain;
+        slope_step <= slope_error >>> gain;
+      end
+
+      SUM: begin
+        multiplicand <= pair[0] ? state_slope[2] : state_slope[1];
+        multiplier <= {1'b0, pair[0] ? state_center[2] : state_center[1]};
+        product <= 24'd0;
+        bit_index <= 4'd0;
+      end
+
+      default: begin
+      end
+    endcase
+
+    // first derive operands
+    if (phase == IDLE && !(meas_valid && meas_ready)) begin
+      multiplicand <= state_slope[0];
+      multiplier <= {1'b0, state_center[0]};
     end
   end
 

@@ -22,21 +22,394 @@ module offset_estimator
   input  logic [7:0][63:0]       mem_rdata
 );
 
+  localparam int PIPE = 8;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    NEXT,
+    ENDS,
+    RANGE,
+    CHECK,
+    PASS,
+    DRAIN,
+    SOLVE,
+    AIM,
+    MEASURE
+  } phase_t;
+
+  phase_t phase;
+  logic [1:0] pair;
+  logic second_pass;
+  logic [11:0] first_start;
+  logic [11:0] first_end;
+  logic [11:0] second_start;
+  logic [11:0] second_end;
+  logic [11:0] low;
+  logic [11:0] high;
+  logic [10:0] grid;
+  logic [7:0] read_row;
+  logic [2:0] aim_count;
+  logic [23:0] aim_multiplicand;
+  logic [7:0] aim_multiplier;
+  logic [23:0] theta_start;
+  logic [23:0] theta;
+  logic solve_start;
+  logic solve_done;
+  logic [23:0] solve_angle;
+
+  // per-tone tags along the pipeline
+  logic [PIPE-1:0] tag_valid;
+  logic [PIPE-1:0] tag_first;
+  logic [PIPE-1:0] tag_last;
+  logic [2:0] tag_half;
+  logic [2:0][1:0] tag_bank;
+
+  logic [9:0] grid_word;
+
+  assign grid_word = grid[10:1];
+
+  // tones of set A and set B as read
+  logic signed [15:0] a_real;
+  logic signed [15:0] a_imag;
+  logic signed [15:0] b_real;
+  logic signed [15:0] b_imag;
+
+  // b times conj(a)
+  logic signed [31:0] bar_product;
+  logic signed [31:0] bai_product;
+  logic signed [31:0] bir_product;
+  logic signed [31:0] bii_product;
+
+  // tone product shifted down to 17 bits
+  logic signed [16:0] q_real;
+  logic signed [16:0] q_imag;
+
+  // previous tone product, held as 16 bits and a flag for +32768
+  logic signed [15:0] prior_real;
+  logic signed [15:0] prior_imag;
+  logic prior_real_big;
+  logic prior_imag_big;
+
+  // accumulate multiplies and their corrections
+  logic signed [15:0] sine;
+  logic signed [15:0] cosine;
+  logic signed [15:0] factor_real;
+  logic signed [15:0] factor_imag;
+  logic signed [32:0] real_by_real;
+  logic signed [32:0] imag_by_imag;
+  logic signed [32:0] imag_by_real;
+  logic signed [32:0] real_by_imag;
+  logic signed [16:0] fix_real_by_real;
+  logic signed [16:0] fix_imag_by_imag;
+  logic signed [16:0] fix_imag_by_real;
+  logic signed [16:0] fix_real_by_imag;
+  logic signed [34:0] term_real;
+  logic signed [34:0] term_imag;
+  logic signed [41:0] sum_real;
+  logic signed [41:0] sum_imag;
+
+  // control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      phase <= IDLE;
       done <= 1'b0;
+      pair <= 2'd0;
+      second_pass <= 1'b0;
       meas_valid <= 1'b0;
-      meas_pair <= 2'd0;
-      meas_phase <= 24'd0;
-      meas_slope <= 24'd0;
-      meas_center <= 11'd0;
-      mem_ce <= '0;
-      mem_we <= '0;
-      mem_addr <= '0;
-      mem_wdata <= '0;
+      solve_start <= 1'b0;
+      grid <= 11'd0;
+      aim_count <= 3'd0;
     end else begin
-      done <= start;
+      done <= 1'b0;
+      solve_start <= 1'b0;
+      case (phase)
+        IDLE: begin
+          pair <= 2'd0;
+          if (start) begin
+            phase <= NEXT;
+          end
+        end
+
+        NEXT: begin
+          if ({1'b0, pair} + 3'd1 < hop_count) begin
+            phase <= ENDS;
+          end else begin
+            done <= 1'b1;
+            phase <= IDLE;
+          end
+        end
+
+        ENDS: begin
+          phase <= RANGE;
+        end
+
+        RANGE: begin
+          phase <= CHECK;
+        end
+
+        // skip a pair with fewer than two shared tones
+        CHECK: begin
+          second_pass <= 1'b0;
+          grid <= low[10:0];
+          if (high > low) begin
+            phase <= PASS;
+          end else begin
+            pair <= pair + 2'd1;
+            phase <= NEXT;
+          end
+        end
+
+        PASS: begin
+          grid <= grid + 11'd1;
+          if (grid == high[10:0]) begin
+            phase <= DRAIN;
+          end
+        end
+
+        DRAIN: begin
+          if (tag_valid[PIPE-1] && tag_last[PIPE-1]) begin
+            solve_start <= 1'b1;
+            phase <= SOLVE;
+          end
+        end
+
+        SOLVE: begin
+          if (solve_done) begin
+            if (second_pass) begin
+              meas_valid <= 1'b1;
+              phase <= MEASURE;
+            end else begin
+              aim_count <= 3'd0;
+              phase <= AIM;
+            end
+          end
+        end
+
+        // theta at the low end, slope times (centre - low)
+        AIM: begin
+          aim_count <= aim_count + 3'd1;
+          if (aim_count == 3'd7) begin
+            second_pass <= 1'b1;
+            grid <= low[10:0];
+            phase <= PASS;
+          end
+        end
+
+        MEASURE: begin
+          if (meas_ready) begin
+            meas_valid <= 1'b0;
+            pair <= pair + 2'd1;
+            phase <= NEXT;
+          end
+        end
+
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
     end
   end
+
+  // pair ends and shared range
+  always_ff @(posedge clk) begin
+    if (phase == ENDS) begin
+      first_start <= {1'b0, hop_start[pair]};
+      first_end <= {1'b0, hop_start[pair]} + {2'b0, hop_length[pair]} - 12'd1;
+      second_start <= {1'b0, hop_start[pair + 2'd1]};
+      second_end <= {1'b0, hop_start[pair + 2'd1]} + {2'b0, hop_length[pair + 2'd1]} - 12'd1;
+    end
+    if (phase == RANGE) begin
+      low <= (first_start > second_start) ? first_start : second_start;
+      high <= (first_end < second_end) ? first_end : second_end;
+    end
+    if (phase == CHECK) begin
+      meas_center <= 11'((low + high) >> 1);
+      meas_pair <= pair;
+    end
+  end
+
+  // serial multiply for the first theta of the phase pass
+  always_ff @(posedge clk) begin
+    if (phase == SOLVE) begin
+      aim_multiplicand <= solve_angle;
+      aim_multiplier <= 8'({1'b0, meas_center} - low);
+      theta_start <= 24'd0;
+    end else if (phase == AIM) begin
+      if (aim_multiplier[0]) begin
+        theta_start <= theta_start + aim_multiplicand;
+      end
+      aim_multiplicand <= aim_multiplicand << 1;
+      aim_multiplier <= aim_multiplier >> 1;
+    end
+  end
+
+  // angles from the CORDIC
+  always_ff @(posedge clk) begin
+    if (phase == SOLVE && solve_done) begin
+      if (second_pass) begin
+        meas_phase <= solve_angle;
+      end else begin
+        meas_slope <= solve_angle;
+      end
+    end
+  end
+
+  // bank reads, word grid/2 of both sets in one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_ce <= 8'd0;
+      read_row <= 8'd0;
+      tag_valid <= '0;
+      tag_first <= '0;
+      tag_last <= '0;
+      tag_half <= '0;
+      tag_bank <= '0;
+    end else begin
+      mem_ce <= 8'd0;
+      read_row <= 8'd0;
+      if (phase == PASS) begin
+        mem_ce[{1'b0, bank_of(grid_word)}] <= 1'b1;
+        mem_ce[{1'b1, bank_of(grid_word)}] <= 1'b1;
+        read_row <= row_of(grid_word);
+      end
+      tag_valid <= {tag_valid[PIPE-2:0], phase == PASS};
+      tag_first <= {tag_first[PIPE-2:0], grid == low[10:0]};
+      tag_last <= {tag_last[PIPE-2:0], grid == high[10:0]};
+      tag_half <= {tag_half[1:0], grid[0]};
+      tag_bank <= {tag_bank[1:0], bank_of(grid_word)};
+    end
+  end
+
+  assign mem_we = 8'd0;
+  assign mem_wdata = '0;
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      mem_addr[bank] = read_row;
+    end
+  end
+
+  // take the read words
+  logic [63:0] word_a;
+  logic [63:0] word_b;
+
+  assign word_a = mem_rdata[{1'b0, tag_bank[2]}];
+  assign word_b = mem_rdata[{1'b1, tag_bank[2]}];
+
+  always_ff @(posedge clk) begin
+    if (tag_half[2]) begin
+      a_real <= word_a[47:32];
+      a_imag <= word_a[63:48];
+      b_real <= word_b[47:32];
+      b_imag <= word_b[63:48];
+    end else begin
+      a_real <= word_a[15:0];
+      a_imag <= word_a[31:16];
+      b_real <= word_b[15:0];
+      b_imag <= word_b[31:16];
+    end
+  end
+
+  // form b times conj(a)
+  always_ff @(posedge clk) begin
+    bar_product <= b_real * a_real;
+    bai_product <= b_imag * a_imag;
+    bir_product <= b_imag * a_real;
+    bii_product <= b_real * a_imag;
+  end
+
+  logic signed [32:0] p_real;
+  logic signed [32:0] p_imag;
+
+  assign p_real = 33'(bar_product) + 33'(bai_product);
+  assign p_imag = 33'(bir_product) - 33'(bii_product);
+
+  always_ff @(posedge clk) begin
+    q_real <= p_real[32:16];
+    q_imag <= p_imag[32:16];
+  end
+
+  // step theta by -slope a tone, in step with the read data
+  always_ff @(posedge clk) begin
+    if (tag_valid[2]) begin
+      theta <= tag_first[2] ? theta_start : theta - meas_slope;
+    end
+  end
+
+  sincos u_sincos (
+    .clk    (clk),
+    .angle  (theta),
+    .sine   (sine),
+    .cosine (cosine)
+  );
+
+  // keep the previous tone product for the slope pass
+  always_ff @(posedge clk) begin
+    if (tag_valid[5]) begin
+      prior_real <= (q_real == 17'sd32768) ? 16'sd32767 : q_real[15:0];
+      prior_imag <= (q_imag == 17'sd32768) ? 16'sd32767 : q_imag[15:0];
+      prior_real_big <= (q_real == 17'sd32768);
+      prior_imag_big <= (q_imag == 17'sd32768);
+    end
+  end
+
+  // multiply by the previous product or by the rotation
+  assign factor_real = second_pass ? cosine : prior_real;
+  assign factor_imag = second_pass ? sine : prior_imag;
+
+  // A tone product of +32768 does not fit the 16-bit factor, so it is taken as 32767 and
+  // the missing one times the other operand is added back in the next stage.
+  always_ff @(posedge clk) begin
+    real_by_real <= q_real * factor_real;
+    imag_by_imag <= q_imag * factor_imag;
+    imag_by_real <= q_imag * factor_real;
+    real_by_imag <= q_real * factor_imag;
+    fix_real_by_real <= (!second_pass && prior_real_big) ? q_real : 17'sd0;
+    fix_imag_by_imag <= (!second_pass && prior_imag_big) ? q_imag : 17'sd0;
+    fix_imag_by_real <= (!second_pass && prior_real_big) ? q_imag : 17'sd0;
+    fix_real_by_imag <= (!second_pass && prior_imag_big) ? q_real : 17'sd0;
+  end
+
+  // combine into the complex term
+  logic signed [34:0] full_real_by_real;
+  logic signed [34:0] full_imag_by_imag;
+  logic signed [34:0] full_imag_by_real;
+  logic signed [34:0] full_real_by_imag;
+
+  assign full_real_by_real = 35'(real_by_real) + 35'(fix_real_by_real);
+  assign full_imag_by_imag = 35'(imag_by_imag) + 35'(fix_imag_by_imag);
+  assign full_imag_by_real = 35'(imag_by_real) + 35'(fix_imag_by_real);
+  assign full_real_by_imag = 35'(real_by_imag) + 35'(fix_real_by_imag);
+
+  always_ff @(posedge clk) begin
+    if (second_pass) begin
+      term_real <= full_real_by_real - full_imag_by_imag;
+      term_imag <= full_imag_by_real + full_real_by_imag;
+    end else begin
+      term_real <= full_real_by_real + full_imag_by_imag;
+      term_imag <= full_imag_by_real - full_real_by_imag;
+    end
+  end
+
+  // accumulate; the slope pass starts at the second tone
+  always_ff @(posedge clk) begin
+    if (phase == CHECK || phase == AIM) begin
+      sum_real <= 42'sd0;
+      sum_imag <= 42'sd0;
+    end else if (tag_valid[PIPE-1] && (second_pass || !tag_first[PIPE-1])) begin
+      sum_real <= sum_real + 42'(term_real);
+      sum_imag <= sum_imag + 42'(term_imag);
+    end
+  end
+
+  cordic_vector u_cordic (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (solve_start),
+    .x     (sum_real),
+    .y     (sum_imag),
+    .done  (solve_done),
+    .angle (solve_angle)
+  );
 
 endmodule

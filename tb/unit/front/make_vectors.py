@@ -212,6 +212,7 @@ def make_derotator(folder, rng, count):
             config.update(hop_count=4, hop_start=[0, 400, 800, 1200], hop_length=[512, 512, 512, 512])
         sets = random_sets(rng)
         if case == 1:
+            config.update(hop_count=4, hop_start=[5, 300, 700, 1500], hop_length=[400, 500, 3, 512])
             for index in range(model.POINTS):
                 sets[0][index] = random_sample(rng, True)
         hop_phase = [0] + [rng.randint(0, TURN - 1) for _ in range(3)]
