@@ -167,20 +167,14 @@ module derotator
     end
   end
 
-  // stage 5: products
-  logic signed [15:0] sample_real;
-  logic signed [15:0] sample_imag;
+  // stage 5: the sample's half of the word, and the table output held one cycle
   logic stage5_valid;
   logic [10:0] stage5_index;
   logic [1:0] stage5_mode;
-  logic [31:0] stage5_sample;
-  logic signed [31:0] real_by_cosine;
-  logic signed [31:0] imag_by_sine;
-  logic signed [31:0] real_by_sine;
-  logic signed [31:0] imag_by_cosine;
-
-  assign sample_real = stage4_index[0] ? word[47:32] : word[15:0];
-  assign sample_imag = stage4_index[0] ? word[63:48] : word[31:16];
+  logic signed [15:0] sample_real;
+  logic signed [15:0] sample_imag;
+  logic signed [15:0] held_sine;
+  logic signed [15:0] held_cosine;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,20 +184,21 @@ module derotator
     end
     stage5_index <= stage4_index;
     stage5_mode <= stage4_mode;
-    stage5_sample <= {sample_imag, sample_real};
-    real_by_cosine <= sample_real * cosine;
-    imag_by_sine <= sample_imag * sine;
-    real_by_sine <= sample_real * sine;
-    imag_by_cosine <= sample_imag * cosine;
+    sample_real <= stage4_index[0] ? word[47:32] : word[15:0];
+    sample_imag <= stage4_index[0] ? word[63:48] : word[31:16];
+    held_sine <= sine;
+    held_cosine <= cosine;
   end
 
-  // stage 6: sums
+  // stage 6: products
   logic stage6_valid;
   logic [10:0] stage6_index;
   logic [1:0] stage6_mode;
   logic [31:0] stage6_sample;
-  logic signed [32:0] rotated_real;
-  logic signed [32:0] rotated_imag;
+  logic signed [31:0] real_by_cosine;
+  logic signed [31:0] imag_by_sine;
+  logic signed [31:0] real_by_sine;
+  logic signed [31:0] imag_by_cosine;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,7 +208,30 @@ module derotator
     end
     stage6_index <= stage5_index;
     stage6_mode <= stage5_mode;
-    stage6_sample <= stage5_sample;
+    stage6_sample <= {sample_imag, sample_real};
+    real_by_cosine <= sample_real * held_cosine;
+    imag_by_sine <= sample_imag * held_sine;
+    real_by_sine <= sample_real * held_sine;
+    imag_by_cosine <= sample_imag * held_cosine;
+  end
+
+  // stage 7: sums
+  logic stage7_valid;
+  logic [10:0] stage7_index;
+  logic [1:0] stage7_mode;
+  logic [31:0] stage7_sample;
+  logic signed [32:0] rotated_real;
+  logic signed [32:0] rotated_imag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage7_valid <= 1'b0;
+    end else begin
+      stage7_valid <= stage6_valid;
+    end
+    stage7_index <= stage6_index;
+    stage7_mode <= stage6_mode;
+    stage7_sample <= stage6_sample;
     rotated_real <= 33'(real_by_cosine) - 33'(imag_by_sine);
     rotated_imag <= 33'(real_by_sine) + 33'(imag_by_cosine);
   end
@@ -235,20 +253,20 @@ module derotator
     end
   endfunction
 
-  // stage 7: output sample, held for the low half
+  // output sample, held for the low half
   logic [31:0] result;
   logic [31:0] low_result;
 
   always_comb begin
-    case (stage6_mode)
-      MODE_KEEP: result = stage6_sample;
+    case (stage7_mode)
+      MODE_KEEP: result = stage7_sample;
       MODE_TURN: result = {round_saturate(rotated_imag), round_saturate(rotated_real)};
       default: result = 32'd0;
     endcase
   end
 
   always_ff @(posedge clk) begin
-    if (stage6_valid && !stage6_index[0]) begin
+    if (stage7_valid && !stage7_index[0]) begin
       low_result <= result;
     end
   end
@@ -259,7 +277,7 @@ module derotator
   logic [7:0] write_row;
   logic [63:0] write_data;
 
-  assign write_word = stage6_index[10:1];
+  assign write_word = stage7_index[10:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -280,12 +298,12 @@ module derotator
         mem_ce[{1'b0, bank_of(index_word)}] <= 1'b1;
         read_row <= row_of(index_word);
       end
-      if (stage6_valid && stage6_index[0]) begin
+      if (stage7_valid && stage7_index[0]) begin
         mem_ce[{1'b1, bank_of(write_word)}] <= 1'b1;
         mem_we[{1'b1, bank_of(write_word)}] <= 1'b1;
         write_row <= row_of(write_word);
         write_data <= {result, low_result};
-        done <= (stage6_index == 11'd2047);
+        done <= (stage7_index == 11'd2047);
       end
     end
   end

@@ -84,9 +84,7 @@ module offset_estimator
   logic signed [16:0] q_real;
   logic signed [16:0] q_imag;
 
-  // previous tone product, held as 16 bits and a flag for +32768
-  logic signed [15:0] prior_real;
-  logic signed [15:0] prior_imag;
+  // previous tone product is +32768
   logic prior_real_big;
   logic prior_imag_big;
 
@@ -329,10 +327,10 @@ module offset_estimator
     q_imag <= p_imag[32:16];
   end
 
-  // step theta by -slope a tone, in step with the read data
+  // step theta by -slope a tone, so that the table output meets the tone product
   always_ff @(posedge clk) begin
-    if (tag_valid[2]) begin
-      theta <= tag_first[2] ? theta_start : theta - meas_slope;
+    if (tag_valid[1]) begin
+      theta <= tag_first[1] ? theta_start : theta - meas_slope;
     end
   end
 
@@ -343,19 +341,18 @@ module offset_estimator
     .cosine (cosine)
   );
 
-  // keep the previous tone product for the slope pass
+  // second operand: the previous tone product, or the rotation
   always_ff @(posedge clk) begin
-    if (tag_valid[5]) begin
-      prior_real <= (q_real == 17'sd32768) ? 16'sd32767 : q_real[15:0];
-      prior_imag <= (q_imag == 17'sd32768) ? 16'sd32767 : q_imag[15:0];
-      prior_real_big <= (q_real == 17'sd32768);
-      prior_imag_big <= (q_imag == 17'sd32768);
+    if (second_pass) begin
+      factor_real <= cosine;
+      factor_imag <= sine;
+    end else begin
+      factor_real <= (q_real == 17'sd32768) ? 16'sd32767 : q_real[15:0];
+      factor_imag <= (q_imag == 17'sd32768) ? 16'sd32767 : q_imag[15:0];
     end
+    prior_real_big <= !second_pass && (q_real == 17'sd32768);
+    prior_imag_big <= !second_pass && (q_imag == 17'sd32768);
   end
-
-  // multiply by the previous product or by the rotation
-  assign factor_real = second_pass ? cosine : prior_real;
-  assign factor_imag = second_pass ? sine : prior_imag;
 
   // A tone product of +32768 does not fit the 16-bit factor, so it is taken as 32767 and
   // the missing one times the other operand is added back in the next stage.
@@ -364,10 +361,10 @@ module offset_estimator
     imag_by_imag <= q_imag * factor_imag;
     imag_by_real <= q_imag * factor_real;
     real_by_imag <= q_real * factor_imag;
-    fix_real_by_real <= (!second_pass && prior_real_big) ? q_real : 17'sd0;
-    fix_imag_by_imag <= (!second_pass && prior_imag_big) ? q_imag : 17'sd0;
-    fix_imag_by_real <= (!second_pass && prior_real_big) ? q_imag : 17'sd0;
-    fix_real_by_imag <= (!second_pass && prior_imag_big) ? q_real : 17'sd0;
+    fix_real_by_real <= prior_real_big ? q_real : 17'sd0;
+    fix_imag_by_imag <= prior_imag_big ? q_imag : 17'sd0;
+    fix_imag_by_real <= prior_real_big ? q_imag : 17'sd0;
+    fix_real_by_imag <= prior_imag_big ? q_real : 17'sd0;
   end
 
   // combine into the complex term
