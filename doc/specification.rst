@@ -1,0 +1,590 @@
+PRS engine specification
+========================
+
+The PRS engine (``prs_engine``) stitches the per-hop channel estimates of one
+positioning occasion onto a common grid of 2,048 tones, removes the phase and
+timing offsets between adjacent hops, transforms the stitched spectrum into a
+2,048-tap channel impulse response and reports the first arriving path. It is
+one flat ASAP7 block clocked at 1228.8 MHz, with eight 256x64 SRAMs and an
+estimated 50,000 placed cells.
+
+A host configures the hop plan, the thresholds and the loop gain over AHB-Lite
+on the fabric clock. The channel estimates arrive on an AXI4-Stream input, one
+tone a beat, and the report and the optional impulse response leave on an
+AXI4-Stream output. The ports and registers are given in the interface
+specification. This document gives the architecture, the floorplan and
+clocking, the budgets, and the arithmetic of every step exactly. The reference
+model in ``model/`` implements this arithmetic bit for bit, and the testbench
+compares the block's output with it.
+
+
+Occasion flow
+-------------
+
+An occasion runs six steps in order. Each step owns the banks alone, so the
+bank network needs no arbiter. ``occasion_control`` starts each unit with a
+one-cycle ``start`` pulse and waits for its ``done`` pulse.
+
+=========  ================================================  ==================================  =====================================
+Step       Units                                             Reads                               Writes
+=========  ================================================  ==================================  =====================================
+ingest     ``tone_ingest``                                   input stream, set A and B words     grid tones to set A, shared copies
+                                                             for merges                          to set B
+estimate   ``offset_estimator``, ``cordic_vector``,          shared tones in sets A and B        calibration state (flops)
+           ``sincos``, ``cal_loop``
+derotate   ``derotator``, ``sincos``                         set A, all 1,024 words              set B, all 1,024 words
+transform  ``fft_control``, ``butterfly_lane`` (LANES),      B, A, B, ... (ten passes)           A, B, A, ..., ending in set B
+           ``twiddle_rom`` (LANES), ``bank_network``
+search     ``path_search``                                   set B, bit-reversed addresses       report registers
+output     ``output_stream``                                 report registers, set B             output stream
+=========  ================================================  ==================================  =====================================
+
+A new occasion is accepted, and ingest started, only when the core holds an
+enabled configuration, the previous occasion's output has been sent and the
+report handshake is idle. Tone *t* of hop *h* lands on grid index
+``start[h] + t``. Hops arrive in ascending hop order, one packet each. Where
+hop *h* and hop *h+1* share tones, hop *h* keeps its value in set A and hop
+*h+1* writes its copy to set B at the same index.
+
+The derotator reads set A and writes set B, so its reads and writes never meet
+in one bank. The transform starts from set B, and its ten passes alternate
+between the sets so that the last one writes set B, where the search and the
+output read it.
+
+If ingest finds a stream error, the estimate, derotate and transform steps are
+skipped. ``path_search`` then only builds a report with the error status, and
+the output sends the eight report words without the impulse response.
+
+
+Memory organisation
+-------------------
+
+The two sets of four ``fakeram_256x64`` banks hold one 2,048-point spectrum
+each. Banks 0 to 3 form set A and banks 4 to 7 set B. A word holds two complex
+samples, and a sample is ``{Q[15:0], I[15:0]}`` with I in the low half.
+
+===================  ==================================================================
+Item                 Rule
+===================  ==================================================================
+sample *n*           word ``w = n >> 1``, bits [31:0] for even *n*, [63:32] for odd
+bank within the set  ``bank_of(w) = w[1:0] ^ {^w[9:2], w[9]}``
+row                  ``row_of(w) = w[9:2]``
+physical bank        ``set * 4 + bank_of(w)``
+===================  ==================================================================
+
+The fold of the upper bits into the bank number makes the words of any one
+cycle of the transform lie in four different banks. In a pass of stage *s*
+the butterflies of one cycle touch words *w*, *w+1*, *w+S/2* and *w+S/2+1*
+(*S* the span of the stage). The low bit puts the first two words in banks
+*b* and *b* ^ 1. Adding *S/2* flips a single bit of ``w[9:1]``, which always
+flips the upper bit of the bank number, through ``w[1]`` or the parity term, so
+the other two words lie in the remaining two banks. The fold is not
+conflict-free for three lanes in natural order, so at three lanes the
+butterflies are issued in the four-butterfly groups of the four-lane order.
+
+Bank requests from every unit pass one flop stage in the bank network before
+the bank pins. A unit that loads its request flop at edge *E* gets the bank's
+data in its own register at edge *E+3*. Every unit drives its request outputs
+to zero while it does not own the banks.
+
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with its long edge south, against the
+positioning DSP. The outline is fixed at RTL freeze from the synthesized area
+at a starting utilization of 47 %, and the planned size is about 205 by
+137 um. The sizes are derived below.
+
+=============  ===========================================================================
+Item           Placement
+=============  ===========================================================================
+pins           south edge on M5, west to east: ``scan_en`` and ``scan_in``, input stream,
+               AHB inputs, ``clk_fab``, ``rst_fab_n``, ``clk_core`` and ``rst_core_n`` at
+               the centre, AHB outputs and ``irq``, output stream, ``scan_out``; every bus
+               LSB first
+banks 0, 1     stacked on the west edge at its north end, mirrored so that the pins face east
+banks 6, 7     on the east edge, pins facing west
+banks 2 to 5   on the north edge as two pairs whose pin edges face a 20 um channel that opens
+               south
+lanes          centre, under the north row of banks, with the twiddle ROMs and the bank
+               network
+front end      ingest, estimator and derotator in the southwest and west centre, beside set A
+fabric         ``ahb_regs``, the crossings and the reset logic at the south centre
+back end       search and output in the southeast, beside set B
+layers         signals on M1 to M7, M8 and M9 for power only, supply pins on M9, M5 straps
+               over each bank join its M4 supply stripes
+=============  ===========================================================================
+
+Every bank is placed flush with the core edge. Two macros either abut or stand
+at least 20 um apart, because the platform's 2 um row halo leaves rows under
+14 um that get no tap cells. Each data path from a bank runs at most about
+150 um to the lane inputs. The stream ports keep one flop within about 20 um of
+each pin, and longer paths to the banks get pipeline registers outside the lane
+pipeline.
+
+
+Clocks, resets and crossings
+----------------------------
+
+=============  ==============  ===================  ==================  =============================================
+Clock          Period          Setup uncertainty    Hold uncertainty    Clocks
+=============  ==============  ===================  ==================  =============================================
+``clk_core``   813.8 ps        25 ps                8 ps                datapath, banks, both streams
+``clk_fab``    2.5 ns          75 ps                8 ps                ``ahb_regs``, fabric side of the crossings
+shift mode     10 ns (both)    75 ps                8 ps                scan shift on 12 chains
+=============  ==============  ===================  ==================  =============================================
+
+The two clocks are asynchronous. ``clk_core`` is one tree from the south-centre
+pin. The banks are clocked 40 to 80 ps ahead of the flops, taken one or two
+levels above the flop leaves, because a bank input needs 50 ps of hold (55 ps
+with the derate of a typical-only view) against a flop's 34 ps clock-to-output
+at the fast corner.
+
+Every flop has a synchronous reset, or none where a datapath register is always
+written before it is read. ``rst_core_n`` is asynchronous at the pin and passes
+through a two-flop ``reset_sync`` in ``clk_core``. ``rst_fab_n`` is the AHB-Lite
+HRESETn, already synchronous to ``clk_fab``, so it is registered once and timed
+as an ordinary AHB input. Only ``rst_core_n`` is bounded by a maximum delay of
+813.8 ps with hold not checked. Each domain also sees the other's reset through
+a two-flop ``sync_cell``, and the endpoints of both crossings are held in reset
+while either domain is in reset.
+
+Every unit has a ``clock_gate`` enabled while its step is active or its domain
+is in reset, so that the synchronous reset reaches flops behind a stopped gate.
+Each bank has its own gate, enabled by its chip enable or reset.
+
+The configuration crosses as held data. The core copies every field into its
+own shadow registers when it is between occasions and sees the synchronized
+ENABLE rise, and a configuration write while ENABLE is 1 or IDLE is 0 is
+refused, so the fields are static during the copy. The report crosses the
+other way by a four-phase request and acknowledge that is idle after reset.
+The fabric acknowledges every report at once, copying it and setting DONE if
+DONE is clear, or setting OVERRUN and dropping it otherwise. The core holds its
+report registers until the handshake is idle and starts no occasion before.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+============================  ===================================================================================
+Event                         Behaviour
+============================  ===================================================================================
+core reset alone              The occasion in progress is dropped and the calibration state clears.
+                              ``s_axis_tready`` and ``m_axis_tvalid`` stay low. AHB keeps working, STATUS shows
+                              CORE_RESET = 1 and IDLE = 0, so configuration writes get ERROR. When the core
+                              leaves reset with ENABLE at 1, it copies the configuration and resumes, the value
+                              before its reset counting as 0. The next report number is 0.
+fabric reset alone            The registers return to their defaults, so ENABLE and IRQ_ENABLE are 0 and ``irq``
+                              is low. The slave takes the first transfer after ``rst_fab_n`` rises. The core
+                              finishes the occasion in progress and then takes no new one. Its report is
+                              captured, with DONE set and ``irq`` masked, if the fabric has left reset when the
+                              report is offered, and dropped otherwise.
+============================  ===================================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+
+Sizes and margins
+-----------------
+
+One set holds 2,048 samples of 32 bits, that is 65,536 bits or 1,024 words of
+64 bits, which is four banks of 256 rows. A cycle can read four words, eight
+samples, from one set. A lane takes two samples a cycle, so four lanes use the
+whole bandwidth of a set.
+
+Each bank is 16.72 by 42 um in its LEF view, 702 um² and 5,618 um² for all
+eight. With about 7,500 um² of cells, a utilization of 47 % gives a core of
+(7,500 + 5,618) / 0.47, about 27,900 um², and a 3:2 outline of that area is
+205 by 137 um. The synthesized area replaces the cell estimate at RTL freeze.
+
+The block has 220 pins.
+
+=======================================================  =====
+Group                                                    Pins
+=======================================================  =====
+clocks and resets                                        4
+input stream (tdata 32, tid 2, tlast, tvalid, tready)    37
+output stream (tdata 64, tlast, tvalid, tready)          67
+AHB inputs (hsel, haddr 12, htrans 2, hwrite, hsize 3,   52
+hwdata 32, hready)
+AHB outputs (hreadyout, hresp, hrdata 32)                34
+``irq``                                                  1
+scan (``scan_en``, ``scan_in`` 12, ``scan_out`` 12)      25
+=======================================================  =====
+
+On a south edge of 205 um the pins are about 0.93 um apart, some 19 tracks of
+the 48 nm M5 pitch, so the pin row leaves room to spread the buses.
+
+==========================  ====================================  ==========================================
+Budget                      Figure                                Consequence
+==========================  ====================================  ==========================================
+``clk_core`` cycle          813.8 ps less 25 ps and 5 % OCV       about 750 ps of logic and wire a cycle
+bank read                   218 ps clock to output, 240 ps with   about 500 ps for the wire and an 8:1
+                            the 10 % derate of a typical view     crossbar
+stream ports                325 ps outside                        about 460 ps inside, one flop at each pin
+AHB ports                   1.25 ns outside                       about 1.17 ns inside, no input-to-output
+                                                                  path
+complex multiply            three pipeline stages                 one 16x16 partial-product tree a stage
+transform at LANES 2        5,210 cycles against 5,800            590 cycles, 10 %
+bank read to bank write     10 edges at most                      9 at LANES 2 and 4, 10 at LANES 1 and 3
+SLVT cells                  at most 32 %                          LVT first, SLVT only where slack needs it
+==========================  ====================================  ==========================================
+
+The estimator accumulators are 42 bits. A product ``q`` has at most 2^15 in
+each component, so one term of either sum is at most 2^31 in magnitude and 512
+terms stay below 2^40. The CORDIC works on 23-bit normalized inputs, and its
+gain of 1.65 on a vector of up to 2^22.5 stays below 2^24, so 26-bit signed
+registers are enough.
+
+
+Arithmetic
+----------
+
+``sat16(x)`` clamps *x* to [-32768, 32767]. ``rhe(x, n)`` is x / 2^n rounded to
+the nearest integer, ties to even. ``>>>`` is an arithmetic shift, which rounds
+toward minus infinity. Angles are 24-bit unsigned, 2^24 being one turn, and
+all angle arithmetic is modulo 2^24. A signed angle is the same 24 bits read as
+two's complement.
+
+Hop plan
+~~~~~~~~
+
+A plan has ``hop_count`` hops (1 to 4), each with ``start[h]`` (0 to 2047) and
+``length[h]`` (1 to 512), and ``end[h] = start[h] + length[h] - 1``. A plan is
+valid when ``hop_count`` is 1 to 4, every hop below ``hop_count`` has a length
+of 1 to 512 and ends at 2047 or below, and no two hops that are not adjacent in
+hop order share a grid index. Hops need not be in ascending grid order. A valid plan puts every grid
+index in at most two hops, and only adjacent hops share tones. Writing ENABLE
+with an invalid plan is refused as the interface specification describes.
+
+Ingest
+~~~~~~
+
+The expected stream is hops 0 to ``hop_count - 1`` in order, hop *h* exactly
+``length[h]`` beats with tid equal to *h*, and tlast on its last beat and
+nowhere else. Tone *t* of hop *h* goes to grid index ``g = start[h] + t``, in
+set B if *h* is 1 or more and *g* lies in hop *h-1*'s range, and in set A
+otherwise.
+
+The banks have no write mask, so a word that the occasion's tones cover only
+partly is merged by a read-modify-write, and the input stalls while it runs. A
+half-word that no hop writes keeps whatever the bank held. Bank contents
+persist from one occasion to the next, and reset does not clear them. No
+output depends on such stale contents, because the derotator zeroes every
+index that no hop covers and the estimator reads only shared tones.
+
+The first beat that breaks the expected stream sets the status. A beat whose
+tid is not the expected hop sets BAD_HOP. Otherwise a beat with tlast that is
+not the ``length[h]``-th of its hop, or the ``length[h]``-th beat without
+tlast, sets BAD_LENGTH. From that beat on, itself included, beats are
+accepted and discarded up to and including the first beat with tlast = 1 and
+tid = ``hop_count - 1``. Ingest then ends with ``failed`` set.
+
+Offset estimate
+~~~~~~~~~~~~~~~
+
+Pair *k* (0 to ``hop_count - 2``) shares the range ``lo = max(start[k],
+start[k+1])`` to ``hi = min(end[k], end[k+1])``. A pair with fewer than two
+shared tones is skipped and keeps its state. Otherwise ``c = (lo + hi) >> 1``
+is its centre. For every *g* from *lo* to *hi*, *a* is the set A sample (hop
+*k*) and *b* the set B sample (hop *k+1*), and
+
+.. code-block:: text
+
+   pr = br*ar + bi*ai          pi = bi*ar - br*ai          (p = b * conj(a), exact)
+   qr = pr >>> 16              qi = pi >>> 16              (17 bits)
+
+The first pass measures the slope over *g* = *lo+1* to *hi*, and the second
+the phase at the centre, after turning each product back by the slope:
+
+.. code-block:: text
+
+   pass 1:  c1r += qr(g)*qr(g-1) + qi(g)*qi(g-1)
+            c1i += qi(g)*qr(g-1) - qr(g)*qi(g-1)
+            slope_m = cordic(c1r, c1i)
+   pass 2:  theta(g) = -(slope_m * (g - c)) mod 2^24
+            (cs, sn) = sincos(theta(g))
+            c0r += qr*cs - qi*sn
+            c0i += qr*sn + qi*cs
+            phase_m = cordic(c0r, c0i)
+
+Both passes read the banks again, so no tone buffer is needed. A positive
+angle is the rotation that hop *k+1* carries relative to hop *k*, which the
+derotator removes. Because the second pass turns each product back by the
+slope, a large timing offset does not make the sum cancel.
+
+CORDIC
+~~~~~~
+
+``cordic(x, y)`` takes two 42-bit signed values and returns an angle. It runs
+one iteration a cycle.
+
+1. If x and y are both 0 the angle is 0.
+2. *n* is the smallest *n* >= 0 for which ``x >>> n`` and ``y >>> n`` both lie in
+   [-2^22, 2^22 - 1], and ``x0 = x >>> n``, ``y0 = y >>> n``.
+3. If ``x0 < 0`` then x = -x0, y = -y0, z = 2^23, else x = x0, y = y0, z = 0.
+4. For *i* = 0 to 21, with both right-hand sides using the old x and y: if
+   y >= 0 then x, y, z = x + (y >>> i), y - (x >>> i), z + A[i], else
+   x, y, z = x - (y >>> i), y + (x >>> i), z - A[i].
+5. The result is z mod 2^24.
+
+``A[i] = floor(atan(2^-i) / (2 pi) * 2^24 + 0.5)``, so ``A[0]`` is 2^21.
+
+Calibration loop
+~~~~~~~~~~~~~~~~
+
+Each pair *k* has a phase ``ph[k]`` and a slope ``sl[k]`` (24 bits) and a
+reference centre ``cref[k]`` (11 bits), all cleared by core reset. After pair
+*k*'s measurement:
+
+1. If ``c != cref[k]``: ``ph[k] = ph[k] + sl[k] * (c - cref[k])``, with
+   ``sl[k]`` signed and ``c - cref[k]`` a signed 12-bit value, then
+   ``cref[k] = c``.
+2. ``e = signed(phase_m - ph[k])``, ``ph[k] = ph[k] + (e >>> gain)``.
+3. ``e = signed(slope_m - sl[k])``, ``sl[k] = sl[k] + (e >>> gain)``.
+
+``gain`` is the 5-bit GAIN register (0 to 31). The phase state is kept at the
+centre of the shared range rather than at grid index 0, because a phase
+smoothed at index 0 can wrap and turn the joint by half a turn when the slope
+times the centre is near half a turn. Once the estimate step ends, the
+derotation terms are formed:
+
+.. code-block:: text
+
+   phi0[k] = ph[k] - sl[k] * cref[k]        (the pair's phase at grid index 0)
+   PHI[h]  = sum of phi0[k] for k < h       (h = 1 to 3)
+   S[h]    = sum of sl[k] for k < h
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+Two ``sincos`` instances share one quarter-wave table
+``T[m] = floor(32767 * sin(2 pi m / 4096) + 0.5)`` for *m* = 0 to 1024, so
+``T[1024]`` is 32767. The top 12 bits of the angle select the entry:
+``index = theta[23:12]``, ``quadrant = index[11:10]``, ``k = index[9:0]``.
+
+========  ==============  ==============
+Quadrant  Sine            Cosine
+========  ==============  ==============
+0         ``T[k]``        ``T[1024-k]``
+1         ``T[1024-k]``   ``-T[k]``
+2         ``-T[k]``       ``-T[1024-k]``
+3         ``-T[1024-k]``  ``T[k]``
+========  ==============  ==============
+
+The result is registered and is valid after the second edge that follows the
+angle.
+
+Derotation
+~~~~~~~~~~
+
+The owner of grid index *g* is the lowest hop below ``hop_count`` whose range
+holds *g*. For every *g*, the derotator reads sample *g* of set A and writes
+sample *g* of set B:
+
+* no owner: I and Q are 0;
+* owner 0: the sample is copied unchanged;
+* owner *h* >= 1: ``theta = -(PHI[h] + S[h] * g) mod 2^24``,
+  ``(cs, sn) = sincos(theta)``, ``I' = sat16(rhe(I*cs - Q*sn, 15))`` and
+  ``Q' = sat16(rhe(I*sn + Q*cs, 15))``.
+
+A phase accumulator per hop, loaded at the hop's first index and stepped by
+``S[h]`` an index, forms ``S[h] * g``. Note that every tone owned by hop 1 or
+above is multiplied, even at a zero angle, which scales it by 32767/32768. A
+full-scale tone turned by 45 degrees exceeds 16 bits, so the result saturates.
+
+Transform
+~~~~~~~~~
+
+The transform is a radix-2 decimation-in-frequency 2,048-point inverse FFT of
+11 stages, each scaled by 1/2. Stage *s* (0 to 10) has span ``S = 1024 >> s``.
+For each group base ``m * 2S`` and *j* from 0 to *S-1*, with ``a = x[base+j]``,
+``b = x[base+j+S]``, ``k = j << s`` and ``d = a - b`` (17 bits a component):
+
+.. code-block:: text
+
+   x'[base+j]   = (sat16(rhe(ar + br, 1)), sat16(rhe(ai + bi, 1)))
+   k == 0:    x'[base+j+S] = (sat16(rhe(dr, 1)), sat16(rhe(di, 1)))
+   k == 512:  x'[base+j+S] = (sat16(rhe(-di, 1)), sat16(rhe(dr, 1)))        (times +j)
+   otherwise: x'[base+j+S] = (sat16(rhe(dr*wr - di*wi, 16)), sat16(rhe(dr*wi + di*wr, 16)))
+
+The twiddle ``W(k) = (wr, wi)`` has ``wr = floor(32768 cos(2 pi k / 2048) + 0.5)``
+and ``wi = floor(32768 sin(2 pi k / 2048) + 0.5)``, each clamped to
+[-32768, 32767]. The twiddles 1 and +j are exact and bypass the multiplier.
+
+Pass *p* = 1 to 9 runs stage *p - 1*, reading set B when *p* is odd and set A
+when it is even, and writing the other set. Stages 9 and 10 use only the exact
+twiddles, so pass 10 runs them fused on groups of four consecutive samples (two
+adjacent words) with adders alone, rounding after each stage exactly as above.
+It reads set A and writes set B. The result is in bit-reversed order: tap *n*
+lies at sample position ``bitrev11(n)``.
+
+Path search
+~~~~~~~~~~~
+
+The search reads set B and works on taps in natural order.
+
+.. code-block:: text
+
+   P(n)  = I^2 + Q^2 of tap n                              (32 bits, unsigned)
+   peak  = max P(n), peak_index the lowest n on ties
+   L     = min(noise_log2, 11)
+   noise = (sum of P((noise_start + i) mod 2048) for i = 0 .. 2^L - 1) >> L
+   tn    = (noise * k_noise) >> 8
+   tp    = (peak * k_peak) >> 16
+
+``first_index`` is the lowest *n* with ``P(n) > tn`` and ``P(n) > tp``, and the
+status is FOUND. If no tap qualifies, the status is NO_PATH and the
+first index, its power and its neighbours are 0. The neighbours of tap *n* are
+taps (*n - 1*) mod 2048 and (*n + 1*) mod 2048. Word *m* of set B holds taps
+``bitrev11(2m)`` and ``bitrev11(2m) + 1024``, so reading word ``bitrev10(t)``
+for *t* = 0 to 1023 gives taps *t* and *t + 1024* together.
+
+Report and output
+~~~~~~~~~~~~~~~~~
+
+The report is eight 64-bit words held in ``path_search``. Bits not listed are 0,
+and a tap is ``{Q, I}`` in 32 bits.
+
+====  =======================================================================================
+Word  Fields
+====  =======================================================================================
+W0    [10:0] first_index, [26:16] peak_index, [35:32] status, [47:40] occasion number,
+      [63:48] transform cycles
+W1    [31:0] first power, [63:32] peak power
+W2    [31:0] tap(first - 1), [63:32] tap(first + 1)
+W3    [31:0] tap(peak - 1), [63:32] tap(peak + 1)
+W4    [31:0] noise
+W5+k  [23:0] ``ph[k]``, [47:24] ``sl[k]``, [58:48] ``cref[k]`` for pair *k* = 0 to 2, after this
+      occasion's update
+====  =======================================================================================
+
+The occasion number counts the occasions finished since core reset, failed ones
+included, modulo 256, and the first is 0. The transform cycles are counted by
+``fft_control`` from the edge of the first bank read of pass 1 to the edge of
+the last bank write of pass 10, both edges included.
+
+The output sends W0 to W7 and then, if OUTPUT.IR_ENABLE is set and the
+occasion did not fail, 1,024 words in which word *j* is
+``{tap(2j + 1), tap(2j)}``. ``m_axis_tlast`` marks the last word sent.
+``output_stream`` issues bank reads only against free space in a buffer deeper
+than the read latency, so ``m_axis_tready`` may drop at any cycle.
+
+A failed occasion reports its status, zero indexes, powers, noise and
+neighbours, transform cycles 0 and the loop states as they stand.
+
+===========  ====  ===========================================================
+Status       Code  Cause
+===========  ====  ===========================================================
+FOUND        0     a tap exceeds both thresholds
+NO_PATH      1     no tap exceeds both thresholds
+BAD_HOP      2     a beat's tid is not the expected hop
+BAD_LENGTH   3     tlast early, or missing on the last beat of a hop
+===========  ====  ===========================================================
+
+
+Transform schedule
+------------------
+
+Each lane takes and gives two samples a cycle. A pass issues
+``ceil(1024 / LANES)`` cycles of butterflies and drains the lane pipeline in 9
+more, and passes do not overlap, because at four lanes every bank port is busy.
+At LANES 1, 2 and 4 butterfly *k* of a pass issues in cycle
+``floor(k / LANES)`` with *k* in natural order. At LANES 3 the butterflies are issued in the groups of
+four of the four-lane order, and a group's four words are read when its first
+butterfly issues and written when its last one finishes.
+
+======  =================  ========================  =======================
+LANES   Transform cycles   Limit (5,800 x 2/LANES)   Bank read to write
+======  =================  ========================  =======================
+1       10,330             11,600                    10 edges
+2       5,210              5,800                     9 edges
+3       3,510              3,866                     10 edges
+4       2,650              2,900                     9 edges
+======  =================  ========================  =======================
+
+The read-to-write figure counts from the edge at which a bank takes the read
+address to the edge at which a bank takes the write, and the limit is 10 edges.
+Through a lane it is 9 edges: the read crossbar, the sum and difference, three
+multiplier stages, rounding, write pairing, the write crossbar and the bank
+write. At LANES 1 and 3 the words read together serve butterflies that issue in
+two successive cycles, so they are written one edge later, at 10.
+
+
+Reference model and test cases
+------------------------------
+
+``model/prs_model.py`` implements every step above in Python integers. Its
+``Engine`` keeps the banks, the calibration state and the occasion count across
+occasions, and ``Engine.run_occasion(config, beats)`` returns the output words
+of one occasion. Unit benches can call ``sincos``, ``cordic``,
+``derotate_sample``, ``dif_stage``, ``fused_pass``, ``transform`` and
+``twiddle`` directly.
+
+Run ``python3 model/check_model.py`` to check the model against the
+architecture. It prints each check and exits non-zero on a failure, and
+``--mutate NAME`` applies a known fault to show that a check catches it.
+
+=====  ==============================================================================
+Check  What it shows
+=====  ==============================================================================
+a      every transform cycle reads and writes distinct banks at LANES 1 to 4
+b      the derotator reads only set A and writes only set B
+c      the transform cycles and the read-to-write edges of the table above
+d      two hops cut from one channel, delays of 1 and 8 taps, GAIN 0: the phase
+       across the overlap is within 2^-12 turn, and so is the slope error over it
+e      256 shared tones with delays of 12 and 8 taps: the same residual
+f      centre 1536, GAIN 1, a one-tap offset: the error halves every occasion with
+       no half-turn step, also after the centre moves
+g      two plans whose hops meet inside a word keep every tone through ingest
+h      random stale bank contents never change an output
+i      the transform matches a floating-point inverse FFT within 3 LSB
+=====  ==============================================================================
+
+Checks d and e use a channel with one dominant path, where the residual stayed
+within 0.6 of 2^-12 turn. The residual depends on the channel. Over 40 channels
+of six Rayleigh paths with fades inside a 32-tone overlap, the 17-bit products
+of the weak tones left up to 1.6 of 2^-12 turn.
+
+``python3 model/make_cases.py`` writes every case under ``tests/cases/`` in a
+few seconds, with fixed seeds, so it writes the same bytes each time. Each case
+directory holds four files.
+
+================  ====================================================================
+File              Contents
+================  ====================================================================
+``config.hex``    AHB writes as an address line and a data line, 8 hex digits each, for
+                  every configuration register, ending with ``FFFFFFFF``; written with
+                  ENABLE at 0, after which the testbench writes CTRL
+``input.hex``     one stream beat a line, 9 hex digits: [35] tlast, [34:33] tid, [32] 0,
+                  [31:0] tdata; all occasions back to back
+``expect.hex``    one output word a line, 17 hex digits: [64] tlast, [63:0] tdata
+``meta.txt``      the generator, the plan, and for every occasion its report status,
+                  first and peak taps and any saturation
+================  ====================================================================
+
+The testbench resets the core before the first occasion of a case. The
+transform cycles in the expected reports are those of LANES 2. At another lane
+count the testbench expects 10 x (ceil(1024 / LANES) + 9) in W0 [63:48].
+
+==============  =========  ==================================================================
+Case            Occasions  What it shows
+==============  =========  ==================================================================
+workload        3          four hops of 512 tones over a noisy multipath channel with
+                           inter-hop phase and delay, GAIN 2, impulse response on
+hops1           1          one hop, no pair to estimate
+hops2           2          odd hop boundaries in one word, a known phase and delay
+hops3           1          three hops that abut inside words
+hops3b          1          three overlapping hops whose tones and copies start on odd indexes
+hops4           2          inter-hop phases in every quadrant
+offset12        2          256 shared tones and a 12-tap offset
+wrap            4          centre 1536, GAIN 1, a one-tap offset
+fullscale       2          full-scale tones that saturate the derotator and the butterflies
+single_tap      2          one path at tap 1, then at tap 37, reported in natural order
+no_path         1          thresholds that no tap exceeds, status NO_PATH
+malformed       6          a wrong tid, an early tlast and an over-long hop, each followed
+                           by a good occasion
+stalls          2          occasions like the workload, for stalls added by the testbench
+base            2          two hops, impulse response off
+base_ir         2          the same occasions with the impulse response on
+==============  =========  ==================================================================
