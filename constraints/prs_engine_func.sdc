@@ -41,3 +41,15 @@ set_input_delay {*}$fab_outside -max 1250 $ahb_inputs
 set_input_delay {*}$fab_outside -min 0 $ahb_inputs
 set_output_delay {*}$fab_outside -max 1250 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
+
+# Scan chain ends, timed like the streams; scan_en holds the outputs low in this mode
+set core_chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay {*}$core_outside -max 325 $core_chain_inputs
+set_input_delay {*}$core_outside -min 0 $core_chain_inputs
+set_output_delay {*}$core_outside -max 325 $core_chain_outputs
+set_output_delay {*}$core_outside -min 0 $core_chain_outputs
+set_input_delay {*}$fab_outside -max 325 [get_ports {scan_in[11]}]
+set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$fab_outside -max 325 [get_ports {scan_out[11]}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[11]}]
