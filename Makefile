@@ -1,0 +1,127 @@
+# PRS engine build
+
+include flow/config.mk
+include tools/tools.mk
+
+# Build folder
+# build/ may be a link to a cache; a fresh checkout gets a plain folder.
+BUILD := $(shell test -e build || mkdir build; echo build)
+export RESULT_DIR = $(BUILD)/$(DESIGN_NAME)
+export SYNTH_DIR = $(RESULT_DIR)/synth
+LOG_DIR = $(RESULT_DIR)/logs
+
+# Sources named by the design description
+export TOP = $(DESIGN_NAME)
+# Sources named by the design description, or the package and every unit before it exists
+export RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else echo rtl/prs_pkg.sv $$(ls rtl/*.sv | grep -v prs_pkg); fi)
+export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
+LIBRARIES = flow/libraries.tcl
+
+.PHONY: all synth floorplan place repair detail picture check-place check-floorplan equiv early ci-flow clean FORCE
+all: detail
+
+# Run a stage into its log, and show the end of the log if it fails
+define run_stage
+	@mkdir -p $(LOG_DIR)
+	@echo "flow: $(1) started"
+	@$(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; echo "flow: $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }
+	@echo "flow: $(1) done"
+endef
+
+# Synthesis
+$(RESULT_DIR)/synth.key: FORCE
+	@scripts/content_key $@ $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(COMMON_SDC_FILE) THREADS=$(THREADS) "SYNTH=$(SYNTH_VERSION)"
+
+$(NETLIST): $(RESULT_DIR)/synth.key
+	@mkdir -p $(SYNTH_DIR)
+	$(call run_stage,synth,$(SYNTH))
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(SYNTH_DIR)/results.txt
+
+synth: $(NETLIST)
+
+# Floorplan, pins, taps and power grid
+$(RESULT_DIR)/floorplan.key: $(NETLIST) FORCE
+	@scripts/content_key $@ $(NETLIST) flow/floorplan.tcl $(LIBRARIES) $(PIN_FILE) $(SDC_FILE) $(COMMON_SDC_FILE) \
+		CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) CORE_MARGIN=$(CORE_MARGIN) \
+		MACRO_CHANNEL=$(MACRO_CHANNEL) MACRO_ROWS_HALO=$(MACRO_ROWS_HALO) PIN_LAYER=$(PIN_LAYER) \
+		TAP_DISTANCE=$(TAP_DISTANCE) ROUTING=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) "PNR=$(PNR_VERSION)"
+
+$(RESULT_DIR)/floorplan.odb: $(RESULT_DIR)/floorplan.key
+	$(call run_stage,floorplan,$(PNR) flow/floorplan.tcl)
+
+floorplan: $(RESULT_DIR)/floorplan.odb
+
+# Scan flop swap
+$(RESULT_DIR)/scan_swap.key: $(RESULT_DIR)/floorplan.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/floorplan.def flow/scan_swap.tcl $(LIBRARIES) "PNR=$(PNR_VERSION)"
+
+$(RESULT_DIR)/scan_swap.odb: $(RESULT_DIR)/scan_swap.key
+	$(call run_stage,scan_swap,$(PNR) flow/scan_swap.tcl)
+
+# Global placement
+$(RESULT_DIR)/place.key: $(RESULT_DIR)/scan_swap.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/scan_swap.def flow/place.tcl $(LIBRARIES) $(SDC_FILE) $(COMMON_SDC_FILE) \
+		PLACE_DENSITY=$(PLACE_DENSITY) THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
+
+$(RESULT_DIR)/place.odb: $(RESULT_DIR)/place.key
+	$(call run_stage,place,$(PNR) flow/place.tcl)
+
+# Scan stitching by location, with the placed design's checks
+$(RESULT_DIR)/scan_stitch.key: $(RESULT_DIR)/place.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/place.def flow/scan_stitch.tcl $(LIBRARIES) $(SDC_FILES) \
+		SCAN_CHAINS=$(SCAN_CHAINS) "PNR=$(PNR_VERSION)"
+
+$(RESULT_DIR)/scan_stitch.odb: $(RESULT_DIR)/scan_stitch.key
+	$(call run_stage,scan_stitch,$(PNR) flow/scan_stitch.tcl)
+
+place: $(RESULT_DIR)/scan_stitch.odb
+
+# Repair of slew, load and setup
+$(RESULT_DIR)/repair.key: $(RESULT_DIR)/scan_stitch.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/scan_stitch.def flow/repair.tcl $(LIBRARIES) $(SDC_FILE) $(COMMON_SDC_FILE) \
+		THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
+
+$(RESULT_DIR)/repair.odb: $(RESULT_DIR)/repair.key
+	$(call run_stage,repair,$(PNR) flow/repair.tcl)
+
+repair: $(RESULT_DIR)/repair.odb
+
+# Detailed placement
+$(RESULT_DIR)/detail_place.key: $(RESULT_DIR)/repair.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/repair.def flow/detail_place.tcl $(LIBRARIES) $(SDC_FILE) $(COMMON_SDC_FILE) \
+		"PNR=$(PNR_VERSION)"
+
+$(RESULT_DIR)/detail_place.odb: $(RESULT_DIR)/detail_place.key
+	$(call run_stage,detail_place,$(PNR) flow/detail_place.tcl)
+
+detail: $(RESULT_DIR)/detail_place.odb
+
+# Layout picture of the placed design
+export PICTURE_DEF ?= $(RESULT_DIR)/detail_place.def
+export PICTURE_FILE ?= $(RESULT_DIR)/placed.png
+export PICTURE_RESOLUTION ?= 0.3
+picture: $(RESULT_DIR)/detail_place.odb
+	$(call run_stage,picture,$(VIEW) flow/picture.tcl)
+
+# Checks of the placed design
+check-place: $(RESULT_DIR)/scan_stitch.odb
+	$(call run_stage,check_func,CHECK_SDC=$(SDC_FILE) $(PNR) scripts/check_constraints.tcl)
+	$(call run_stage,check_shift,CHECK_SDC=$(SHIFT_SDC_FILE) $(PNR) scripts/check_constraints.tcl)
+
+check-floorplan: $(RESULT_DIR)/scan_stitch.odb
+	$(call run_stage,check_floorplan,$(PNR) scripts/check_floorplan.tcl)
+
+early: $(RESULT_DIR)/scan_stitch.odb
+	@echo "flow: early sign-off on $(RESULT_DIR)/scan_stitch.def"
+	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULT_DIR)/scan_stitch.def
+
+equiv: $(RESULT_DIR)/scan_stitch.odb
+	$(call run_stage,equiv,tools/equiv.sh)
+
+ci-flow: check-place check-floorplan equiv early
+
+clean:
+	rm -rf $(RESULT_DIR)
+
+FORCE:

@@ -1,0 +1,34 @@
+# PRS engine flow settings
+
+# Design
+export DESIGN_NAME = prs_engine
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export SDC_FILE = constraints/prs_engine_func.sdc
+export SHIFT_SDC_FILE = constraints/prs_engine_shift.sdc
+export COMMON_SDC_FILE = constraints/prs_engine_common.sdc
+
+# Run
+# Results repeat exactly only at a fixed thread count.
+export THREADS = 8
+
+# Floorplan
+export CORE_UTILIZATION = 47
+export CORE_ASPECT = 1.5
+export CORE_MARGIN = 1.08
+export MACRO_CHANNEL = 20
+export MACRO_ROWS_HALO = 2
+export PIN_FILE = flow/prs_engine.pins
+export PIN_LAYER = M5
+export TAP_DISTANCE = 25
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Scan
+export SCAN_CHAINS = 12
+export SCAN_FAB_CHAIN = 11
