@@ -80,13 +80,11 @@ module offset_estimator
   logic signed [31:0] bir_product;
   logic signed [31:0] bii_product;
 
-  // tone product shifted down to 17 bits
+  // Tone product shifted down by 16 bits. Only its real part can reach +32768 (all four
+  // inputs at -32768), so only that part takes 17 bits.
   logic signed [16:0] q_real;
-  logic signed [16:0] q_imag;
-
-  // previous tone product is +32768
+  logic signed [15:0] q_imag;
   logic prior_real_big;
-  logic prior_imag_big;
 
   // accumulate multiplies and their corrections
   logic signed [15:0] sine;
@@ -98,9 +96,7 @@ module offset_estimator
   logic signed [32:0] imag_by_real;
   logic signed [32:0] real_by_imag;
   logic signed [16:0] fix_real_by_real;
-  logic signed [16:0] fix_imag_by_imag;
-  logic signed [16:0] fix_imag_by_real;
-  logic signed [16:0] fix_real_by_imag;
+  logic signed [15:0] fix_imag_by_real;
   logic signed [34:0] term_real;
   logic signed [34:0] term_imag;
   logic signed [41:0] sum_real;
@@ -317,14 +313,14 @@ module offset_estimator
   end
 
   logic signed [32:0] p_real;
-  logic signed [32:0] p_imag;
+  logic signed [31:0] p_imag;
 
   assign p_real = 33'(bar_product) + 33'(bai_product);
-  assign p_imag = 33'(bir_product) - 33'(bii_product);
+  assign p_imag = bir_product - bii_product;
 
   always_ff @(posedge clk) begin
     q_real <= p_real[32:16];
-    q_imag <= p_imag[32:16];
+    q_imag <= p_imag[31:16];
   end
 
   // step theta by -slope a tone, so that the table output meets the tone product
@@ -348,23 +344,20 @@ module offset_estimator
       factor_imag <= sine;
     end else begin
       factor_real <= (q_real == 17'sd32768) ? 16'sd32767 : q_real[15:0];
-      factor_imag <= (q_imag == 17'sd32768) ? 16'sd32767 : q_imag[15:0];
+      factor_imag <= q_imag;
     end
     prior_real_big <= !second_pass && (q_real == 17'sd32768);
-    prior_imag_big <= !second_pass && (q_imag == 17'sd32768);
   end
 
-  // A tone product of +32768 does not fit the 16-bit factor, so it is taken as 32767 and
-  // the missing one times the other operand is added back in the next stage.
+  // A previous real part of +32768 does not fit the 16-bit factor, so it is taken as 32767
+  // and the missing one times the other operand is added back in the next stage.
   always_ff @(posedge clk) begin
     real_by_real <= q_real * factor_real;
     imag_by_imag <= q_imag * factor_imag;
     imag_by_real <= q_imag * factor_real;
     real_by_imag <= q_real * factor_imag;
     fix_real_by_real <= prior_real_big ? q_real : 17'sd0;
-    fix_imag_by_imag <= prior_imag_big ? q_imag : 17'sd0;
-    fix_imag_by_real <= prior_real_big ? q_imag : 17'sd0;
-    fix_real_by_imag <= prior_imag_big ? q_real : 17'sd0;
+    fix_imag_by_real <= prior_real_big ? q_imag : 16'sd0;
   end
 
   // combine into the complex term
@@ -374,9 +367,9 @@ module offset_estimator
   logic signed [34:0] full_real_by_imag;
 
   assign full_real_by_real = 35'(real_by_real) + 35'(fix_real_by_real);
-  assign full_imag_by_imag = 35'(imag_by_imag) + 35'(fix_imag_by_imag);
+  assign full_imag_by_imag = 35'(imag_by_imag);
   assign full_imag_by_real = 35'(imag_by_real) + 35'(fix_imag_by_real);
-  assign full_real_by_imag = 35'(real_by_imag) + 35'(fix_real_by_imag);
+  assign full_real_by_imag = 35'(real_by_imag);
 
   always_ff @(posedge clk) begin
     if (second_pass) begin

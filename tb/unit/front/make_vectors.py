@@ -183,6 +183,16 @@ def make_estimator(folder, rng, count):
                 sets[0][index] = (-32768, -32768)
                 sets[1][index] = (-32768, -32768)
 
+        # real tone products of +32768 on even tones, small products between them
+        if case == 4:
+            for index in range(model.POINTS):
+                if index % 2 == 0:
+                    sets[0][index] = (-32768, -32768)
+                    sets[1][index] = (-32768, -32768)
+                else:
+                    sets[0][index] = (rng.randint(-3000, 3000), rng.randint(-3000, 3000))
+                    sets[1][index] = (rng.randint(-3000, 3000), rng.randint(-3000, 3000))
+
         measurements = []
         for pair in range(config["hop_count"] - 1):
             shared = model.shared_range(config, pair)
@@ -217,6 +227,15 @@ def make_derotator(folder, rng, count):
                 sets[0][index] = random_sample(rng, True)
         hop_phase = [0] + [rng.randint(0, TURN - 1) for _ in range(3)]
         hop_slope = [0] + [rng.randint(0, TURN - 1) for _ in range(3)]
+
+        # fixed angles of 0, 1/4 and 1/2 turn on tones that round on a tie
+        if case == 2:
+            config.update(hop_count=4, hop_start=[0, 300, 700, 1200], hop_length=[512, 512, 512, 512])
+            hop_phase = [0, 0, TURN >> 2, TURN >> 1]
+            hop_slope = [0, 0, 0, 0]
+            choices = [-16384, 16384, -16383, 16383, -32768, 32767, -1, 1, 0]
+            for index in range(model.POINTS):
+                sets[0][index] = (rng.choice(choices), rng.choice(choices))
         write_config(folder / f"derotate_{case}_config.hex", config, hop_phase + hop_slope)
         write_image(folder / f"derotate_{case}_before.hex", sets)
         model.derotate(sets, config, hop_phase, hop_slope)
@@ -241,6 +260,9 @@ def break_stream(rng, config, beats, kind):
     position = rng.randrange(len(beats))
     if kind == "hop":
         beats[position][1] = (beats[position][1] + rng.randint(1, 3)) % 4
+    elif kind == "both":
+        beats[position][1] = (beats[position][1] + rng.randint(1, 3)) % 4
+        beats[position][2] = 1 - beats[position][2]
     elif kind == "early":
         beats[position][2] = 1
     else:
@@ -264,8 +286,11 @@ def make_ingest(folder, rng, count):
             config.update(hop_count=3, hop_start=[101, 50, 51], hop_length=[11, 200, 7])
         beats = hop_beats(rng, config)
         kind = None
+        if case == 3:
+            kind = "both"
+            beats = break_stream(rng, config, beats, kind)
         if case >= 4 and rng.random() < 0.5:
-            kind = rng.choice(["hop", "early", "missing"])
+            kind = rng.choice(["hop", "early", "missing", "both"])
             beats = break_stream(rng, config, beats, kind)
         sets = random_sets(rng)
         write_image(folder / f"ingest_{case}_before.hex", sets)
@@ -302,7 +327,7 @@ def main():
     if "derotator" in units:
         make_derotator(folder, rng, 4)
     if "ingest" in units:
-        make_ingest(folder, rng, 14)
+        make_ingest(folder, rng, 16)
 
 
 if __name__ == "__main__":
