@@ -454,13 +454,17 @@ module prs_engine
     .mem_rdata        (bank_rdata)
   );
 
-  // output
+  // output, the report alone after a failed ingest
+  logic send_response;
+
+  assign send_response = cfg_ir_enable && !ingest_failed;
+
   output_stream u_output (
     .clk           (output_clk),
     .rst_n         (core_rst_n),
     .start         (start_output),
     .done          (output_done),
-    .ir_enable     (cfg_ir_enable),
+    .ir_enable     (send_response),
     .report        (report),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tlast  (m_axis_tlast),
