@@ -27,7 +27,7 @@ check() {
   shift
   echo "== $name"
   if "$@" >"$work/$name.log" 2>&1 && tail -n 20 "$work/$name.log" | grep -q "^BENCH PASS"; then
-    grep -E "^case|^BENCH" "$work/$name.log" | tail -n 3
+    grep -E "^case|^occasion|^BENCH" "$work/$name.log" | tail -n 3
   else
     grep -E "^case .* word|^BENCH|Error|error" "$work/$name.log" | head -n 20
     failures=$((failures + 1))
@@ -40,6 +40,16 @@ check search "$work/path_search_tb/Vpath_search_tb" +dir="$work/vectors" +cases=
 cases=$(ls "$work"/vectors/output_*.hex | wc -l)
 for ready in 100 60 15; do
   check "output_ready$ready" "$work/output_stream_tb/Voutput_stream_tb" +dir="$work/vectors" +cases="$cases" +ready="$ready" +verilator+seed+"$ready"
+done
+
+echo "== whole-engine smoke vectors"
+python3 tb/unit/top/make_smoke.py "$work/smoke.hex" one_hop two_hops four_hops:noir two_hops:badhop four_hops
+echo "== building smoke_tb"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet -Irtl \
+  --top-module smoke_tb -Mdir "$work/smoke_tb" rtl/prs_pkg.sv $(ls rtl/*.sv | grep -v prs_pkg.sv) \
+  tb/models/*.sv tb/unit/top/smoke_tb.sv >"$work/smoke_tb.build.log" 2>&1
+for ready in 100 40; do
+  check "smoke_ready$ready" "$work/smoke_tb/Vsmoke_tb" +vectors="$work/smoke.hex" +ready="$ready" +verilator+seed+"$ready"
 done
 
 if [ "$failures" -ne 0 ]; then
