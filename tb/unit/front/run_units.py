@@ -43,7 +43,7 @@ def main():
     for unit in arguments.units:
         began = time.time()
         objects = build / f"obj_{unit}"
-        sources = ["rtl/prs_pkg.sv"] + BENCHES[unit] + [str(HERE / "front_banks.sv"), str(HERE / f"tb_{unit}.sv")]
+        sources = ["rtl/prs_pkg.sv"] + BENCHES[unit] + ["tb/models/fakeram_256x64.sv", str(HERE / "front_banks.sv"), str(HERE / f"tb_{unit}.sv")]
         build_log = build / f"{unit}_build.log"
         run_log = build / f"{unit}_run.log"
 

@@ -106,7 +106,7 @@ module tb_derotator;
       @(negedge clk);
       busy = 1'b0;
       repeat (3) @(negedge clk);
-      mismatches = u_banks.compare({prefix, "_after.hex"}, 0, 7);
+      u_banks.compare({prefix, "_after.hex"}, 0, 7, mismatches);
       errors += mismatches;
       if (writes != 1024) begin
         $display("  case %0d: %0d word writes, expected 1024", index, writes);

@@ -150,7 +150,10 @@ module tb_tone_ingest;
         $display("  case %0d: %0d beats taken, expected %0d", index, accepted, config_words[10]);
         errors++;
       end
-      mismatches = failed ? 0 : u_banks.compare({prefix, "_after.hex"}, 0, 7);
+      mismatches = 0;
+      if (!failed) begin
+        u_banks.compare({prefix, "_after.hex"}, 0, 7, mismatches);
+      end
       errors += mismatches;
       $display("tone_ingest: case %0d, %0d hops, %0d beats, %0d%% gaps, %0d cycles, %s, %0d word mismatches", index, hop_count,
                accepted, idle_percent, cycles, failed ? $sformatf("failed %0d", fail_status) : "clean", mismatches);
