@@ -62,7 +62,6 @@ module fft_control
   logic [10:0] cycle;
   logic [10:0] slot_base;
   logic [9:0]  group;
-  logic [1:0]  rotation;
   logic        read_now;
   logic        pass_end;
 
@@ -76,14 +75,12 @@ module fft_control
       cycle <= '0;
       slot_base <= '0;
       group <= '0;
-      rotation <= '0;
     end else if (start) begin
       running <= 1'b1;
       pass_index <= '0;
       cycle <= '0;
       slot_base <= '0;
       group <= '0;
-      rotation <= '0;
     end else if (running) begin
       if (pass_end) begin
         running <= pass_index != 4'd9;
@@ -91,13 +88,11 @@ module fft_control
         cycle <= '0;
         slot_base <= '0;
         group <= '0;
-        rotation <= '0;
       end else begin
         cycle <= cycle + 11'd1;
         slot_base <= slot_base + 11'(LANES);
         if (read_now) begin
           group <= group + 10'd1;
-          rotation <= (rotation == 2'd2) ? 2'd0 : rotation + 2'd1;
         end
       end
     end
@@ -107,7 +102,7 @@ module fft_control
   logic [3:0][9:0] read_word;
   logic [7:0]      read_ce;
   logic [7:0][7:0] read_row;
-  logic [3:0][7:0] read_bank;
+  logic [POSITIONS-1:0][7:0] read_bank;
 
   always_comb begin
     read_word = '0;
@@ -129,7 +124,6 @@ module fft_control
     logic       valid;
     logic       last;
     logic       fused;
-    logic [1:0] rotation;
     logic [3:0] stage;
     logic [9:0] group;
   } write_entry_t;
@@ -146,7 +140,6 @@ module fft_control
       write_queue[0].valid <= read_now;
       write_queue[0].last <= read_now && (pass_index == 4'd9) && (group == 10'(GROUPS - 1));
       write_queue[0].fused <= pass_index == 4'd9;
-      write_queue[0].rotation <= rotation;
       write_queue[0].stage <= pass_index;
       write_queue[0].group <= group;
       for (int stage = 1; stage < WRITE_DELAY; stage++) begin
@@ -161,7 +154,8 @@ module fft_control
   logic [3:0][9:0] write_word;
   logic [7:0]      write_ce;
   logic [7:0][7:0] write_row;
-  logic [7:0][3:0] write_position;
+  logic [7:0][POSITIONS-1:0] write_position;
+  logic [7:0][POSITIONS-1:0] write_position_q;
 
   always_comb begin
     write_word = '0;
@@ -187,17 +181,21 @@ module fft_control
       request_ce <= '0;
       request_we <= '0;
       request_row <= '0;
-      write_select <= '0;
+      write_position_q <= '0;
       request_first <= 1'b0;
       request_last <= 1'b0;
     end else begin
       request_ce <= read_ce | write_ce;
       request_we <= write_ce;
       request_row <= read_row | write_row;
-      write_select <= write_position;
+      write_position_q <= write_position;
       request_first <= read_now && (pass_index == 4'd0) && (group == 10'd0);
       request_last <= write_head.valid && write_head.last;
     end
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_write_select
+    assign write_select[bank] = 4'(write_position_q[bank]);
   end
 
   // The read and write sets differ in every pass, so a bank never gets both.
@@ -208,53 +206,44 @@ module fft_control
   end
 
   // read crossbar select, aligned with the bank read data
-  logic [3:0][7:0] read_bank_1;
-  logic [3:0][7:0] read_bank_2;
-  logic            read_load_1;
-  logic            read_load_2;
+  logic [POSITIONS-1:0][7:0] read_bank_1;
+  logic [POSITIONS-1:0][7:0] read_bank_2;
+  logic [POSITIONS-1:0][7:0] read_bank_3;
+  logic                      read_load_1;
+  logic                      read_load_2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_bank_1 <= '0;
       read_bank_2 <= '0;
+      read_bank_3 <= '0;
       read_load_1 <= 1'b0;
       read_load_2 <= 1'b0;
-      read_select <= '0;
       read_load <= 1'b0;
     end else begin
       read_bank_1 <= read_bank;
       read_bank_2 <= read_bank_1;
+      read_bank_3 <= read_bank_2;
       read_load_1 <= read_now;
       read_load_2 <= read_load_1;
-      read_select <= read_bank_2;
       read_load <= read_load_2;
     end
   end
 
-  // lane issue: slot, word position and twiddle step
+  assign read_select = 32'(read_bank_3);
+
+  // lane issue: slot and twiddle step
   logic [LANES-1:0][9:0] issue_step;
-  logic [LANES-1:0][1:0] issue_position;
-  logic [LANES-1:0]      issue_previous;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [10:0] slot;
-      logic [10:0] group_first;
-      slot = slot_base + 11'(lane);
-      group_first = slot & ~11'(POSITIONS - 1);
-      issue_step[lane] <= 10'(slot << pass_index);
-      issue_position[lane] <= 2'(slot % 11'(POSITIONS));
-      issue_previous[lane] <= read_now && (group_first < slot_base);
+      issue_step[lane] <= 10'((slot_base + 11'(lane)) << pass_index);
     end
   end
 
   // twiddle index: octant step, swap and sign
-  logic [LANES-1:0][1:0] issue_position_1;
-  logic [LANES-1:0]      issue_previous_1;
   logic [LANES-1:0]      exact_one_1;
   logic [LANES-1:0]      exact_j_1;
-  logic [LANES-1:0][1:0] issue_position_2;
-  logic [LANES-1:0]      issue_previous_2;
   logic [LANES-1:0]      exact_one_2;
   logic [LANES-1:0]      exact_j_2;
   logic [LANES-1:0][8:0] octant_step_1;
@@ -273,25 +262,74 @@ module fft_control
       exact_one_1[lane] <= issue_step[lane] == 10'd0;
       exact_j_1[lane] <= issue_step[lane] == 10'd512;
     end
-    issue_position_1 <= issue_position;
-    issue_previous_1 <= issue_previous;
     twiddle_index <= octant_step_1;
     twiddle_swap <= swap_1;
     twiddle_negate <= negate_1;
     exact_one_2 <= exact_one_1;
     exact_j_2 <= exact_j_1;
-    issue_position_2 <= issue_position_1;
-    issue_previous_2 <= issue_previous_1;
     lane_exact_one <= exact_one_2;
     lane_exact_j <= exact_j_2;
-    lane_position <= issue_position_2;
-    lane_previous <= issue_previous_2;
+  end
+
+  // At two and four lanes lane n always takes slot position n of the group
+  // read in the same cycle, so only odd lane counts need the selects.
+  if (LANES % 2 == 1) begin : g_lane_select
+    logic [LANES-1:0][1:0] position_0;
+    logic [LANES-1:0]      previous_0;
+    logic [LANES-1:0][1:0] position_1;
+    logic [LANES-1:0]      previous_1;
+    logic [LANES-1:0][1:0] position_2;
+    logic [LANES-1:0]      previous_2;
+
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [10:0] slot;
+        slot = slot_base + 11'(lane);
+        position_0[lane] <= 2'(slot % 11'(POSITIONS));
+        previous_0[lane] <= read_now && ((slot & ~11'(POSITIONS - 1)) < slot_base);
+      end
+      position_1 <= position_0;
+      previous_1 <= previous_0;
+      position_2 <= position_1;
+      previous_2 <= previous_1;
+      lane_position <= position_2;
+      lane_previous <= previous_2;
+    end
+  end else begin : g_fixed_lanes
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign lane_position[lane] = 2'(lane % POSITIONS);
+      assign lane_previous[lane] = 1'b0;
+    end
   end
 
   // pairing control, one edge ahead of the pairing register
   always_ff @(posedge clk) begin
     pair_fused <= write_queue[WRITE_DELAY - 2].fused;
-    pair_rotation <= write_queue[WRITE_DELAY - 2].rotation;
+  end
+
+  // A three-lane group of four slots starts on lane (group mod 3).
+  if (LANES == 3) begin : g_rotation
+    logic [1:0] rotation;
+    logic [1:0] rotation_queue [WRITE_DELAY];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || start || (running && pass_end)) begin
+        rotation <= '0;
+      end else if (read_now) begin
+        rotation <= (rotation == 2'd2) ? 2'd0 : rotation + 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      rotation_queue[0] <= rotation;
+      for (int stage = 1; stage < WRITE_DELAY; stage++) begin
+        rotation_queue[stage] <= rotation_queue[stage - 1];
+      end
+    end
+
+    assign pair_rotation = rotation_queue[WRITE_DELAY - 1];
+  end else begin : g_no_rotation
+    assign pair_rotation = 2'd0;
   end
 
   // cycle count from the first bank read to the last bank write
