@@ -38,7 +38,7 @@ def folded_twiddle(table, k):
 def main():
     table = [octant_entry(index) for index in range(OCTANT + 1)]
 
-    # check the folding against the direct definition
+    # check the fold against the model
     for k in range(1024):
         if k in (0, 512):
             continue

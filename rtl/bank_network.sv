@@ -32,7 +32,7 @@ module bank_network #(
 
   localparam int POSITIONS = (LANES > 2) ? 4 : 2;
 
-  // halve, round half to even, saturate
+  // halve, round and saturate
   function automatic logic [15:0] round_one(input logic signed [16:0] value);
     logic signed [18:0] extended;
     logic signed [18:0] shifted;
@@ -49,7 +49,7 @@ module bank_network #(
     end
   endfunction
 
-  // last stage on the two samples of a word, twiddle 1
+  // run the last stage within a word
   function automatic logic [63:0] last_stage(input logic [63:0] word);
     logic signed [16:0] sum_real;
     logic signed [16:0] sum_imag;
@@ -62,7 +62,7 @@ module bank_network #(
     last_stage = {round_one(diff_imag), round_one(diff_real), round_one(sum_imag), round_one(sum_real)};
   endfunction
 
-  // read crossbar into the word registers
+  // select and register the read words
   logic [POSITIONS-1:0][63:0] read_words;
   logic [POSITIONS-1:0][63:0] crossbar_words;
 
@@ -81,7 +81,7 @@ module bank_network #(
     end
   end
 
-  // lane inputs and the results of each slot position of a group
+  // connect lanes to slot positions
   logic [POSITIONS-1:0][31:0] slot_upper;
   logic [POSITIONS-1:0][31:0] slot_lower;
 
@@ -120,7 +120,7 @@ module bank_network #(
       assign lane_b[lane] = half ? source[2 * pair + 1][63:32] : source[2 * pair + 1][31:0];
     end
 
-    // keep lane results one cycle, for groups that finish over two cycles
+    // hold lane results one cycle
     always_ff @(posedge transform_clk) begin
       held_upper <= lane_upper;
       held_lower <= lane_lower;
@@ -147,7 +147,7 @@ module bank_network #(
     end
   end
 
-  // write pairing into whole words, with the last stage in the fused pass
+  // pair results into whole words
   logic [POSITIONS-1:0][63:0] pair_words;
 
   always_ff @(posedge transform_clk) begin
@@ -161,7 +161,7 @@ module bank_network #(
     end
   end
 
-  // write crossbar and bank input registers, shared with the other units
+  // merge unit and transform requests
   logic [7:0][63:0] transform_wdata;
 
   always_comb begin

@@ -22,7 +22,7 @@ module butterfly_lane (
     end
   endfunction
 
-  // halve, round half to even, saturate
+  // halve, round and saturate
   function automatic logic [15:0] round_one(input logic signed [16:0] value);
     logic signed [18:0] extended;
     logic signed [18:0] shifted;
@@ -33,7 +33,7 @@ module butterfly_lane (
     round_one = saturate(rounded);
   endfunction
 
-  // divide by 2^16, round half to even, saturate
+  // scale by 2^-16, round and saturate
   function automatic logic [15:0] round_sixteen(input logic signed [33:0] value);
     logic signed [17:0] quotient;
     logic signed [18:0] extended;
@@ -46,7 +46,7 @@ module butterfly_lane (
     round_sixteen = saturate(rounded);
   endfunction
 
-  // edge 2: sum and difference
+  // add and subtract the inputs
   logic signed [16:0] sum_real;
   logic signed [16:0] sum_imag;
   logic signed [16:0] diff_real;
@@ -63,7 +63,7 @@ module butterfly_lane (
     j_2 <= exact_j;
   end
 
-  // edge 3: upper output, half products of the lower one
+  // round the sum, form half products
   logic signed [24:0] rr_high;
   logic signed [25:0] rr_low;
   logic signed [24:0] ii_high;
@@ -94,7 +94,7 @@ module butterfly_lane (
     j_3 <= j_2;
   end
 
-  // edge 4: whole products
+  // join the half products
   logic signed [32:0] product_rr;
   logic signed [32:0] product_ii;
   logic signed [32:0] product_ri;
@@ -117,7 +117,7 @@ module butterfly_lane (
     j_4 <= j_3;
   end
 
-  // edge 5: complex product, or the exact twiddle scaled to the same point
+  // combine products or apply exact twiddles
   logic signed [33:0] scaled_real;
   logic signed [33:0] scaled_imag;
   logic signed [33:0] negated_imag;
@@ -125,6 +125,7 @@ module butterfly_lane (
   logic signed [33:0] lower_imag;
   logic [31:0]        upper_5;
 
+  // Exact twiddles enter shifted left by 15, so the shared rounding by 2^16 halves them.
   assign scaled_real = diff_real_4 <<< 15;
   assign scaled_imag = diff_imag_4 <<< 15;
   assign negated_imag = -scaled_imag;
@@ -143,7 +144,7 @@ module butterfly_lane (
     upper_5 <= upper_4;
   end
 
-  // edge 6: round and saturate
+  // round and saturate the difference
   always_ff @(posedge clk) begin
     lower <= {round_sixteen(lower_imag), round_sixteen(lower_real)};
     upper <= upper_5;

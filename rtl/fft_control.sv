@@ -26,16 +26,16 @@ module fft_control
   output logic [1:0]             pair_rotation
 );
 
-  // At three lanes butterflies are issued in the four-word groups of the
-  // four-lane order, so a group is written one cycle after it is read and
-  // its writes come one edge later than at two or four lanes.
+  // At one and three lanes the last butterfly of a group issues one cycle
+  // after the group is read, so its write comes one edge later than at two
+  // or four lanes. Three lanes issue in the four-word groups of four lanes.
   localparam int POSITIONS = (LANES > 2) ? 4 : 2;
   localparam int GROUPS = WORDS / POSITIONS;
   localparam int ISSUE_CYCLES = (WORDS + LANES - 1) / LANES;
   localparam int PASS_CYCLES = ISSUE_CYCLES + 9;
   localparam int WRITE_DELAY = (LANES % 2 == 1) ? 10 : 9;
 
-  // word of a butterfly pair: insert the lower-half bit at bit 9 - stage
+  // place the lower-half bit at bit 9 - stage
   function automatic logic [9:0] word_address(input logic [8:0] pair, input logic bottom, input logic [3:0] stage);
     logic [9:0] bit_mask;
     logic [9:0] low_mask;
@@ -47,7 +47,7 @@ module fft_control
     end
   endfunction
 
-  // butterfly pair of a word position within a group
+  // find the butterfly pair of a position
   function automatic logic [8:0] pair_of(input logic [9:0] group, input int position);
     if (POSITIONS == 4) begin
       pair_of = {group[7:0], 1'(position / 2)};
@@ -56,7 +56,7 @@ module fft_control
     end
   endfunction
 
-  // pass counters
+  // count passes, cycles and groups
   logic        running;
   logic [3:0]  pass_index;
   logic [10:0] cycle;
@@ -98,7 +98,7 @@ module fft_control
     end
   end
 
-  // read requests of the group that issues now
+  // request the group that issues now
   logic [3:0][9:0] read_word;
   logic [7:0]      read_ce;
   logic [7:0][7:0] read_row;
@@ -119,7 +119,7 @@ module fft_control
     end
   end
 
-  // write queue, one entry a read, aligned with the group's write
+  // queue each read for its write
   typedef struct packed {
     logic       valid;
     logic       last;
@@ -150,7 +150,7 @@ module fft_control
 
   assign write_head = write_queue[WRITE_DELAY - 1];
 
-  // write requests of the group whose results are paired now
+  // request the write of the paired group
   logic [3:0][9:0] write_word;
   logic [7:0]      write_ce;
   logic [7:0][7:0] write_row;
@@ -172,7 +172,7 @@ module fft_control
     end
   end
 
-  // bank request registers
+  // register the bank requests
   logic request_first;
   logic request_last;
 
@@ -205,7 +205,7 @@ module fft_control
     end
   end
 
-  // read crossbar select, aligned with the bank read data
+  // align the read select with the data
   logic [POSITIONS-1:0][7:0] read_bank_1;
   logic [POSITIONS-1:0][7:0] read_bank_2;
   logic [POSITIONS-1:0][7:0] read_bank_3;
@@ -232,7 +232,7 @@ module fft_control
 
   assign read_select = 32'(read_bank_3);
 
-  // lane issue: slot and twiddle step
+  // find each lane's twiddle step
   logic [LANES-1:0][9:0] issue_step;
 
   always_ff @(posedge clk) begin
@@ -241,7 +241,7 @@ module fft_control
     end
   end
 
-  // twiddle index: octant step, swap and sign
+  // fold the step into the octant
   logic [LANES-1:0]      exact_one_1;
   logic [LANES-1:0]      exact_j_1;
   logic [LANES-1:0]      exact_one_2;
@@ -302,7 +302,7 @@ module fft_control
     end
   end
 
-  // pairing control, one edge ahead of the pairing register
+  // mark the fused pass for pairing
   always_ff @(posedge clk) begin
     pair_fused <= write_queue[WRITE_DELAY - 2].fused;
   end
@@ -332,7 +332,7 @@ module fft_control
     assign pair_rotation = 2'd0;
   end
 
-  // cycle count from the first bank read to the last bank write
+  // count from first read to last write
   logic bank_first;
   logic bank_last;
   logic counting;

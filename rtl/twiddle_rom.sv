@@ -15,7 +15,7 @@ module twiddle_rom (
   logic [15:0] second;
   logic        first_negate;
 
-  // look up and order the octant entry
+  // look up the octant entry
   assign entry = octant_twiddle(index);
 
   always_ff @(posedge clk) begin
@@ -24,7 +24,7 @@ module twiddle_rom (
     first_negate <= negate;
   end
 
-  // apply the upper-half sign, then clamp 32768 to 32767
+  // negate, then clamp 32768
   always_ff @(posedge clk) begin
     if (first_negate) begin
       twiddle_real <= 16'd0 - first;

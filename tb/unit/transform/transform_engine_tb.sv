@@ -56,12 +56,12 @@ module transform_engine_tb;
     );
   end
 
-  // word held in a bank row
+  // find the word in a bank row
   function automatic logic [9:0] word_at(input int bank, input logic [7:0] row);
     word_at = {row, 2'(bank) ^ {^row, row[7]}};
   endfunction
 
-  // bank edges during the transform, and the read-to-write latency
+  // watch bank reads and writes
   logic    transform_busy = 1'b0;
   longint  edge_number = 0;
   longint  first_read = -1;
@@ -95,7 +95,7 @@ module transform_engine_tb;
     end
   end
 
-  // stimulus and checks
+  // hold vectors and results
   logic [63:0] set_a [WORDS];
   logic [63:0] set_b [WORDS];
   logic [63:0] expected [WORDS];
@@ -128,7 +128,7 @@ module transform_engine_tb;
     repeat (3) @(negedge clk);
   endtask
 
-  // read data for a request driven at one falling edge is sampled two falling edges later
+  // Data for a request driven at one falling edge is sampled two falling edges later.
   task automatic read_set_b();
     for (int row = 0; row < 256 + 2; row++) begin
       @(negedge clk);
@@ -179,7 +179,7 @@ module transform_engine_tb;
     @(negedge clk);
     transform_busy = 1'b0;
 
-    // check the cycle count three ways
+    // check cycles and writes
     $display("case %0d: transform_cycles %0d, bank edges %0d, expected %0d, %0d word writes, worst read to write %0d edges",
              number, transform_cycles, last_write - first_read + 1, EXPECTED_CYCLES, write_count, worst_latency);
     if (transform_cycles != 16'(EXPECTED_CYCLES) || last_write - first_read + 1 != EXPECTED_CYCLES) begin
@@ -191,7 +191,7 @@ module transform_engine_tb;
       failures++;
     end
 
-    // compare set B with the reference model
+    // compare set B with the model
     read_set_b();
     mismatches = 0;
     for (int word = 0; word < WORDS; word++) begin
