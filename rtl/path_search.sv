@@ -98,6 +98,11 @@ module path_search
   logic [32:0] peak_partial;
   logic [39:0] threshold;
 
+  logic        hit_low;
+  logic        hit_high;
+  logic [9:0]  candidate_index;
+  logic [31:0] candidate_low_power;
+  logic [31:0] candidate_high_power;
   logic        found_low;
   logic [9:0]  first_low_index;
   logic [31:0] first_low_power;
@@ -116,6 +121,7 @@ module path_search
 
   logic        read_pass;
   logic        pass_number;
+  logic        clear;
 
   function automatic logic [9:0] bitrev10(input logic [9:0] index);
     for (int bit_index = 0; bit_index < 10; bit_index++) begin
@@ -228,6 +234,15 @@ module path_search
     end
   end
 
+  // Clear the results one cycle after start, from a register, to keep the start decode off the accumulator paths.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear <= 1'b0;
+    end else begin
+      clear <= (phase == IDLE) && start;
+    end
+  end
+
   // bank requests, set B only
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,11 +348,16 @@ module path_search
       found_high <= 1'b0;
       first_high_index <= '0;
       first_high_power <= '0;
+      hit_low <= 1'b0;
+      hit_high <= 1'b0;
+      candidate_index <= '0;
+      candidate_low_power <= '0;
+      candidate_high_power <= '0;
     end else begin
       pair_valid <= power_valid;
       pair_last <= power_last;
       noise_complete <= 1'b0;
-      if (phase == IDLE && start) begin
+      if (clear) begin
         scan_index <= '0;
         window_offset <= 11'd0 - noise_start;
         window_log2 <= (noise_log2 > 4'd11) ? 4'd11 : noise_log2;
@@ -368,21 +388,28 @@ module path_search
             peak_high_index <= scan_index;
           end
         end else begin
-          if (!found_low && ({8'd0, power_low} > threshold)) begin
-            found_low <= 1'b1;
-            first_low_index <= scan_index;
-            first_low_power <= power_low;
-          end
-          if (!found_high && ({8'd0, power_high} > threshold)) begin
-            found_high <= 1'b1;
-            first_high_index <= scan_index;
-            first_high_power <= power_high;
-          end
+          hit_low <= {8'd0, power_low} > threshold;
+          hit_high <= {8'd0, power_high} > threshold;
+          candidate_index <= scan_index;
+          candidate_low_power <= power_low;
+          candidate_high_power <= power_high;
         end
       end
       if (pair_valid && !pass_number) begin
         noise_sum <= noise_sum + {10'd0, pair_sum};
         noise_complete <= pair_last;
+      end
+      if (pair_valid && pass_number) begin
+        if (!found_low && hit_low) begin
+          found_low <= 1'b1;
+          first_low_index <= candidate_index;
+          first_low_power <= candidate_low_power;
+        end
+        if (!found_high && hit_high) begin
+          found_high <= 1'b1;
+          first_high_index <= candidate_index;
+          first_high_power <= candidate_high_power;
+        end
       end
     end
   end
@@ -401,7 +428,7 @@ module path_search
       peak_product <= '0;
       threshold <= '0;
     end else begin
-      if (phase == IDLE && start) begin
+      if (clear) begin
         peak_power <= '0;
         peak_index <= '0;
         noise <= '0;
@@ -444,7 +471,7 @@ module path_search
       first_found <= 1'b0;
       first_index <= '0;
       first_power <= '0;
-    end else if (phase == IDLE && start) begin
+    end else if (clear) begin
       first_found <= 1'b0;
       first_index <= '0;
       first_power <= '0;
@@ -468,7 +495,7 @@ module path_search
     if (!rst_n) begin
       gather_count <= '0;
       neighbour <= '0;
-    end else if (phase == IDLE && start) begin
+    end else if (clear) begin
       gather_count <= '0;
       neighbour <= '0;
     end else if (data_valid && (phase == NEIGHBOURS || phase == NEIGHBOUR_DRAIN)) begin
