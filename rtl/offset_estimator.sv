@@ -22,7 +22,7 @@ module offset_estimator
   input  logic [7:0][63:0]       mem_rdata
 );
 
-  localparam int PIPE = 8;
+  localparam int PIPE = 10;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -40,6 +40,7 @@ module offset_estimator
   phase_t phase;
   logic [1:0] pair;
   logic second_pass;
+  logic second_beat;
   logic [11:0] first_start;
   logic [11:0] first_end;
   logic [11:0] second_start;
@@ -57,7 +58,7 @@ module offset_estimator
   logic solve_done;
   logic [23:0] solve_angle;
 
-  // per-tone tags along the pipeline
+  // per-tone tags along the pipeline, one tone every second cycle
   logic [PIPE-1:0] tag_valid;
   logic [PIPE-1:0] tag_first;
   logic [PIPE-1:0] tag_last;
@@ -68,40 +69,6 @@ module offset_estimator
 
   assign grid_word = grid[10:1];
 
-  // tones of set A and set B as read
-  logic signed [15:0] a_real;
-  logic signed [15:0] a_imag;
-  logic signed [15:0] b_real;
-  logic signed [15:0] b_imag;
-
-  // b times conj(a)
-  logic signed [31:0] bar_product;
-  logic signed [31:0] bai_product;
-  logic signed [31:0] bir_product;
-  logic signed [31:0] bii_product;
-
-  // Tone product shifted down by 16 bits. Only its real part can reach +32768 (all four
-  // inputs at -32768), so only that part takes 17 bits.
-  logic signed [16:0] q_real;
-  logic signed [15:0] q_imag;
-  logic prior_real_big;
-
-  // accumulate multiplies and their corrections
-  logic signed [15:0] sine;
-  logic signed [15:0] cosine;
-  logic signed [15:0] factor_real;
-  logic signed [15:0] factor_imag;
-  logic signed [32:0] real_by_real;
-  logic signed [32:0] imag_by_imag;
-  logic signed [32:0] imag_by_real;
-  logic signed [32:0] real_by_imag;
-  logic signed [16:0] fix_real_by_real;
-  logic signed [15:0] fix_imag_by_real;
-  logic signed [34:0] term_real;
-  logic signed [34:0] term_imag;
-  logic signed [41:0] sum_real;
-  logic signed [41:0] sum_imag;
-
   // control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,6 +76,7 @@ module offset_estimator
       done <= 1'b0;
       pair <= 2'd0;
       second_pass <= 1'b0;
+      second_beat <= 1'b0;
       meas_valid <= 1'b0;
       solve_start <= 1'b0;
       grid <= 11'd0;
@@ -144,6 +112,7 @@ module offset_estimator
         // skip a pair with fewer than two shared tones
         CHECK: begin
           second_pass <= 1'b0;
+          second_beat <= 1'b0;
           grid <= low[10:0];
           if (high > low) begin
             phase <= PASS;
@@ -153,10 +122,14 @@ module offset_estimator
           end
         end
 
+        // read on the first beat of a tone, step on the second
         PASS: begin
-          grid <= grid + 11'd1;
-          if (grid == high[10:0]) begin
-            phase <= DRAIN;
+          second_beat <= !second_beat;
+          if (second_beat) begin
+            grid <= grid + 11'd1;
+            if (grid == high[10:0]) begin
+              phase <= DRAIN;
+            end
           end
         end
 
@@ -184,6 +157,7 @@ module offset_estimator
           aim_count <= aim_count + 3'd1;
           if (aim_count == 3'd7) begin
             second_pass <= 1'b1;
+            second_beat <= 1'b0;
             grid <= low[10:0];
             phase <= PASS;
           end
@@ -249,6 +223,10 @@ module offset_estimator
   end
 
   // bank reads, word grid/2 of both sets in one cycle
+  logic issue;
+
+  assign issue = (phase == PASS) && !second_beat;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_ce <= 8'd0;
@@ -261,12 +239,12 @@ module offset_estimator
     end else begin
       mem_ce <= 8'd0;
       read_row <= 8'd0;
-      if (phase == PASS) begin
+      if (issue) begin
         mem_ce[{1'b0, bank_of(grid_word)}] <= 1'b1;
         mem_ce[{1'b1, bank_of(grid_word)}] <= 1'b1;
         read_row <= row_of(grid_word);
       end
-      tag_valid <= {tag_valid[PIPE-2:0], phase == PASS};
+      tag_valid <= {tag_valid[PIPE-2:0], issue};
       tag_first <= {tag_first[PIPE-2:0], grid == low[10:0]};
       tag_last <= {tag_last[PIPE-2:0], grid == high[10:0]};
       tag_half <= {tag_half[1:0], grid[0]};
@@ -286,49 +264,60 @@ module offset_estimator
   // take the read words
   logic [63:0] word_a;
   logic [63:0] word_b;
+  logic [31:0] sample_a;
+  logic [31:0] sample_b;
 
   assign word_a = mem_rdata[{1'b0, tag_bank[2]}];
   assign word_b = mem_rdata[{1'b1, tag_bank[2]}];
+  assign sample_a = tag_half[2] ? word_a[63:32] : word_a[31:0];
+  assign sample_b = tag_half[2] ? word_b[63:32] : word_b[31:0];
+
+  // b times conj(a) on two multipliers: br*ar and bi*ai, then bi*ar and br*ai
+  logic signed [15:0] a_real;
+  logic signed [15:0] a_imag;
+  logic signed [15:0] b_first;
+  logic signed [15:0] b_second;
+  logic signed [31:0] tone_product_a;
+  logic signed [31:0] tone_product_b;
 
   always_ff @(posedge clk) begin
-    if (tag_half[2]) begin
-      a_real <= word_a[47:32];
-      a_imag <= word_a[63:48];
-      b_real <= word_b[47:32];
-      b_imag <= word_b[63:48];
-    end else begin
-      a_real <= word_a[15:0];
-      a_imag <= word_a[31:16];
-      b_real <= word_b[15:0];
-      b_imag <= word_b[31:16];
+    if (tag_valid[2]) begin
+      a_real <= sample_a[15:0];
+      a_imag <= sample_a[31:16];
+      b_first <= sample_b[15:0];
+      b_second <= sample_b[31:16];
+    end else if (tag_valid[3]) begin
+      b_first <= b_second;
+      b_second <= b_first;
     end
+    tone_product_a <= b_first * a_real;
+    tone_product_b <= b_second * a_imag;
   end
 
-  // form b times conj(a)
-  always_ff @(posedge clk) begin
-    bar_product <= b_real * a_real;
-    bai_product <= b_imag * a_imag;
-    bir_product <= b_imag * a_real;
-    bii_product <= b_real * a_imag;
-  end
-
+  // Tone product shifted down by 16 bits. Only its real part can reach +32768 (all four
+  // inputs at -32768), so only that part takes 17 bits.
   logic signed [32:0] p_real;
   logic signed [31:0] p_imag;
+  logic signed [16:0] q_real;
 
-  assign p_real = 33'(bar_product) + 33'(bai_product);
-  assign p_imag = bir_product - bii_product;
+  assign p_real = 33'(tone_product_a) + 33'(tone_product_b);
+  assign p_imag = tone_product_a - tone_product_b;
 
   always_ff @(posedge clk) begin
-    q_real <= p_real[32:16];
-    q_imag <= p_imag[31:16];
+    if (tag_valid[4]) begin
+      q_real <= p_real[32:16];
+    end
   end
 
   // step theta by -slope a tone, so that the table output meets the tone product
   always_ff @(posedge clk) begin
-    if (tag_valid[1]) begin
-      theta <= tag_first[1] ? theta_start : theta - meas_slope;
+    if (tag_valid[2]) begin
+      theta <= tag_first[2] ? theta_start : theta - meas_slope;
     end
   end
+
+  logic signed [15:0] sine;
+  logic signed [15:0] cosine;
 
   sincos u_sincos (
     .clk    (clk),
@@ -337,58 +326,73 @@ module offset_estimator
     .cosine (cosine)
   );
 
-  // second operand: the previous tone product, or the rotation
+  // Accumulate on two multipliers: the real term from qr and qi, then the imaginary term
+  // from the same pair swapped. Before the swap, the pair still holds the previous tone's
+  // product as (qi, qr), which is the slope pass's factor.
+  logic signed [16:0] pair_first;
+  logic signed [16:0] pair_second;
+  logic signed [15:0] factor_real;
+  logic signed [15:0] factor_imag;
+  logic prior_big;
+
   always_ff @(posedge clk) begin
-    if (second_pass) begin
-      factor_real <= cosine;
-      factor_imag <= sine;
-    end else begin
-      factor_real <= (q_real == 17'sd32768) ? 16'sd32767 : q_real[15:0];
-      factor_imag <= q_imag;
+    if (tag_valid[5]) begin
+      pair_first <= q_real;
+      pair_second <= 17'($signed(p_imag[31:16]));
+      if (second_pass) begin
+        factor_real <= cosine;
+        factor_imag <= sine;
+      end else begin
+        factor_real <= (pair_second == 17'sd32768) ? 16'sd32767 : pair_second[15:0];
+        factor_imag <= pair_first[15:0];
+      end
+      prior_big <= !second_pass && (pair_second == 17'sd32768);
+    end else if (tag_valid[6]) begin
+      pair_first <= pair_second;
+      pair_second <= pair_first;
     end
-    prior_real_big <= !second_pass && (q_real == 17'sd32768);
   end
 
   // A previous real part of +32768 does not fit the 16-bit factor, so it is taken as 32767
   // and the missing one times the other operand is added back in the next stage.
+  logic signed [32:0] by_factor_real;
+  logic signed [32:0] by_factor_imag;
+  logic signed [16:0] fix;
+  logic signed [34:0] with_fix;
+  logic signed [34:0] term;
+
   always_ff @(posedge clk) begin
-    real_by_real <= q_real * factor_real;
-    imag_by_imag <= q_imag * factor_imag;
-    imag_by_real <= q_imag * factor_real;
-    real_by_imag <= q_real * factor_imag;
-    fix_real_by_real <= prior_real_big ? q_real : 17'sd0;
-    fix_imag_by_real <= prior_real_big ? q_imag : 16'sd0;
+    by_factor_real <= pair_first * factor_real;
+    by_factor_imag <= pair_second * factor_imag;
+    fix <= prior_big ? pair_first : 17'sd0;
   end
 
-  // combine into the complex term
-  logic signed [34:0] full_real_by_real;
-  logic signed [34:0] full_imag_by_imag;
-  logic signed [34:0] full_imag_by_real;
-  logic signed [34:0] full_real_by_imag;
+  assign with_fix = 35'(by_factor_real) + 35'(fix);
 
-  assign full_real_by_real = 35'(real_by_real) + 35'(fix_real_by_real);
-  assign full_imag_by_imag = 35'(imag_by_imag);
-  assign full_imag_by_real = 35'(imag_by_real) + 35'(fix_imag_by_real);
-  assign full_real_by_imag = 35'(real_by_imag);
-
+  // real term from the first product pair, imaginary term from the swapped pair
   always_ff @(posedge clk) begin
-    if (second_pass) begin
-      term_real <= full_real_by_real - full_imag_by_imag;
-      term_imag <= full_imag_by_real + full_real_by_imag;
+    if (second_pass == tag_valid[7]) begin
+      term <= with_fix - 35'(by_factor_imag);
     end else begin
-      term_real <= full_real_by_real + full_imag_by_imag;
-      term_imag <= full_imag_by_real - full_real_by_imag;
+      term <= with_fix + 35'(by_factor_imag);
     end
   end
 
   // accumulate; the slope pass starts at the second tone
+  logic signed [41:0] sum_real;
+  logic signed [41:0] sum_imag;
+
   always_ff @(posedge clk) begin
     if (phase == CHECK || phase == AIM) begin
       sum_real <= 42'sd0;
       sum_imag <= 42'sd0;
-    end else if (tag_valid[PIPE-1] && (second_pass || !tag_first[PIPE-1])) begin
-      sum_real <= sum_real + 42'(term_real);
-      sum_imag <= sum_imag + 42'(term_imag);
+    end else begin
+      if (tag_valid[8] && (second_pass || !tag_first[8])) begin
+        sum_real <= sum_real + 42'(term);
+      end
+      if (tag_valid[9] && (second_pass || !tag_first[9])) begin
+        sum_imag <= sum_imag + 42'(term);
+      end
     end
   end
 
