@@ -210,6 +210,31 @@ module transform_engine_tb;
     end
   endtask
 
+  // Reset in mid-transform must leave every bank request low, and the next run must be clean.
+  task automatic abort_transform();
+    @(negedge clk);
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    repeat (EXPECTED_CYCLES / 3) @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    if (bank_ce !== 8'd0 || bank_we !== 8'd0 || done !== 1'b0 || transform_cycles !== 16'd0) begin
+      $error("reset in mid-transform left ce %b, we %b, done %b, cycles %0d", bank_ce, bank_we, done, transform_cycles);
+      failures++;
+    end
+    for (int cycle = 0; cycle < 3 * WORDS; cycle++) begin
+      @(negedge clk);
+      if (bank_ce !== 8'd0 || done !== 1'b0) begin
+        $error("bank requests %b or done %b, %0d cycles after reset in mid-transform", bank_ce, done, cycle + 1);
+        failures++;
+        break;
+      end
+    end
+    $display("reset in mid-transform: bank requests low, transform stopped");
+  endtask
+
   initial begin
     if (!$value$plusargs("dir=%s", directory)) begin
       directory = "build/unit_transform/vectors";
@@ -223,6 +248,7 @@ module transform_engine_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
+    abort_transform();
     for (int number = 0; number < cases; number++) begin
       run_case(number);
     end
