@@ -52,11 +52,18 @@ def occasion(engine, rng, name, option):
         tdata, tid, last = beats[5]
         beats[5] = (tdata, (tid + 1) % 4, last)
     words = engine.run_occasion(config, beats)
+
+    # reset the core in the transform, which drops the occasion and clears the model's state
+    reset_flag = 0
+    if option == "reset":
+        engine.reset()
+        words = []
+        reset_flag = 1 << 64
     lines = [len(config_writes(config))]
     lines += [address << 32 | data for address, data in config_writes(config)]
     lines += [len(beats)]
     lines += [int(last) << 35 | tid << 33 | tdata for tdata, tid, last in beats]
-    lines += [len(words)]
+    lines += [reset_flag | len(words)]
     lines += [int(last) << 64 | word for word, last in words]
     return lines
 
@@ -64,7 +71,7 @@ def occasion(engine, rng, name, option):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output")
-    parser.add_argument("occasions", nargs="+", help="plan names; a trailing :noir sends the report alone, :badhop fails the ingest")
+    parser.add_argument("occasions", nargs="+", help="plan names; a trailing :noir sends the report alone, :badhop fails the ingest, :reset resets the core in the transform")
     parser.add_argument("--seed", type=int, default=5)
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)

@@ -43,7 +43,7 @@ for ready in 100 60 15; do
 done
 
 echo "== whole-engine smoke vectors"
-python3 tb/unit/top/make_smoke.py "$work/smoke.hex" one_hop two_hops four_hops:noir two_hops:badhop four_hops
+python3 tb/unit/top/make_smoke.py "$work/smoke.hex" one_hop two_hops four_hops:noir two_hops:badhop four_hops:reset two_hops four_hops
 echo "== building smoke_tb"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet -Irtl \
   --top-module smoke_tb -Mdir "$work/smoke_tb" rtl/prs_pkg.sv $(ls rtl/*.sv | grep -v prs_pkg.sv) \

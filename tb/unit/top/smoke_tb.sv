@@ -192,6 +192,32 @@ module smoke_tb;
     m_axis_tready = 1'b1;
   endtask
 
+  // Reset the core halfway through the transform and check that the occasion leaves nothing behind.
+  task automatic reset_in_transform(input int occasion);
+    logic [31:0] value;
+    while (!dut.transform_active) @(negedge clk_core);
+    repeat (2000) @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (20) @(negedge clk_core);
+    if (s_axis_tready || m_axis_tvalid) begin
+      $error("occasion %0d: stream handshakes active in core reset", occasion);
+      errors++;
+    end
+    ahb_read(ADDR_STATUS, value);
+    if (value[1:0] != 2'b10) begin
+      $error("occasion %0d: STATUS %08h in core reset", occasion, value);
+      errors++;
+    end
+    rst_core_n = 1'b1;
+    repeat (200) @(negedge clk_core);
+    ahb_read(ADDR_EVENT, value);
+    if (value[0] || irq) begin
+      $error("occasion %0d: DONE or irq after a dropped occasion", occasion);
+      errors++;
+    end
+    $display("occasion %0d: core reset in the transform at cycle %0d, no output", occasion, core_cycle);
+  endtask
+
   task automatic run_occasion(input int occasion);
     int writes;
     int beats;
@@ -199,6 +225,7 @@ module smoke_tb;
     int words;
     int word_line;
     int status_errors;
+    bit reset_core;
     logic [31:0] status;
     logic [31:0] report_half;
 
@@ -223,7 +250,8 @@ module smoke_tb;
     beats = int'(vector[line]);
     beat_line = line + 1;
     line = beat_line + beats;
-    words = int'(vector[line]);
+    words = int'(vector[line][31:0]);
+    reset_core = vector[line][64];
     word_line = line + 1;
     line = word_line + words;
 
@@ -233,8 +261,14 @@ module smoke_tb;
         send_beats(beat_line, beats);
         ahb_write(ADDR_CTRL, 32'd2);
       end
-      take_words(occasion, word_line, words);
+      if (!reset_core) begin
+        take_words(occasion, word_line, words);
+      end
     join
+    if (reset_core) begin
+      reset_in_transform(occasion);
+      return;
+    end
     $display("occasion %0d: %0d beats in, %0d words out, %0d mismatches so far", occasion, beats, words, errors);
 
     // check the report copy in the registers
