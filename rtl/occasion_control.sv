@@ -46,7 +46,7 @@ module occasion_control
 
   step_t step;
 
-  // step sequence
+  // step through the occasion
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= IDLE;
@@ -131,7 +131,7 @@ module occasion_control
     end
   end
 
-  // clock gate enables
+  // enable the step clocks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ingest_active <= 1'b0;

@@ -66,19 +66,23 @@ module output_stream
   logic [63:0] skid_data;
   logic        final_accepted;
 
-  // issue decision
+  // decide each issue
   assign word_count = ir_enable ? 11'd1032 : 11'd8;
   assign issue = active && (issue_count != word_count) && (reserved < 4'(DEPTH));
   assign ir_index = 10'(issue_count - 11'd8);
+
+  // Word j takes tap 2j from position bitrev11(2j), which lies below 1024, and tap 2j + 1 from 1024 above
+  // it, so it reads word w = bitrev11(2j) / 2 and word w + 512, which always lie in different banks.
   for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_word
     assign low_word[bit_index] = ir_index[8 - bit_index];
   end
   assign low_word[9] = 1'b0;
   assign high_word = {1'b1, low_word[8:0]};
+
   assign push = (fifo_count != 4'd0) && !skid_valid;
   assign final_accepted = m_axis_tvalid && m_axis_tready && m_axis_tlast;
 
-  // sequence
+  // track the occasion output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -101,7 +105,7 @@ module output_stream
     end
   end
 
-  // bank requests and read tags
+  // request bank reads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_ce <= '0;
@@ -127,6 +131,7 @@ module output_stream
     end
   end
 
+  // tag each issue
   always_ff @(posedge clk) begin
     issue_report <= issue_count < 11'd8;
     issue_report_index <= issue_count[2:0];
@@ -138,6 +143,7 @@ module output_stream
   assign mem_we = '0;
   assign mem_wdata = '0;
 
+  // follow the reads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
@@ -187,7 +193,7 @@ module output_stream
     end
   end
 
-  // word buffer
+  // buffer the words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -211,7 +217,7 @@ module output_stream
     end
   end
 
-  // output register and skid buffer
+  // drive the stream through a skid buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;

@@ -42,7 +42,7 @@ module path_search
 
   phase_t phase;
 
-  // request flop, bank input register, bank
+  // tag stages for the input register and bank
   localparam int READ_STAGES = 2;
 
   logic [9:0]  issue_count;
@@ -123,6 +123,7 @@ module path_search
   logic        pass_number;
   logic        clear;
 
+  // Reading word bitrev10(t) gives taps t and t + 1024 together, since tap n lies at position bitrev11(n).
   function automatic logic [9:0] bitrev10(input logic [9:0] index);
     for (int bit_index = 0; bit_index < 10; bit_index++) begin
       bitrev10[bit_index] = index[9 - bit_index];
@@ -132,6 +133,7 @@ module path_search
   logic [10:0] fetch_tap;
   logic [10:0] fetch_position;
 
+  // pick the next neighbour
   always_comb begin
     case (fetch_count)
       2'd0: fetch_tap = first_index - 11'd1;
@@ -144,7 +146,7 @@ module path_search
 
   assign read_pass = (phase == PEAK_PASS) || (phase == FIRST_PASS);
 
-  // sequence and read issue
+  // sequence the passes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
@@ -243,7 +245,7 @@ module path_search
     end
   end
 
-  // bank requests, set B only
+  // request set B rows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_ce <= '0;
@@ -268,7 +270,7 @@ module path_search
   assign mem_we = '0;
   assign mem_wdata = '0;
 
-  // read tags
+  // follow the reads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
@@ -302,7 +304,7 @@ module path_search
     end
   end
 
-  // tap powers
+  // compute tap powers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
@@ -326,7 +328,7 @@ module path_search
     power_high <= {1'b0, square_high_i} + {1'b0, square_high_q};
   end
 
-  // peak, noise window and first path
+  // track peak, noise and first path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_index <= '0;
@@ -418,7 +420,7 @@ module path_search
   assign noise_partial = {1'b0, noise_product[47:16]} + (noise_product[0] ? {1'b0, noise} : 33'd0);
   assign peak_partial = {1'b0, peak_product[47:16]} + (peak_product[0] ? {1'b0, peak_power} : 33'd0);
 
-  // noise floor and thresholds
+  // form noise and thresholds
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peak_power <= '0;
@@ -465,7 +467,7 @@ module path_search
     end
   end
 
-  // first path selection
+  // select the first path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_found <= 1'b0;
@@ -490,7 +492,7 @@ module path_search
     end
   end
 
-  // neighbour taps
+  // gather neighbour taps
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gather_count <= '0;
@@ -507,7 +509,7 @@ module path_search
     end
   end
 
-  // status and occasion
+  // hold status and occasion
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status <= '0;

@@ -38,7 +38,7 @@ module prs_engine
   output logic [11:0] scan_out
 );
 
-  // resets
+  // synchronize the resets
   logic core_rst_n;
   logic fab_rst_n;
   logic core_in_reset;
@@ -54,7 +54,7 @@ module prs_engine
     fab_rst_n <= rst_fab_n;
   end
 
-  // register file and crossings
+  // connect the registers and crossings
   logic             enable;
   logic [2:0]       hop_count;
   logic [3:0][10:0] hop_start;
@@ -159,7 +159,7 @@ module prs_engine
     .overrun      (overrun)
   );
 
-  // occasion sequence
+  // sequence the occasion
   logic       start_ingest;
   logic       start_estimate;
   logic       start_derive;
@@ -217,7 +217,7 @@ module prs_engine
     .occasion_number   (occasion_number)
   );
 
-  // step clock gates, open while the core is in reset
+  // gate the step clocks, open in core reset
   logic ingest_clk;
   logic estimate_clk;
   logic derotate_clk;
@@ -275,7 +275,7 @@ module prs_engine
     .gated_clk   (network_clk)
   );
 
-  // bank request bundles
+  // collect the bank requests
   logic [7:0]       ingest_mem_ce;
   logic [7:0]       ingest_mem_we;
   logic [7:0][7:0]  ingest_mem_addr;
@@ -312,7 +312,7 @@ module prs_engine
   assign unit_addr = ingest_mem_addr | estimate_mem_addr | derotate_mem_addr | search_mem_addr | output_mem_addr;
   assign unit_wdata = ingest_mem_wdata | estimate_mem_wdata | derotate_mem_wdata | search_mem_wdata | output_mem_wdata;
 
-  // ingest
+  // take in the tones
   tone_ingest u_ingest (
     .clk           (ingest_clk),
     .rst_n         (core_rst_n),
@@ -335,7 +335,7 @@ module prs_engine
     .mem_rdata     (bank_rdata)
   );
 
-  // estimate and calibration
+  // estimate and calibrate
   logic                  meas_valid;
   logic                  meas_ready;
   logic [1:0]            meas_pair;
@@ -388,7 +388,7 @@ module prs_engine
     .hop_slope    (hop_slope)
   );
 
-  // derotate
+  // derotate the hops
   derotator u_derotator (
     .clk        (derotate_clk),
     .rst_n      (core_rst_n),
@@ -406,7 +406,7 @@ module prs_engine
     .mem_rdata  (bank_rdata)
   );
 
-  // transform and bank network
+  // transform through the bank network
   logic [15:0] transform_cycles;
 
   transform_engine #(
@@ -429,7 +429,7 @@ module prs_engine
     .bank_rdata       (bank_rdata)
   );
 
-  // search
+  // search for the first path
   path_search u_search (
     .clk              (search_clk),
     .rst_n            (core_rst_n),
@@ -454,7 +454,7 @@ module prs_engine
     .mem_rdata        (bank_rdata)
   );
 
-  // output, the report alone after a failed ingest
+  // send the report and response
   logic send_response;
 
   assign send_response = cfg_ir_enable && !ingest_failed;
@@ -477,7 +477,7 @@ module prs_engine
     .mem_rdata     (bank_rdata)
   );
 
-  // banks: 0 to 3 set A, 4 to 7 set B
+  // place banks 0 to 3 (set A) and 4 to 7 (set B)
   bank_ram u_bank0 (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
