@@ -43,7 +43,7 @@ module cal_loop
   logic signed [23:0] phase_step;
   logic signed [23:0] slope_step;
 
-  // serial multiplier, one bit of the 12-bit signed multiplier a cycle
+  // multiply serially, one bit of the 12-bit signed multiplier a cycle
   logic [23:0] multiplicand;
   logic [11:0] multiplier;
   logic [23:0] product;
@@ -52,7 +52,7 @@ module cal_loop
 
   assign partial = multiplier[0] ? multiplicand : 24'd0;
 
-  // loop errors, shifted by the gain
+  // form the loop errors
   logic signed [23:0] phase_error;
   logic signed [23:0] slope_error;
 
@@ -92,7 +92,7 @@ module cal_loop
           end
         end
 
-        // slope times the centre shift
+        // multiply the slope by the centre shift
         REFERENCE: begin
           if (bit_index == 4'(LAST_BIT)) begin
             phase <= MOVE;
@@ -114,7 +114,7 @@ module cal_loop
           phase <= IDLE;
         end
 
-        // slope times the centre, for the phase at grid index 0
+        // multiply the slope by the centre, for the phase at grid index 0
         DERIVE: begin
           if (bit_index == 4'(LAST_BIT)) begin
             phase <= SUM;
@@ -140,7 +140,7 @@ module cal_loop
     end
   end
 
-  // datapath
+  // run the datapath
   always_ff @(posedge clk) begin
     case (phase)
       IDLE: begin
@@ -182,7 +182,7 @@ module cal_loop
       end
     endcase
 
-    // first derive operands
+    // load the first derive operands
     if (phase == IDLE && !(meas_valid && meas_ready)) begin
       multiplicand <= state_slope[0];
       multiplier <= {1'b0, state_center[0]};

@@ -27,7 +27,7 @@ module cordic_vector
   logic [23:0] vector_z;
   logic [4:0] step;
 
-  // arctangent of 2^-i, 2^24 to a turn, rounded
+  // look up atan(2^-i), 2^24 to a turn, rounded
   function automatic logic [23:0] arctangent(input logic [4:0] index);
     case (index)
       5'd0: arctangent = 24'd2097152;
@@ -56,7 +56,7 @@ module cordic_vector
     endcase
   endfunction
 
-  // range and zero checks on the scaled input
+  // check the scaled input for range and zero
   logic x_fits;
   logic y_fits;
   logic input_zero;
@@ -65,7 +65,7 @@ module cordic_vector
   assign y_fits = (&scaled_y[41:22]) | ~(|scaled_y[41:22]);
   assign input_zero = ~(|scaled_x) & ~(|scaled_y);
 
-  // one micro-rotation
+  // shift for one micro-rotation
   logic signed [25:0] shifted_x;
   logic signed [25:0] shifted_y;
   logic [23:0] step_angle;
@@ -117,7 +117,7 @@ module cordic_vector
     end
   end
 
-  // datapath
+  // run the datapath
   always_ff @(posedge clk) begin
     if (phase == IDLE && start) begin
       scaled_x <= x;

@@ -18,7 +18,7 @@ module derotator
   input  logic [7:0][63:0]       mem_rdata
 );
 
-  // sample modes
+  // name the sample modes
   localparam logic [1:0] MODE_ZERO = 2'd0;
   localparam logic [1:0] MODE_KEEP = 2'd1;
   localparam logic [1:0] MODE_TURN = 2'd2;
@@ -27,7 +27,7 @@ module derotator
   logic [10:0] index;
   logic [3:0][11:0] hop_end;
 
-  // hop ends, static while the step runs
+  // register the hop ends, static while the step runs
   always_ff @(posedge clk) begin
     for (int hop = 0; hop < 4; hop++) begin
       hop_end[hop] <= {1'b0, hop_start[hop]} + {2'b0, hop_length[hop]} - 12'd1;
@@ -50,7 +50,7 @@ module derotator
     end
   end
 
-  // owner of each index: the lowest covering hop
+  // find the owner of each index, the lowest covering hop
   logic [3:0] covers;
   logic [1:0] owner;
 
@@ -69,7 +69,7 @@ module derotator
     end
   end
 
-  // stage 1: owner and per-hop phase PHI[h] + S[h] * index
+  // stage 1: register the owner and step each hop's phase PHI[h] + S[h] * index
   logic stage1_valid;
   logic [10:0] stage1_index;
   logic [1:0] stage1_mode;
@@ -96,7 +96,7 @@ module derotator
     end
   end
 
-  // stage 2: angle of the owner
+  // stage 2: take the owner's angle
   logic stage2_valid;
   logic [10:0] stage2_index;
   logic [1:0] stage2_mode;
@@ -123,7 +123,7 @@ module derotator
     .cosine (cosine)
   );
 
-  // stages 3 and 4 wait for the table
+  // stages 3 and 4: wait for the table
   logic stage3_valid;
   logic stage4_valid;
   logic [10:0] stage3_index;
@@ -167,7 +167,7 @@ module derotator
     end
   end
 
-  // stage 5: the sample's half of the word, and the table output held one cycle
+  // stage 5: pick the sample's half of the word and hold the table output
   logic stage5_valid;
   logic [10:0] stage5_index;
   logic [1:0] stage5_mode;
@@ -190,7 +190,7 @@ module derotator
     held_cosine <= cosine;
   end
 
-  // stage 6: products
+  // stage 6: multiply
   logic stage6_valid;
   logic [10:0] stage6_index;
   logic [1:0] stage6_mode;
@@ -215,7 +215,7 @@ module derotator
     imag_by_cosine <= sample_imag * held_cosine;
   end
 
-  // stage 7: sums
+  // stage 7: add
   logic stage7_valid;
   logic [10:0] stage7_index;
   logic [1:0] stage7_mode;
@@ -253,7 +253,7 @@ module derotator
     end
   endfunction
 
-  // output sample, held for the low half
+  // select the output sample and hold the low half
   logic [31:0] result;
   logic [31:0] low_result;
 
@@ -271,7 +271,7 @@ module derotator
     end
   end
 
-  // set B write of each word at its odd index
+  // write each set B word at its odd index
   logic [9:0] write_word;
   logic [7:0] read_row;
   logic [7:0] write_row;

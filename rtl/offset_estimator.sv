@@ -58,7 +58,7 @@ module offset_estimator
   logic solve_done;
   logic [23:0] solve_angle;
 
-  // per-tone tags along the pipeline, one tone every second cycle
+  // carry per-tone tags along the pipeline, one tone every second cycle
   logic [PIPE-1:0] tag_valid;
   logic [PIPE-1:0] tag_first;
   logic [PIPE-1:0] tag_last;
@@ -69,7 +69,7 @@ module offset_estimator
 
   assign grid_word = grid[10:1];
 
-  // control
+  // sequence the pairs and passes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
@@ -152,7 +152,7 @@ module offset_estimator
           end
         end
 
-        // theta at the low end, slope times (centre - low)
+        // form theta at the low end, slope times (centre - low)
         AIM: begin
           aim_count <= aim_count + 3'd1;
           if (aim_count == 3'd7) begin
@@ -178,7 +178,7 @@ module offset_estimator
     end
   end
 
-  // pair ends and shared range
+  // find the pair's ends and shared range
   always_ff @(posedge clk) begin
     if (phase == ENDS) begin
       first_start <= {1'b0, hop_start[pair]};
@@ -196,7 +196,7 @@ module offset_estimator
     end
   end
 
-  // serial multiply for the first theta of the phase pass
+  // multiply serially for the first theta of the phase pass
   always_ff @(posedge clk) begin
     if (phase == SOLVE) begin
       aim_multiplicand <= solve_angle;
@@ -211,7 +211,7 @@ module offset_estimator
     end
   end
 
-  // angles from the CORDIC
+  // keep the angles from the CORDIC
   always_ff @(posedge clk) begin
     if (phase == SOLVE && solve_done) begin
       if (second_pass) begin
@@ -222,7 +222,7 @@ module offset_estimator
     end
   end
 
-  // bank reads, word grid/2 of both sets in one cycle
+  // read word grid/2 of both sets in one cycle
   logic issue;
 
   assign issue = (phase == PASS) && !second_beat;
@@ -272,7 +272,7 @@ module offset_estimator
   assign sample_a = tag_half[2] ? word_a[63:32] : word_a[31:0];
   assign sample_b = tag_half[2] ? word_b[63:32] : word_b[31:0];
 
-  // b times conj(a) on two multipliers: br*ar and bi*ai, then bi*ar and br*ai
+  // multiply b by conj(a) on two multipliers: br*ar and bi*ai, then bi*ar and br*ai
   logic signed [15:0] a_real;
   logic signed [15:0] a_imag;
   logic signed [15:0] b_first;
@@ -369,7 +369,7 @@ module offset_estimator
 
   assign with_fix = 35'(by_factor_real) + 35'(fix);
 
-  // real term from the first product pair, imaginary term from the swapped pair
+  // add the real term from the first product pair, the imaginary term from the swapped pair
   always_ff @(posedge clk) begin
     if (second_pass == tag_valid[7]) begin
       term <= with_fix - 35'(by_factor_imag);
@@ -378,7 +378,7 @@ module offset_estimator
     end
   end
 
-  // accumulate; the slope pass starts at the second tone
+  // accumulate from the second tone in the slope pass, from the first in the phase pass
   logic signed [41:0] sum_real;
   logic signed [41:0] sum_imag;
 

@@ -28,14 +28,14 @@ module tone_ingest
   logic [3:0][11:0] copy_low;
   logic [3:0][11:0] copy_high;
 
-  // plan values, static while the step runs
+  // register the plan values, static while the step runs
   always_ff @(posedge clk) begin
     last_hop <= 2'(hop_count - 3'd1);
     for (int hop = 0; hop < 4; hop++) begin
       hop_end[hop] <= {1'b0, hop_start[hop]} + {2'b0, hop_length[hop]} - 12'd1;
     end
 
-    // shared tones of each hop with the hop below, empty for hop 0
+    // find each hop's shared tones with the hop below, none for hop 0
     copy_low[0] <= 12'hFFF;
     copy_high[0] <= 12'd0;
     for (int hop = 1; hop < 4; hop++) begin
@@ -44,13 +44,13 @@ module tone_ingest
     end
   end
 
-  // step control
+  // track the step
   logic running;
   logic [1:0] settle;
   logic closing;
   logic port_open;
 
-  // skid buffer at the stream port
+  // hold beats in a skid buffer at the stream port
   logic main_valid;
   logic [31:0] main_data;
   logic [1:0] main_tid;
@@ -112,7 +112,7 @@ module tone_ingest
     end
   end
 
-  // beat position
+  // track the beat position
   logic [1:0] hop;
   logic [10:0] grid;
   logic [10:0] grid_next;
@@ -121,18 +121,18 @@ module tone_ingest
   logic [11:0] high_copy;
   logic discarding;
 
-  // read-modify-write of a lone half word
+  // merge a lone half word by read-modify-write
   logic [1:0] merge_stage;
   logic merge_half;
   logic [2:0] merge_bank;
   logic [7:0] merge_row;
   logic [31:0] merge_sample;
 
-  // low half waiting for its partner
+  // hold a low half for its partner
   logic hold_valid;
   logic [31:0] hold_sample;
 
-  // beat decisions
+  // judge and place the beat
   logic hop_bad;
   logic length_bad;
   logic ending;
@@ -230,7 +230,7 @@ module tone_ingest
     end
   end
 
-  // grid position of the next beat
+  // step to the next beat's grid index
   logic [1:0] hop_after;
 
   assign hop_after = hop + 2'd1;
@@ -257,7 +257,7 @@ module tone_ingest
     end
   end
 
-  // write data and row
+  // form the write data and row
   logic [7:0] row;
   logic [63:0] data;
   logic [63:0] merged;

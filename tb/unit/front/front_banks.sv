@@ -17,7 +17,7 @@ module front_banks (
   event load_request;
   event dump_request;
 
-  // bank input registers, as in the bank network
+  // register the bank inputs, as the bank network does
   always_ff @(posedge clk) begin
     ce_q <= ce;
     we_q <= we;

@@ -49,7 +49,7 @@ module tb_cordic_vector;
       @(negedge clk);
       start = 1'b0;
 
-      // inputs change while the unit runs, as they may in the estimator
+      // change the inputs while the unit runs, as the estimator may
       x = ~x;
       y = ~y;
       latency = 1;

@@ -61,7 +61,7 @@ module tb_derotator;
     $finish;
   end
 
-  // reads only from set A, writes only to set B, idle outside the step
+  // check reads from set A only, writes to set B only, and an idle bundle outside the step
   always @(posedge clk) begin
     if (rst_n) begin
       if ((mem_we[3:0] != 4'd0) || ((mem_ce[7:4] & ~mem_we[7:4]) != 4'd0)) begin

@@ -98,7 +98,7 @@ module tb_offset_estimator;
     $finish;
   end
 
-  // measurements as the loop takes them
+  // compare measurements as the loop takes them
   always @(posedge clk) begin
     if (rst_n && meas_valid && meas_ready) begin
       if ({6'd0, meas_pair, meas_phase, meas_slope, 5'd0, meas_center} !== measures[measured]) begin
@@ -110,7 +110,7 @@ module tb_offset_estimator;
     end
   end
 
-  // the bank bundle is idle outside the step and never writes
+  // check that the bank bundle never writes and is idle outside the step
   always @(posedge clk) begin
     if (rst_n && (mem_we != 8'd0 || (!busy && (mem_ce != 8'd0 || mem_addr != '0)))) begin
       $display("  bank bundle not idle: ce %02h we %02h", mem_ce, mem_we);

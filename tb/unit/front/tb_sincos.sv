@@ -20,7 +20,7 @@ module tb_sincos;
     .cosine (cosine)
   );
 
-  // new angle every cycle, result checked exactly two edges later
+  // drive a new angle every cycle and check each result exactly two edges later
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) folder = "build/unit_front";
     $readmemh({folder, "/sincos_angle.hex"}, angles);

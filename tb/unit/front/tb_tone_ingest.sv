@@ -76,7 +76,7 @@ module tb_tone_ingest;
     $finish;
   end
 
-  // stream source: the beats of every occasion back to back, with random gaps
+  // send the beats of every occasion back to back, with random gaps
   bit taken = 1'b0;
 
   always @(posedge clk) begin
@@ -103,7 +103,7 @@ module tb_tone_ingest;
     end
   end
 
-  // the bank bundle is idle outside the step
+  // check that the bank bundle and tready are idle outside the step
   always @(posedge clk) begin
     if (rst_n && !busy && (mem_ce != 8'd0 || mem_addr != '0 || mem_wdata != '0 || s_axis_tready)) begin
       $display("  bank bundle or tready not idle outside the step");
@@ -141,7 +141,7 @@ module tb_tone_ingest;
       busy = 1'b0;
       repeat (4) @(negedge clk);
 
-      // outcome, beat count and, for a clean stream, every bank word
+      // check the outcome, the beat count and, for a clean stream, every bank word
       if (failed !== config_words[11][0] || (failed && fail_status !== config_words[12][3:0])) begin
         $display("  case %0d: failed %0d status %0d, expected %0d %0d", index, failed, fail_status, config_words[11][0], config_words[12]);
         errors++;
