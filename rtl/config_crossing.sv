@@ -40,7 +40,7 @@ module config_crossing (
 
   sync_cell u_core_reset_sync (
     .clk(clk_fab),
-    .rst_n(fab_rst_n),
+    .rst_n(1'b1),
     .d(core_rst_n),
     .q(core_running_fab)
   );
@@ -90,7 +90,7 @@ module config_crossing (
 
   sync_cell u_fab_reset_sync (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(1'b1),
     .d(fab_rst_n),
     .q(fab_running_core)
   );

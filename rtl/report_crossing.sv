@@ -20,7 +20,7 @@ module report_crossing (
 
   sync_cell u_fab_reset_sync (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(1'b1),
     .d(fab_rst_n),
     .q(fab_running_core)
   );
@@ -54,7 +54,20 @@ module report_crossing (
     end
   end
 
-  assign report_idle = !report_request & !report_pending & !ack_core;
+  // A reset can drop the request after the fabric has sampled it, so the fabric may still
+  // capture the held report up to about 8.3 ns later. Stay busy for 15 cycles after any
+  // reset, by which time such a capture has started and its acknowledge is visible here.
+  logic [3:0] settle_count;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_side_rst_n) begin
+      settle_count <= 4'd15;
+    end else if (settle_count != 4'd0) begin
+      settle_count <= settle_count - 4'd1;
+    end
+  end
+
+  assign report_idle = settle_count == 4'd0 & !report_request & !report_pending & !ack_core;
 
   // synchronize the core side into the fabric
   logic core_running_fab;
@@ -62,7 +75,7 @@ module report_crossing (
 
   sync_cell u_core_reset_sync (
     .clk(clk_fab),
-    .rst_n(fab_rst_n),
+    .rst_n(1'b1),
     .d(core_rst_n),
     .q(core_running_fab)
   );
