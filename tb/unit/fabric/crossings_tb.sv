@@ -507,6 +507,9 @@ module crossings_tb;
   // bring both domains out of reset with a plan loaded
   task automatic start_up();
     #5000;
+    check(!$isunknown({ahb_hreadyout, ahb_hresp, ahb_hrdata, irq, enable, status_idle, core_in_reset, capture,
+                       overrun, done_flag, run_enable, report_idle, core_config, fab_config}),
+          "every output known in reset");
     rst_core_n = 1'b1;
     @(posedge clk_fab);
     #10;
