@@ -35,6 +35,13 @@ module cal_loop
   phase_t phase;
   logic derive_pending;
   logic [1:0] pair;
+
+  // clamp pair numbers to the three loops so that no read lands past the arrays
+  logic [1:0] meas_index;
+  logic [1:0] pair_index;
+
+  assign meas_index = (meas_pair == 2'd3) ? 2'd2 : meas_pair;
+  assign pair_index = (pair == 2'd3) ? 2'd2 : pair;
   logic [23:0] target_phase;
   logic [23:0] target_slope;
   logic [10:0] target_center;
@@ -83,7 +90,7 @@ module cal_loop
           if (meas_valid && meas_ready) begin
             meas_ready <= 1'b0;
             pair <= meas_pair;
-            phase <= (meas_center != state_center[meas_pair]) ? REFERENCE : ERROR;
+            phase <= (meas_center != state_center[meas_index]) ? REFERENCE : ERROR;
           end else if (derive_pending || derive_start) begin
             meas_ready <= 1'b0;
             derive_pending <= 1'b0;
@@ -108,9 +115,9 @@ module cal_loop
         end
 
         APPLY: begin
-          state_phase[pair] <= work_phase + phase_step;
-          state_slope[pair] <= work_slope + slope_step;
-          state_center[pair] <= target_center;
+          state_phase[pair_index] <= work_phase + phase_step;
+          state_slope[pair_index] <= work_slope + slope_step;
+          state_center[pair_index] <= target_center;
           phase <= IDLE;
         end
 
@@ -122,8 +129,8 @@ module cal_loop
         end
 
         SUM: begin
-          hop_phase[pair + 2'd1] <= hop_phase[pair] + state_phase[pair] - product;
-          hop_slope[pair + 2'd1] <= hop_slope[pair] + state_slope[pair];
+          hop_phase[pair + 2'd1] <= hop_phase[pair] + state_phase[pair_index] - product;
+          hop_slope[pair + 2'd1] <= hop_slope[pair] + state_slope[pair_index];
           pair <= pair + 2'd1;
           if (pair == 2'd2) begin
             derive_done <= 1'b1;
@@ -147,10 +154,10 @@ module cal_loop
         target_phase <= meas_phase;
         target_slope <= meas_slope;
         target_center <= meas_center;
-        work_phase <= state_phase[meas_pair];
-        work_slope <= state_slope[meas_pair];
-        multiplicand <= state_slope[meas_pair];
-        multiplier <= {1'b0, meas_center} - {1'b0, state_center[meas_pair]};
+        work_phase <= state_phase[meas_index];
+        work_slope <= state_slope[meas_index];
+        multiplicand <= state_slope[meas_index];
+        multiplier <= {1'b0, meas_center} - {1'b0, state_center[meas_index]};
         product <= 24'd0;
         bit_index <= 4'd0;
       end

@@ -75,6 +75,10 @@ module derotator
   logic [1:0] stage1_mode;
   logic [1:0] stage1_owner;
   logic [3:1][23:0] accumulated;
+  logic [1:0] rotated_owner;
+
+  // hop 0 passes unrotated, so its angle only needs to stay inside the array
+  assign rotated_owner = (stage1_owner == 2'd0) ? 2'd1 : stage1_owner;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,7 +114,7 @@ module derotator
     end
     stage2_index <= stage1_index;
     stage2_mode <= stage1_mode;
-    theta <= -accumulated[stage1_owner];
+    theta <= -accumulated[rotated_owner];
   end
 
   logic signed [15:0] sine;
