@@ -18,7 +18,7 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-.PHONY: all synth floorplan place repair detail picture check-place check-floorplan equiv early ci-flow clean FORCE
+.PHONY: all synth floorplan place repair detail picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: detail
 
 # Run a stage into its log, and show the end of the log if it fails
@@ -110,7 +110,10 @@ check-place: $(RESULT_DIR)/scan_stitch.odb
 	$(call run_stage,check_shift,CHECK_SDC=$(SHIFT_SDC_FILE) $(PNR) scripts/check_constraints.tcl)
 
 check-floorplan: $(RESULT_DIR)/scan_stitch.odb
-	$(call run_stage,check_floorplan,$(PNR) scripts/check_floorplan.tcl)
+	$(call run_stage,check_floorplan,CHECK_DB=$(RESULT_DIR)/scan_stitch.odb CHECK_LEGAL=0 $(PNR) scripts/check_floorplan.tcl)
+
+check-placed: $(RESULT_DIR)/detail_place.odb
+	$(call run_stage,check_placed,CHECK_DB=$(RESULT_DIR)/detail_place.odb CHECK_LEGAL=1 $(PNR) scripts/check_floorplan.tcl)
 
 early: $(RESULT_DIR)/scan_stitch.odb
 	@echo "flow: early sign-off on $(RESULT_DIR)/scan_stitch.def"

@@ -93,6 +93,15 @@ foreach first $boxes {
     }
 }
 
+# Keep cells out of the bank halos
+# Rows there are cut too, but global placement would still spread cells over them.
+set halo [expr {round($::env(MACRO_ROWS_HALO) * $dbu)}]
+dict for {index inst} $banks {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
 # Place the pins on the south edge
 # Each group is spread at one pitch; the clocks and resets take the middle at a wider pitch.
 set groups {}
@@ -129,19 +138,20 @@ proc snap_to_track {x} {
     expr {$::track_offset + $::track * round(($x - $::track_offset) / $::track)}
 }
 set pin_size [list 0.024 0.4]
+set pin_y [expr {[lindex $pin_size 1] / 2}]
 set x [expr {$centre - $centre_half - $pitch * [llength [dict get $groups west]]}]
 foreach name [dict get $groups west] {
-    place_pin -pin_name $name -layer $::env(PIN_LAYER) -location [list [snap_to_track $x] 0] -pin_size $pin_size
+    place_pin -pin_name $name -layer $::env(PIN_LAYER) -location [list [snap_to_track $x] $pin_y] -pin_size $pin_size
     set x [expr {$x + $pitch}]
 }
 set x [expr {$centre - $centre_half + $centre_pitch / 2}]
 foreach name [dict get $groups centre] {
-    place_pin -pin_name $name -layer $::env(PIN_LAYER) -location [list [snap_to_track $x] 0] -pin_size $pin_size
+    place_pin -pin_name $name -layer $::env(PIN_LAYER) -location [list [snap_to_track $x] $pin_y] -pin_size $pin_size
     set x [expr {$x + $centre_pitch}]
 }
 set x [expr {$centre + $centre_half + $pitch}]
 foreach name [dict get $groups east] {
-    place_pin -pin_name $name -layer $::env(PIN_LAYER) -location [list [snap_to_track $x] 0] -pin_size $pin_size
+    place_pin -pin_name $name -layer $::env(PIN_LAYER) -location [list [snap_to_track $x] $pin_y] -pin_size $pin_size
     set x [expr {$x + $pitch}]
 }
 puts [format "floorplan: %d pins on %s at %.3f um, clocks and resets at %.3f um" \
