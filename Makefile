@@ -100,7 +100,7 @@ detail: $(RESULT_DIR)/detail_place.odb
 # Layout picture of the placed design
 export PICTURE_DEF ?= $(RESULT_DIR)/detail_place.def
 export PICTURE_FILE ?= $(RESULT_DIR)/placed.png
-export PICTURE_RESOLUTION ?= 0.3
+export PICTURE_RESOLUTION ?= 0.2
 picture: $(RESULT_DIR)/detail_place.odb
 	$(call run_stage,picture,$(VIEW) flow/picture.tcl)
 

@@ -222,6 +222,25 @@ proc clock_root {iterm} {
     }
     return ""
 }
+# Follow a net through buffers and inverters to the pins that it reaches
+proc reached {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend found $term
+            }
+        }
+    }
+    return $found
+}
 set seen {}
 set sizes {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
@@ -229,9 +248,10 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set clock [expr {$chain == $::env(SCAN_FAB_CHAIN) ? "clk_fab" : "clk_core"}]
     set length 0
     set last ""
+    set loads [reached $net]
     while 1 {
         set next ""
-        foreach term [$net getITerms] {
+        foreach term $loads {
             if {[[$term getMTerm] getName] eq "SI"} { set next [$term getInst] }
         }
         if {$next eq ""} break
@@ -240,18 +260,26 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         if {[clock_root [$next findITerm CLK]] ne $clock} { fault "chain $chain holds [$next getName], not clocked by $clock" }
         incr length
         set last $next
-        set net [[$next findITerm QN] getNet]
+        set loads [reached [[$next findITerm QN] getNet]]
     }
     lappend sizes $length
     if {$last eq ""} { fault "chain $chain is empty"; continue }
     if {[string match *first_stage* [$last getName]]} { fault "chain $chain ends on a synchronizer's first stage" }
     set ends 0
-    foreach term [$net getITerms] {
+    foreach term $loads {
         set gate [$term getInst]
         if {![string match AND2* [[$gate getMaster] getName]]} continue
         set other [expr {[[$term getMTerm] getName] eq "A" ? "B" : "A"}]
-        set port ""
-        foreach bterm [[[$gate findITerm Y] getNet] getBTerms] { set port [$bterm getName] }
+        set net [[$gate findITerm Y] getNet]
+        while {![llength [$net getBTerms]]} {
+            set buffer ""
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [regexp {^BUF} [[[$load getInst] getMaster] getName]]} { set buffer [$load getInst] }
+            }
+            if {$buffer eq ""} break
+            set net [[$buffer findITerm Y] getNet]
+        }
+        set port [lindex [lmap bterm [$net getBTerms] { $bterm getName }] 0]
         if {[clock_root [$gate findITerm $other]] eq "scan_en" && $port eq "scan_out\[$chain\]"} { set ends 1 }
     }
     if {!$ends} { fault "chain $chain does not end in scan_out\[$chain\] through an AND with scan_en" }
@@ -259,11 +287,16 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 set core_sizes [lrange $sizes 0 end-1]
 if {[tcl::mathfunc::max {*}$core_sizes] - [tcl::mathfunc::min {*}$core_sizes] > 1} { fault "clk_core chains are not balanced: $core_sizes" }
 set flops 0
+set missing 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     incr flops
-    if {![dict exists $seen $inst]} { fault "[$inst getName] is on no chain" }
+    if {![dict exists $seen $inst]} {
+        if {$missing < 5} { fault "[$inst getName] is on no chain" }
+        incr missing
+    }
 }
+if {$missing > 5} { fault "$missing scan flops in all are on no chain" }
 puts "check: $flops scan flops on chains of $sizes"
 
 # Report
