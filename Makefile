@@ -18,7 +18,7 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-.PHONY: all synth floorplan place repair detail picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
+.PHONY: all synth cells floorplan place repair detail picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: detail
 
 # Run a stage into its log, and show the end of the log if it fails
@@ -103,6 +103,11 @@ export PICTURE_FILE ?= $(RESULT_DIR)/placed.png
 export PICTURE_RESOLUTION ?= 0.2
 picture: $(RESULT_DIR)/detail_place.odb
 	$(call run_stage,picture,$(VIEW) flow/picture.tcl)
+
+# Cells of the synthesized netlist by unit
+cells: $(NETLIST)
+	$(call run_stage,unit_cells,$(PNR) scripts/unit_cells.tcl)
+	@grep -A40 "^unit" $(LOG_DIR)/unit_cells.log
 
 # Checks of the placed design
 check-place: $(RESULT_DIR)/scan_stitch.odb

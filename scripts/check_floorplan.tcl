@@ -44,6 +44,20 @@ foreach inst [$block getInsts] {
 puts [format "check: core %.2f x %.2f um, starting utilization %.1f%%, placed %.1f%%" \
     $core_width $core_height $start [expr {100 * $placed_area / ($core_width * $core_height)}]]
 
+# Check the threshold mix
+# SLVT cells may make up at most 32% of the standard cells, for the standby budget.
+set standard 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+    incr standard
+    if {[string match *_75t_SL $name]} { incr slvt }
+}
+set share [expr {100.0 * $slvt / $standard}]
+if {$share > 32} { fault [format "SLVT cells are %.1f%% of %d" $share $standard] }
+puts [format "check: SLVT cells %.1f%% of %d" $share $standard]
+
 # Check the banks
 # Each bank's side, orientation and pin edge follow the plan; macros abut or stand a channel apart.
 set expected {0 {west MY} 1 {west MY} 2 {north MY} 3 {north R0} 4 {north MY} 5 {north R0} 6 {east R0} 7 {east R0}}

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
     set unit [expr {[dict exists $owner $inst] ? [dict get $owner $inst] : "top"}]
     set master [$inst getMaster]
     dict incr counts "$unit cells"
-    if {[$master isSequential]} { dict incr counts "$unit registers" }
+    if {[$master isSequential]} { dict incr counts "$unit sequential" }
     if {[string match *_75t_SL [$master getName]]} { dict incr counts "$unit slvt" }
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     dict set counts "$unit area" [expr {[expr {[dict exists $counts "$unit area"] ? [dict get $counts "$unit area"] : 0}] + $area}]
@@ -61,10 +61,10 @@ proc count {unit what} {
     expr {[dict exists $::counts "$unit $what"] ? [dict get $::counts "$unit $what"] : 0}
 }
 set units [lsort -unique [lmap key [dict keys $counts] { lindex $key 0 }]]
-puts [format "%-22s %8s %10s %10s %6s" unit cells registers area_um2 slvt]
-foreach what {cells registers area slvt} { set total($what) 0 }
+puts [format "%-22s %8s %10s %10s %6s" unit cells sequential area_um2 slvt]
+foreach what {cells sequential area slvt} { set total($what) 0 }
 foreach unit $units {
-    puts [format "%-22s %8d %10d %10.1f %6d" $unit [count $unit cells] [count $unit registers] [count $unit area] [count $unit slvt]]
-    foreach what {cells registers area slvt} { set total($what) [expr {$total($what) + [count $unit $what]}] }
+    puts [format "%-22s %8d %10d %10.1f %6d" $unit [count $unit cells] [count $unit sequential] [count $unit area] [count $unit slvt]]
+    foreach what {cells sequential area slvt} { set total($what) [expr {$total($what) + [count $unit $what]}] }
 }
-puts [format "%-22s %8d %10d %10.1f %6d" total $total(cells) $total(registers) $total(area) $total(slvt)]
+puts [format "%-22s %8d %10d %10.1f %6d" total $total(cells) $total(sequential) $total(area) $total(slvt)]
