@@ -4,7 +4,6 @@ source flow/libraries.tcl
 read_db $::env(RESULT_DIR)/place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
 # Find the clock port behind a pin, through buffers, inverters and clock gates
 proc clock_root {iterm} {
