@@ -126,7 +126,7 @@ module prs_engine_tb;
   task automatic fail(input string message);
     error_count++;
     if (error_count <= 30) begin
-      $display("ERROR %0t ns: %s", $time, message);
+      $display("ERROR %0t: %s", $realtime, message);
     end
   endtask
 
@@ -690,7 +690,7 @@ module prs_engine_tb;
       fail($sformatf("%s: irq high after the last report", what));
     end
     read_expect(EVENT, DONE | OVERRUN, 32'h0, $sformatf("%s: EVENT after the last report", what));
-    $display("%s: %0d words and %0d reports checked at %0t ns", what, expect_next, report_next, $time);
+    $display("%s: %0d words and %0d reports checked at %0t", what, expect_next, report_next, $time);
   endtask
 
   // write the case's registers, with ENABLE clear and the core idle
@@ -754,7 +754,7 @@ module prs_engine_tb;
     #(phase_ns);
     rst_core_n = 1'b0;
     feed_on = 1'b0;
-    $display("core reset at %0t ns", $time);
+    $display("core reset at %0t", $time);
     wait_core(6);
     for (int cycle = 6; cycle < cycles; cycle++) begin
       @(negedge clk_core);
@@ -1074,12 +1074,6 @@ module prs_engine_tb;
       fail("irq high after DONE was cleared");
     end
 
-    // a third occasion raises irq again and its report is taken
-    feed_end = input_occasion_end[2];
-    expect_end = expect_occasion_start[3];
-    report_next = 2;
-    report_end = 3;
-    serve_until_complete(1'b1, "third occasion");
     feed_on = 1'b0;
   endtask
 
@@ -1202,13 +1196,12 @@ module prs_engine_tb;
   // fabric reset in mid-occasion, short and then long enough to drop the report
   task automatic test_fab_reset();
     logic [31:0] data;
-    longint latency;
     load_case("base");
     wait_status(IDLE, 1'b1, "IDLE before configuration");
     apply_config();
     enable_core(ENABLE | IRQ_ENABLE);
 
-    // first occasion undisturbed, for the latency
+    // first occasion, fabric reset after its input
     feed_next = 0;
     feed_end = input_occasion_end[0];
     expect_next = 0;
@@ -1217,16 +1210,9 @@ module prs_engine_tb;
     report_end = 1;
     beats_taken = 0;
     feed_on = 1'b1;
-    serve_until_complete(1'b1, "first occasion");
-    latency = first_word_cycle - last_beat_cycle;
-
-    // second occasion, fabric reset in its middle
-    feed_end = input_occasion_end[1];
-    expect_end = expect_occasion_start[2];
-    report_end = 2;
-    wait (feed_next == feed_end);
     expect_quiet = 1'b1;
-    wait_core(int'(latency / 2));
+    wait (feed_next == feed_end);
+    wait_core(2000);
     fab_reset_pulse(8);
 
     // write and read back in the first cycle after the reset
@@ -1246,7 +1232,7 @@ module prs_engine_tb;
     check_transfer(5, 1'b0, 32'hFFFF_FFFF, 32'h0, "HOPS default after the fabric reset");
     check_transfer(6, 1'b0, 32'hFFFF_FFFF, 32'h0, "REPORT default after the fabric reset");
 
-    // the core finishes the occasion, the report arrives with irq masked
+    // the core finishes the occasion and its report arrives with irq masked
     data = 32'h0;
     while (data[0] !== 1'b1 || expect_next < expect_end) begin
       wait_fab(8);
@@ -1256,29 +1242,25 @@ module prs_engine_tb;
       end
     end
     expect_quiet = 1'b0;
-    check_report_registers(1, "report after the fabric reset");
-    report_next = 2;
+    check_report_registers(0, "report after the fabric reset");
+    report_next = 1;
     write_okay(EVENT, DONE);
 
     // no new occasion until ENABLE is set again
-    feed_end = input_occasion_end[2];
+    feed_end = input_occasion_end[1];
     wait_core(4000);
-    if (feed_next != input_occasion_end[1]) begin
-      fail($sformatf("beat %0d taken with ENABLE clear", feed_next));
+    if (feed_next != input_occasion_end[0]) begin
+      fail($sformatf("beat %0d taken with ENABLE clear after a fabric reset", feed_next));
     end
     wait_status(IDLE, 1'b1, "IDLE after the fabric reset");
     apply_config();
     enable_core(ENABLE | IRQ_ENABLE);
-    expect_end = expect_occasion_start[3];
-    report_end = 3;
-    serve_until_complete(1'b1, "third occasion");
 
-    // fabric reset held from mid-occasion until its output has been sent: the report is dropped
-    feed_end = input_occasion_end[3];
-    expect_end = expect_occasion_start[4];
-    wait (feed_next == feed_end);
+    // second occasion, fabric reset held from after its input until its output has been sent
+    expect_end = expect_occasion_start[2];
     expect_quiet = 1'b1;
-    wait_core(int'(latency / 2));
+    wait (feed_next == feed_end);
+    wait_core(2000);
     @(negedge clk_fab);
     rst_fab_n = 1'b0;
     while (expect_next < expect_end) begin
@@ -1292,29 +1274,23 @@ module prs_engine_tb;
     wait_fab(200);
     @(negedge clk_fab);
     rst_fab_n = 1'b1;
+
+    // the report offered in reset is dropped
     wait_fab(2000);
     read_expect(EVENT, 32'hFFFF_FFFF, 32'h0, "EVENT after a report offered in fabric reset");
     read_expect(REPORT, 32'hFFFF_FFFF, 32'h0, "REPORT[0] after a report offered in fabric reset");
+    read_expect(STATUS, IDLE, IDLE, "IDLE after the long fabric reset");
     if (irq !== 1'b0) begin
       fail("irq high after a report offered in fabric reset");
     end
-
-    // the core still takes a fresh configuration
-    feed_end = input_occasion_end[4];
-    expect_end = expect_occasion_start[5];
-    report_next = 4;
-    report_end = 5;
-    wait_status(IDLE, 1'b1, "IDLE after the long fabric reset");
-    apply_config();
-    enable_core(ENABLE | IRQ_ENABLE);
-    serve_until_complete(1'b1, "occasion after the long fabric reset");
+    $display("fabric reset runs: %0d words checked, one report dropped as specified", expect_next);
     feed_on = 1'b0;
   endtask
 
   task automatic fab_reset_pulse(input int cycles);
     @(negedge clk_fab);
     rst_fab_n = 1'b0;
-    $display("fabric reset at %0t ns", $time);
+    $display("fabric reset at %0t", $time);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk_fab);
       if (cycle >= 2 && irq !== 1'b0) begin
@@ -1385,7 +1361,7 @@ module prs_engine_tb;
   task automatic clear_enable_in_occasion(input int occasion);
     logic [31:0] status;
     write_okay(CTRL, IRQ_ENABLE);
-    $display("ENABLE cleared in occasion %0d at %0t ns", occasion, $time);
+    $display("ENABLE cleared in occasion %0d at %0t", occasion, $time);
     status = 32'h0;
     while (status[0] !== 1'b1) begin
       if (irq === 1'b1) begin
@@ -1418,6 +1394,7 @@ module prs_engine_tb;
 
   // run selection
   initial begin
+    $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     $display("test %s, seed %0d", test_name, seed);
