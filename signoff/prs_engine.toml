@@ -8,3 +8,63 @@ name = "fakeram_256x64"
 # Activity for power from the sustained workload run
 [power]
 workload = "test=workload"
+
+# Layout files and modes
+[files]
+synth = "build/prs_engine/synth/prs_engine.v"
+def = "build/prs_engine/final.def"
+gds = "build/prs_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prs_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prs_engine_shift.sdc"]
+
+# Scan, added after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the twelve chains and the scan_en gates on scan_out are added after the floorplan; the RTL ties scan_out low"
+
+# The specification budgets the scan ports in shift mode only; in functional mode they get the stream budget,
+# so that the first flop of each chain is timed there too.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.325]
+output_ns = [0.0, 0.325]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.config_request", "u_config_crossing.config_ack", "u_config_crossing.core_idle", "u_report_crossing.report_request", "u_report_crossing.report_ack"]
+reason = "request, acknowledge and idle levels of the two handshakes, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.first_stage"]
+modes = ["func"]
+reason = "the core reset is asynchronous at the pin and enters the core through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n", "u_core_reset.second_stage"]
+reason = "each domain's reset reaches the other through a two-stage sync_cell in both crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hop_count", "u_regs.hop_start", "u_regs.hop_length", "u_regs.gain", "u_regs.noise_start", "u_regs.noise_log2", "u_regs.k_noise", "u_regs.k_peak", "u_regs.ir_enable"]
+reason = "configuration fields are held by the bus's ERROR rule while a request is open and copied three core cycles after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cal_loop.state_center", "u_cal_loop.state_phase", "u_cal_loop.state_slope", "u_ingest.failed", "u_search.first_index", "u_search.first_power", "u_search.neighbour", "u_search.noise", "u_search.occasion", "u_search.peak_index", "u_search.peak_power", "u_search.status", "u_transform.u_control.transform_cycles"]
+to = ["u_regs.report"]
+reason = "report fields are held from the core's request until the acknowledge returns, and the fabric copies them on the capture pulse from the synchronized request"
