@@ -18,7 +18,7 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-.PHONY: all synth cells floorplan place repair detail picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
+.PHONY: all synth cells floorplan place repair detail cts check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: detail
 
 # Run a stage into its log, and show the end of the log if it fails
@@ -97,6 +97,18 @@ $(RESULT_DIR)/detail_place.odb: $(RESULT_DIR)/detail_place.key
 
 detail: $(RESULT_DIR)/detail_place.odb
 
+# Clock trees, port budgets from the tree, setup and hold repair
+$(RESULT_DIR)/cts.key: $(RESULT_DIR)/detail_place.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/detail_place.def flow/cts.tcl flow/corners.tcl $(SDC_FILE) $(COMMON_SDC_FILE) \
+		"CTS_BUFFERS=$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+		HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+		BANK_GATE_CELL=$(BANK_GATE_CELL) BANK_TRIM_BUFFER=$(BANK_TRIM_BUFFER) THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
+
+$(RESULT_DIR)/cts.odb: $(RESULT_DIR)/cts.key
+	$(call run_stage,cts,$(PNR) flow/cts.tcl)
+
+cts: $(RESULT_DIR)/cts.odb
+
 # Layout picture of the placed design
 export PICTURE_DEF ?= $(RESULT_DIR)/detail_place.def
 export PICTURE_FILE ?= $(RESULT_DIR)/placed.png
@@ -119,6 +131,12 @@ check-floorplan: $(RESULT_DIR)/scan_stitch.odb
 
 check-placed: $(RESULT_DIR)/detail_place.odb
 	$(call run_stage,check_placed,CHECK_DB=$(RESULT_DIR)/detail_place.odb CHECK_LEGAL=1 $(PNR) scripts/check_floorplan.tcl)
+
+# Skew, insertion delay and the bank clock offset at both corners
+CHECK_MAX_SKEW ?= 60
+check-clocks: $(RESULT_DIR)/cts.odb
+	$(call run_stage,check_clocks,CHECK_DB=$(RESULT_DIR)/cts.odb CHECK_MAX_SKEW=$(CHECK_MAX_SKEW) $(PNR) scripts/check_clocks.tcl)
+	@grep "^check:" $(LOG_DIR)/check_clocks.log
 
 early: $(RESULT_DIR)/scan_stitch.odb
 	@echo "flow: early sign-off on $(RESULT_DIR)/scan_stitch.def"

@@ -32,3 +32,13 @@ export PLACE_DENSITY = 0.62
 # Scan
 export SCAN_CHAINS = 12
 export SCAN_FAB_CHAIN = 11
+
+# Clock trees
+# Clock wires are priced on M5 and the tree is built of LVT buffers, which keep insertion short.
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_MAX_SKEW = 20
+export HOLD_SLACK_MARGIN = 10
+export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+export BANK_GATE_CELL = ICGx4_ASAP7_75t_L
+export BANK_TRIM_BUFFER = BUFx4_ASAP7_75t_L
