@@ -34,7 +34,7 @@ module prs_engine_tb;
   // waits, in core cycles unless named otherwise
   localparam int QUIET_LIMIT = 60000;
   localparam int IDLE_LIMIT_FAB = 40000;
-  localparam real WATCHDOG_NS = 2.0e6;
+  localparam real WATCHDOG_NS = 6.0e5;
 
   // clocks
   real core_period_ns = 0.8138;
@@ -181,24 +181,11 @@ module prs_engine_tb;
   int hop_count;
   string case_name;
 
-  function automatic bit case_exists(input string name);
-    int handle;
-    handle = $fopen({"tests/cases/", name, "/expect.hex"}, "r");
-    if (handle == 0) begin
-      return 1'b0;
-    end
-    $fclose(handle);
-    return 1'b1;
-  endfunction
-
   task automatic load_case(input string name);
     string folder;
     int input_occasions;
     folder = {"tests/cases/", name, "/"};
     case_name = name;
-    if (!case_exists(name)) begin
-      abort_run({"missing case ", folder});
-    end
 
     // mark unused entries so the ends can be found
     for (int index = 0; index < INPUT_DEPTH; index++) begin
@@ -835,9 +822,6 @@ module prs_engine_tb;
     string names [$];
     names = '{"hops1", "hops2", "hops3", "hops3b", "hops4", "offset12", "wrap"};
     foreach (names[index]) begin
-      if (names[index] == "hops3b" && !case_exists("hops3b")) begin
-        continue;
-      end
       if (index > 0) begin
         next_case_from_reset();
       end
@@ -959,9 +943,18 @@ module prs_engine_tb;
     invalid_plan("hop count 5", 5, '{0, 100, 200, 300}, '{100, 100, 100, 100});
     invalid_plan("length 0", 2, '{0, 100, 0, 0}, '{100, 0, 0, 0});
     invalid_plan("length 513", 1, '{0, 0, 0, 0}, '{513, 0, 0, 0});
-    invalid_plan("past the grid", 2, '{0, 1600, 0, 0}, '{512, 449, 0, 0});
+    invalid_plan("hop 0 past the grid", 1, '{1537, 0, 0, 0}, '{512, 0, 0, 0});
+    invalid_plan("hop 1 past the grid", 2, '{0, 1600, 0, 0}, '{512, 449, 0, 0});
+    invalid_plan("hop 2 past the grid", 3, '{0, 500, 1537, 0}, '{512, 512, 512, 0});
+    invalid_plan("hop 3 past the grid", 4, '{0, 500, 1000, 2047}, '{512, 512, 512, 2});
+    invalid_plan("hops 0 and 2 share tone 511", 3, '{0, 400, 511, 0}, '{512, 200, 100, 0});
+    invalid_plan("hops 0 and 3 share tone 100", 4, '{100, 600, 1100, 0}, '{400, 400, 400, 101});
     invalid_plan("hops 1 and 3 overlap", 4, '{0, 500, 1000, 900}, '{512, 512, 512, 50});
-    valid_plan("last tone on 2047", 2, '{0, 1536, 0, 0}, '{512, 512, 0, 0});
+    valid_plan("hop 0 on the last tone", 1, '{1536, 0, 0, 0}, '{512, 0, 0, 0});
+    valid_plan("hop 1 on the last tone", 2, '{0, 1536, 0, 0}, '{512, 512, 0, 0});
+    valid_plan("hop 2 on the last tone", 3, '{1024, 1200, 1536, 0}, '{512, 400, 512, 0});
+    valid_plan("four hops that abut", 4, '{0, 512, 1024, 1536}, '{512, 512, 512, 512});
+    valid_plan("hop 3 after hop 1 ends", 4, '{0, 400, 800, 912}, '{512, 512, 512, 512});
 
     // configuration of the case, then ENABLE and a configuration write back to back
     load_case("base");
