@@ -14,3 +14,6 @@ VIEW = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS
 # Equivalence
 REFERENCE = gatesyn ref
 EQUIV = eqcheck --config
+
+# Routing stages, on more threads
+PNR_ROUTE = laypnr -no_init -no_splash -threads $(ROUTE_THREADS) -exit
