@@ -44,6 +44,8 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
 # Place the banks flush with the core edge
 # The north edge is taken down to the macro grid, which leaves the banks at most 48 nm below the core edge.
 # West and east columns stand at the north end; banks 0 and 1 are mirrored so their pins face east.
+# The lower bank of each column stands two macro grid steps below the upper one. A bank's lowest pin lies 48 nm
+# above its edge, and wide metal such as the other bank's obstruction needs 72 nm.
 # The north row holds two pairs whose pin edges face a channel that opens south, and the pairs abut back to back.
 set bank_width 16.72
 set bank_height 42.0
@@ -54,16 +56,18 @@ set top [expr {$margin + $core_height}]
 set pair_width [expr {2 * $bank_width + $channel}]
 set macro_grid 0.048
 set north [expr {$macro_grid * floor(($top - $bank_height) / $macro_grid)}]
+set stack_gap [expr {2 * $macro_grid}]
+set south [expr {$north - $bank_height - $stack_gap}]
 set row_start [expr {$site_width * round(($margin + $core_width / 2 - $pair_width) / $site_width)}]
 set places [dict create \
     0 [list $left $north MY] \
-    1 [list $left [expr {$north - $bank_height}] MY] \
+    1 [list $left $south MY] \
     2 [list $row_start $north MY] \
     3 [list [expr {$row_start + $bank_width + $channel}] $north R0] \
     4 [list [expr {$row_start + $pair_width}] $north MY] \
     5 [list [expr {$row_start + $pair_width + $bank_width + $channel}] $north R0] \
     6 [list [expr {$right - $bank_width}] $north R0] \
-    7 [list [expr {$right - $bank_width}] [expr {$north - $bank_height}] R0]]
+    7 [list [expr {$right - $bank_width}] $south R0]]
 dict for {index place} $places {
     lassign $place x y orientation
     set inst [dict get $banks $index]
@@ -72,7 +76,7 @@ dict for {index place} $places {
 }
 
 # Check the gaps between banks
-# Rows narrower than 14 um get no taps, so banks either abut or stand 20 um apart.
+# Rows narrower than 14 um get no taps, so banks either stand 20 um apart or so close that the halos leave no row.
 set boxes {}
 dict for {index inst} $banks {
     set box [$inst getBBox]
@@ -87,7 +91,7 @@ foreach first $boxes {
         set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
         set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
         set gap [expr {max($gap_x, $gap_y)}]
-        if {$gap > 0.01 && $gap < $channel - 0.01} {
+        if {$gap > 0.15 && $gap < $channel - 0.01} {
             error "floorplan: banks $a and $b stand [format %.2f $gap] um apart"
         }
     }
