@@ -18,8 +18,8 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-.PHONY: all synth cells floorplan place repair detail cts check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
-all: detail
+.PHONY: all synth cells floorplan place repair detail cts global-route detail-route final gds picture-routed bump-sources check-clocks-final signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
+all: gds
 
 # Run a stage into its log, and show the end of the log if it fails
 define run_stage
@@ -102,7 +102,7 @@ $(RESULT_DIR)/cts.key: $(RESULT_DIR)/detail_place.odb FORCE
 	@scripts/content_key $@ $(RESULT_DIR)/detail_place.def flow/cts.tcl flow/corners.tcl $(SDC_FILE) $(COMMON_SDC_FILE) \
 		"CTS_BUFFERS=$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
 		HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
-		BANK_GATE_CELL=$(BANK_GATE_CELL) BANK_TRIM_BUFFER=$(BANK_TRIM_BUFFER) THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
+		BANK_GATE_CELL=$(BANK_GATE_CELL) "BANK_TRIM_BUFFERS=$(BANK_TRIM_BUFFERS)" THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
 
 $(RESULT_DIR)/cts.odb: $(RESULT_DIR)/cts.key
 	$(call run_stage,cts,$(PNR) flow/cts.tcl)
@@ -132,11 +132,68 @@ check-floorplan: $(RESULT_DIR)/scan_stitch.odb
 check-placed: $(RESULT_DIR)/detail_place.odb
 	$(call run_stage,check_placed,CHECK_DB=$(RESULT_DIR)/detail_place.odb CHECK_LEGAL=1 $(PNR) scripts/check_floorplan.tcl)
 
+# Global routing, with repair on the routes
+$(RESULT_DIR)/global_route.key: $(RESULT_DIR)/cts.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/cts.def flow/global_route.tcl flow/corners.tcl $(SDC_FILE) $(COMMON_SDC_FILE) \
+		ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+		ROUTING=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) ROUTE_THREADS=$(ROUTE_THREADS) "PNR=$(PNR_VERSION)"
+
+$(RESULT_DIR)/global_route.odb: $(RESULT_DIR)/global_route.key
+	$(call run_stage,global_route,$(PNR_ROUTE) flow/global_route.tcl)
+
+global-route: $(RESULT_DIR)/global_route.odb
+
+# Detailed routing and fill
+$(RESULT_DIR)/detail_route.key: $(RESULT_DIR)/global_route.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/global_route.guide flow/detail_route.tcl flow/corners.tcl \
+		"FILL_CELLS=$(FILL_CELLS)" ROUTING=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) ROUTE_THREADS=$(ROUTE_THREADS) "PNR=$(PNR_VERSION)"
+
+$(RESULT_DIR)/detail_route.odb: $(RESULT_DIR)/detail_route.key
+	$(call run_stage,detail_route,$(PNR_ROUTE) flow/detail_route.tcl)
+
+detail-route: $(RESULT_DIR)/detail_route.odb
+
+# Final views, extraction and reports
+$(RESULT_DIR)/final.key: $(RESULT_DIR)/detail_route.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/detail_route.def flow/final.tcl flow/corners.tcl $(SDC_FILE) $(COMMON_SDC_FILE) \
+		ROUTE_THREADS=$(ROUTE_THREADS) "PNR=$(PNR_VERSION)"
+
+$(RESULT_DIR)/final.def: $(RESULT_DIR)/final.key
+	$(call run_stage,final,$(PNR_ROUTE) flow/final.tcl)
+
+final: $(RESULT_DIR)/final.def
+
+# GDS of the final layout, merged with the kit's cells
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.def flow/merge_gds.py
+	$(call run_stage,merge_gds,$(PYTHON) flow/merge_gds.py $(RESULT_DIR)/final.def $@)
+
+gds: $(RESULT_DIR)/final.gds
+
+# Layout picture of the routed design
+picture-routed: $(RESULT_DIR)/final.def
+	$(call run_stage,picture_routed,PICTURE_DEF=$(RESULT_DIR)/final.def PICTURE_FILE=$(RESULT_DIR)/routed.png \
+		PICTURE_RESOLUTION=0.25 $(VIEW) flow/picture.tcl)
+
+# Supply sources of the IR check, at the assumed bumps
+bump-sources: $(RESULT_DIR)/final.def
+	@$(PYTHON) scripts/bump_sources.py $(RESULT_DIR)/final.def
+
 # Skew, insertion delay and the bank clock offset at both corners
 CHECK_MAX_SKEW ?= 60
 check-clocks: $(RESULT_DIR)/cts.odb
 	$(call run_stage,check_clocks,CHECK_DB=$(RESULT_DIR)/cts.odb CHECK_MAX_SKEW=$(CHECK_MAX_SKEW) $(PNR) scripts/check_clocks.tcl)
 	@grep "^check:" $(LOG_DIR)/check_clocks.log
+
+check-clocks-final: $(RESULT_DIR)/final.def
+	$(call run_stage,check_clocks_final,CHECK_DB=$(RESULT_DIR)/final.odb CHECK_SPEF=$(RESULT_DIR)/final.spef \
+		CHECK_MAX_SKEW=$(CHECK_MAX_SKEW) $(PNR) scripts/check_clocks.tcl)
+	@grep "^check:" $(LOG_DIR)/check_clocks_final.log
+
+# Whole sign-off of the final layout, after the project's own checks
+signoff: $(RESULT_DIR)/final.gds
+	@$(MAKE) --no-print-directory check-place check-floorplan check-placed check-clocks-final
+	signoff run signoff/$(DESIGN_NAME).toml
 
 early: $(RESULT_DIR)/scan_stitch.odb
 	@echo "flow: early sign-off on $(RESULT_DIR)/scan_stitch.def"

@@ -41,4 +41,11 @@ export CTS_MAX_SKEW = 20
 export HOLD_SLACK_MARGIN = 10
 export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 export BANK_GATE_CELL = ICGx4_ASAP7_75t_L
-export BANK_TRIM_BUFFER = BUFx4_ASAP7_75t_L
+export BANK_TRIM_BUFFERS = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R
+
+# Routing
+export ROUTING_ADJUSTMENT = 0.25
+export ROUTE_THREADS = 12
+# Each threshold has its own fill, since a gap takes the implant of the cells beside it.
+export FILL_CELLS = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+	DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

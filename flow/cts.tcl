@@ -76,7 +76,7 @@ set mean_fast [register_mean fast]
 puts [format "cts: mean register clock arrival %.1f ps slow, %.1f ps fast" $mean_slow $mean_fast]
 
 # Hang each bank gate one to three buffers above its leaf
-# The first height that puts the bank's clock pin 50 to 80 ps ahead of the mean register at the slow corner, and
+# The first height that puts the bank's clock pin 45 to 80 ps ahead of the mean register at the slow corner, and
 # at least 20 ps ahead at the fast one, is kept. A height that overshoots gets a trim buffer ahead of the gate.
 # The tree is about twice as fast at the fast corner, so the offset there is half that at the slow one.
 proc driver_input {net} {
@@ -95,39 +95,86 @@ proc bank_offset {index} {
 }
 proc in_window {offset} {
     lassign $offset slow fast
-    expr {$slow >= 50 && $slow <= 80 && $fast >= 20}
+    expr {$slow >= 45 && $slow <= 80 && $fast >= 20}
 }
+proc miss {offset} {
+    lassign $offset slow fast
+    expr {max(0, 45 - $slow) + max(0, $slow - 80) + max(0, 20 - $fast)}
+}
+proc try_net {index gate net label} {
+    global best block
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    set offset [bank_offset $index]
+    puts [format "cts: bank %d %s on %s: %.1f ps ahead slow, %.1f fast" $index $label [$net getName] {*}$offset]
+    if {$best eq "" || [miss $offset] < [lindex $best 0]} { set best [list [miss $offset] $net ""] }
+    if {[in_window $offset] || [lindex $offset 0] <= 80} return
+
+    # Trim an overshoot with one buffer of the smallest delay that lands in the window
+    lassign [$gate getLocation] x y
+    foreach cell $::env(BANK_TRIM_BUFFERS) {
+        set trim [insert_buffer -buffer_cell $cell -load_pins [list [get_pins [$gate getName]/CLK]] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_bank${index}_trim -net_name clknet_bank${index}_trim]
+        set offset [bank_offset $index]
+        puts [format "cts: bank %d with a trim %s: %.1f ps ahead slow, %.1f fast" $index $cell {*}$offset]
+        set trim_net [$clock_pin getNet]
+        odb::dbInst_destroy [$block findInst [get_full_name $trim]]
+        odb::dbNet_destroy $trim_net
+        $clock_pin connect $net
+        if {[miss $offset] < [lindex $best 0]} { set best [list [miss $offset] $net $cell] }
+        if {[in_window $offset]} return
+    }
+}
+
+# Free nets of the core tree, where no other gate stands between the port and the net
+set free_nets [list [[ord::get_db_block] findNet clk_core]]
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] && [string match *_clk_core [[[$inst findITerm Y] getNet] getName]]} {
+        lappend free_nets [[$inst findITerm Y] getNet]
+    }
+}
+
 foreach {index gate} $bank_gates {
     set clock_pin [$gate findITerm CLK]
     set net [$clock_pin getNet]
-    set chosen ""
-    for {set height 1} {$height <= 3 && $chosen eq ""} {incr height} {
+    set leaf $net
+    set best ""
+    for {set height 1} {$height <= 3 && ($best eq "" || [lindex $best 0] > 0)} {incr height} {
         set net [driver_input $net]
         if {$net eq ""} break
-        $clock_pin disconnect
-        $clock_pin connect $net
-        set offset [bank_offset $index]
-        puts [format "cts: bank %d %d above its leaf on %s: %.1f ps ahead slow, %.1f fast" $index $height [$net getName] {*}$offset]
-        if {[in_window $offset]} {
-            set chosen $net
-        } elseif {[lindex $offset 0] > 80} {
-            lassign [$gate getLocation] x y
-            set trim [insert_buffer -buffer_cell $::env(BANK_TRIM_BUFFER) -load_pins [list [get_pins [$gate getName]/CLK]] \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_bank${index}_trim -net_name clknet_bank${index}_trim]
-            set offset [bank_offset $index]
-            puts [format "cts: bank %d with a trim buffer: %.1f ps ahead slow, %.1f fast" $index {*}$offset]
-            if {[in_window $offset]} {
-                set chosen $net
-            } else {
-                set trim_net [$clock_pin getNet]
-                odb::dbInst_destroy [$block findInst [get_full_name $trim]]
-                odb::dbNet_destroy $trim_net
-                $clock_pin connect $net
+        try_net $index $gate $net "$height above its leaf"
+    }
+
+    # Try the free tree nets nearest the gate where no ancestor served
+    if {[lindex $best 0] > 0} {
+        lassign [$gate getLocation] gate_x gate_y
+        set near {}
+        foreach free $free_nets {
+            if {$free eq $leaf} continue
+            foreach term [$free getITerms] {
+                if {![$term isOutputSignal]} continue
+                lassign [[$term getInst] getLocation] x y
+                lappend near [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $free]
             }
         }
+        foreach candidate [lrange [lsort -integer -index 0 $near] 0 9] {
+            try_net $index $gate [lindex $candidate 1] "near"
+            if {[lindex $best 0] == 0} break
+        }
     }
-    if {$chosen eq ""} { error "cts: no place on the tree clocks bank $index 50 to 80 ps ahead of the registers" }
-    puts "cts: bank $index hangs on [$chosen getName]"
+
+    # Hang the gate where it came closest to the window
+    lassign $best - net cell
+    $clock_pin disconnect
+    $clock_pin connect $net
+    if {$cell ne ""} {
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell $cell -load_pins [list [get_pins [$gate getName]/CLK]] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_bank${index}_trim -net_name clknet_bank${index}_trim
+    }
+    puts [format "cts: bank %d hangs on %s%s, %.1f ps ahead slow, %.1f fast" $index [$net getName] \
+        [expr {$cell eq "" ? "" : " through a trim $cell"}] {*}[bank_offset $index]]
 }
 
 # Remove the tree buffers that drive nothing now

@@ -8,6 +8,11 @@ name = "fakeram_256x64"
 # Activity for power from the sustained workload run
 [power]
 workload = "test=workload"
+# Supply feeds at the chip's bumps, written by scripts/bump_sources.py (make bump-sources) from the final DEF.
+# The bumps are assumed at 50 um for each rail, the rails staggered by half a pitch, with 16 um pads, so each
+# pad feeds the one or two M9 straps of its rail under it and the grid carries the current between bumps.
+sources.VDD = [["M9", 49.480, 17.770], ["M9", 49.480, 67.770], ["M9", 49.480, 117.770], ["M9", 103.480, 17.770], ["M9", 103.480, 67.770], ["M9", 103.480, 117.770], ["M9", 146.680, 17.770], ["M9", 146.680, 67.770], ["M9", 146.680, 117.770], ["M9", 157.480, 17.770], ["M9", 157.480, 67.770], ["M9", 157.480, 117.770]]
+sources.VSS = [["M9", 24.680, 42.770], ["M9", 24.680, 92.770], ["M9", 78.680, 42.770], ["M9", 78.680, 92.770], ["M9", 121.880, 42.770], ["M9", 121.880, 92.770], ["M9", 132.680, 42.770], ["M9", 132.680, 92.770], ["M9", 175.880, 42.770], ["M9", 175.880, 92.770]]
 
 # Layout files and modes
 [files]
