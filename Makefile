@@ -18,7 +18,7 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-.PHONY: all synth cells floorplan place repair detail cts global-route detail-route final gds picture-routed bump-sources check-clocks-final signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
+.PHONY: all synth cells floorplan place repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: gds
 
 # Run a stage into its log, and show the end of the log if it fails
@@ -153,9 +153,20 @@ $(RESULT_DIR)/detail_route.odb: $(RESULT_DIR)/detail_route.key
 
 detail-route: $(RESULT_DIR)/detail_route.odb
 
+# Timing repair on the routed design
+$(RESULT_DIR)/eco.key: $(RESULT_DIR)/detail_route.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/detail_route.def flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(COMMON_SDC_FILE) \
+		HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" "FILL_CELLS=$(FILL_CELLS)" \
+		ROUTE_THREADS=$(ROUTE_THREADS) "PNR=$(PNR_VERSION)"
+
+$(RESULT_DIR)/eco.odb: $(RESULT_DIR)/eco.key
+	$(call run_stage,eco,$(PNR_ROUTE) flow/eco.tcl)
+
+eco: $(RESULT_DIR)/eco.odb
+
 # Final views, extraction and reports
-$(RESULT_DIR)/final.key: $(RESULT_DIR)/detail_route.odb FORCE
-	@scripts/content_key $@ $(RESULT_DIR)/detail_route.def flow/final.tcl flow/corners.tcl $(SDC_FILE) $(COMMON_SDC_FILE) \
+$(RESULT_DIR)/final.key: $(RESULT_DIR)/eco.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/eco.def flow/final.tcl flow/corners.tcl $(SDC_FILE) $(COMMON_SDC_FILE) \
 		ROUTE_THREADS=$(ROUTE_THREADS) "PNR=$(PNR_VERSION)"
 
 $(RESULT_DIR)/final.def: $(RESULT_DIR)/final.key

@@ -1,7 +1,7 @@
 # PRS engine final views and reports
 
 source flow/corners.tcl
-read_db $::env(RESULT_DIR)/detail_route.odb
+read_db $::env(RESULT_DIR)/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
