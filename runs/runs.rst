@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every run below used the slow corner (SS, 0.63 V, 100 C) with the 5% derates,
-the 10% bank derate and the clock uncertainty of the functional constraints,
-8 threads, and ideal clocks, since no clock tree is built yet. A dash means
-that the stage was not reached or the figure was not measured. Hold is
-judged only after the clock tree, and overflow is the global placer's.
+Every run below used the 5% derates, the 10% bank derate and the clock
+uncertainty of the functional constraints. Setup is the slow corner's
+(SS, 0.63 V, 100 C). The placement runs had ideal clocks and 8 threads, and
+their overflow is the global placer's. The routed runs have propagated
+clocks, hold as the worst of SS and FF, overflow as the global router's
+tracks beyond the adjusted capacity, and DRC as the router's count. A dash
+means that the stage was not reached or the figure was not measured.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +57,24 @@ judged only after the clock tree, and overflow is the global placer's.
      - -
      - 13,464
      - `placement_timing.rst`
+   * - Clock trees, first floorplan
+     - detailed route, 2 violations
+     - +11.2
+     - 0
+     - +10.1
+     - 2
+     - 2
+     - 13,811
+     - `clock_tree_and_routing.rst`
+   * - Clock trees and routing, banks apart
+     - routed repair, GDS
+     - +7.0
+     - 0
+     - +12.3
+     - 2
+     - 0
+     - 13,837
+     - `clock_tree_and_routing.rst`
 
-Area is the design area after repair (cells, taps and banks). The first two
+Area is the design area after the last repair of the run (cells, taps and banks). The first two
 runs were made on earlier versions of the RTL, which changed between them.
