@@ -45,6 +45,17 @@ output_ns = [0.0, 0.325]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Inputs that the registers never read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite tells an active transfer by htrans[1] alone; htrans[0] only tells a sequential beat from a nonsequential one, which a slave of single word registers treats alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a field above bit 19 (NOISE.noise_log2 is the highest), so write data bits 20 to 31 are dropped"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
