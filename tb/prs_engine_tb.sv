@@ -1206,6 +1206,9 @@ module prs_engine_tb;
     expect_quiet = 1'b1;
     wait (feed_next == feed_end);
     wait_core(2000);
+    if (expect_next != 0) begin
+      fail("the first occasion sent output before its fabric reset");
+    end
     fab_reset_pulse(8);
 
     // write and read back in the first cycle after the reset
@@ -1215,15 +1218,25 @@ module prs_engine_tb;
     ahb_add_write(CTRL, 32'h0);
     ahb_add_read(CTRL);
     ahb_add_read(EVENT);
-    ahb_add_read(HOPS);
-    ahb_add_read(REPORT);
+    ahb_add_read(STATUS);
+    for (int index = 0; index < 6; index++) begin
+      ahb_add_read(HOPS + 12'(4 * index));
+    end
+    for (int index = 0; index < 8; index++) begin
+      ahb_add_read(HOP_START + 12'(4 * index));
+    end
+    for (int index = 0; index < 16; index++) begin
+      ahb_add_read(REPORT + 12'(4 * index));
+    end
     ahb_run();
     check_transfer(0, 1'b0, 32'h0, 32'h0, "CTRL write right after the fabric reset");
     check_transfer(1, 1'b0, 32'hFFFF_FFFF, IRQ_ENABLE, "CTRL read right after the fabric reset");
     check_transfer(3, 1'b0, 32'hFFFF_FFFF, 32'h0, "CTRL cleared after the fabric reset");
     check_transfer(4, 1'b0, 32'hFFFF_FFFF, 32'h0, "EVENT default after the fabric reset");
-    check_transfer(5, 1'b0, 32'hFFFF_FFFF, 32'h0, "HOPS default after the fabric reset");
-    check_transfer(6, 1'b0, 32'hFFFF_FFFF, 32'h0, "REPORT default after the fabric reset");
+    check_transfer(5, 1'b0, IDLE | PLAN_ERROR, 32'h0, "STATUS in an occasion after the fabric reset");
+    for (int index = 6; index < transfer_count; index++) begin
+      check_transfer(index, 1'b0, 32'hFFFF_FFFF, 32'h0, "default after the fabric reset");
+    end
 
     // the core finishes the occasion and its report arrives with irq masked
     data = 32'h0;
@@ -1237,7 +1250,6 @@ module prs_engine_tb;
     expect_quiet = 1'b0;
     check_report_registers(0, "report after the fabric reset");
     report_next = 1;
-    write_okay(EVENT, DONE);
 
     // no new occasion until ENABLE is set again
     feed_end = input_occasion_end[1];
@@ -1249,13 +1261,23 @@ module prs_engine_tb;
     apply_config();
     enable_core(ENABLE | IRQ_ENABLE);
 
+    // DONE is left set, so irq is high until the next fabric reset
+    wait_fab(3);
+    if (irq !== 1'b1) begin
+      fail("irq low with DONE and IRQ_ENABLE set");
+    end
+
     // second occasion, fabric reset held from after its input until its output has been sent
     expect_end = expect_occasion_start[2];
     expect_quiet = 1'b1;
     wait (feed_next == feed_end);
     wait_core(2000);
+    if (expect_next != expect_occasion_start[1]) begin
+      fail("the second occasion sent output before its fabric reset");
+    end
     @(negedge clk_fab);
     rst_fab_n = 1'b0;
+    wait_fab(3);
     while (expect_next < expect_end) begin
       @(negedge clk_fab);
       if (irq !== 1'b0) begin
