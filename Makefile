@@ -134,8 +134,9 @@ check-placed: $(RESULT_DIR)/detail_place.odb
 
 # Global routing, with repair on the routes
 $(RESULT_DIR)/global_route.key: $(RESULT_DIR)/cts.odb FORCE
-	@scripts/content_key $@ $(RESULT_DIR)/cts.def flow/global_route.tcl flow/corners.tcl $(SDC_FILE) $(COMMON_SDC_FILE) \
-		ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+	@scripts/content_key $@ $(RESULT_DIR)/cts.def flow/global_route.tcl flow/bank_clocks.tcl flow/corners.tcl \
+		$(SDC_FILE) $(COMMON_SDC_FILE) BANK_TRUNK_BUFFER=$(BANK_TRUNK_BUFFER) "BANK_FEED_BUFFERS=$(BANK_FEED_BUFFERS)" \
+		BANK_OFFSET_AIM=$(BANK_OFFSET_AIM) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
 		ROUTING=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) ROUTE_THREADS=$(ROUTE_THREADS) "PNR=$(PNR_VERSION)"
 
 $(RESULT_DIR)/global_route.odb: $(RESULT_DIR)/global_route.key

@@ -20,9 +20,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Hang the bank clock gates again on the routes
+global_route -start_incremental
+source flow/bank_clocks.tcl
+
 # Repair what the routes cost, and route the changed nets again
 # The scan enable is let free for hold, as at the clock tree.
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
