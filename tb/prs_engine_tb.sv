@@ -258,7 +258,6 @@ module prs_engine_tb;
   logic transfer_error [AHB_MAX];
   int transfer_count = 0;
   bit ahb_busy = 1'b0;
-  int ahb_transfers_done = 0;
 
   task automatic ahb_clear();
     transfer_count = 0;
@@ -314,7 +313,6 @@ module prs_engine_tb;
         if (data_slot >= 0) begin
           transfer_error[data_slot] = resp_seen;
           transfer_rdata[data_slot] = rdata_seen;
-          ahb_transfers_done++;
         end
         data_slot = address_slot;
         if (data_slot >= 0) begin
@@ -581,10 +579,13 @@ module prs_engine_tb;
     end
   end
 
-  // interrupt stays known once armed
+  // interrupt stays known once armed, and the scan outputs stay low with scan_en low
   always @(negedge clk_fab) begin
     if (armed && $isunknown(irq)) begin
       fail("irq unknown");
+    end
+    if (armed && scan_out !== 12'h000) begin
+      fail($sformatf("scan_out %03h with scan_en low", scan_out));
     end
   end
 
@@ -609,7 +610,7 @@ module prs_engine_tb;
   endtask
 
   // take one report after DONE: check it, clear DONE and see irq fall
-  task automatic take_report(input bit irq_enabled);
+  task automatic take_report();
     logic [31:0] event_bits;
     read_okay(EVENT, event_bits);
     if (event_bits[0] !== 1'b1) begin
@@ -641,7 +642,6 @@ module prs_engine_tb;
   // serve DONE until every word and report of the loaded range has arrived
   task automatic serve_until_complete(input bit irq_enabled, input string what);
     logic [31:0] event_bits;
-    longint start_cycle;
     expect_quiet = 1'b1;
     quiet_cycles = 0;
     while (report_next < report_end || expect_next < expect_end || (feed_on && feed_next < feed_end)) begin
@@ -655,7 +655,7 @@ module prs_engine_tb;
       if (irq_enabled) begin
         @(negedge clk_fab);
         if (irq === 1'b1) begin
-          take_report(1'b1);
+          take_report();
         end
       end else begin
         wait_fab(8);
@@ -664,14 +664,13 @@ module prs_engine_tb;
           if (irq !== 1'b0) begin
             fail("irq high with IRQ_ENABLE clear");
           end
-          take_report(1'b0);
+          take_report();
         end
       end
     end
     expect_quiet = 1'b0;
 
     // nothing more may follow
-    start_cycle = core_cycle;
     wait_core(300);
     if (irq !== 1'b0) begin
       fail($sformatf("%s: irq high after the last report", what));
@@ -736,7 +735,6 @@ module prs_engine_tb;
 
   // assert rst_core_n at a phase offset from a core edge and hold it; check the ports while it acts
   task automatic core_reset_pulse(input real phase_ns, input int cycles);
-    logic [31:0] data;
     @(posedge clk_core);
     #(phase_ns);
     rst_core_n = 1'b0;
@@ -770,7 +768,7 @@ module prs_engine_tb;
     run_case("workload", 1'b0, 1'b0);
     span = last_word_cycle - first_beat_cycle;
     $display("FIGURE transform_cycles %0d", transform_cycles_max);
-    $display("FIGURE occasion_cycles %0d", span / occasion_count);
+    $display("FIGURE occasion_cycles %0d", span / longint'(occasion_count));
   endtask
 
   task automatic test_stalls();
@@ -785,7 +783,6 @@ module prs_engine_tb;
 
   // a plan in which hops 0 and 2 share tones is refused
   task automatic refused_plan();
-    logic [31:0] data;
     write_okay(CTRL, 32'h0);
     wait_status(IDLE, 1'b1, "IDLE before the refused plan");
     write_okay(HOPS, 32'd3);
@@ -1143,7 +1140,7 @@ module prs_engine_tb;
     expect_quiet = 1'b0;
     core_reset_pulse(0.57, 16);
     if (irq === 1'b1) begin
-      take_report(1'b1);
+      take_report();
     end
     restart_after_reset("after a reset in mid-output");
   endtask
@@ -1338,7 +1335,7 @@ module prs_engine_tb;
 
     while (report_next < report_end || expect_next < expect_end) begin
       if (irq === 1'b1) begin
-        take_report(1'b1);
+        take_report();
         continue;
       end
 
@@ -1380,7 +1377,7 @@ module prs_engine_tb;
     status = 32'h0;
     while (status[0] !== 1'b1) begin
       if (irq === 1'b1) begin
-        take_report(1'b1);
+        take_report();
       end
 
       // IDLE cannot fall again with ENABLE clear, so an accepted write must be followed by IDLE
