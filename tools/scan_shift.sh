@@ -1,0 +1,88 @@
+#!/bin/bash
+# Scan shift simulation of a netlist
+#
+# Usage: tools/scan_shift.sh [NETLIST] [STITCH_LOG]
+#        NETLIST defaults to the routed netlist, STITCH_LOG to the flow's scan stitching log
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+netlist=${1:-build/prs_engine/final.v}
+stitch_log=${2:-build/prs_engine/logs/scan_stitch.log}
+chains=12
+name=$(basename "$netlist" .v)
+work=${SCAN_WORK:-build/scan_shift}/$name
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+rm -rf "$work"
+mkdir -p "$work/cells"
+
+fail() {
+  echo "scan: $*"
+  echo "scan: FAIL"
+  exit 1
+}
+[[ -f $netlist ]] || fail "no netlist $netlist"
+[[ -f $stitch_log ]] || fail "no stitch log $stitch_log"
+
+# Drop fill, decap and tap instances, which have no function
+echo "scan: reading $netlist"
+grep -v -E '^\s*(FILLER|DECAP|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);\s*$' "$netlist" > "$work/netlist.v"
+
+# Give every threshold the kit's combinational models
+# The kit models one threshold only; its cells are renamed for the others, and its UDP tables are dropped.
+for vt in R L SL; do
+  for group in AO INVBUF OA SIMPLE; do
+    model=$(ls "$cells"/asap7sc7p5t_${group}_RVT_TT_*.v | head -1)
+    [[ -f $model ]] || fail "no kit model for $group"
+    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$model" > "$work/cells/${group}_$vt.v"
+  done
+done
+
+# Name the scan flop and clock gate models after the netlist's cells
+wrappers=$work/cells/sequential.v
+: > "$wrappers"
+for cell in $(grep -o -E '^\s*(SDFH|ICG)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL) ' "$work/netlist.v" | sort -u); do
+  case $cell in
+    SDFH*) printf 'module %s (output QN, input D, SE, SI, CLK);\n  scan_flop_model u_model (.*);\nendmodule\n' "$cell" ;;
+    ICG*) printf 'module %s (output GCLK, input ENA, SE, CLK);\n  clock_gate_model u_model (.*);\nendmodule\n' "$cell" ;;
+  esac >> "$wrappers"
+done
+echo "scan: $(grep -c '^module' "$wrappers") scan flop and clock gate cells modelled"
+
+# Build with Verilator
+# The C++ is built with little optimization, because the netlist's compile time far exceeds its run time.
+echo "scan: building $name in $work"
+start=$(date +%s)
+verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --top-module scan_shift_tb -Mdir "$work/obj" --build-jobs 4 \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  tb/models/fakeram_256x64.sv tb/scan/scan_cells.sv "$wrappers" "$work"/cells/{AO,INVBUF,OA,SIMPLE}_*.v \
+  "$work/netlist.v" tb/scan/scan_shift_tb.sv > "$work/build.log" 2>&1 || {
+  tail -20 "$work/build.log"
+  fail "build failed after $(( $(date +%s) - start )) s, see $work/build.log"
+}
+echo "scan: built in $(( $(date +%s) - start )) s"
+
+# Shift from a random start
+start=$(date +%s)
+status=0
+"$work/obj/Vscan_shift_tb" +verilator+rand+reset+2 "+verilator+seed+${SCAN_SEED:-1}" > "$work/run.log" 2>&1 || status=$?
+echo "scan: simulation exit $status after $(( $(date +%s) - start )) s, log in $work/run.log"
+grep -E "^scan:|^SCAN|Error" "$work/run.log" | head -30 || true
+
+# Hold each chain's length to the stitch report
+failures=0
+for ((chain = 0; chain < chains; chain++)); do
+  simulated=$(sed -n -E "s/^SCAN chain $chain length ([0-9]+),.*/\1/p" "$work/run.log")
+  stitched=$(sed -n -E "s/^scan stitch: chain +$chain holds +([0-9]+) flops.*/\1/p" "$stitch_log" | tail -1)
+  if [[ -n $simulated && -n $stitched && $simulated -eq $stitched ]]; then
+    printf 'scan: chain %2d  %4d flops shifted, %4d stitched  PASS\n' "$chain" "$simulated" "$stitched"
+  else
+    printf 'scan: chain %2d  %4s flops shifted, %4s stitched  FAIL\n' "$chain" "${simulated:-none}" "${stitched:-none}"
+    failures=$((failures + 1))
+  fi
+done
+if [[ $status -ne 0 ]] || ! grep -q "^SCAN PASS" "$work/run.log" || grep -q "SCAN FAIL" "$work/run.log"; then
+  failures=$((failures + 1))
+fi
+[[ $failures -eq 0 ]] || fail "$failures failures on $netlist"
+echo "scan: PASS on $netlist"
