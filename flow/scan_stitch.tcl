@@ -151,6 +151,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 # Stitch each chain and gate its end with the scan enable
 # QN feeds the next SI, so the data invert at every stage of a chain.
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set scan_enable [$block findNet scan_en]
 set chain 0
 foreach flops $ordered {
@@ -166,11 +167,20 @@ foreach flops $ordered {
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate$chain"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
-    set out [port_net "scan_out\[$chain\]"]
-    [$gate findITerm Y] connect $out
+    set gated [odb::dbNet_create $block "scan_out_gated$chain"]
+    [$gate findITerm Y] connect $gated
+
+    # Drive the port through a buffer of its own
+    # Every port that switches needs a buffer or pad; dont_touch keeps the repairs from taking it out.
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer$chain"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect [port_net "scan_out\[$chain\]"]
+    $buffer setDoNotTouch 1
     set pin [lindex [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBoxes] 0]
-    $gate setLocation [$pin xMin] [[$block getCoreArea] yMin]
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+        $inst setLocation [$pin xMin] [[$block getCoreArea] yMin]
+        $inst setPlacementStatus PLACED
+    }
     puts [format "scan stitch: chain %2d holds %5d flops, ends on %s" $chain [llength $flops] [[lindex $flops end] getName]]
     incr chain
 }
