@@ -10,9 +10,9 @@ name = "fakeram_256x64"
 workload = "test=workload"
 # Supply feeds at the chip's bumps, written by scripts/bump_sources.py (make bump-sources) from the final DEF.
 # The bumps are assumed at 50 um for each rail, the rails staggered by half a pitch, with 16 um pads, so each
-# pad feeds the one or two M9 straps of its rail under it and the grid carries the current between bumps.
-sources.VDD = [["M9", 49.480, 17.770], ["M9", 49.480, 67.770], ["M9", 49.480, 117.770], ["M9", 103.480, 17.770], ["M9", 103.480, 67.770], ["M9", 103.480, 117.770], ["M9", 146.680, 17.770], ["M9", 146.680, 67.770], ["M9", 146.680, 117.770], ["M9", 157.480, 17.770], ["M9", 157.480, 67.770], ["M9", 157.480, 117.770]]
-sources.VSS = [["M9", 24.680, 42.770], ["M9", 24.680, 92.770], ["M9", 78.680, 42.770], ["M9", 78.680, 92.770], ["M9", 121.880, 42.770], ["M9", 121.880, 92.770], ["M9", 132.680, 42.770], ["M9", 132.680, 92.770], ["M9", 175.880, 42.770], ["M9", 175.880, 92.770]]
+# pad feeds the three M9 straps of its rail under it and the grid carries the current between bumps.
+sources.VDD = [["M9", 43.580, 17.770], ["M9", 43.580, 67.770], ["M9", 43.580, 117.770], ["M9", 48.980, 17.770], ["M9", 48.980, 67.770], ["M9", 48.980, 117.770], ["M9", 54.380, 17.770], ["M9", 54.380, 67.770], ["M9", 54.380, 117.770], ["M9", 97.580, 17.770], ["M9", 97.580, 67.770], ["M9", 97.580, 117.770], ["M9", 102.980, 17.770], ["M9", 102.980, 67.770], ["M9", 102.980, 117.770], ["M9", 108.380, 17.770], ["M9", 108.380, 67.770], ["M9", 108.380, 117.770], ["M9", 146.180, 17.770], ["M9", 146.180, 67.770], ["M9", 146.180, 117.770], ["M9", 151.580, 17.770], ["M9", 151.580, 67.770], ["M9", 151.580, 117.770], ["M9", 156.980, 17.770], ["M9", 156.980, 67.770], ["M9", 156.980, 117.770]]
+sources.VSS = [["M9", 19.280, 42.770], ["M9", 19.280, 92.770], ["M9", 24.680, 42.770], ["M9", 24.680, 92.770], ["M9", 30.080, 42.770], ["M9", 30.080, 92.770], ["M9", 73.280, 42.770], ["M9", 73.280, 92.770], ["M9", 78.680, 42.770], ["M9", 78.680, 92.770], ["M9", 84.080, 42.770], ["M9", 84.080, 92.770], ["M9", 121.880, 42.770], ["M9", 121.880, 92.770], ["M9", 127.280, 42.770], ["M9", 127.280, 92.770], ["M9", 132.680, 42.770], ["M9", 132.680, 92.770], ["M9", 170.480, 42.770], ["M9", 170.480, 92.770], ["M9", 175.880, 42.770], ["M9", 175.880, 92.770], ["M9", 181.280, 42.770], ["M9", 181.280, 92.770]]
 
 # Layout files and modes
 [files]
