@@ -75,6 +75,15 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 13,837
      - `clock_tree_and_routing.rst`
+   * - Bank feeds, port buffers, denser M8 and M9
+     - routed repair, GDS
+     - +20.4
+     - 0
+     - +12.4
+     - 1
+     - 0
+     - 13,823
+     - `signoff_closing.rst`
 
 Area is the design area after the last repair of the run (cells, taps and banks). The first two
 runs were made on earlier versions of the RTL, which changed between them.
