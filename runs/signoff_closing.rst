@@ -107,7 +107,14 @@ for a miss that the run had closed:
             fail pending/drop/VDD: nothing fails under the pending row prs_engine:ir:drop/VDD: remove the row
     SIGNOFF FAIL prs_engine (not signed off): 25 passed; failed: structure, ir, electrical, record
 
-The pending list was therefore emptied. The drop items read:
+The pending list was therefore emptied, and the next whole run on the same
+layout, again with ``--record``, passed:
+
+::
+
+    SIGNOFF PASS prs_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the run before. The drop items read:
 
 ::
 
