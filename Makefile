@@ -18,7 +18,8 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-.PHONY: all synth cells floorplan place repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
+PHONY_CHECKS = model-check cases-check unit-benches bench-function four-state scan-shift scan-shift-stitched check-targets ci
+.PHONY: $(PHONY_CHECKS) all synth cells floorplan place repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: gds
 
 # Run a stage into its log, and show the end of the log if it fails
@@ -202,10 +203,45 @@ check-clocks-final: $(RESULT_DIR)/final.def
 		CHECK_MAX_SKEW=$(CHECK_MAX_SKEW) $(PNR) scripts/check_clocks.tcl)
 	@grep "^check:" $(LOG_DIR)/check_clocks_final.log
 
+# Four-state reset run of the RTL
+four-state:
+	tools/four_state.sh
+
+# Scan shift through every chain of the routed and the stitched netlist
+scan-shift: $(RESULT_DIR)/final.def
+	tools/scan_shift.sh $(RESULT_DIR)/final.v $(LOG_DIR)/scan_stitch.log
+
+scan-shift-stitched: $(RESULT_DIR)/scan_stitch.odb
+	tools/scan_shift.sh $(RESULT_DIR)/scan_stitch.v $(LOG_DIR)/scan_stitch.log
+
+# Targets that sign-off does not measure
+check-targets: $(RESULT_DIR)/final.def
+	$(PYTHON) scripts/check_targets.py
+
 # Whole sign-off of the final layout, after the project's own checks
 signoff: $(RESULT_DIR)/final.gds
-	@$(MAKE) --no-print-directory check-place check-floorplan check-placed check-clocks-final
+	@$(MAKE) --no-print-directory check-place check-floorplan check-placed check-clocks-final four-state scan-shift check-targets
 	signoff run signoff/$(DESIGN_NAME).toml
+
+# Reference model checks, and the committed cases against a fresh run of their generator
+model-check:
+	python3 model/check_model.py
+
+cases-check:
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
+
+# Unit benches of the RTL
+unit-benches:
+	tb/unit/transform/run.sh
+	python3 tb/unit/front/run_units.py
+	tb/unit/top/run.sh
+	tb/unit/fabric/run
+
+# Bench, coverage and mutants of the sign-off command
+bench-function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 early: $(RESULT_DIR)/scan_stitch.odb
 	@echo "flow: early sign-off on $(RESULT_DIR)/scan_stitch.def"
@@ -215,6 +251,20 @@ equiv: $(RESULT_DIR)/scan_stitch.odb
 	$(call run_stage,equiv,tools/equiv.sh)
 
 ci-flow: check-place check-floorplan equiv early
+
+# Everything that continuous integration runs
+ci:
+	@$(MAKE) --no-print-directory model-check
+	@$(MAKE) --no-print-directory cases-check
+	@$(MAKE) --no-print-directory unit-benches
+	@$(MAKE) --no-print-directory four-state
+	@$(MAKE) --no-print-directory bench-function
+	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory check-place-targets
+	@echo "7 passed, 0 failed"
+
+check-place-targets: $(RESULT_DIR)/scan_stitch.odb
+	$(PYTHON) scripts/check_targets.py utilization
 
 clean:
 	rm -rf $(RESULT_DIR)
