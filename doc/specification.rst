@@ -92,9 +92,10 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle with its long edge south, against the
-positioning DSP. The outline is fixed at RTL freeze from the synthesized area
-at a starting utilization of 47 %, and the planned size is about 205 by
-137 um. The sizes are derived below.
+positioning DSP. It was fixed at RTL freeze from the synthesized area at a
+starting utilization of 47 %: the core is 200.07 by 133.38 um and the die,
+with a margin of 1.08 um on each side, 202.23 by 135.54 um. The sizes are
+derived below.
 
 =============  ===========================================================================
 Item           Placement
@@ -193,9 +194,32 @@ samples, from one set. A lane takes two samples a cycle, so four lanes use the
 whole bandwidth of a set.
 
 Each bank is 16.72 by 42 um in its LEF view, 702 um² and 5,618 um² for all
-eight. With about 7,500 um² of cells, a utilization of 47 % gives a core of
-(7,500 + 5,618) / 0.47, about 27,900 um², and a 3:2 outline of that area is
-205 by 137 um. The synthesized area replaces the cell estimate at RTL freeze.
+eight. The plan estimated about 7,500 um² of cells. The first synthesis of the
+frozen RTL gave 50,814 cells in 6,926 um², so cells and banks take 12,544 um²,
+and a utilization of 47 % gives a core of 12,544 / 0.47, about 26,690 um². On
+the site grid (0.054 um by 0.27 um rows) a 3:2 core of that area is 200.07 by
+133.38 um, 26,685 um², and the die is 202.23 by 135.54 um, 27,410 um².
+
+The cells split by unit as below, counted on the synthesized netlist with
+``LANES`` = 2 (each register counts in the unit of its RTL path, each other
+cell in the unit of the first register that it feeds). The total lies within
+2 % of the planned 50,000, so ``LANES`` stays at 2. The lanes came out at
+half of their estimate, and the estimator and the interfaces at about twice
+theirs, so the planned total holds.
+
+===========================================  ========  ========
+Unit                                         Estimate  Synthesis
+===========================================  ========  ========
+two lanes, multipliers and twiddle ROMs      22,000    10,688
+bank network and transform control           6,000     5,171
+estimator, CORDIC and loops                  7,000     12,830
+derotator and sine table                     7,000     7,011
+search                                       5,000     5,526
+ingest, output, registers and crossings      4,000     9,588
+===========================================  ========  ========
+
+The transform figures include ``fft_control`` in the bank network row. The
+last row also holds the eight bank wrappers and the sequencer.
 
 The block has 220 pins.
 

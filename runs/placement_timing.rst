@@ -92,4 +92,5 @@ hold, overflow at global route and DRC are not known. The bank timing rests on
 its typical-only view and is an estimate.
 
 The picture ``placed.png`` was drawn by ``make picture`` (``flow/picture.tcl``)
-from the detailed placement.
+from the detailed placement and halved with ImageMagick
+(``convert -resize 50% -colors 64``) to keep the repository small.

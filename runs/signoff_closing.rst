@@ -152,3 +152,7 @@ Power (mW)                43.16                 43.19
 The equivalence check of the stitched netlist (``make equiv``) was not run
 again after the port buffers were added. The sign-off's own equiv check
 passed on the final netlist with the scan outputs left out.
+
+The picture ``routed.png`` was drawn from this run's final DEF by
+``make picture-routed`` and halved with ImageMagick
+(``convert -resize 50% -colors 64``) to keep the repository small.
