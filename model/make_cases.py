@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Test case generator
 
+import copy
 import os
 import sys
 
@@ -53,12 +54,13 @@ def expect_line(word):
 
 
 class Case:
-    def __init__(self, name, config, purpose):
+    def __init__(self, name, config, purpose, follows=None):
         assert model.plan_valid(config), name
         self.name = name
         self.config = config
         self.purpose = purpose
-        self.engine = model.Engine(LANES)
+        self.follows = follows
+        self.engine = follows.engine if follows else model.Engine(LANES)
         self.beats = []
         self.outputs = []
         self.notes = []
@@ -91,13 +93,20 @@ class Case:
             f"Plan: {plan_text(self.config)}; GAIN {self.config['gain']}, NOISE start {self.config['noise_start']} log2 {self.config['noise_log2']}, "
             f"K_NOISE 0x{self.config['k_noise']:04X}, K_PEAK 0x{self.config['k_peak']:04X}, IR {'on' if self.config['ir_enable'] else 'off'}.",
             f"Occasions: {self.occasions}, beats {len(self.beats)}, output words {len(self.outputs)}.",
-            "The core is reset before the first occasion, so report numbers count from 0 and the calibration state starts at 0.",
+            start_text(self),
             f"Expected transform_cycles in report word 0 is {model.transform_cycles(LANES)}, for LANES {LANES}; "
             "at other lane counts it is 10 * (ceil(1024 / LANES) + 9).",
         ]
         meta.extend(self.notes)
         write_lines(os.path.join(directory, "meta.txt"), meta)
         print(f"  {self.name}: {self.occasions} occasions, {len(self.beats)} beats, {len(self.outputs)} words", flush=True)
+
+
+def start_text(case):
+    if case.follows:
+        return (f"The case follows case {case.follows.name} with no core reset between them, so report numbers and the "
+                "calibration state go on from the end of that case.")
+    return "The core is reset before the first occasion, so report numbers count from 0 and the calibration state starts at 0."
 
 
 def write_lines(path, lines):
@@ -355,6 +364,169 @@ def case_base(name, ir_enable):
     return case
 
 
+def case_hops_nested():
+    config = stimulus.make_config([1000, 700, 300, 350], [512, 500, 500, 101], gain=1,
+                                  noise_start=0, noise_log2=11, k_noise=0x0800, k_peak=0x1000)
+    case = Case("hops_nested", config, "every later hop starts below the hop before it; hops 1 and 2 end inside it and "
+                "hop 3 lies wholly inside hop 2, so all of hop 3 goes to set B. It covers the shared range of a pair whose "
+                "second hop starts lower and ends sooner, and the copy range of a hop that ends inside the one before.")
+    rng = np.random.default_rng(215)
+    for _ in range(2):
+        case.occasion(channel_beats(config, multipath_response(rng, 15000), [0.0, 0.35, 0.6, 0.05], [0.0, -1.0, 1.5, 0.5],
+                                    rng, 100.0))
+    return case
+
+
+def slope_pass(sets, low, high, clamp):
+    """Slope of the first pass; with clamp set, a previous real part of +32768 is taken as 32767 and not corrected."""
+    products = [model.tone_product(sets[0][index], sets[1][index]) for index in range(low, high + 1)]
+    c1_real = 0
+    c1_imag = 0
+    for offset in range(1, len(products)):
+        qr, qi = products[offset]
+        pr, pi = products[offset - 1]
+        if clamp and pr == 32768:
+            pr = 32767
+        c1_real += qr * pr + qi * pi
+        c1_imag += qi * pr - qr * pi
+    return model.cordic(c1_real, c1_imag)
+
+
+def case_estimator_edge():
+    config = stimulus.make_config([0, 500], [512, 512], gain=0, noise_start=1024, noise_log2=10, k_noise=0x0800, k_peak=0x1000)
+    case = Case("estimator_edge", config, "two hops sharing tones 500..511. In the first occasion tones 502, 505 and 508 "
+                "are (-32768, -32768) in both hops, so the tone product's real part is +32768 and the next tone's slope "
+                "term needs the correction for a factor that does not fit 16 bits. In the second occasion hop 1's shared "
+                "copies are zero, so both sums of the pair are zero and the CORDIC takes its zero-input path.")
+    rng = np.random.default_rng(214)
+    low, high = model.shared_range(config, 0)
+
+    # full-scale products
+    tones = stimulus.hop_tones(multipath_response(rng, 15000, first_tap=20.0), config, [0.0, 0.3], [0.0, 2.0], rng, 100.0)
+    for index in (502, 505, 508):
+        tones[0][index] = (-32768, -32768)
+        tones[1][index - config["hop_start"][1]] = (-32768, -32768)
+    sets = [[(0, 0)] * model.POINTS, [(0, 0)] * model.POINTS]
+    model.ingest(sets, config, stimulus.beats_from_tones(tones))
+    exact = slope_pass(sets, low, high, False)
+    clamped = slope_pass(sets, low, high, True)
+    assert exact != clamped, (exact, clamped)
+    case.occasion(stimulus.beats_from_tones(tones), f"slope {exact}, or {clamped} if the +32768 factor were clamped "
+                  "without correction")
+
+    # zero shared copies
+    tones = stimulus.hop_tones(multipath_response(rng, 15000, first_tap=20.0), config, [0.0, 0.3], [0.0, 2.0], rng, 100.0)
+    for index in range(low, high + 1):
+        tones[1][index - config["hop_start"][1]] = (0, 0)
+    case.occasion(stimulus.beats_from_tones(tones), "hop 1's shared copies are zero")
+    state = case.engine.state
+    assert state.phase[0] == 0 and state.slope[0] == 0, (state.phase[0], state.slope[0])
+    return case
+
+
+def case_far_path():
+    config = stimulus.make_config([0, 480, 960, 1440], [512, 512, 512, 512], gain=0,
+                                  noise_start=1024, noise_log2=15, k_noise=0x1000, k_peak=0x8000)
+    case = Case("far_path", config, "one path at tap 1500, then at tap 1900, and no tap below 1024 above the thresholds, "
+                "so the first path is found in the upper half of the taps; NOISE log2 is 15, which the search takes as 11.")
+    for tap in (1500, 1900):
+        response = stimulus.channel([(float(tap), 12000.0 * np.exp(0.4j))])
+        report = case.occasion(channel_beats(config, response, [0.0, 0.2, 0.45, 0.8], [0.0, 0.0, 0.0, 0.0]), f"path at tap {tap}")
+        assert report_status(report) == model.STATUS_FOUND and report_first(report) == tap, (tap, report_summary(report))
+    return case
+
+
+def noise_edge_trial(case, seed, amplitude):
+    """Beats of a path at tap 300 in noise, and ceil(256 * peak / noise) of the occasion they give."""
+    rng = np.random.default_rng(seed)
+    response = stimulus.channel([(300.0, amplitude)])
+    beats = channel_beats(case.config, response, [0.0, 0.0, 0.0], [0.0, 0.0, 0.0], rng, 3000.0)
+    engine = copy.deepcopy(case.engine)
+    engine.run_occasion(case.config, beats)
+    peak = engine.last_report[1] >> 32
+    noise = engine.last_report[4]
+    return -(-256 * peak // noise), beats
+
+
+def case_noise_edge():
+    config = stimulus.make_config([0, 512, 1024], [512, 512, 512], gain=0, noise_start=0, noise_log2=11,
+                                  k_noise=0, k_peak=0x0000, ir_enable=0)
+    case = Case("noise_edge", config, "a path at tap 300 in noise, with K_PEAK 0 and K_NOISE set to ceil(256 * peak / "
+                "noise) of the first occasion, so the noise threshold is not below the peak power and no tap passes it; "
+                "any lower K_NOISE finds the peak. The second occasion has other noise and a path set so that the ratio "
+                "is just above K_NOISE, and its peak passes. The hops abut, which leaves the calibration state at 0.")
+
+    # raise the path until the ratio has bit 6 set, and take that ratio as K_NOISE
+    amplitude = 400.0
+    ratio, beats = noise_edge_trial(case, 217, amplitude)
+    while not ratio & 0x40:
+        amplitude += 2.0
+        ratio, beats = noise_edge_trial(case, 217, amplitude)
+    config["k_noise"] = ratio
+    report = case.occasion(beats, f"K_NOISE equals the ratio {ratio}")
+    assert report_status(report) == model.STATUS_NO_PATH, report_summary(report)
+
+    # find the weakest path whose ratio exceeds K_NOISE
+    low, high = 0.0, 2.0 * amplitude
+    for _ in range(24):
+        middle = (low + high) / 2
+        if noise_edge_trial(case, 218, middle)[0] > ratio:
+            high = middle
+        else:
+            low = middle
+    above, beats = noise_edge_trial(case, 218, high)
+    assert ratio < above <= ratio + 64, (ratio, above)
+    report = case.occasion(beats, f"ratio {above}, {above - ratio} above K_NOISE")
+    assert report_status(report) == model.STATUS_FOUND, report_summary(report)
+    return case
+
+
+# Derotation by an angle of table index 1 (sine 50, cosine 32767), which the next case needs on hops 1 to 3
+ROUND_SINE_INDEX = 1
+
+
+def case_round_prepare():
+    config = stimulus.make_config([0, 480], [512, 512], gain=0, noise_start=1024, noise_log2=10, k_noise=0x0800, k_peak=0x1000)
+    case = Case("round_prepare", config, "two hops whose 32 shared tones are (32767, 0) and (32767, -65), which leaves "
+                "pair 0 at a small negative phase at grid index 0 and a near-zero slope. It sets the calibration state "
+                "for case round_saturate, which follows it with no core reset.")
+    rng = np.random.default_rng(216)
+    tones = stimulus.hop_tones(multipath_response(rng, 15000), config, [0.0, 0.0], [0.0, 0.0], rng, 100.0)
+    low, high = model.shared_range(config, 0)
+    for index in range(low, high + 1):
+        tones[0][index] = (32767, 0)
+        tones[1][index - config["hop_start"][1]] = (32767, -65)
+    case.occasion(stimulus.beats_from_tones(tones))
+    hop_phase, hop_slope = model.derive(case.engine.state)
+    case.notes[-1] += (f"; pair 0 phase at grid index 0 {model.signed(hop_phase[1], 24)} and slope "
+                       f"{model.signed(hop_slope[1], 24)} LSB of 2^-24 turn")
+    return case
+
+
+def case_round_saturate(prepare):
+    config = stimulus.make_config([0, 512, 1024, 1536], [512, 512, 512, 512], gain=0,
+                                  noise_start=0, noise_log2=11, k_noise=0x0100, k_peak=0x4000)
+    case = Case("round_saturate", config, "four abutting hops that cover the grid with (32767, -32768) on even tones and "
+                "(-32768, 32767) on odd ones. Hops 1 to 3 are turned by a small angle from the state of round_prepare, so "
+                "they saturate to the same full-scale values as hop 0. After nine stages every group of four holds "
+                "32767, -32768, 32767, -32768 in the real part, and the last stage's difference of 65535 rounds to "
+                "32768 and saturates.", follows=prepare)
+
+    # every index of hops 1 to 3 must be turned by the angle of table index 1
+    hop_phase, hop_slope = model.derive(case.engine.state)
+    for index in range(512, model.POINTS):
+        hop = model.owner(config, index)
+        theta = model.derotation_angle(hop_phase, hop_slope, hop, index)
+        assert theta >> 12 == ROUND_SINE_INDEX, (index, theta)
+
+    tones = [[(32767, -32768) if (config["hop_start"][hop] + tone) % 2 == 0 else (-32768, 32767) for tone in range(512)]
+             for hop in range(4)]
+    case.occasion(stimulus.beats_from_tones(tones))
+    assert model.saturation["transform"] == 1, case.notes[-1]
+    case.notes[-1] += "; the one transform saturation is in the last stage"
+    return case
+
+
 def main():
     print(f"writing cases to {CASES_DIRECTORY}", flush=True)
     cases = [
@@ -374,7 +546,13 @@ def main():
         case_stalls(),
         case_base("base", 0),
         case_base("base_ir", 1),
+        case_hops_nested(),
+        case_estimator_edge(),
+        case_far_path(),
+        case_noise_edge(),
     ]
+    prepare = case_round_prepare()
+    cases.extend([prepare, case_round_saturate(prepare)])
     for case in cases:
         case.write()
     print(f"{len(cases)} cases, {sum(case.occasions for case in cases)} occasions")
