@@ -815,16 +815,26 @@ module prs_engine_tb;
     wait_core(8);
   endtask
 
-  task automatic test_hops();
-    string names [$];
-    names = '{"hops1", "hops2", "hops3", "hops3b", "hops4", "offset12", "wrap"};
+  // run cases in turn, each from a core reset
+  task automatic run_cases(input string names [$]);
     foreach (names[index]) begin
       if (index > 0) begin
         next_case_from_reset();
       end
       run_case(names[index], 1'b0, 1'b0);
     end
+  endtask
+
+  task automatic test_hops();
+    run_cases('{"hops1", "hops2", "hops3", "hops3b", "hops4", "offset12", "wrap", "hops_nested"});
     refused_plan();
+  endtask
+
+  // Case round_saturate starts from the calibration state that round_prepare leaves, so no core reset comes
+  // between them.
+  task automatic test_fullscale();
+    run_cases('{"fullscale", "estimator_edge", "round_prepare"});
+    run_case("round_saturate", 1'b0, 1'b0);
   endtask
 
   // register access, responses and the interrupt
@@ -1420,7 +1430,10 @@ module prs_engine_tb;
       "fab_reset": test_fab_reset();
       "ahb": test_ahb();
       "config": test_config();
-      "malformed", "fullscale", "single_tap", "no_path": test_single(test_name);
+      "fullscale": test_fullscale();
+      "single_tap": run_cases('{"single_tap", "far_path"});
+      "no_path": run_cases('{"no_path", "noise_edge"});
+      "malformed": test_single(test_name);
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
