@@ -12,13 +12,15 @@ and a workload whose transform exceeds 5,800 x 2 / LANES.
 
 The run on the frozen RTL (commit 84ef86d) and the cases of commit b3291a9:
 
-======  ===========  ==================  ==========  ============
-LANES   Runs passed  Transform (cycles)  Bound       Wall time
-======  ===========  ==================  ==========  ============
-1       12 of 12     10,330              11,600      about 80 s
-3       12 of 12     3,510               3,867       about 75 s
-4       12 of 12     2,650               2,900       about 75 s
-======  ===========  ==================  ==========  ============
+======  ===========  ==================  ==========  ==============
+LANES   Runs passed  Transform (cycles)  Bound       Runs' time (s)
+======  ===========  ==================  ==========  ==============
+1       12 of 12     10,330              11,600      18.9
+3       12 of 12     3,510               3,867       15.6
+4       12 of 12     2,650               2,900       14.4
+======  ===========  ==================  ==========  ==============
+
+The whole script, with its three builds, took under four minutes.
 
 The first version of the script judged the simulator's last line, which is
 its own run summary, and so failed every run at one lane. It now takes the
