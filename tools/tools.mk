@@ -17,3 +17,6 @@ EQUIV = eqcheck --config
 
 # Routing stages, on more threads
 PNR_ROUTE = laypnr -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+
+# Simulator for the project's own four-state runs of the testbench
+BENCH_SIM = poppy sim --timescale 1ns/1ps
