@@ -18,7 +18,7 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-PHONY_CHECKS = lanes model-check cases-check unit-benches bench-function four-state scan-shift scan-shift-stitched check-targets ci
+PHONY_CHECKS = bench-four-state lanes model-check cases-check unit-benches bench-function four-state scan-shift scan-shift-stitched check-targets ci
 .PHONY: $(PHONY_CHECKS) all synth cells floorplan place repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: gds
 
@@ -239,6 +239,10 @@ unit-benches:
 	tb/unit/top/run.sh
 	tb/unit/fabric/run
 
+# Testbench runs in the four-state simulator
+bench-four-state:
+	tb/run_bench.sh -s "$(BENCH_SIM)"
+
 # Testbench at one, three and four lanes
 lanes:
 	python3 scripts/run_lanes.py 1 3 4
@@ -263,10 +267,11 @@ ci:
 	@$(MAKE) --no-print-directory unit-benches
 	@$(MAKE) --no-print-directory four-state
 	@$(MAKE) --no-print-directory lanes
+	@$(MAKE) --no-print-directory bench-four-state
 	@$(MAKE) --no-print-directory bench-function
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory check-place-targets
-	@echo "8 passed, 0 failed"
+	@echo "9 passed, 0 failed"
 
 check-place-targets: $(RESULT_DIR)/scan_stitch.odb
 	$(PYTHON) scripts/check_targets.py utilization
