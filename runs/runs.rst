@@ -84,6 +84,15 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 13,823
      - `signoff_closing.rst`
+   * - Clean checkout, make signoff
+     - GDS and whole sign-off, PASS
+     - +29.7
+     - 0
+     - +12.2
+     - 1
+     - 0
+     - 13,823
+     - `signoff_clean.rst`
 
 Area is the design area after the last repair of the run (cells, taps and banks). The first two
 runs were made on earlier versions of the RTL, which changed between them.
