@@ -534,6 +534,31 @@ multiplier stages, rounding, write pairing, the write crossbar and the bank
 write. At LANES 1 and 3 the words read together serve butterflies that issue in
 two successive cycles, so they are written one edge later, at 10.
 
+The lane pipeline, counted from the edge at which a bank takes the read
+address:
+
+=====  ===========================================================================
+Edge   Register
+=====  ===========================================================================
+-2     transform request registers (row and enable of each bank)
+-1     bank input registers, where the other units' requests are ORed in
+0      the bank takes the read address, and the crossbar select is registered
+1      word registers after the read crossbar, and the twiddle lookup
+2      sum and difference (17 bits), twiddle negated and clamped where needed
+3      sum output rounded and saturated, half products of the difference
+4      full products
+5      complex sum, or the exact twiddle 1 or +j
+6      rounding half to even by 2^16 and saturation
+7      write pairing into whole words
+8      write crossbar into the bank input registers
+9      the bank takes the write
+=====  ===========================================================================
+
+In pass 10, stage 9 runs through the lane's exact-twiddle path, and stage 10
+is applied to each paired word in the write pairing register at edge 7, with
+its own rounding and saturation. This differs from the plan's fused-pass
+column, which put stage 10 in the lane, and gives the same results.
+
 
 Reference model and test cases
 ------------------------------
