@@ -75,3 +75,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_max_transform_cycles"
 max = 5800
+
+# Outline fixed at RTL freeze from the 47% starting utilization: die 202.23 x 135.54 um
+[[goal]]
+figure = "die_area_um2"
+max = 27411
