@@ -1,0 +1,476 @@
+PRS engine integration
+======================
+
+``prs_engine`` is a flat ASAP7 block of 202.23 by 135.54 um with eight
+256x64 SRAM banks, clocked by ``clk_core`` at 1228.8 MHz and ``clk_fab`` at
+400 MHz. Its 220 signal pins lie on the south edge, where the positioning DSP
+abuts, and its supplies enter from above on M9. This guide gives what you need
+to place the block in the modem.
+
+Unless a row names another run, the figures come from the routed layout of the
+closing run (``runs/signoff_closing.rst``). The whole sign-off of that layout
+passed, and a clean checkout of commit 8452084 rebuilt it and passed again
+with the same figures (``runs/signoff_clean.rst``). Figures named after a
+check of the sign-off (routing, power, ir, clocks, slack) are from its report,
+and the clock tree figures are from ``make check-clocks-final``.
+
+
+Outline and pins
+----------------
+
+The origin is the lower left corner of the die. The core is inset by 1.08 um
+on every side.
+
+==========  ==========  ===========  ============  ==========================
+Outline     Width (um)  Height (um)  Area (um²)    Corners (um)
+==========  ==========  ===========  ============  ==========================
+die         202.23      135.54       27,410.3      (0, 0) to (202.23, 135.54)
+core        200.07      133.38       26,685.3      (1.08, 1.08) to
+                                                   (201.15, 134.46)
+==========  ==========  ===========  ============  ==========================
+
+Every signal pin is a rectangle of 0.024 by 0.4 um on M5 that touches the
+south edge of the die (y from 0 to 0.4 um). The centres lie on the M5 tracks,
+0.816 um apart within a group and 1.92 um apart for the clocks and resets at
+the centre. The order comes from ``flow/prs_engine.pins`` and runs west to
+east, every bus with its LSB first. The positions below are pin centres read
+from the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Pins
+     - x of centres (um)
+   * - ``scan_en``, ``scan_in[11:0]``
+     - 13
+     - 14.028 to 23.820
+   * - input stream: ``s_axis_tdata``, ``s_axis_tid``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``s_axis_tready``
+     - 37
+     - 24.636 to 54.012
+   * - AHB inputs: ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - 52
+     - 54.828 to 96.444
+   * - ``clk_fab``
+     - 1
+     - 98.220
+   * - ``rst_fab_n``
+     - 1
+     - 100.140
+   * - ``clk_core``
+     - 1
+     - 102.060
+   * - ``rst_core_n``
+     - 1
+     - 103.980
+   * - AHB outputs: ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``irq``
+     - 35
+     - 105.756 to 133.500
+   * - output stream: ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``,
+       ``m_axis_tready``
+     - 67
+     - 134.316 to 188.172
+   * - ``scan_out[11:0]``
+     - 12
+     - 188.988 to 197.964
+
+The positioning DSP abuts the south edge, and the two stream groups face its
+stream pins in its own pin order, the input stream west of the AHB-Lite group
+and the output stream east of it. The other groups share that edge, so you
+bring the AHB-Lite, clock, reset, interrupt and scan nets to it as well. No
+pin lies on the west, north or east edge. ``make views`` writes every placed
+pin with its layer, centre and size to ``prs_engine_pins.csv``.
+
+
+Layers
+------
+
+The block routes its signals on M2 to M7 and keeps M8 and M9 for its supply
+grid. The sign-off's routing check found no net above M7, and gave the signal
+wire of each layer.
+
+=====  ===========================================================  ===========
+Layer  Contents                                                     Signal wire
+                                                                    (mm)
+=====  ===========================================================  ===========
+M1     cell pins, supply rails on the cell rows                     0
+M2     supply rails on the cell rows, signals                       62.9
+M3     signals                                                      97.3
+M4     signals, the banks' supply stripes                           87.5
+M5     signal pins, signals, straps 0.12 um wide at 5.4 um for      56.4
+       each rail, and 0.12 um straps at 2.16 um over each bank
+M6     signals, straps 0.288 um wide at 5.4 um for each rail        55.3
+M7     signals, straps 0.544 um wide at 10.8 um for each rail       17.6
+M8     horizontal straps 1.6 um wide at 5.4 um for each rail        0
+M9     vertical straps 1.6 um wide at 5.4 um for each rail, which   0
+       form the VDD and VSS pins
+=====  ===========================================================  ===========
+
+The banks' own LEF obstructs M1 to M4 over each bank. On M8 and M9 the straps
+of the two rails alternate every 2.7 um across the whole core, which leaves
+gaps of 1.1 um. The technology asks for 1.0 um of space beside a wire of 1 um
+or wider over a parallel run of 1.8 um, so no signal wire fits between the
+straps. The LEF abstract obstructs M1 to M9 where the block has metal. You
+must therefore route your signals around the block on every layer up to M9,
+and you must not place metal of your own in the gaps between the straps.
+Nothing of the block lies above M9.
+
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Each pin is
+the set of its rail's 37 M9 straps, 1.6 um wide, which run the full height of
+the core from y = 1.071 to 134.469 um.
+
+====  =====================================  ======
+Pin   Strap centres (um)                     Straps
+====  =====================================  ======
+VDD   x = 5.78 + 5.4 k, for k = 0 to 36      37
+VSS   x = 3.08 + 5.4 k, for k = 0 to 36      37
+====  =====================================  ======
+
+The drop figures assume that the chip's bumps sit over the block on a pitch
+of 50 um for each rail, the two rails staggered by half a pitch in both
+directions, with pads 16 um wide. The VDD array is centred on the die, at
+(101.115, 67.77) um. Only pads that lie wholly inside the die are counted, and
+each feeds the three M9 straps of its rail that run under it.
+``scripts/bump_sources.py`` (``make bump-sources``) writes these feed points
+from the final DEF, and they stand in the ``[power]`` sources of
+``signoff/prs_engine.toml``.
+
+====  ===========================  ================  ====  ===========
+Rail  Bump centres, x (um)         y (um)            Pads  Feed points
+====  ===========================  ================  ====  ===========
+VDD   51.115, 101.115, 151.115     17.77, 67.77,     9     27
+                                   117.77
+VSS   26.115, 76.115, 126.115,     42.77, 92.77      8     24
+      176.115
+====  ===========================  ================  ====  ===========
+
+The drop check holds each feed point at the ideal supply, so the figures
+leave out the package and your own grid. At the power of the workload below
+(TT corner) the sign-off's ir check gave:
+
+====  ========  =====  ========================================  ======
+Rail  Drop (%)  (mV)   Worst point (um)                          Limit
+====  ========  =====  ========================================  ======
+VDD   1.17      8.2    ``u_bank6.u_ram`` at (192.79, 113.616)    2.5 %
+VSS   1.39      9.7    ``hold6364`` at (66.717, 120.42)          2.5 %
+====  ========  =====  ========================================  ======
+
+Your grid must feed each rail at least as densely as this, with pads of at
+least 16 um over the same straps, or the figures do not hold. With other
+feeds, change the pitch and pad width in ``scripts/bump_sources.py``, write
+the sources again and run the sign-off's ir check on the new points. Note
+that the worst VDD point lies at bank 6 on the east edge, beyond the last
+column of VDD bumps.
+
+
+Power
+-----
+
+The sign-off's power check ran the workload case (``test=workload``, three
+occasions of four hops with the impulse response sent) on the final netlist
+with its extracted parasitics, in functional mode at the TT corner. It gave
+43.19 mW on average over the run's 32,345 ns, or 1,397 nJ. The split below
+is from the same check, rounded to 0.1 mW.
+
+============================================  ==========
+Part                                          Power (mW)
+============================================  ==========
+clock tree (buffers and clock gates)          2.1
+registers                                     5.0
+combinational cells                           3.6
+banks, from their Liberty view                8.5
+banks, 3.0 mW added to each of the eight      24.0
+total                                         43.2
+============================================  ==========
+
+Leakage is 1.10 mW of the total, of which the banks' Liberty view gives
+1.03 mW (0.129 mW a bank) and the standard cells 0.07 mW. The 3.0 mW a bank
+is the specification's macro power, which the sign-off adds to the Liberty
+power of every bank. Of the Liberty power, each bank of set A (banks 0 to 3)
+draws 0.93 to 0.96 mW and each bank of set B (banks 4 to 7) 1.18 to 1.19 mW.
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The figure is an average over a sustained workload. No peak or
+idle power was measured.
+
+
+Clocks
+------
+
+Both clocks enter at the south centre. Each drives one buffered tree, and the
+two are asynchronous to each other. ``make check-clocks-final`` gave these
+arrivals at the registers on the routed layout with its extracted parasitics.
+
+============  ======  =========  ==============  ================  =========
+Clock         Corner  Registers  Insertion (ps)  Range (ps)        Skew (ps)
+============  ======  =========  ==============  ================  =========
+``clk_core``  SS      7,839      278.0           269.8 to 283.5    13.7
+``clk_core``  FF      7,839      163.1           156.8 to 167.4    10.6
+``clk_fab``   SS      721        127.1           125.3 to 128.7    3.4
+``clk_fab``   FF      721        73.4            72.2 to 74.8      2.6
+============  ======  =========  ==============  ================  =========
+
+The banks and the clock gates are left out of these counts. Each bank is
+clocked ahead of the registers, because a bank input needs 50 ps of hold
+(55 ps with the derate of its typical-only view). The same check gave each
+bank's offset from the mean register arrival.
+
+======  ===========  ===========
+Bank    SS (ps)      FF (ps)
+======  ===========  ===========
+0       60.1         35.8
+1       58.4         34.6
+2       65.3         40.8
+3       65.4         40.9
+4       55.7         36.5
+5       55.5         36.5
+6       62.6         38.5
+7       61.5         37.8
+======  ===========  ===========
+
+The offsets lie within the window of 40 to 80 ps at SS and above the floor of
+20 ps at FF that the check applies. They are internal to the block and need
+nothing from you.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port delays do not count from the clock pins. They count from the mean
+clock arrival at the block's registers, which the constraints take from the
+register whose arrival lies nearest the mean at every corner. The sign-off's
+clocks check measured these references.
+
+============  ========  ========  ========
+Clock         SS (ps)   TT (ps)   FF (ps)
+============  ========  ========  ========
+``clk_core``  279.0     205.5     164.0
+``clk_fab``   126.0     91.9      73.0
+============  ========  ========  ========
+
+They differ from the insertion above by about 1 ps, because the sign-off
+extracts the layout afresh. To use the budgets as they stand, your tree must
+deliver the edge to the DSP's stream registers and to the fabric's AHB-Lite
+registers when the block's registers receive it, that is, with the block's
+clock pins balanced as sinks of these insertion delays at every corner. The
+stand-alone constraint files of ``make views`` have the reference resolved to
+numbers for each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max / min (ps)
+     - Output max / min (ps)
+     - Load (fF)
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``clk_core``
+     - 325 / 0
+     - 325 / 0
+     - 4
+   * - ``ahb_*``, ``rst_fab_n``, ``irq``
+     - ``clk_fab``
+     - 1,250 / 0
+     - 1,250 / 0
+     - 10
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``clk_core``
+     - 325 / 0
+     - 325 / 0
+     - 4
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``clk_fab``
+     - 325 / 0
+     - 325 / 0
+     - 4
+   * - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``scan_en``
+     - none
+     - none
+     - none
+     - none
+
+These are the functional budgets. The scan ports get the stream budget there
+so that the first and last flop of every chain are timed in functional mode
+too. In scan shift every port has 2.5 ns on each side of the 10 ns period, and
+every output drives 10 fF. The constraints drive every input through a
+BUFx4_ASAP7_75t_R, so your drivers must be at least that strong, and your
+loads must not exceed those in the table. ``rst_core_n`` has no budget. It is
+bounded instead by a maximum delay of 813.8 ps from the pin to the first stage
+of its synchronizer, with hold not checked. The port registers of
+``clk_core`` lie within 7.8 ps of the mean at SS, and those of ``clk_fab``
+within 1.5 ps (the sign-off's clocks check).
+
+The sign-off of commit 8452084 timed the block at these budgets with 5 % OCV
+on the cells and wires and 10 % on the banks. Its worst slack in ps:
+
+======  =====  ========  ========  ========
+Mode    Check  SS        TT        FF
+======  =====  ========  ========  ========
+func    setup  +29.7     +235.3    +281.3
+func    hold   +31.5     +18.9     +12.2
+shift   setup  +474.1    +590.5    +655.2
+shift   hold   +31.5     +18.9     +12.2
+======  =====  ========  ========  ========
+
+In the sign-off of the closing layout the worst path to an output port had
++220.3 ps of setup at SS (``m_axis_tvalid``) and +51.5 ps of hold at FF
+(``m_axis_tdata[24]``).
+
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and every register resets
+synchronously. Both clocks must therefore run while a reset is held.
+
+============== ===============================================================================
+Reset          Use
+============== ===============================================================================
+``rst_core_n`` Asynchronous at the pin. You may assert and release it at any time relative
+               to ``clk_core``. It enters a two-flop synchronizer in ``clk_core`` whose stages
+               have no reset, so both the assertion and the release reach the core two
+               ``clk_core`` edges later, and the registers then reset at the next edge.
+``rst_fab_n``  The AHB-Lite HRESETn. You must drive it synchronous to ``clk_fab``, because it
+               is timed as an AHB-Lite input with the 1.25 ns budget and registered once. The
+               slave takes a transfer whose address phase is sampled at the first ``clk_fab``
+               edge after the edge at which ``rst_fab_n`` is first seen high.
+============== ===============================================================================
+
+Each domain sees the other's reset through a synchronizer, and the endpoints
+of both crossings are held in reset while either domain is in reset. After
+either reset the report handshake stays busy for 15 ``clk_core`` cycles.
+
+A reset of one domain while traffic runs has these outcomes, which the
+interface specification gives in full.
+
+=====================  =============================================================================
+Reset                  Outcome
+=====================  =============================================================================
+core reset alone       The occasion in progress is dropped and the calibration state clears.
+                       ``s_axis_tready`` and ``m_axis_tvalid`` stay low, so an output packet that
+                       was being sent ends without ``m_axis_tlast``. Your DSP should drop the
+                       partial output and send the next occasion from hop 0, because the rest of
+                       an interrupted input would be taken as a new occasion and fail with
+                       BAD_HOP or BAD_LENGTH. The AHB-Lite slave keeps working, with
+                       STATUS.CORE_RESET at 1 and configuration writes refused. When the core
+                       leaves reset with ENABLE at 1, it copies the configuration and resumes,
+                       and the next occasion number is 0.
+fabric reset alone     Every register returns to 0, so ENABLE and IRQ_ENABLE are 0 and ``irq``
+                       is low. The core finishes the occasion in progress and takes no new one.
+                       Its report is copied, with DONE set and ``irq`` masked, if the fabric has
+                       left reset when the report is offered, and dropped otherwise. Software
+                       must write the configuration again.
+=====================  =============================================================================
+
+The testbench asserts the core reset in mid-ingest, mid-transform and
+mid-output, at several phases to the clock, and holds it for 12 or 16
+``clk_core`` cycles and then through an AHB-Lite read and write. It holds the
+fabric reset for 8 ``clk_fab`` cycles, and once for over 200. At power-up it
+holds both resets for 24 ``clk_core`` cycles and releases ``rst_fab_n`` at a
+falling ``clk_fab`` edge and ``rst_core_n`` two ``clk_core`` cycles later.
+Shorter pulses were not run, so keep each reset asserted at least that long.
+The four-state run (``runs/targets.rst``) holds both resets for 123
+``clk_core`` edges and finds no output unknown after the release.
+
+
+Scan
+----
+
+Every register is a scan flop on one of twelve chains, and no chain mixes
+clocks. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths
+are those of the scan stitch, and the scan shift run found the same lengths
+on the final netlist (``runs/targets.rst``).
+
+=======  ============  =====
+Chain    Clock         Flops
+=======  ============  =====
+0 to 6   ``clk_core``  713
+7 to 10  ``clk_core``  712
+11       ``clk_fab``   721
+=======  ============  =====
+
+``scan_en`` at 1 selects the scan input of every flop and opens every clock
+gate. Shift runs at 100 MHz, with both clocks at 10 ns
+(``constraints/prs_engine_shift.sdc``). The kit's scan flop passes only its
+inverted output to the next scan input, so a bit shifted into a chain of L
+flops appears at its ``scan_out`` L - 1 shifts later, inverted if L is odd.
+Chains 0 to 6 and 11 therefore invert, and chains 7 to 10 do not.
+
+In functional mode you must hold ``scan_en`` at 0. Each ``scan_out`` is the
+last flop of its chain ANDed with ``scan_en`` and driven through a buffer of
+its own, so it stays at 0 in functional mode. Both modes fix ``scan_en`` by
+case analysis, so its own paths to the flops and the clock gates are not timed
+in either. Change it only while both clocks are stopped.
+
+The scan shift run clocked both clocks in phase and covered shifting alone.
+Capture has no constraints and was not run, and no test patterns were made.
+
+
+Views
+-----
+
+``make views`` writes the hand-off views of the routed block into
+``build/prs_engine/views/``. The read-back of these views, with their sizes,
+is recorded in ``runs/handoff.rst``.
+
+=============================  ==============================================================
+File                           Contents
+=============================  ==============================================================
+``prs_engine.gds``             merged layout with the kit's cells and the fill cells, in
+                               which the banks keep their LEF abstract
+``prs_engine.lef``             abstract with the outline, the signal pins on M5, VDD and VSS
+                               on M9, and obstructions on M1 to M9
+``prs_engine_ss.lib``          timing model of the routed block in functional mode, at SS
+                               (0.63 V, 100 C)
+``prs_engine_tt.lib``          the same at TT (0.7 V, 25 C)
+``prs_engine_ff.lib``          the same at FF (0.77 V, 0 C)
+``prs_engine.v``               scan-inserted final netlist, without supply pins
+``prs_engine_pg.v``            the same netlist with VDD and VSS
+``prs_engine_ss.spef``         extracted parasitics, named for SS
+``prs_engine_ff.spef``         the same parasitics, named for FF
+``prs_engine_func_ss.sdc``     stand-alone functional constraints at SS, with the port
+                               delays resolved to numbers for that corner
+``prs_engine_func_tt.sdc``     the same at TT
+``prs_engine_func_ff.sdc``     the same at FF
+``prs_engine_shift_ss.sdc``    stand-alone scan shift constraints at SS, resolved in the
+                               same way
+``prs_engine_shift_tt.sdc``    the same at TT
+``prs_engine_shift_ff.sdc``    the same at FF
+``prs_engine_pins.csv``        placed pins with port, direction, layer, centre x and y,
+                               width and height in um
+=============================  ==============================================================
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+parasitics and the corners differ only in their cells. The kit has no layout
+of ``fakeram_256x64``, so the GDS holds each bank as its LEF abstract, pins
+and obstructions only. You must replace that cell with the SRAM's layout
+before you stream out the chip.
+
+
+Estimates and open items
+------------------------
+
+These figures are estimates, and these checks were not made.
+
+* The drop figures rest on the assumed bumps above, because the package is
+  not known here.
+* The banks have a typical-only timing view, which the constraints derate by
+  10 % at every corner. Every bank figure (read and write paths, hold at the
+  bank pins and the bank clock offsets) is therefore an estimate.
+* The bank power is the Liberty view's plus the specification's 3.0 mW a bank,
+  and glitch power is left out.
+* Both SPEF files come from one set of extraction rules.
+* The sign-off's DRC ran on 59 of the die's 294 windows, and left out 59,317
+  markers in 14 rules that the kit's own blocks also break. Its LVS traced the
+  metal to the cells' pins with no device extraction, because the kit has no
+  LVS deck. ASAP7 has no antenna rules, so the LEF carries no antenna data.
+* Scan capture was not run.
+* The phase-continuity check of the reference model (the design review, R1)
+  meets its bound of 2^-12 turn on channels with one dominant path. On faded
+  multipath channels the residual reached 1.6 times the bound.
