@@ -261,17 +261,24 @@ equiv: $(RESULT_DIR)/scan_stitch.odb
 ci-flow: check-place check-floorplan equiv early
 
 # Everything that continuous integration runs
+CI_STEPS = model-check cases-check unit-benches four-state lanes bench-four-state bench-function ci-flow check-place-targets
+
+# Run every step even after a failure, so one run lists them all, and fail after the summary
 ci:
-	@$(MAKE) --no-print-directory model-check
-	@$(MAKE) --no-print-directory cases-check
-	@$(MAKE) --no-print-directory unit-benches
-	@$(MAKE) --no-print-directory four-state
-	@$(MAKE) --no-print-directory lanes
-	@$(MAKE) --no-print-directory bench-four-state
-	@$(MAKE) --no-print-directory bench-function
-	@$(MAKE) --no-print-directory ci-flow
-	@$(MAKE) --no-print-directory check-place-targets
-	@echo "9 passed, 0 failed"
+	@run=0; passed=""; failed=""; \
+	for step in $(CI_STEPS); do \
+		run=$$((run + 1)); start=$$(date +%s); \
+		echo "ci: $$step started"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed="$$passed $$step"; echo "ci: $$step passed after $$(( $$(date +%s) - start )) s"; \
+		else \
+			failed="$$failed $$step"; echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+		fi; \
+	done; \
+	count=$$(echo $$passed | wc -w); \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; fi; \
+	echo "ci: $$count of $$run steps passed:$${passed:- none}"; \
+	[ -z "$$failed" ] && [ $$run -gt 0 ]
 
 check-place-targets: $(RESULT_DIR)/scan_stitch.odb
 	$(PYTHON) scripts/check_targets.py utilization
