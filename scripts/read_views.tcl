@@ -24,11 +24,12 @@ proc read_file {path} {
 }
 
 # Worst slack of the paths that a selection finds, or "none"
+# A group name can have two words (path delay), so the slack is taken from the end of the line.
 proc worst_slack {side args} {
     with_output_to_variable text [list report_checks -path_delay $side {*}$args -format slack_only -digits 3]
     set worst none
     foreach line [split $text \n] {
-        if {[regexp {^\S+\s+(-?[\d.]+)\s*$} $line -> slack]} {
+        if {[regexp {^\s*\S.*\s(-?\d+\.\d+)\s*$} $line -> slack]} {
             if {$worst eq "none" || $slack < $worst} { set worst $slack }
         }
     }
