@@ -207,6 +207,11 @@ Bits   Field       Reset  Access  Meaning
 2      PLAN_ERROR  0      RO      the last write of ENABLE = 1 found an invalid plan
 =====  ==========  =====  ======  ==================================================================
 
+The Reset column gives the value while a reset is held. IDLE rises to 1 a few
+``clk_fab`` cycles after both resets are released, once the core's idle level
+has crossed, so STATUS reads 00000001 from then on. The four-state reset run
+reads it 40 ``clk_fab`` cycles after release.
+
 EVENT
 
 =====  ==========  =====  ======  ==================================================================
