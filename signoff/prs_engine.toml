@@ -84,3 +84,87 @@ scheme = "qualified"
 from = ["u_cal_loop.state_center", "u_cal_loop.state_phase", "u_cal_loop.state_slope", "u_ingest.failed", "u_search.first_index", "u_search.first_power", "u_search.neighbour", "u_search.noise", "u_search.occasion", "u_search.peak_index", "u_search.peak_power", "u_search.status", "u_transform.u_control.transform_cycles"]
 to = ["u_regs.report"]
 reason = "report fields are held from the core's request until the acknowledge returns, and the fabric copies them on the capture pulse from the synchronized request"
+
+# Faults in the project's own checks
+# Commands on the layout take its database as built (make -o), because a patch or build step here changes an input
+# of a flow stage, and make would otherwise redo the layout in the copy.
+# The four-state run reads every register after reset, so an unknown CTRL enable shows in CTRL and STATUS.
+[[fault]]
+name = "unreset_enable"
+patch = "tests/faults/unreset_enable.patch"
+command = "make four-state"
+says = "FOUR-STATE FAIL"
+
+[[fault]]
+name = "unreset_irq"
+patch = "tests/faults/unreset_irq.patch"
+command = "make four-state"
+says = "FOUR-STATE FAIL"
+
+# The flop dropped lies on chain 11, whose stitched length of 721 is part of the expected line; a new layout must
+# renew it from the build step's log.
+[[fault]]
+name = "skip_scan_flop"
+build = "python3 tests/faults/scan_netlist.py skip"
+command = "make -o build/prs_engine/final.def scan-shift"
+says = "720 flops shifted,  721 stitched  FAIL"
+needs = ["build/prs_engine/final.v"]
+release = true
+
+[[fault]]
+name = "swapped_scan_in"
+build = "python3 tests/faults/scan_netlist.py swap"
+command = "make -o build/prs_engine/final.def scan-shift"
+says = "SCAN FAIL"
+needs = ["build/prs_engine/final.v"]
+release = true
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/faults/slvt_swap.py"
+command = "make -o build/prs_engine/final.def check-targets"
+says = "FAIL slvt:"
+needs = ["build/prs_engine/final.v", "build/prs_engine/synth/prs_engine.v", "build/prs_engine/floorplan.def"]
+release = true
+
+[[fault]]
+name = "transform_bound_5000"
+patch = "tests/faults/transform_bound_5000.patch"
+command = "make -o build/prs_engine/final.def check-targets"
+says = "FAIL transform_lanes1:"
+needs = ["build/prs_engine/final.v", "build/prs_engine/synth/prs_engine.v", "build/prs_engine/floorplan.def"]
+release = true
+
+[[fault]]
+name = "core_utilization_45"
+patch = "tests/faults/core_utilization_45.patch"
+build = "make floorplan"
+command = "make -o build/prs_engine/scan_stitch.odb check-place-targets"
+says = "FAIL utilization:"
+needs = ["build/prs_engine/synth/prs_engine.v", "build/prs_engine/floorplan.def"]
+release = true
+
+[[fault]]
+name = "bank_off_edge"
+patch = "tests/faults/bank_off_edge.patch"
+build = "make place"
+command = "make -o build/prs_engine/scan_stitch.odb check-floorplan"
+says = "check: FAIL bank 7 is not flush with the east edge"
+needs = ["build/prs_engine/synth/prs_engine.v", "build/prs_engine/scan_stitch.odb"]
+release = true
+
+[[fault]]
+name = "shift_port_typo"
+patch = "tests/faults/shift_port_typo.patch"
+command = "make -o build/prs_engine/scan_stitch.odb check-place"
+says = "check: FAIL constraints:"
+needs = ["build/prs_engine/scan_stitch.odb"]
+release = true
+
+[[fault]]
+name = "bank_clock_detour"
+build = "python3 tests/faults/bank_clock_spef.py"
+command = "make -o build/prs_engine/final.def check-clocks-final"
+says = "check: FAIL bank 3 is clocked"
+needs = ["build/prs_engine/final.odb", "build/prs_engine/final.spef"]
+release = true
