@@ -65,7 +65,8 @@ foreach line [lrange $lines 1 end] {
         set pin [lindex $words $at+1]
         lassign [clock_arrival $pin $clock] early late
         dict set references $variable [dict create clock $clock early $early late $late pin [get_full_name $pin]]
-        puts [format "write_sdc: %s reference %s, early %.3f ps, late %.3f ps" $clock [get_full_name $pin] $early $late]
+        puts [format "write_sdc: %s mean register arrival %.3f ps, reference %s, early %.3f ps, late %.3f ps" \
+            $clock [mean_clock_arrival $clock] [get_full_name $pin] $early $late]
         lappend body [format "# %s reaches the reference register at %.3f ps early and %.3f ps late (%s), which the port delays below include" \
             $clock $early $late $corner]
         continue
