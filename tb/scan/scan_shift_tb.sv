@@ -65,15 +65,18 @@ module scan_shift_tb;
   localparam int HELD_SHIFTS = 2 * MAX_LENGTH;
   bit sent [CHAINS][SHIFTS + HELD_SHIFTS];
   bit seen [CHAINS][SHIFTS + HELD_SHIFTS];
+  bit known [CHAINS][SHIFTS + HELD_SHIFTS];
   int recorded [CHAINS];
+  int late_unknowns [CHAINS];
   int hold_failures [CHAINS];
   int failures = 0;
 
   // find a chain's length from its pattern
   // A bit sent at shift t leaves the last of L flops after shift t + L - 1, inverted once a flop.
+  // An unknown output bit fits no length.
   function automatic int fits(input int chain, input int length);
     for (int shift = length - 1; shift < recorded[chain]; shift++) begin
-      if (seen[chain][shift] != (sent[chain][shift - length + 1] ^ length[0])) begin
+      if (!known[chain][shift] || seen[chain][shift] != (sent[chain][shift - length + 1] ^ length[0])) begin
         return 0;
       end
     end
@@ -94,6 +97,10 @@ module scan_shift_tb;
       if ((chain == FAB_CHAIN) ? fab : core) begin
         sent[chain][recorded[chain]] = bits[chain];
         seen[chain][recorded[chain]] = scan_out[chain];
+        known[chain][recorded[chain]] = !$isunknown(scan_out[chain]);
+        if (recorded[chain] >= MAX_LENGTH && $isunknown(scan_out[chain])) begin
+          late_unknowns[chain]++;
+        end
         recorded[chain]++;
       end else if (scan_out[chain] !== previous[chain]) begin
         hold_failures[chain]++;
@@ -102,9 +109,18 @@ module scan_shift_tb;
   endtask
 
   initial begin
+    // count unknown outputs before the first shift
+    // Only a four-state run starts its flops unknown, and the run script checks this line there.
+    int unknown_outputs;
+    @(negedge clock);
+    unknown_outputs = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      unknown_outputs += int'($isunknown(scan_out[chain]));
+    end
+    $display("scan: %0d of %0d chain outputs unknown at the start", unknown_outputs, CHAINS);
+
     // shift on both clocks
     $display("scan: shifting %0d random bits through %0d chains at a %0.1f ns period", SHIFTS, CHAINS, 2 * HALF_PERIOD);
-    @(negedge clock);
     for (int shift = 1; shift <= SHIFTS; shift++) begin
       shift_once(1'b1, 1'b1);
       if (shift % 512 == 0) begin
@@ -145,7 +161,8 @@ module scan_shift_tb;
                  hold_failures[chain]);
       end else begin
         failures++;
-        $display("SCAN ERROR chain %0d: %0d lengths up to %0d fit the pattern:%s", chain, found, MAX_LENGTH, lengths);
+        $display("SCAN ERROR chain %0d: %0d output bits unknown after shift %0d, %0d lengths up to %0d fit the pattern:%s",
+                 chain, late_unknowns[chain], MAX_LENGTH, found, MAX_LENGTH, lengths);
       end
     end
 
