@@ -23,6 +23,9 @@ lef_files = [os.path.join(platform, "lef", name) for name in (
     "fakeram_256x64.lef")]
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
+
+# Leave out the DEF's placement blockages, such as the banks' halos, which reach past the die and have no layer in the kit
+options.lefdef_config.produce_placement_blockages = False
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
