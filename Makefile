@@ -183,6 +183,58 @@ $(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.def flow/merge_gds.py
 
 gds: $(RESULT_DIR)/final.gds
 
+# Hand-off views of the routed block
+# Each corner is written and read in a session of its own, from the functional constraints without input drivers.
+export VIEWS_DIR ?= $(RESULT_DIR)/views
+export VIEWS_WORK ?= $(BUILD)/views_work
+export VIEW_THREADS = 4
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEW_LAYOUT = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v _pg.v _ss.spef _ff.spef)
+VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).sdc))
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_FILES = $(VIEW_LAYOUT) $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME)_pins.csv $(VIEW_SDCS) $(VIEW_MODELS)
+.PHONY: views check-views
+
+$(VIEWS_DIR)/views.key: $(RESULT_DIR)/final.gds FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/final.def $(RESULT_DIR)/final.spef $(RESULT_DIR)/final.gds \
+		flow/views.tcl flow/views_corner.tcl flow/views_model.tcl scripts/write_sdc.tcl scripts/pin_file.py \
+		$(SDC_FILES) /opt/signoff/sdc.tcl VIEW_THREADS=$(VIEW_THREADS) "PNR=$(PNR_VERSION)"
+
+$(VIEW_LAYOUT) &: $(VIEWS_DIR)/views.key
+	$(call run_stage,views,VIEW_CORNER=ss $(PNR) flow/views.tcl)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_DIR)/views.key
+	cp $(RESULT_DIR)/final.gds $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_pins.csv: $(VIEWS_DIR)/views.key
+	$(call run_stage,views_pins,$(PYTHON) scripts/pin_file.py $(RESULT_DIR)/final.def $@)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_func_%.sdc: $(VIEWS_DIR)/views.key
+	$(call run_stage,views_func_$*,VIEW_MODE=func VIEW_CORNER=$* $(PNR) scripts/write_sdc.tcl)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_shift_%.sdc: $(VIEWS_DIR)/views.key
+	$(call run_stage,views_shift_$*,VIEW_MODE=shift VIEW_CORNER=$* $(PNR) scripts/write_sdc.tcl)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_func_%.sdc
+	$(call run_stage,views_model_$*,VIEW_CORNER=$* $(PNR) flow/views_model.tcl)
+
+views: $(VIEW_FILES)
+
+# Read the views back as a top would, and time the stand-alone constraints against the flow's
+VIEW_READBACKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)_flow $(mode)_$(corner)_views))
+check-views: views
+	@rm -rf $(VIEWS_WORK)/readback
+	@mkdir -p $(LOG_DIR)
+	@for run in $(VIEW_READBACKS); do \
+		set -- $$(echo $$run | tr _ ' '); \
+		echo "check-views: timing $$1 $$2 from the $$3"; \
+		READ_VIEWS_STEP=timing VIEW_MODE=$$1 VIEW_CORNER=$$2 VIEW_SOURCE=$$3 $(PNR) scripts/read_views.tcl \
+			> $(LOG_DIR)/read_views_$$run.log 2>&1 || { tail -20 $(LOG_DIR)/read_views_$$run.log; exit 1; }; \
+	done
+	@$(PNR) scripts/read_views.tcl > $(LOG_DIR)/read_views.log 2>&1; status=$$?; \
+		grep -h "^check:\|^read_views:\|Error" $(LOG_DIR)/read_views.log; exit $$status
+
 # Layout picture of the routed design
 picture-routed: $(RESULT_DIR)/final.def
 	$(call run_stage,picture_routed,PICTURE_DEF=$(RESULT_DIR)/final.def PICTURE_FILE=$(RESULT_DIR)/routed.png \
