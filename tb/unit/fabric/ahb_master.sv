@@ -1,4 +1,5 @@
 // AHB-Lite bench master
+`timescale 1ps / 10fs
 module ahb_master (
   input  logic clk,
   input  logic ahb_hreadyout,

@@ -1,4 +1,5 @@
 // Register slave unit bench
+`timescale 1ps / 10fs
 module ahb_regs_tb;
   import prs_pkg::*;
 

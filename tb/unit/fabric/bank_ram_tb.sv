@@ -1,4 +1,5 @@
 // SRAM bank unit bench
+`timescale 1ps / 10fs
 module bank_ram_tb;
 
   logic clk = 1'b0;

@@ -1,4 +1,5 @@
 // Crossing unit bench
+`timescale 1ps / 10fs
 module crossings_tb;
   import prs_pkg::*;
 
@@ -436,13 +437,13 @@ module crossings_tb;
   task automatic service();
     logic [31:0] events;
     logic [31:0] word;
-    int serial;
+    logic [7:0][63:0] pattern;
     read_register(ADDR_EVENT, events);
     if (events[0]) begin
-      serial = captured_serial;
+      pattern = report_pattern(captured_serial);
       for (int index = 0; index < 16; index++) begin
         read_register(ADDR_REPORT_BASE + 12'(4 * index), word);
-        check(word === report_pattern(serial)[index / 2][32 * (index % 2) +: 32], "service: REPORT word");
+        check(word === pattern[index / 2][32 * (index % 2) +: 32], "service: REPORT word");
       end
       delivered++;
     end
@@ -564,6 +565,7 @@ module crossings_tb;
   task automatic test_overrun_and_clear();
     logic [31:0] events;
     logic [31:0] word;
+    logic [7:0][63:0] pattern;
     $display("overrun while DONE is set, delivery just after DONE is cleared");
     offer_report();
     read_register(ADDR_EVENT, events);
@@ -572,7 +574,8 @@ module crossings_tb;
     read_register(ADDR_EVENT, events);
     check(events == 32'h3, "overrun: OVERRUN with DONE kept");
     read_register(ADDR_REPORT_BASE + 12'h4, word);
-    check(word == report_pattern(report_serial - 1)[0][63:32], "overrun: REPORT keeps the first report");
+    pattern = report_pattern(report_serial - 1);
+    check(word == pattern[0][63:32], "overrun: REPORT keeps the first report");
     write_expect(ADDR_EVENT, 32'h3, 1'b0, "overrun: clear");
 
     // Offer the report a few core cycles either side of the edge at which the W1C lands,
