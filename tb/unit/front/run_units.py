@@ -2,6 +2,7 @@
 # Front-end unit bench runner
 
 import argparse
+import shlex
 import subprocess
 import sys
 import time
@@ -28,11 +29,13 @@ def run(command, log):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default=str(ROOT / "build" / "unit_front"))
+    parser.add_argument("-s", "--simulator", help="command that compiles and runs a bench in one step, in place of Verilator")
+    parser.add_argument("--build")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("units", nargs="*", default=list(BENCHES))
     arguments = parser.parse_args()
-    build = Path(arguments.build).resolve()
+    default_build = ROOT / "build" / ("unit_four_state/front" if arguments.simulator else "unit_front")
+    build = Path(arguments.build or default_build).resolve()
     vectors = build / "vectors"
 
     # vectors from the reference model
@@ -47,16 +50,21 @@ def main():
         build_log = build / f"{unit}_build.log"
         run_log = build / f"{unit}_run.log"
 
-        # build with the simulator, then run
-        print(f"{unit}: building", flush=True)
-        command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Irtl", "--top-module", f"tb_{unit}",
-                   "-Mdir", str(objects), "-o", f"tb_{unit}"] + sources
-        if run(command, build_log) != 0:
-            print(f"{unit}: BUILD FAILED, see {build_log}")
-            failures.append(unit)
-            continue
-        print(f"{unit}: running", flush=True)
-        code = run([str(objects / f"tb_{unit}"), f"+vectors={vectors}"], run_log)
+        # compile and run in one step, or build with Verilator and then run
+        if arguments.simulator:
+            print(f"{unit}: compiling and running", flush=True)
+            command = shlex.split(arguments.simulator) + ["-Irtl", "--top", f"tb_{unit}"] + sources + [f"+vectors={vectors}"]
+            code = run(command, run_log)
+        else:
+            print(f"{unit}: building", flush=True)
+            command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Irtl", "--top-module", f"tb_{unit}",
+                       "-Mdir", str(objects), "-o", f"tb_{unit}"] + sources
+            if run(command, build_log) != 0:
+                print(f"{unit}: BUILD FAILED, see {build_log}")
+                failures.append(unit)
+                continue
+            print(f"{unit}: running", flush=True)
+            code = run([str(objects / f"tb_{unit}"), f"+vectors={vectors}"], run_log)
         lines = run_log.read_text().splitlines()
         for line in lines:
             if not line.startswith("- "):

@@ -1,55 +1,89 @@
 #!/usr/bin/env bash
 # Search and output unit benches
+#
+# Usage: tb/unit/top/run.sh [-s "SIMULATOR COMMAND"]
+#        Without -s each bench is built once with Verilator. With -s the command compiles and runs every run in one
+#        step, from the simulator's own start state and seed.
 set -euo pipefail
 
+command=""
+if [[ "${1:-}" == "-s" ]]; then
+  command=$2
+  shift 2
+fi
+
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=${WORK:-$root/build/unit_top}
+if [[ -n "$command" ]]; then
+  work=${WORK:-$root/build/unit_four_state/top}
+else
+  work=${WORK:-$root/build/unit_top}
+fi
 mkdir -p "$work"
 cd "$root"
 
 echo "== vectors from the reference model"
 python3 tb/unit/top/make_vectors.py "$work/vectors" ${CORRUPT:+--corrupt}
 
+declare -A sources
+sources[path_search_tb]="rtl/prs_pkg.sv rtl/path_search.sv tb/unit/top/unit_banks.sv tb/unit/top/path_search_tb.sv"
+sources[output_stream_tb]="rtl/prs_pkg.sv rtl/output_stream.sv tb/unit/top/unit_banks.sv tb/unit/top/output_stream_tb.sv"
+sources[smoke_tb]="rtl/prs_pkg.sv $(ls rtl/*.sv | grep -v prs_pkg.sv | tr '\n' ' ') $(ls tb/models/*.sv | tr '\n' ' ')tb/unit/top/smoke_tb.sv"
+
 build() {
   local top=$1
-  shift
+  [[ -z "$command" ]] || return 0
   echo "== building $top"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet \
-    --top-module "$top" -Mdir "$work/$top" rtl/prs_pkg.sv "$@" tb/unit/top/unit_banks.sv "tb/unit/top/$top.sv" >"$work/$top.build.log" 2>&1
+  # shellcheck disable=SC2086
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet -Irtl \
+    --top-module "$top" -Mdir "$work/$top" ${sources[$top]} >"$work/$top.build.log" 2>&1 ||
+    echo "build of $top failed, see $work/$top.build.log"
 }
 
-build path_search_tb rtl/path_search.sv
-build output_stream_tb rtl/output_stream.sv
+# Verilator's runs take a seed each, the other simulator's runs its default
+seed() {
+  [[ -n "$command" ]] || echo "+verilator+seed+$1"
+}
 
 failures=0
 check() {
   local name=$1
-  shift
+  local top=$2
+  shift 2
+  local began
+  local status=0
+  began=$(date +%s.%N)
   echo "== $name"
-  if "$@" >"$work/$name.log" 2>&1 && tail -n 20 "$work/$name.log" | grep -q "^BENCH PASS"; then
+  if [[ -z "$command" ]]; then
+    "$work/$top/V$top" "$@" >"$work/$name.log" 2>&1 || status=$?
+  else
+    # shellcheck disable=SC2086
+    $command -Irtl --top "$top" ${sources[$top]} "$@" >"$work/$name.log" 2>&1 || status=$?
+  fi
+  if [[ $status -eq 0 ]] && tail -n 20 "$work/$name.log" | grep -q "^BENCH PASS"; then
     grep -E "^case|^occasion|^BENCH" "$work/$name.log" | tail -n 3
   else
-    grep -E "^case .* word|^BENCH|Error|error" "$work/$name.log" | head -n 20
+    grep -E "^case .* word|^BENCH|Error|error|ERROR" "$work/$name.log" | head -n 20
     failures=$((failures + 1))
   fi
+  printf '%s took %.1f s\n' "$name" "$(echo "$(date +%s.%N) - $began" | bc)"
 }
 
+build path_search_tb
+build output_stream_tb
+
 cases=$(ls "$work"/vectors/search_*.hex | wc -l)
-check search "$work/path_search_tb/Vpath_search_tb" +dir="$work/vectors" +cases="$cases"
+check search path_search_tb +dir="$work/vectors" +cases="$cases"
 
 cases=$(ls "$work"/vectors/output_*.hex | wc -l)
 for ready in 100 60 15; do
-  check "output_ready$ready" "$work/output_stream_tb/Voutput_stream_tb" +dir="$work/vectors" +cases="$cases" +ready="$ready" +verilator+seed+"$ready"
+  check "output_ready$ready" output_stream_tb +dir="$work/vectors" +cases="$cases" +ready="$ready" $(seed "$ready")
 done
 
 echo "== whole-engine smoke vectors"
 python3 tb/unit/top/make_smoke.py "$work/smoke.hex" one_hop two_hops four_hops:noir two_hops:badhop four_hops:reset two_hops four_hops
-echo "== building smoke_tb"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --quiet -Irtl \
-  --top-module smoke_tb -Mdir "$work/smoke_tb" rtl/prs_pkg.sv $(ls rtl/*.sv | grep -v prs_pkg.sv) \
-  tb/models/*.sv tb/unit/top/smoke_tb.sv >"$work/smoke_tb.build.log" 2>&1
+build smoke_tb
 for ready in 100 40; do
-  check "smoke_ready$ready" "$work/smoke_tb/Vsmoke_tb" +vectors="$work/smoke.hex" +ready="$ready" +verilator+seed+"$ready"
+  check "smoke_ready$ready" smoke_tb +vectors="$work/smoke.hex" +ready="$ready" $(seed "$ready")
 done
 
 if [ "$failures" -ne 0 ]; then
