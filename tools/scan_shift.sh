@@ -17,7 +17,6 @@ netlist=${1:-build/prs_engine/final.v}
 stitch_log=${2:-build/prs_engine/logs/scan_stitch.log}
 chains=12
 name=$(basename "$netlist" .v)
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 begin=$(date +%s)
 
 fail() {
@@ -30,6 +29,8 @@ case $simulator in
   four-state) work=${SCAN_WORK:-build/scan_shift_four_state}/$name ;;
   *) fail "unknown simulator $simulator, give verilator or four-state" ;;
 esac
+[[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set, so the kit's cell models cannot be found"
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 [[ -f $netlist ]] || fail "no netlist $netlist"
 [[ -f $stitch_log ]] || fail "no stitch log $stitch_log"
 rm -rf "$work"
