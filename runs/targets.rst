@@ -3,7 +3,8 @@ Project target checks
 
 Three checks cover what the sign-off command does not measure. The
 four-state reset run shows that no output is unknown once both resets have
-acted. The scan shift run passes a pattern through every chain of a netlist.
+acted. The scan shift run passes a pattern through every chain of a netlist,
+in Verilator and in the four-state simulator.
 The target script holds the build to the SLVT cap, the starting utilization,
 the bank read to write latency and the transform cycles at each lane count.
 Each check ends in a PASS or FAIL line and exits non-zero on a failure, and
@@ -15,6 +16,7 @@ You run them from the project root:
 
     tools/four_state.sh                          RTL, four states
     tools/scan_shift.sh [NETLIST] [STITCH_LOG]   build/prs_engine/final.v by default
+    tools/scan_shift.sh -s four-state [...]      the same in four states
     scripts/check_targets.py [slvt utilization transform]
 
 The runs below were made on the RTL of commit 84ef86d and on these views,
@@ -119,6 +121,109 @@ tied to 0                                          for chain 3, the other eleven
 stitch log that gives chain 7 711 flops            FAIL: chain 7 shifted 712 against 711 stitched
 =================================================  ==============================================
 
+Scan shift in four states
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift-four-state`` and ``make scan-shift-four-state-stitched``
+run the same bench on the same netlists in the four-state simulator. There
+the flops and clock gates are the kit's own SDFH and ICG models with their
+UDP tables, so every flop starts unknown. The kit's models are RVT only, so
+they are copied into ``build/scan_shift_four_state/`` and renamed for LVT
+and SLVT. Their specify blocks are off, since they hold zero delays and
+zero limits only. The bench counts the unknown chain outputs before the
+first shift, and the script fails unless all twelve are unknown. An unknown
+output bit fits no chain length.
+
+Both netlists gave the same twelve lengths and the same pattern bit counts
+as the Verilator runs in the table above. The routed netlist printed:
+
+::
+
+    scan: 12 of 12 chain outputs unknown at the start
+    SCAN chain 0 length 713, 3448 pattern bits out unchanged, held while clk_core was stopped
+    SCAN chain 11 length 721, 3440 pattern bits out unchanged, held while clk_fab was stopped
+    SCAN PASS: 12 chains shift end to end
+    scan: chain 11   721 flops shifted,  721 stitched  PASS
+    scan: PASS on build/prs_engine/final.v in the four-state run after 3 s
+
+The stitched netlist passed in 2 s, and both make targets together took
+10 s of wall time, where the Verilator runs took 96 s (final.v) and 109 s
+(scan_stitch.v) when they were repeated with the new bench. Seeds 2 and 7
+also passed on final.v. A run of final.v with the specify blocks on gave
+the same lengths and no timing check violation. These inputs were seen to
+fail:
+
+=================================================  ==============================================
+Input                                              Result
+=================================================  ==============================================
+final.v with the SI of the last flop of chain 3    FAIL: ``0 lengths up to 1024 fit the pattern``
+tied to 0                                          for chain 3, the other eleven passed
+final.v with that SI tied to X                     FAIL: chain 3 ``3136 output bits unknown
+                                                   after shift 1024``
+stitch log that gives chain 7 711 flops            FAIL: chain 7 shifted 712 against 711 stitched
+kit models with SDFHx1 RVT's output inverted       FAIL: 8 chains fit no length, 4 passed
+kit models whose flops start at 0                  FAIL: ``0 of 12 chain outputs unknown at the
+                                                   start``
+kit location not set                               FAIL: the kit's cell models cannot be found
+=================================================  ==============================================
+
+Unit benches in four states
+---------------------------
+
+``make unit-benches-four-state`` runs every unit bench in the four-state
+simulator, with each runner's ``-s`` option, on one thread a run. Every
+register and every unread bank word starts unknown. The runs below were
+made on commit 10ef80d and all passed:
+
+==========================  ===========================================================  ======
+Run                         Result                                                       Time
+==========================  ===========================================================  ======
+transform, LANES 1          10,330 cycles, worst read to write 10 edges, 4 cases match   0.2 s
+transform, LANES 2          5,210 cycles, worst read to write 9 edges, 4 cases match     0.2 s
+transform, LANES 3          3,510 cycles, worst read to write 10 edges, 4 cases match    0.2 s
+transform, LANES 4          2,650 cycles, worst read to write 9 edges, 4 cases match     0.2 s
+sincos                      6,144 angles, 0 mismatches                                   0.0 s
+cordic_vector               3,014 vectors, 0 mismatches, longest latency 43 edges        0.1 s
+cal_loop                    495 measurements, 105 derives, 0 mismatches                  0.0 s
+offset_estimator            8 cases, 0 mismatches                                        0.1 s
+derotator                   4 cases, 0 errors                                            0.1 s
+tone_ingest                 16 cases, 0 errors                                           0.1 s
+search                      18 cases                                                     0.1 s
+output, tready 100%         4 cases of 8 or 1,032 words, 1,039 cycles for 1,032          0.1 s
+output, tready 60%          4 cases, 1,713 to 1,759 cycles for 1,032 words               0.1 s
+output, tready 15%          4 cases, 6,738 to 7,113 cycles for 1,032 words               0.1 s
+smoke, tready 100%          7 occasions, 0 mismatches                                    0.3 s
+smoke, tready 40%           7 occasions, 0 mismatches                                    0.3 s
+ahb_regs_tb                 494 checks passed, 0 failed                                  0.1 s
+crossings_tb                79,377 checks passed, 0 failed                               0.1 s
+bank_ram_tb                 522 checks passed, 0 failed                                  0.0 s
+==========================  ===========================================================  ======
+
+The whole target took 5.2 s of wall time, and 2.4 s with ``make -j4``,
+against 99 s for the same runners built with Verilator into empty folders.
+ahb_regs_tb counts 516 checks in Verilator. The 22 that the four-state run
+leaves out compare a read with an expected value of X, which the bench
+means to skip and Verilator's two states turn into 0. crossings_tb draws
+other random traffic under the other simulator's seed, so its count differs
+from Verilator's 82,889. The output and smoke runs all take the four-state
+simulator's default seed, where Verilator gives each its own.
+
+These inputs were seen to fail, with the changed RTL files kept outside the
+repository:
+
+==============================================  ==================================================
+Input                                           Result
+==============================================  ==================================================
+transform vectors with one expected bit         FAIL at all four lane counts:
+flipped (``CORRUPT=1``)                         ``1 of 1024 words differ``
+search and output vectors with one expected     FAIL: 4 runs, ``BENCH FAIL: 1 mismatches``
+bit flipped (``CORRUPT=1``)
+sincos with the second quadrant's cosine made   FAIL: sincos 1,551 mismatches, derotator 272,
+from the falling value, not the rising one      227 and 128 word mismatches in three cases
+ahb_regs with ``irq`` left out of its reset     FAIL: ahb_regs_tb 1 check, crossings_tb
+                                                ``every output known in reset`` and more
+==============================================  ==================================================
+
 Targets
 -------
 
@@ -173,5 +278,12 @@ Not checked
 The four-state run covers the RTL only, with the banks and the clock gate
 as our own models. The scan run checks shifting alone. Capture and the
 scan_out gates in functional mode are left to the other benches, and the
-two clocks were run in phase, never skewed. It simulates the flops with our
-own models rather than the kit's.
+two clocks were run in phase, never skewed. The Verilator scan run
+simulates the flops with our own models. The four-state scan run uses the
+kit's, but with zero delays, so it shows the chains' connections and not
+their hold margins. The banks in both are our own model.
+
+The unit benches were written for two states, and some of their monitors
+compare with ``!=``, which an unknown value passes. A copy of the benches
+with those monitors changed to ``!==`` also passed every four-state run,
+but the change is not in the repository.
