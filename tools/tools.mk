@@ -20,3 +20,6 @@ PNR_ROUTE = laypnr -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 # Simulator for the project's own four-state runs of the testbench
 BENCH_SIM = poppy sim --timescale 1ns/1ps
+
+# The same simulator for the unit benches, on one thread, which runs these small designs faster than several
+UNIT_SIM = $(BENCH_SIM) --threads 1 --build-threads 1
