@@ -18,7 +18,7 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-PHONY_CHECKS = bench-four-state lanes model-check cases-check unit-benches bench-function four-state scan-shift scan-shift-stitched check-targets ci
+PHONY_CHECKS = bench-four-state lanes model-check cases-check unit-benches bench-function four-state scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
 .PHONY: $(PHONY_CHECKS) all synth cells floorplan place repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: gds
 
@@ -266,14 +266,24 @@ scan-shift: $(RESULT_DIR)/final.def
 scan-shift-stitched: $(RESULT_DIR)/scan_stitch.odb
 	tools/scan_shift.sh $(RESULT_DIR)/scan_stitch.v $(LOG_DIR)/scan_stitch.log
 
+# The same shift in four states, on the kit's own cell models
+scan-shift-four-state: $(RESULT_DIR)/final.def
+	tools/scan_shift.sh -s four-state $(RESULT_DIR)/final.v $(LOG_DIR)/scan_stitch.log
+
+scan-shift-four-state-stitched: $(RESULT_DIR)/scan_stitch.odb
+	tools/scan_shift.sh -s four-state $(RESULT_DIR)/scan_stitch.v $(LOG_DIR)/scan_stitch.log
+
 # Targets that sign-off does not measure
 check-targets: $(RESULT_DIR)/final.def
 	$(PYTHON) scripts/check_targets.py
 
 # Whole sign-off of the final layout, after the project's own checks
+# The whole sign-off, under the release bars unless SIGNOFF_FLAGS says otherwise
+SIGNOFF_FLAGS ?= --release
 signoff: $(RESULT_DIR)/final.gds
-	@$(MAKE) --no-print-directory check-place check-floorplan check-placed check-clocks-final four-state scan-shift check-targets
-	signoff run signoff/$(DESIGN_NAME).toml
+	@$(MAKE) --no-print-directory check-place check-floorplan check-placed check-clocks-final four-state scan-shift scan-shift-four-state check-targets
+	@$(MAKE) --no-print-directory views check-views
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 
 # Reference model checks, and the committed cases against a fresh run of their generator
 model-check:
@@ -290,6 +300,23 @@ unit-benches:
 	python3 tb/unit/front/run_units.py
 	tb/unit/top/run.sh
 	tb/unit/fabric/run
+
+# Unit benches in the four-state simulator, one target a runner so that make -j can run them side by side
+UNIT_FOUR_STATE = unit-four-state-transform unit-four-state-front unit-four-state-top unit-four-state-fabric
+.PHONY: $(UNIT_FOUR_STATE)
+unit-benches-four-state: $(UNIT_FOUR_STATE)
+
+unit-four-state-transform:
+	tb/unit/transform/run.sh -s "$(UNIT_SIM)"
+
+unit-four-state-front:
+	python3 tb/unit/front/run_units.py -s "$(UNIT_SIM)"
+
+unit-four-state-top:
+	tb/unit/top/run.sh -s "$(UNIT_SIM)"
+
+unit-four-state-fabric:
+	tb/unit/fabric/run -s "$(UNIT_SIM)"
 
 # Testbench runs in the four-state simulator
 bench-four-state:
@@ -313,7 +340,7 @@ equiv: $(RESULT_DIR)/scan_stitch.odb
 ci-flow: check-place check-floorplan equiv early
 
 # Everything that continuous integration runs
-CI_STEPS = model-check cases-check unit-benches four-state lanes bench-four-state bench-function ci-flow check-place-targets
+CI_STEPS = model-check cases-check unit-benches unit-benches-four-state four-state lanes bench-four-state bench-function ci-flow check-place-targets scan-shift-four-state-stitched
 
 # Run every step even after a failure, so one run lists them all, and fail after the summary
 ci:
