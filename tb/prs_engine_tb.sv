@@ -179,6 +179,8 @@ module prs_engine_tb;
   int input_occasion_end [OCCASION_DEPTH];
   int expect_occasion_start [OCCASION_DEPTH + 1];
   int hop_count;
+  int hop_starts [4];
+  int hop_lengths [4];
   string case_name;
 
   task automatic load_case(input string name);
@@ -207,6 +209,14 @@ module prs_engine_tb;
     while (config_count < CONFIG_DEPTH - 1 && config_words[config_count] != 32'hFFFF_FFFF) begin
       if (config_words[config_count][11:0] == HOPS) begin
         hop_count = int'(config_words[config_count + 1][2:0]);
+      end
+      for (int hop = 0; hop < 4; hop++) begin
+        if (config_words[config_count][11:0] == HOP_START + 12'(8 * hop)) begin
+          hop_starts[hop] = int'(config_words[config_count + 1][10:0]);
+        end
+        if (config_words[config_count][11:0] == HOP_LENGTH + 12'(8 * hop)) begin
+          hop_lengths[hop] = int'(config_words[config_count + 1][9:0]);
+        end
       end
       config_count += 2;
     end
@@ -438,6 +448,67 @@ module prs_engine_tb;
     end
   endtask
 
+  // Follow the stream rules of the interface to find each occasion's first failing beat. From that beat on, every
+  // beat is discarded, so the input must not stall. Only a read-modify-write stalls the input, and one started by
+  // any of the three beats before the failing beat may still run, so such a failure is not checked.
+  int rule_hop = 0;
+  int rule_tone = 0;
+  bit rule_failed = 1'b0;
+  bit [2:0] rule_lone = '0;
+  bit discard_watch = 1'b0;
+  int discard_checked = 0;
+  int failures_seen = 0;
+
+  function automatic bit in_copy(input int hop, input int grid);
+    return hop > 0 && grid >= hop_starts[hop - 1] && grid < hop_starts[hop - 1] + hop_lengths[hop - 1];
+  endfunction
+
+  // a tone that shares no write with its partner index needs a read-modify-write
+  function automatic bit written_alone(input int hop, input int tone);
+    int grid;
+    grid = hop_starts[hop] + tone;
+    if (grid % 2 == 0) begin
+      return tone == hop_lengths[hop] - 1 || in_copy(hop, grid) != in_copy(hop, grid + 1);
+    end
+    return tone == 0 || in_copy(hop, grid - 1) != in_copy(hop, grid);
+  endfunction
+
+  task automatic rule_restart();
+    rule_hop = 0;
+    rule_tone = 0;
+    rule_failed = 1'b0;
+    rule_lone = '0;
+    discard_watch = 1'b0;
+  endtask
+
+  task automatic follow_beat(input logic [1:0] tid, input logic tlast);
+    bit closing;
+    closing = tlast && int'(tid) == hop_count - 1;
+    if (rule_failed) begin
+      if (closing) begin
+        rule_restart();
+      end
+    end else if (int'(tid) != rule_hop || tlast != (rule_tone == hop_lengths[rule_hop] - 1)) begin
+      failures_seen++;
+      if (closing) begin
+        rule_restart();
+      end else begin
+        rule_failed = 1'b1;
+        discard_watch = (rule_lone == '0);
+      end
+    end else begin
+      rule_lone = {rule_lone[1:0], written_alone(rule_hop, rule_tone)};
+      rule_tone++;
+      if (rule_tone == hop_lengths[rule_hop]) begin
+        rule_tone = 0;
+        rule_hop++;
+        if (rule_hop == hop_count) begin
+          rule_restart();
+        end
+      end
+    end
+  endtask
+
   // input stream driver
   int feed_next = 0;
   int feed_end = 0;
@@ -458,6 +529,7 @@ module prs_engine_tb;
 
     // the edge just passed took the beat if tready was high with it
     if (beat_pending) begin
+      follow_beat(input_beats[feed_next][34:33], input_beats[feed_next][35]);
       beat_pending = 1'b0;
       feed_next++;
       beats_taken++;
@@ -493,6 +565,17 @@ module prs_engine_tb;
 
     if (armed && $isunknown(s_axis_tready)) begin
       fail("s_axis_tready unknown");
+    end
+
+    // restart the rules in core reset, and past a failing beat expect tready high for every offered beat
+    if (!rst_core_n) begin
+      rule_restart();
+    end else if (discard_watch && s_axis_tvalid) begin
+      discard_checked++;
+      if (s_axis_tready !== 1'b1) begin
+        fail($sformatf("input stalled at beat %0d while a failed occasion's beats are discarded", feed_next));
+        discard_watch = 1'b0;
+      end
     end
     beat_pending = s_axis_tvalid && (s_axis_tready === 1'b1);
   end
@@ -779,6 +862,16 @@ module prs_engine_tb;
 
   task automatic test_single(input string name);
     run_case(name, 1'b0, 1'b0);
+  endtask
+
+  // failed occasions, each with its discarded beats checked
+  task automatic test_malformed();
+    test_single("malformed");
+    $display("malformed: %0d failing beats, %0d discarded beats offered and taken without a stall", failures_seen,
+             discard_checked);
+    if (failures_seen != 3 || discard_checked == 0) begin
+      fail("malformed: the three failures and their discarded beats were not all seen");
+    end
   endtask
 
   // a plan in which hops 0 and 2 share tones is refused
@@ -1307,6 +1400,47 @@ module prs_engine_tb;
     end
     $display("fabric reset runs: %0d words checked, one report dropped as specified", expect_next);
     feed_on = 1'b0;
+    short_reset_at_report();
+  endtask
+
+  // Rerun the first occasion from a core reset and give the fabric a one-cycle reset as the report is offered.
+  // The registers return to their defaults and the core drops its request in the reset, so the report is lost.
+  task automatic short_reset_at_report();
+    next_case_from_reset();
+    wait_status(IDLE, 1'b1, "IDLE before the short fabric reset");
+    apply_config();
+    enable_core(ENABLE | IRQ_ENABLE);
+    feed_next = 0;
+    feed_end = input_occasion_end[0];
+    beats_taken = 0;
+    expect_next = 0;
+    expect_end = expect_occasion_start[1];
+    feed_on = 1'b1;
+    expect_quiet = 1'b1;
+
+    // Drop rst_fab_n as soon as the first word is valid, not at a fabric edge, so that the reset lands while the
+    // report request, raised as the report was complete, still waits for its acknowledge. The short delay keeps the
+    // change off any fabric edge.
+    @(posedge m_axis_tvalid);
+    #0.05;
+    rst_fab_n = 1'b0;
+    $display("one-cycle fabric reset at %0t, as the report is offered", $time);
+    @(posedge clk_fab);
+    @(negedge clk_fab);
+    rst_fab_n = 1'b1;
+    while (expect_next < expect_end) begin
+      @(negedge clk_fab);
+      if (irq !== 1'b0) begin
+        fail("irq high after a fabric reset as the report was offered");
+        break;
+      end
+    end
+    expect_quiet = 1'b0;
+    wait_fab(200);
+    read_expect(EVENT, 32'hFFFF_FFFF, 32'h0, "EVENT after a fabric reset as the report was offered");
+    read_expect(REPORT, 32'hFFFF_FFFF, 32'h0, "REPORT[0] after a fabric reset as the report was offered");
+    $display("short fabric reset: %0d words checked, the report offered before it dropped", expect_next);
+    feed_on = 1'b0;
   endtask
 
   task automatic fab_reset_pulse(input int cycles);
@@ -1433,7 +1567,7 @@ module prs_engine_tb;
       "fullscale": test_fullscale();
       "single_tap": run_cases('{"single_tap", "far_path"});
       "no_path": run_cases('{"no_path", "noise_edge"});
-      "malformed": test_single(test_name);
+      "malformed": test_malformed();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
