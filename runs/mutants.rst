@@ -71,7 +71,8 @@ the core drops its request in the reset, so EVENT and REPORT[0] must read 0
 after the occasion.
 
 All twelve runs passed on the unmutated RTL in Verilator and in the
-four-state simulator. In the sign-off's bench of the final run below they
+four-state simulator, and at one, three and four lanes with
+``scripts/run_lanes.py``. In the sign-off's bench of the final run below they
 took 3.9 s of simulation together. The kills, from
 ``scripts/mutant_check.py --all``:
 
