@@ -247,9 +247,10 @@ Not run or not checked
 ----------------------
 
 No equivalence proof was decided, so every survivor that no test reaches
-stays open with the reason read from the RTL. Mutants that change a bank's
-pins or clock were not given to the checker, because it compares the banks
-at their pins. A longer budget was not tried.
+stays open with the reason read from the RTL. The mutants that change a
+bank's pins or clock were not given to the checker, because it compares the
+banks at their pins, and neither was the noise sum mutant, whose bound runs
+through the transform and the banks. No budget above 900 s was tried.
 
 The short fabric reset catches ``request_sync_no_reset`` only if it lands
 while the report request waits for its acknowledge. It relies on the first
