@@ -363,6 +363,32 @@ module crossings_tb;
     last_run_enable = run_enable;
   end
 
+  // The core's copy changes only on a copy or in core reset, whatever the fabric's fields do.
+  config_t config_before;
+  bit copy_at_edge;
+  bit reset_at_edge;
+
+  always @(posedge clk_core) begin
+    config_before = core_config;
+    copy_at_edge = u_config.copy_enable;
+    reset_at_edge = !core_rst_n;
+    #1;
+    if (core_config !== config_before) begin
+      check(copy_at_edge || reset_at_edge, "the core's copy changes only on a copy or a core reset");
+    end
+  end
+
+  // The handshake is idle after reset, so an edge that resets the fabric side leaves the acknowledge low.
+  bit fab_reset_at_edge;
+
+  always @(posedge clk_fab) begin
+    fab_reset_at_edge = !u_report.fab_side_rst_n;
+    #1;
+    if (fab_reset_at_edge) begin
+      check(!u_report.report_ack, "acknowledge low after a fabric-side reset edge");
+    end
+  end
+
   // software side
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                           output bit error, output logic [31:0] read_data);
@@ -616,6 +642,24 @@ module crossings_tb;
     expect_no_lost_report();
   endtask
 
+  // a report offered while the previous one is still in its handshake
+  task automatic test_report_while_busy();
+    int busy_offers = 0;
+    $display("report offered while the previous handshake is busy");
+    for (int delay = 0; delay < 12; delay++) begin
+      offer_request = 1;
+      @(posedge clk_fab);
+      while (!(capture || overrun)) @(posedge clk_fab);
+      repeat (delay) @(posedge clk_core);
+      busy_offers += int'(!report_idle);
+      offer_request = 1;
+      settle();
+      service();
+      expect_no_lost_report();
+    end
+    check(busy_offers >= 6, $sformatf("busy: %0d of 12 reports offered while the handshake was busy", busy_offers));
+  endtask
+
   // short ENABLE pulses from IDLE, with configuration written as soon as IDLE returns
   task automatic test_enable_pulses();
     bit reached;
@@ -725,6 +769,7 @@ module crossings_tb;
     test_core_reset_counts();
     test_core_reset_in_flight();
     test_overrun_and_clear();
+    test_report_while_busy();
     test_enable_pulses();
     test_fab_reset();
     test_random();

@@ -109,7 +109,8 @@ module tb_cal_loop;
       @(negedge clk);
       meas_valid = 1'b0;
       meas_pair = 2'bx;
-      meas_phase = 24'bx;
+      meas_phase = 24'($urandom);
+      meas_slope = 24'($urandom);
       measures++;
 
       // a derive that arrives while the update runs waits for it

@@ -33,6 +33,7 @@ module path_search_tb;
   int          errors;
   int          cycles;
   bit          busy;
+  logic [7:0][63:0] held;
 
   always #0.5 clk = !clk;
 
@@ -132,6 +133,17 @@ module path_search_tb;
       end
     end
     $display("case %0d: %0d cycles, status %0d, first %0d, peak %0d", index, cycles, report[0][35:32], report[0][10:0], report[0][26:16]);
+
+    // The report must hold while the search is idle, since the output reads it later.
+    held = report;
+    repeat (5) begin
+      @(negedge clk);
+      if (report !== held) begin
+        $display("case %0d: report changed while idle, word 0 %016h after %016h", index, report[0], held[0]);
+        errors++;
+        break;
+      end
+    end
   endtask
 
   initial begin

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Search and output unit benches
 #
-# Usage: tb/unit/top/run.sh [-s "SIMULATOR COMMAND"]
+# Usage: tb/unit/top/run.sh [-s "SIMULATOR COMMAND"] [search] [output] [smoke]
 #        Without -s each bench is built once with Verilator. With -s the command compiles and runs every run in one
-#        step, from the simulator's own start state and seed.
+#        step, from the simulator's own start state and seed. Naming groups runs only those.
 set -euo pipefail
 
 command=""
@@ -11,6 +11,7 @@ if [[ "${1:-}" == "-s" ]]; then
   command=$2
   shift 2
 fi
+groups=" ${*:-search output smoke} "
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 if [[ -n "$command" ]]; then
@@ -68,23 +69,28 @@ check() {
   printf '%s took %.1f s\n' "$name" "$(echo "$(date +%s.%N) - $began" | bc)"
 }
 
-build path_search_tb
-build output_stream_tb
+if [[ "$groups" == *" search "* ]]; then
+  build path_search_tb
+  cases=$(ls "$work"/vectors/search_*.hex | wc -l)
+  check search path_search_tb +dir="$work/vectors" +cases="$cases"
+fi
 
-cases=$(ls "$work"/vectors/search_*.hex | wc -l)
-check search path_search_tb +dir="$work/vectors" +cases="$cases"
+if [[ "$groups" == *" output "* ]]; then
+  build output_stream_tb
+  cases=$(ls "$work"/vectors/output_*.hex | wc -l)
+  for ready in 100 60 15; do
+    check "output_ready$ready" output_stream_tb +dir="$work/vectors" +cases="$cases" +ready="$ready" $(seed "$ready")
+  done
+fi
 
-cases=$(ls "$work"/vectors/output_*.hex | wc -l)
-for ready in 100 60 15; do
-  check "output_ready$ready" output_stream_tb +dir="$work/vectors" +cases="$cases" +ready="$ready" $(seed "$ready")
-done
-
-echo "== whole-engine smoke vectors"
-python3 tb/unit/top/make_smoke.py "$work/smoke.hex" one_hop two_hops four_hops:noir two_hops:badhop four_hops:reset two_hops four_hops
-build smoke_tb
-for ready in 100 40; do
-  check "smoke_ready$ready" smoke_tb +vectors="$work/smoke.hex" +ready="$ready" $(seed "$ready")
-done
+if [[ "$groups" == *" smoke "* ]]; then
+  echo "== whole-engine smoke vectors"
+  python3 tb/unit/top/make_smoke.py "$work/smoke.hex" one_hop two_hops four_hops:noir two_hops:badhop four_hops:reset two_hops four_hops
+  build smoke_tb
+  for ready in 100 40; do
+    check "smoke_ready$ready" smoke_tb +vectors="$work/smoke.hex" +ready="$ready" $(seed "$ready")
+  done
+fi
 
 if [ "$failures" -ne 0 ]; then
   echo "UNIT TOP FAIL: $failures runs"

@@ -36,6 +36,7 @@ module smoke_tb;
   logic [67:0] vector [MAX_LINES];
   int          line;
   int          errors;
+  int          gate_errors = 0;
   int          ready_percent;
   longint      core_cycle;
   bit          expecting;
@@ -107,6 +108,22 @@ module smoke_tb;
     if (dut.search_done) step_event(5, 1'b0, "search");
     if (dut.start_output) step_event(6, 1'b1, "output");
     if (dut.output_done) step_event(6, 1'b0, "output");
+  end
+
+  // Every step clock is gated while its step is idle and the core is out of reset, so between occasions every gate
+  // must be closed.
+  always @(negedge clk_core) begin
+    if (dut.core_rst_n && dut.between_occasions) begin
+      if ({dut.u_ingest_gate.enable, dut.u_estimate_gate.enable, dut.u_derotate_gate.enable,
+           dut.u_transform_gate.enable, dut.u_search_gate.enable, dut.u_output_gate.enable,
+           dut.u_network_gate.enable} !== 7'd0) begin
+        if (gate_errors < 5) begin
+          $error("a step clock gate is open between occasions at cycle %0d", core_cycle);
+        end
+        gate_errors++;
+        errors++;
+      end
+    end
   end
 
   // AHB-Lite master, driving and sampling on the falling edge, away from the registers of the engine
