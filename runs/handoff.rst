@@ -19,7 +19,7 @@ What is written
 ================================  ===========  =================================================
 File                              Bytes        Content
 ================================  ===========  =================================================
-``prs_engine.gds``                79,418,350   copy of ``final.gds``, the merged and filled GDS
+``prs_engine.gds``                79,417,838   copy of ``final.gds``, the merged and filled GDS
 ``prs_engine.lef``                37,737       abstract, 202.23 by 135.54 um
 ``prs_engine.v``                  11,309,422   scan-inserted final netlist, no supply pins
 ``prs_engine_pg.v``               15,311,332   the same with VDD and VSS
@@ -239,11 +239,12 @@ Not run
   the gates and diffusion on nets that cross the block's edge.
 - ``prs_engine_pg.v`` was not compared with the GDS by LVS here. The GDS was
   read only for its top cell (``prs_engine``) and extent.
-- The GDS reaches up to 0.92 um beyond the block's outline on the west, east
-  and north edges. The DEF holds the banks' 2 um placement halos as eight
-  placement blockages, each of which crosses the die's edge, and the GDS merge
-  writes them as rectangles on layer 31/0, which the kit's layer map does not
-  name. The abstract's SIZE is the die, 202.23 by 135.54 um.
+- The first views had a GDS that reached up to 0.92 um beyond the block's
+  outline on the west, east and north edges, because the GDS merge wrote the
+  banks' 2 um placement halos from the DEF as rectangles on layer 31/0, which
+  the kit's layer map does not name. The merge now leaves placement
+  blockages out, and the GDS of the release run ends at the die's edge
+  (0, 0 to 202.23, 135.54 um). The sizes above are that run's.
 - The scan shift mode has no timing model, and the models cover the
   functional mode alone.
 - The sign-off was not run on the views.
