@@ -13,6 +13,14 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORK = os.path.join(ROOT, "build", "mutants", "check")
 
+# Unit bench runners, by the folder of their benches. Each takes the bench or run to start, and its runs are judged
+# by its exit status and its closing line.
+UNIT_RUNNERS = {
+    "fabric": (["bash", "tb/unit/fabric/run"], r"^(\d+) passed, 0 failed$", r"does not build"),
+    "front": (["python3", "tb/unit/front/run_units.py"], r"^all front-end unit benches passed$", r"BUILD FAILED"),
+    "top": (["bash", "tb/unit/top/run.sh"], r"^UNIT TOP PASS$", r"^build of .* failed"),
+}
+
 # Survivors of the sign-off draws as source edits. Each edit is (line, text on that line, replacement). The draw
 # mutates one cell of the design as synthesis reads it, so each edit below changes only the register that the draw
 # names, and leaves the other registers of the same statement as they are.
@@ -21,11 +29,13 @@ MUTANTS = {
         "draw": "rtl/cal_loop.sv:153, case match for IDLE stuck at 1, logic of target_phase",
         "edits": [("rtl/cal_loop.sv", 152, "case (phase)", "target_phase <= meas_phase; case (phase)")],
         "runs": [],
+        "units": ["front:cal_loop"],
     },
     "cal_target_slope": {
         "draw": "rtl/cal_loop.sv:153, case match for IDLE stuck at 1, logic of target_slope",
         "edits": [("rtl/cal_loop.sv", 152, "case (phase)", "target_slope <= meas_slope; case (phase)")],
         "runs": [],
+        "units": ["front:cal_loop"],
     },
     "estimator_prior_big": {
         "draw": "rtl/offset_estimator.sv:339, tag_valid[5] inverted as the condition, logic of prior_big",
@@ -51,16 +61,19 @@ MUTANTS = {
         "draw": "rtl/report_crossing.sv:53, raise stuck at 1 in '!raise', logic of report_pending",
         "edits": [("rtl/report_crossing.sv", 53, "!raise", "!1'b1")],
         "runs": [],
+        "units": ["fabric:crossings_tb"],
     },
     "estimate_gate_open": {
         "draw": "rtl/clock_gate.sv:9, u_estimate_gate.enable stuck at 1 at pin ENA",
         "edits": [("rtl/prs_engine.sv", 238, "(estimate_active || !core_rst_n)", "(1'b1)")],
         "runs": [],
+        "units": ["top:smoke"],
     },
     "search_status_toggle": {
         "draw": "rtl/path_search.sv:517, status[3] inverted on the hold path of 'else if (phase == REPORT)'",
         "edits": [("rtl/path_search.sv", 524, "end", "end else begin status[3] <= !status[3]; end")],
         "runs": [],
+        "units": ["top:search"],
     },
     "search_first_power": {
         "draw": "rtl/path_search.sv:480, 'phase == SELECT' inverted as the condition, logic of first_power",
@@ -97,6 +110,7 @@ MUTANTS = {
         "edits": [("rtl/path_search.sv", 404, "if (pair_valid && pass_number) begin",
                    "noise_sum[32] <= 1'b0; if (pair_valid && pass_number) begin")],
         "runs": [],
+        "units": ["top:search"],
     },
     "request_sync_no_reset": {
         "draw": "rtl/sync_cell.sv:14, rst_n stuck at 1 in the logic of u_report_crossing.u_request_sync.second_stage",
@@ -108,10 +122,17 @@ MUTANTS = {
         ],
         "runs": ["+test=fab_reset"],
     },
+    "bank3_gate_reset": {
+        "draw": "rtl/bank_ram.sv:18, '!rst_n' inverted in u_bank3's gate enable, applied to the bank wrapper itself",
+        "edits": [("rtl/bank_ram.sv", 18, "ce | !rst_n", "ce | rst_n")],
+        "runs": [],
+        "units": ["fabric:bank_ram_tb"],
+    },
     "meas_index_clamp": {
         "draw": "rtl/cal_loop.sv:43, 'meas_pair == 2'd3' stuck at 0, logic of meas_index",
         "edits": [("rtl/cal_loop.sv", 43, "(meas_pair == 2'd3)", "(1'b0)")],
         "runs": [],
+        "units": ["front:cal_loop"],
     },
     "cfg_hop_start_copy": {
         "draw": "rtl/config_crossing.sv:149, copy_enable inverted as the condition, logic of cfg_hop_start",
@@ -122,11 +143,13 @@ MUTANTS = {
             ("rtl/config_crossing.sv", 159, "end", "end end"),
         ],
         "runs": [],
+        "units": ["fabric:crossings_tb"],
     },
     "report_ack_reset": {
         "draw": "rtl/report_crossing.sv:99, fab_side_rst_n stuck at 1 in 'if (!fab_side_rst_n)', logic of report_ack",
         "edits": [("rtl/report_crossing.sv", 100, "report_ack <= 1'b0;", "report_ack <= request_fab;")],
         "runs": [],
+        "units": ["fabric:crossings_tb"],
     },
     "peak_high_index_valid": {
         "draw": "rtl/path_search.sv:378, power_valid stuck at 1 as the condition, logic of peak_high_index",
@@ -154,9 +177,11 @@ def make_tree(name, edits, runs):
     tree = os.path.join(WORK, name)
     shutil.rmtree(tree, ignore_errors=True)
     os.makedirs(tree)
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(tree, "rtl"))
-    for folder in ("tb", "tests"):
-        os.symlink(os.path.join(ROOT, folder), os.path.join(tree, folder))
+    # The unit runners find their sources from their own path, so the benches and the model are copied, not linked.
+    for folder in ("rtl", "tb", "model"):
+        shutil.copytree(os.path.join(ROOT, folder), os.path.join(tree, folder),
+                        ignore=shutil.ignore_patterns("__pycache__"))
+    os.symlink(os.path.join(ROOT, "tests"), os.path.join(tree, "tests"))
     settings = design()
     settings["bench"]["plusargs"] = runs
     with open(os.path.join(tree, "design.json"), "w") as handle:
@@ -206,51 +231,109 @@ def run_bench(tree, name, timeout):
     return "ERROR", f"runner exit {code} with {passed} passed and {failed} failed", seconds
 
 
-def check(name, edits, runs, timeout):
+# Run one unit bench runner in the work tree. A bench that does not build is an error, never a kill.
+def run_unit(tree, name, unit, timeout):
+    folder, _, bench = unit.partition(":")
+    command, pass_line, build_failure = UNIT_RUNNERS[folder]
+    log = os.path.join(tree, f"unit_{folder}_{bench}.log")
+    start = time.time()
+    try:
+        result = subprocess.run(command + [bench], cwd=tree, capture_output=True, text=True, timeout=timeout)
+        output = result.stdout + result.stderr
+        code = result.returncode
+    except subprocess.TimeoutExpired as error:
+        output = (error.stdout or b"").decode() if isinstance(error.stdout, bytes) else (error.stdout or "")
+        output += f"\ntimed out after {timeout} s\n"
+        code = None
+    with open(log, "w") as handle:
+        handle.write(output)
+    seconds = time.time() - start
+    failures = [line.strip() for line in output.splitlines() if re.search(r"\bFAIL\b|\b[1-9][0-9]* mismatch|Error", line)]
+    for line in failures[:6]:
+        progress(f"{name}: {unit}: {line}")
+    if code is None or re.search(build_failure, output, re.M):
+        return "ERROR", f"{unit} gave no verdict, see {os.path.relpath(log, ROOT)}", seconds
+    if code == 0 and re.search(pass_line, output, re.M):
+        return "SURVIVED", f"{unit} passed", seconds
+    if code != 0 and failures:
+        return "KILLED", f"by {unit}", seconds
+    return "ERROR", f"{unit} exit {code} without a failing check, see {os.path.relpath(log, ROOT)}", seconds
+
+
+# A mutant is killed when one of its runs fails and none of them ends without a verdict
+def check(name, edits, runs, units, timeout):
     tree = make_tree(name, edits, runs)
-    verdict, detail, seconds = run_bench(tree, name, timeout)
+    outcomes = []
+    if runs:
+        outcomes.append(run_bench(tree, name, timeout))
+    for unit in units:
+        outcomes.append(run_unit(tree, name, unit, timeout))
+    verdicts = {verdict for verdict, _, _ in outcomes}
+    verdict = "ERROR" if "ERROR" in verdicts else ("KILLED" if "KILLED" in verdicts else "SURVIVED")
+    detail = "; ".join(detail for _, detail, _ in outcomes)
+    seconds = sum(seconds for _, _, seconds in outcomes)
     print(f"{name}: {verdict} {detail} ({seconds:.0f} s)", flush=True)
     return verdict
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Apply one mutant to a copy of the RTL and run the testbench on it")
+    parser = argparse.ArgumentParser(description="Apply one mutant to a copy of the RTL and run its killing tests on it")
     parser.add_argument("names", nargs="*", help="mutants to check; 'none' runs the unmutated copy")
     parser.add_argument("--run", action="append", help="testbench plusargs, instead of the mutant's own runs")
-    parser.add_argument("--all", action="store_true", help="every mutant that has a killing run, and the unmutated copy")
+    parser.add_argument("--unit", action="append",
+                        help="unit bench as RUNNER:BENCH (runners: " + ", ".join(UNIT_RUNNERS) +
+                             "), instead of the mutant's own")
+    parser.add_argument("--all", action="store_true", help="every mutant that has a killing test, and the unmutated copy")
     parser.add_argument("--list", action="store_true", help="list the mutants")
     parser.add_argument("--tree", action="store_true", help="only write the mutated copies, for the equivalence proof")
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--work", help="folder for the mutated copies, instead of build/mutants/check")
     arguments = parser.parse_args()
+    if arguments.work:
+        global WORK
+        WORK = os.path.abspath(arguments.work)
 
     if arguments.list:
         for name, mutant in MUTANTS.items():
-            runs = " ".join(mutant["runs"]) or "none"
-            print(f"{name:24} {mutant['draw']}; killing runs: {runs}")
+            tests = " ".join(mutant["runs"] + mutant.get("units", [])) or "none"
+            print(f"{name:24} {mutant['draw']}; killing tests: {tests}")
         return 0
 
     names = list(arguments.names)
     if arguments.all:
-        names = ["none"] + [name for name, mutant in MUTANTS.items() if mutant["runs"]]
+        names = ["none"] + [name for name, mutant in MUTANTS.items() if mutant["runs"] or mutant.get("units")]
     if not names:
         parser.error("name a mutant, 'none' or --all")
 
-    # judge each mutant against its killing runs, and the unmutated copy against all of them
-    every_run = sorted({run for mutant in MUTANTS.values() for run in mutant["runs"]})
+    # judge each mutant against its killing tests, and the unmutated copy against the tests of the mutants named
+    chosen = [MUTANTS[name] for name in names if name in MUTANTS] or list(MUTANTS.values())
+    every_run = sorted({run for mutant in chosen for run in mutant["runs"]})
+    every_unit = sorted({unit for mutant in chosen for unit in mutant.get("units", [])})
     outcomes = []
     for name in names:
         if name == "none":
             edits = []
             runs = arguments.run or every_run
+            units = arguments.unit or every_unit
         elif name in MUTANTS:
             edits = MUTANTS[name]["edits"]
             runs = arguments.run or MUTANTS[name]["runs"]
+            units = arguments.unit or MUTANTS[name].get("units", [])
+            if arguments.run and not arguments.unit:
+                units = []
+            if arguments.unit and not arguments.run:
+                runs = []
         else:
             print(f"{name}: ERROR unknown mutant", flush=True)
             outcomes.append((name, "ERROR"))
             continue
-        if not runs and not arguments.tree:
-            print(f"{name}: ERROR no killing run is named", flush=True)
+        unknown = [unit for unit in units if unit.partition(":")[0] not in UNIT_RUNNERS]
+        if unknown:
+            print(f"{name}: ERROR unknown unit runner in {' '.join(unknown)}", flush=True)
+            outcomes.append((name, "ERROR"))
+            continue
+        if not runs and not units and not arguments.tree:
+            print(f"{name}: ERROR no killing test is named", flush=True)
             outcomes.append((name, "ERROR"))
             continue
         if arguments.tree:
@@ -262,7 +345,7 @@ def main():
                 return 2
             continue
         try:
-            outcomes.append((name, check(name, edits, runs, arguments.timeout)))
+            outcomes.append((name, check(name, edits, runs, units, arguments.timeout)))
         except ValueError as error:
             print(f"{name}: ERROR {error}", flush=True)
             outcomes.append((name, "ERROR"))
