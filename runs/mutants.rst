@@ -93,9 +93,10 @@ and ``0 passed, 1 failed``.
 Survivors
 ---------
 
-Every survivor of the three first draws is listed. A proof that ended with
-exit 2 is not a proof, so those mutants stay open with the reason found in
-the RTL.
+Every survivor of the three first draws is listed. Two are caught by the
+testbench. The other fifteen were taken to the unit that holds them, where
+the unit benches drive inputs that the top never produces and the unit can be
+proved alone. The outcome column gives the result at that level.
 
 .. list-table::
    :header-rows: 1
@@ -108,46 +109,40 @@ the RTL.
    * - 1 all 6
      - ``cal_loop.sv:153``
      - IDLE case match stuck at 1 in the logic of ``target_phase``
-     - Open, proof exit 2 (``cal_target_phase``). ``target_phase`` is read
-       only in ERROR, at most 14 cycles after the handshake, and
-       ``meas_phase`` holds until the estimator solves its next pair.
+     - Killed by ``front:cal_loop``. The bench changes the measurement after
+       the handshake, and the loop must use the value it took.
    * - 1 control 93
      - ``cal_loop.sv:153``
      - the same, in the logic of ``target_slope``
-     - Open, proof exit 2 (``cal_target_slope``). ``meas_slope`` holds as
-       long, for the same reason.
+     - Killed by ``front:cal_loop``, as above for the slope.
    * - 1 control 94
      - ``path_search.sv:450``
      - ``phase == THRESHOLD`` stuck at 1 in the logic of ``noise_product``
-     - Open, proof exit 2 after 900 s (``search_noise_product``). The
-       product is read only in the first cycle of the first-path pass,
-       before its extra steps take effect, and is loaded again at the next
-       THRESHOLD.
+     - Open. The unit proof gave no answer with either checker (see below).
+       The product is read only in the first cycle of the first-path pass,
+       and is loaded again at the next THRESHOLD.
    * - 1 control 109
      - ``report_crossing.sv:53``
      - ``raise`` stuck at 1 in ``!raise``, so ``report_pending`` stays 0
-     - Open, proof exit 2 (``report_pending``). No occasion starts before
-       the handshake is idle, so a report never meets a busy handshake. A
-       stale acknowledge after a reset could only outlast the 15-cycle
-       settle with ``clk_fab`` much slower than its specified 2.5 ns.
+     - Killed by ``fabric:crossings_tb``. A report offered while the previous
+       handshake is busy is never captured nor overrun.
    * - 2 all 20
      - ``clock_gate.sv:9``
      - ``u_estimate_gate`` enable stuck at 1
-     - Open, proof exit 2 (``estimate_gate_open``). The estimator and the
-       calibration loop are idle whenever the gate would be closed, and the
-       pulses they hold while gated are cleared before the step that reads
-       them.
+     - Killed by ``top:smoke``. Every step clock gate must be closed between
+       occasions while the core is out of reset.
    * - 2 all 29
      - ``path_search.sv:517``
      - ``status[3]`` inverted on the hold path outside REPORT
-     - Open, proof exit 2 (``search_status_toggle``). After REPORT the
-       search clock runs exactly two more edges before its gate closes, so
-       the bit returns to its value before any report is read.
+     - Killed by ``top:search``. The report must hold for five cycles after
+       ``done``.
    * - 2 control 92
      - ``path_search.sv:480``
      - ``phase == SELECT`` inverted in the logic of ``first_power``
-     - Open, proof exit 2 (``search_first_power``). The register takes the
-       same value in the cycle after SELECT, long before REPORT.
+     - Open. It changes W1's first power during the first-path pass, before
+       SELECT, where the specification gives the report no value, so no test
+       can catch it. The proof with the report compared from ``done`` to the
+       next ``start`` gave no answer (see below).
    * - 2 control 94
      - ``tone_ingest.sv:198``
      - a failing beat starts a read-modify-write
@@ -155,33 +150,32 @@ the RTL.
    * - 2 control 98
      - ``path_search.sv:275``
      - no reset on ``tag_last``
-     - Open, proof exit 2 (``search_tag_last_reset``). ``tag_last`` is
-       flushed by ``issue_last``, which is reset, and is only read with
-       ``tag_valid``, which is reset.
+     - Proved equal at unit level after a reset of four cycles, by the
+       equivalence checker (exit 0).
    * - 3 all 2
      - ``path_search.sv:362``
      - bit 32 of ``noise_sum`` stuck at 0
-     - Open, not given to the checker. Every transform stage halves the
-       energy of the 2,048 taps, so their powers sum to about 2^31 at most.
-       The largest sum in the cases, in ``round_saturate``, is 0x7FD90000.
+     - Killed by ``top:search``, whose full-scale cases sum tap powers to
+       about 2^42.
    * - 3 all 12
      - ``bank_ram.sv:18``
      - ``!rst_n`` inverted in bank 3's gate enable
-     - Open, not given to the checker. It changes only bank 3's clock,
-       running while the bank is idle and stopped in reset, and every read
-       is taken on the edge after its address.
+     - Killed by ``fabric:bank_ram_tb`` (the gate must run in reset and stop
+       while the bank is idle, and the read data must hold).
    * - 3 all 14
      - ``cal_loop.sv:43``
      - ``meas_pair == 2'd3`` stuck at 0
-     - Open, proof exit 2 (``meas_index_clamp``). The estimator's
-       pairs stop at ``hop_count - 2``, at most 2, so the clamp never acts.
+     - Killed by ``front:cal_loop``, which offers every other measurement of
+       pair 2 as pair 3.
    * - 3 all 15
      - ``prs_pkg.sv:35``
      - bit 0 of ``bank_of`` stuck at 1 in the output stream's compare for
        bank 3
-     - Open, not given to the checker. With the low word in bank 2 the high
-       word is in bank 1, so only the address of a bank that is not enabled
-       changes (``output_bank3_row`` survives ``workload``).
+     - Open, proved harmless at unit level. Only the address of set B's
+       bank 3 changes, in cycles where its chip enable is low, and the
+       specification gives that address no value. With each address compared
+       only under its chip enable, the unit is proved equal by the open
+       stand-in (see below).
    * - 3 all 17
      - ``sync_cell.sv:14``
      - no reset on the second stage of ``u_report_crossing.u_request_sync``
@@ -190,38 +184,165 @@ the RTL.
    * - 3 control 93
      - ``config_crossing.sv:149``
      - ``copy_enable`` inverted in the logic of ``cfg_hop_start``
-     - Open, proof exit 2 (``cfg_hop_start_copy``). The fabric's
-       fields change only while ENABLE is 0 and IDLE is 1, when no occasion
-       runs, and are copied again before the next one.
+     - Killed by ``fabric:crossings_tb``. The core's copy may change only on
+       a copy or in core reset.
    * - 3 control 94
      - ``report_crossing.sv:99``
      - no fabric-side reset on ``report_ack``
-     - Open, proof exit 2 (``report_ack_reset``). The acknowledge
-       outlasts a reset by one ``clk_fab`` cycle at most, which the core's
-       settle count covers.
+     - Killed by ``fabric:crossings_tb``. The handshake is idle after reset,
+       so an edge that resets the fabric side must leave the acknowledge low.
    * - 3 control 98
      - ``path_search.sv:378``
      - ``power_valid`` stuck at 1 in the logic of ``peak_high_index``
-     - Open, proof exit 2 (``peak_high_index_valid``).
-       ``power_high`` changes only after valid data, and the index it could
-       write between valid cycles is the one already held.
+     - Open. The unit proof gave no answer with either checker.
+       ``power_high`` changes only with valid data during the peak pass, so
+       the index it could write between valid cycles is the one already held.
+
+
+Unit-level kills
+----------------
+
+``scripts/mutant_check.py`` takes a unit bench as a killing test, named as
+``RUNNER:BENCH`` with the runners ``fabric``, ``front`` and ``top``
+(``tb/unit/top/run.sh`` now takes ``search``, ``output`` or ``smoke`` to run
+one group). It copies the RTL, the benches and the reference model into the
+work tree, runs the unit runner there and reads its exit status and closing
+line. A bench that does not build is an error, never a kill.
+
+The unit benches got these checks, each against the specification:
+
+==========================  ==================================================
+Bench                       Check
+==========================  ==================================================
+``crossings_tb``            a report offered while the previous handshake is
+                            busy is captured or overrun (at least 6 of the 12
+                            offers must find the handshake busy)
+``crossings_tb``            an edge that resets the fabric side leaves the
+                            acknowledge low
+``crossings_tb``            the core's copy changes only on a copy or in core
+                            reset
+``tb_cal_loop``             the measurement changes after the handshake, and
+                            every other measurement of pair 2 is offered as
+                            pair 3
+``path_search_tb``          the report holds for five cycles after ``done``
+``smoke_tb``                every step clock gate is closed between occasions
+                            while the core is out of reset
+==========================  ==================================================
+
+The pair 3 expectation follows the loop's own clamp to pair 2, which its
+source states. The specification numbers the pairs 0 to 2 only.
+
+Three of the ten were already caught by unit-bench checks that existed
+before: ``noise_sum_bit32`` by the full-scale search cases,
+``bank3_gate_reset`` by the bank bench's gate checks, and
+``cal_target_phase`` by the unknown phase that the calibration bench wrote
+after the handshake, which Verilator reads as 0. That bench now writes
+random phase and slope values instead.
+
+``python3 scripts/mutant_check.py --work build/mutants2/check --all`` gave:
+
+::
+
+    none: SURVIVED 3 runs passed; fabric:bank_ram_tb passed; fabric:crossings_tb passed; front:cal_loop passed; top:search passed; top:smoke passed (105 s)
+    cal_target_phase: KILLED by front:cal_loop (6 s)
+    cal_target_slope: KILLED by front:cal_loop (7 s)
+    estimator_prior_big: KILLED by test=fullscale (54 s)
+    report_pending: KILLED by fabric:crossings_tb (16 s)
+    estimate_gate_open: KILLED by top:smoke (13 s)
+    search_status_toggle: KILLED by top:search (8 s)
+    ingest_merge_on_failure: KILLED by test=malformed (46 s)
+    noise_sum_bit32: KILLED by top:search (7 s)
+    request_sync_no_reset: KILLED by test=fab_reset (46 s)
+    bank3_gate_reset: KILLED by fabric:bank_ram_tb (7 s)
+    meas_index_clamp: KILLED by front:cal_loop (7 s)
+    cfg_hop_start_copy: KILLED by fabric:crossings_tb (14 s)
+    report_ack_reset: KILLED by fabric:crossings_tb (15 s)
+    14 passed, 0 failed
+
+Every new check was seen to fail on its mutant, as listed, and the
+unmutated copy passes all of them. Given a unit bench that does not reach
+its mutant, the script fails, as for ``search_noise_product`` with
+``--unit top:search``: ``SURVIVED top:search passed`` and
+``0 passed, 1 failed``. ``make unit-benches`` passed in 50 s and
+``make unit-benches-four-state`` in 10 s.
 
 
 Proofs
 ------
 
-Each proof ran on four threads with a wall budget of 300 s (900 s for
-``search_noise_product``). Every mutant ended without an answer (exit 2),
-because the checker found no relation between the registers of the two
-designs within the budget. The verdict lines are kept in
+At the top the equivalence checker decided none of the mutants. Each proof
+ran on four threads with a wall budget of 300 s (900 s for
+``search_noise_product``) and ended without an answer (exit 2), because the
+checker found no relation between the registers of the two designs. The
+unmutated copy (``none``) was proved equal in about two minutes, and two
+copies that differ at the ports also ended with exit 2, so an exit 2 there
+says nothing about equivalence.
+
+At the unit level, ``tools/mutant_proof.sh --unit MODULE`` synthesizes the
+mutated unit alone and proves it against the same unit of the frozen RTL,
+after a reset held four cycles, with registers that no reset sets powering
+up alike. Each run had two threads and 300 s. Both verdict lists are kept in
 ``tools/mutant_proof_results.txt``.
 
-The job itself was seen to work both ways. The unmutated copy (``none``)
-was proved equal (exit 0) in about two minutes. Two copies that differ at the
-ports ended with exit 2 and so did not pass: the estimator mutant that
-``fullscale`` kills, and a hand-made probe that drives ``irq`` from
-IRQ_ENABLE alone. The checker did not find their differences either, so an
-exit 2 here says nothing about equivalence.
+=========================  ==============  ==============================
+Mutant                     Unit            Equivalence checker
+=========================  ==============  ==============================
+``none``                   path_search     exit 0, equivalent
+``none``                   output_stream   exit 0, equivalent
+``search_tag_last_reset``  path_search     exit 0, equivalent
+``search_noise_product``   path_search     exit 2 after 273 s
+``peak_high_index_valid``  path_search     exit 2 after 283 s
+``search_first_power``     path_search     exit 1 at ``report[65]``
+``search_status_toggle``   path_search     exit 1 at ``report[35]``
+``output_bank3_row``       output_stream   exit 1 at ``mem_addr[63]``
+=========================  ==============  ==============================
+
+The two exit 2 results ("no relation between the registers was found")
+are the checker's failure at this step, so open tools stood in for it there.
+``scripts/unit_proof.py NAME MODULE`` reads both units with Yosys's
+``read_slang`` into a miter whose single output rises when the compared
+outputs differ, and writes it as an AIGER file with every register of both
+copies at 0 and ``rst_n`` free in every cycle. ABC then merges the registers
+that it proves equal by induction (``scorr``) and proves what is left with
+property directed reachability (``pdr``), or with a SAT check (``iprove``)
+when no register is left. Both give a complete proof or a trace. A bounded
+search is never used, and a time-out is reported as no answer.
+
+The same script also gives a comparison for which the checker's job has no
+key.
+Where the specification leaves an output undefined at some times, it
+compares that output only where it is defined: the search report from
+``done`` to the next ``start``, and a bank address only under its chip
+enable.
+
+``python3 scripts/unit_proof.py NAME MODULE --timeout 600`` gave these
+results, on one thread each. The lines are kept in
+``scripts/unit_proof_results.txt``.
+
+=========================  ==============  ==========================  ==================================
+Mutant                     Unit            Registers left by scorr     Result
+=========================  ==============  ==========================  ==================================
+``none``                   path_search     0 of 2,146                  proved, ``iprove`` UNSATISFIABLE
+``none``                   output_stream   0 of 1,586                  proved, ``iprove`` UNSATISFIABLE
+``output_bank3_row``,      output_stream   0 of 1,586                  proved, ``iprove`` UNSATISFIABLE
+addresses under chip
+enable
+``output_bank3_row``,      output_stream   48 of 1,586                 differs, ``pdr`` trace in frame 11
+every output
+``search_noise_product``   path_search     2,035 of 2,146              no answer, ``pdr`` UNDECIDED at
+                                                                       600 s
+``peak_high_index_valid``  path_search     2,035 of 2,146              no answer, ``pdr`` UNDECIDED at
+                                                                       600 s
+``search_first_power``,    path_search     945 of 2,147                no answer, ``pdr`` UNDECIDED at
+report from ``done``                                                   600 s
+to ``start``
+``search_status_toggle``   path_search     39 of 2,146                 differs, ``pdr`` trace in frame 1
+=========================  ==============  ==========================  ==================================
+
+``search_status_toggle`` is the input seen to fail. Its status bit differs
+while the search is idle, and the script reports the difference. The same
+mutant of the output stream with every output compared also differs, so the
+proof with the mask rests on the mask alone.
 
 
 Final run
@@ -246,11 +367,39 @@ Coverage reached 99.5 % of lines and branches.
 Not run or not checked
 ----------------------
 
-No equivalence proof was decided, so every survivor that no test reaches
-stays open with the reason read from the RTL. The mutants that change a
-bank's pins or clock were not given to the checker, because it compares the
-banks at their pins, and neither was the noise sum mutant, whose bound runs
-through the transform and the banks. No budget above 900 s was tried.
+Of the fifteen survivors taken to their units, ten are killed by unit
+benches, one is proved equal, and four stay open, one of them proved
+harmless. ``search_noise_product`` and
+``peak_high_index_valid`` were not decided at unit level by either checker.
+In the open engine the register correspondence leaves most of the search's
+registers unmerged, because the mutated register feeds the thresholds, the
+peak and the neighbour reads, and the remaining reachability proof ran out
+of time. ``search_first_power`` changes the report only while the search
+runs, where the specification gives it no value, so no test can catch it,
+and its proof with the report compared from ``done`` to the next ``start``
+gave no answer either.
+
+``output_bank3_row`` is proved only with each bank address compared under
+its chip enable. It still changes an output of the unit, the address of a
+disabled bank, which the bank ignores, so it is counted as open.
+
+The proofs with the open engine start both copies with every register at 0,
+while the equivalence checker lets registers that no reset sets power up at
+any value alike in both. A reset may still come in any cycle, which covers
+the resets of the search and the output stream, but a register that no
+reset sets and that is read before it is written would be missed. The proof
+of ``search_tag_last_reset`` holds after a reset of four cycles. The core's
+reset lasts far longer.
+
+Three of the unit-bench expectations go beyond the specification's text:
+pair 3 is taken as pair 2, as the loop's source states, the report must
+hold while the search is idle, which the specification states only for the
+core, and the acknowledge must be low at a fabric-side reset edge, which is
+how the crossing is idle after reset. The unit benches run at the
+specified clocks, and no slower ``clk_fab`` was tried.
+
+No budget above 900 s was tried at the top, and none above 300 s (the
+checker) or 600 s (the open engine) at unit level.
 
 The short fabric reset catches ``request_sync_no_reset`` only if it lands
 while the report request waits for its acknowledge. It relies on the first
@@ -258,4 +407,5 @@ output word being valid about 4.5 ns after the request rises. A longer output
 path would leave the check passing without catching that mutant.
 
 Seed 3 meets the bar for all modules by one mutant. Other seeds were not
-drawn.
+drawn, and the sign-off draws were not run again after the unit-bench
+changes.
