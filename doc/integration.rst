@@ -466,11 +466,18 @@ These figures are estimates, and these checks were not made.
 * The bank power is the Liberty view's plus the specification's 3.0 mW a bank,
   and glitch power is left out.
 * Both SPEF files come from one set of extraction rules.
-* The sign-off's DRC ran on 59 of the die's 294 windows, and left out 59,317
-  markers in 14 rules that the kit's own blocks also break. Its LVS traced the
+* The sign-off's DRC ran on 59 of the die's 294 windows, and left out 58,006
+  markers in 14 rules that the kit's own blocks also break (the sign-off of
+  Release 1.0). Its LVS traced the
   metal to the cells' pins with no device extraction, because the kit has no
   LVS deck. ASAP7 has no antenna rules, so the LEF carries no antenna data.
 * Scan capture was not run.
 * The phase-continuity check of the reference model (the design review, R1)
   meets its bound of 2^-12 turn on channels with one dominant path. On faded
   multipath channels the residual reached 1.6 times the bound.
+* The timing models cover the functional mode only, and no top has read the
+  views yet. The models' clock paths read below the register arrivals (254 ps
+  against 270 to 284 ps at SS, ``runs/handoff.rst``), so balance your clocks
+  to the register arrivals given under Clocks, not to the models.
+* Four surviving mutants of the mutants check stay open
+  (``runs/mutants.rst``).
