@@ -93,6 +93,33 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 13,823
      - `signoff_clean.rst`
+   * - Release 1.0, make signoff under the release bars
+     - GDS, views and whole sign-off, PASS
+     - +29.7
+     - 0
+     - +12.2
+     - 1
+     - 0
+     - 13,823
+     - `release_1.0.rst`
+   * - Mutants, three draws
+     - RTL and benches
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `mutants.rst`
+   * - Hand-off views and their read-back
+     - views of the routed block
+     - +20.4
+     - 0
+     - +12.4
+     - -
+     - -
+     - -
+     - `handoff.rst`
 
 Area is the design area after the last repair of the run (cells, taps and banks). The first two
 runs were made on earlier versions of the RTL, which changed between them.
