@@ -8,9 +8,6 @@ create_clock -name clk_fab -period 10000 [get_ports clk_fab]
 set_clock_uncertainty -setup 75 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks clk_fab]
 
-# Shift on, so every flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -39,7 +36,9 @@ set_input_delay {*}$fab_outside -min 0 $fab_inputs
 set_output_delay {*}$fab_outside -max 2500 $fab_outputs
 set_output_delay {*}$fab_outside -min 0 $fab_outputs
 
-# The scan enable reaches flops of both clocks
+# Scan enable from the tester
+# It stays free, so that its tree to the SE pins of the flops and clock gates is timed against both clocks, and the
+# capture paths between its edges are timed at the tester rate.
 set_input_delay {*}$core_outside -max 2500 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$fab_outside -max 2500 -add_delay [get_ports scan_en]
