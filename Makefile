@@ -19,7 +19,7 @@ SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
 PHONY_CHECKS = bench-four-state lanes model-check cases-check unit-benches bench-function four-state scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
-.PHONY: $(PHONY_CHECKS) all synth cells floorplan place repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
+.PHONY: $(PHONY_CHECKS) all synth cells floorplan place spares repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final check-scan-enable report-paths signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: gds
 
 # Run a stage into its log, and show the end of the log if it fails
@@ -78,10 +78,21 @@ $(RESULT_DIR)/scan_stitch.odb: $(RESULT_DIR)/scan_stitch.key
 
 place: $(RESULT_DIR)/scan_stitch.odb
 
-# Repair of slew, load and setup
-$(RESULT_DIR)/repair.key: $(RESULT_DIR)/scan_stitch.odb FORCE
-	@scripts/content_key $@ $(RESULT_DIR)/scan_stitch.def flow/repair.tcl $(LIBRARIES) $(SDC_FILE) $(COMMON_SDC_FILE) \
-		THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
+# Spare cell groups over the core
+$(RESULT_DIR)/spares.key: $(RESULT_DIR)/scan_stitch.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/scan_stitch.def flow/spares.tcl $(LIBRARIES) "SPARE_GRID=$(SPARE_GRID)" \
+		SPARE_KEEPOUT=$(SPARE_KEEPOUT) SPARE_TIE=$(SPARE_TIE) "SPARE_CELLS=$(SPARE_CELLS)" "PNR=$(PNR_VERSION)"
+
+$(RESULT_DIR)/spares.odb: $(RESULT_DIR)/spares.key
+	$(call run_stage,spares,$(PNR) flow/spares.tcl)
+
+spares: $(RESULT_DIR)/spares.odb
+
+# Scan enable tree, and repair of slew, load and setup
+$(RESULT_DIR)/repair.key: $(RESULT_DIR)/spares.odb FORCE
+	@scripts/content_key $@ $(RESULT_DIR)/spares.def flow/repair.tcl $(LIBRARIES) $(SDC_FILE) $(COMMON_SDC_FILE) \
+		SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT) "SCAN_ENABLE_BUFFERS=$(SCAN_ENABLE_BUFFERS)" \
+		SCAN_ENABLE_ROOT=$(SCAN_ENABLE_ROOT) THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
 
 $(RESULT_DIR)/repair.odb: $(RESULT_DIR)/repair.key
 	$(call run_stage,repair,$(PNR) flow/repair.tcl)
@@ -100,10 +111,10 @@ detail: $(RESULT_DIR)/detail_place.odb
 
 # Clock trees, port budgets from the tree, setup and hold repair
 $(RESULT_DIR)/cts.key: $(RESULT_DIR)/detail_place.odb FORCE
-	@scripts/content_key $@ $(RESULT_DIR)/detail_place.def flow/cts.tcl flow/corners.tcl $(SDC_FILE) $(COMMON_SDC_FILE) \
+	@scripts/content_key $@ $(RESULT_DIR)/detail_place.def flow/cts.tcl flow/corners.tcl flow/scan_enable.tcl $(SDC_FILES) \
 		"CTS_BUFFERS=$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
-		HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
-		BANK_GATE_CELL=$(BANK_GATE_CELL) "BANK_TRIM_BUFFERS=$(BANK_TRIM_BUFFERS)" THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
+		HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" SCAN_ENABLE_DELAY=$(SCAN_ENABLE_DELAY) \
+		SCAN_ENABLE_DELAYS=$(SCAN_ENABLE_DELAYS) SCAN_ENABLE_HOLD_MARGIN=$(SCAN_ENABLE_HOLD_MARGIN) BANK_GATE_CELL=$(BANK_GATE_CELL) "BANK_TRIM_BUFFERS=$(BANK_TRIM_BUFFERS)" THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
 
 $(RESULT_DIR)/cts.odb: $(RESULT_DIR)/cts.key
 	$(call run_stage,cts,$(PNR) flow/cts.tcl)
@@ -135,7 +146,7 @@ check-placed: $(RESULT_DIR)/detail_place.odb
 
 # Global routing, with repair on the routes
 $(RESULT_DIR)/global_route.key: $(RESULT_DIR)/cts.odb FORCE
-	@scripts/content_key $@ $(RESULT_DIR)/cts.def flow/global_route.tcl flow/bank_clocks.tcl flow/corners.tcl \
+	@scripts/content_key $@ $(RESULT_DIR)/cts.def flow/global_route.tcl flow/bank_clocks.tcl flow/corners.tcl flow/scan_enable.tcl \
 		$(SDC_FILE) $(COMMON_SDC_FILE) BANK_TRUNK_BUFFER=$(BANK_TRUNK_BUFFER) "BANK_FEED_BUFFERS=$(BANK_FEED_BUFFERS)" \
 		BANK_OFFSET_AIM=$(BANK_OFFSET_AIM) ROUTING_ADJUSTMENT=$(ROUTING_ADJUSTMENT) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
 		ROUTING=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) ROUTE_THREADS=$(ROUTE_THREADS) "PNR=$(PNR_VERSION)"
@@ -157,7 +168,7 @@ detail-route: $(RESULT_DIR)/detail_route.odb
 
 # Timing repair on the routed design
 $(RESULT_DIR)/eco.key: $(RESULT_DIR)/detail_route.odb FORCE
-	@scripts/content_key $@ $(RESULT_DIR)/detail_route.def flow/eco.tcl flow/corners.tcl $(SDC_FILE) $(COMMON_SDC_FILE) \
+	@scripts/content_key $@ $(RESULT_DIR)/detail_route.def flow/eco.tcl flow/corners.tcl flow/scan_enable.tcl $(SDC_FILE) $(COMMON_SDC_FILE) \
 		HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" "FILL_CELLS=$(FILL_CELLS)" \
 		ROUTE_THREADS=$(ROUTE_THREADS) "PNR=$(PNR_VERSION)"
 
@@ -255,6 +266,17 @@ check-clocks-final: $(RESULT_DIR)/final.def
 		CHECK_MAX_SKEW=$(CHECK_MAX_SKEW) $(PNR) scripts/check_clocks.tcl)
 	@grep "^check:" $(LOG_DIR)/check_clocks_final.log
 
+# Scan enable tree: structure, insertion and its worst setup and hold in the shift mode
+check-scan-enable: $(RESULT_DIR)/final.def
+	$(call run_stage,check_scan_enable,CHECK_DB=$(RESULT_DIR)/final.odb CHECK_SPEF=$(RESULT_DIR)/final.spef \
+		$(PNR) scripts/check_scan_enable.tcl)
+	@grep "^check:" $(LOG_DIR)/check_scan_enable.log
+
+# Five worst setup paths at SS and hold paths at FF of each mode, for the run record
+report-paths: $(RESULT_DIR)/final.def
+	$(call run_stage,report_paths_func,REPORT_MODE=func $(PNR) scripts/report_paths.tcl)
+	$(call run_stage,report_paths_shift,REPORT_MODE=shift $(PNR) scripts/report_paths.tcl)
+
 # Four-state reset run of the RTL
 four-state:
 	tools/four_state.sh
@@ -281,7 +303,7 @@ check-targets: $(RESULT_DIR)/final.def
 # The whole sign-off, under the release bars unless SIGNOFF_FLAGS says otherwise
 SIGNOFF_FLAGS ?= --release
 signoff: $(RESULT_DIR)/final.gds
-	@$(MAKE) --no-print-directory check-place check-floorplan check-placed check-clocks-final four-state scan-shift scan-shift-four-state check-targets
+	@$(MAKE) --no-print-directory check-place check-floorplan check-placed check-clocks-final check-scan-enable four-state scan-shift scan-shift-four-state check-targets
 	@$(MAKE) --no-print-directory views check-views
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 

@@ -33,6 +33,23 @@ export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 12
 export SCAN_FAB_CHAIN = 11
 
+# Spare cells
+# Each group holds what an adder bit, a multiplexer (AO22 with an inverter) and a register need, with gates to spare.
+export SPARE_GRID = 6 4
+export SPARE_KEEPOUT = 3
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS = FAx1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x2_ASAP7_75t_R AO22x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+	OAI22x1_ASAP7_75t_R NAND2x2_ASAP7_75t_R NOR2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R INVx2_ASAP7_75t_R \
+	INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+
+# Scan enable tree
+export SCAN_ENABLE_FANOUT = 16
+export SCAN_ENABLE_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export SCAN_ENABLE_ROOT = BUFx12_ASAP7_75t_R
+export SCAN_ENABLE_DELAY = HB4xp67_ASAP7_75t_R
+export SCAN_ENABLE_DELAYS = 12
+export SCAN_ENABLE_HOLD_MARGIN = 25
+
 # Clock trees
 # Clock wires are priced on M5 and the tree is built of LVT buffers, which keep insertion short.
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

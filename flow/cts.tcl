@@ -1,6 +1,7 @@
 # PRS engine clock trees
 
 source flow/corners.tcl
+source flow/scan_enable.tcl
 read_db $::env(RESULT_DIR)/detail_place.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -42,10 +43,10 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
 # Repair hold at both corners
-# The scan enable is let free for hold, so that the shift paths from each flop to the next are padded too.
-unset_case_analysis [get_ports scan_en]
+# The scan enable is let free for hold, so that its tree and the shift paths are padded too.
+free_scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 # Legalize
 detailed_placement
@@ -193,9 +194,9 @@ while {$removed} {
 estimate_parasitics -placement
 
 # Repair hold at the bank inputs
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 detailed_placement
 check_placement -verbose
 
@@ -208,6 +209,11 @@ report_tns
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $::env(RESULT_DIR)/cts_paths.rpt
 report_checks -path_delay min -digits 1 >> $::env(RESULT_DIR)/cts_paths.rpt
 report_design_area
+
+# Delay the scan enable for hold in the shift mode
+pad_scan_enable -placement
+detailed_placement
+check_placement -verbose
 
 # Save
 write_db $::env(RESULT_DIR)/cts.odb

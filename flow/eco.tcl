@@ -1,6 +1,7 @@
 # PRS engine timing repair on the routed design
 
 source flow/corners.tcl
+source flow/scan_enable.tcl
 read_db $::env(RESULT_DIR)/detail_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -13,11 +14,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 
 # Repair on extracted wires, then route and extract again
-# The scan enable is let free, so that the shift paths from each flop to the next keep their hold margin too.
-unset_case_analysis [get_ports scan_en]
+# The scan enable is let free, so that its tree and the shift paths keep their hold margin too.
+free_scan_enable
 repair_routed_timing -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 report_worst_slack -max
 report_worst_slack -min
 report_tns

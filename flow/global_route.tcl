@@ -1,6 +1,7 @@
 # PRS engine global routing
 
 source flow/corners.tcl
+source flow/scan_enable.tcl
 read_db $::env(RESULT_DIR)/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -28,9 +29,9 @@ source flow/bank_clocks.tcl
 # The scan enable is let free for hold, as at the clock tree.
 repair_design
 repair_timing -setup -repair_tns 100
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(RESULT_DIR)/congestion_repaired.rpt

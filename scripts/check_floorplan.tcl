@@ -36,13 +36,23 @@ foreach {- master} [regexp -all -inline -line {^\s+([A-Za-z0-9_]+)\s+\\?\S+\s+\(
 set start [expr {100 * $synthesized / ($core_width * $core_height)}]
 if {abs($start - 47) > 0.5} { fault [format "starting utilization is %.1f%%, not 47%%" $start] }
 set placed_area 0.0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER}} continue
-    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+        continue
+    }
+    set placed_area [expr {$placed_area + $area}]
 }
-puts [format "check: core %.2f x %.2f um, starting utilization %.1f%%, placed %.1f%%" \
-    $core_width $core_height $start [expr {100 * $placed_area / ($core_width * $core_height)}]]
+set core_area [expr {$core_width * $core_height}]
+puts [format "check: core %.2f x %.2f um, starting utilization %.1f%%, placed %.1f%% without the spares, %.1f%% with them" \
+    $core_width $core_height $start [expr {100 * $placed_area / $core_area}] [expr {100 * ($placed_area + $spare_area) / $core_area}]]
+puts [format "check: %d spare cells of %.1f um2" $spares $spare_area]
 
 # Check the threshold mix
 # SLVT cells may make up at most 32% of the standard cells, for the standby budget.
@@ -50,7 +60,7 @@ set standard 0
 set slvt 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name] || [string match spare* [$inst getName]]} continue
     incr standard
     if {[string match *_75t_SL $name]} { incr slvt }
 }
@@ -303,7 +313,7 @@ if {[tcl::mathfunc::max {*}$core_sizes] - [tcl::mathfunc::min {*}$core_sizes] > 
 set flops 0
 set missing 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare* [$inst getName]]} continue
     incr flops
     if {![dict exists $seen $inst]} {
         if {$missing < 5} { fault "[$inst getName] is on no chain" }

@@ -40,8 +40,8 @@ def verdict(name, passed, text):
     return passed
 
 
-# Read the masters of a flat netlist
-def netlist_masters(path):
+# Read the masters of a flat netlist, with the spare cells apart
+def netlist_masters(path, spares=None):
     if not os.path.isfile(path):
         raise Unreadable(f"no netlist {path}")
     with open(path) as handle:
@@ -60,7 +60,8 @@ def netlist_masters(path):
         match = re.match(r"([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*(\[\d+\])?\s*\(", statement)
         if not match:
             raise Unreadable(f"{path}: unparsed statement '{statement[:80]}'")
-        masters[match.group(1)] = masters.get(match.group(1), 0) + 1
+        counted = spares if spares is not None and match.group(2).lstrip("\\").startswith("spare") else masters
+        counted[match.group(1)] = counted.get(match.group(1), 0) + 1
     if not masters:
         raise Unreadable(f"{path}: no instances")
     return masters
@@ -105,7 +106,8 @@ def core_area(path):
 
 def check_slvt(netlist):
     progress(f"counting thresholds in {netlist}")
-    masters = netlist_masters(netlist)
+    spares = {}
+    masters = netlist_masters(netlist, spares)
     fill = sum(count for master, count in masters.items() if FILL_CELL.match(master))
     banks = masters.get(BANK_CELL, 0)
     standard = {master: count for master, count in masters.items()
@@ -118,7 +120,7 @@ def check_slvt(netlist):
                     for vt in ("L", "R", "SL")}
     share = 100.0 * by_threshold["SL"] / total
     progress(f"{total} standard cells ({by_threshold['L']} LVT, {by_threshold['R']} RVT, {by_threshold['SL']} SLVT), "
-             f"{fill} fill, decap and tap cells and {banks} banks left out")
+             f"{fill} fill, decap and tap cells, {sum(spares.values())} spare cells and {banks} banks left out")
     return verdict("slvt", share <= SLVT_LIMIT_PCT, f"SLVT share {share:.2f}% of {total} cells, limit {SLVT_LIMIT_PCT:.0f}%")
 
 
