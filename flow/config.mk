@@ -61,12 +61,12 @@ export BANK_GATE_CELL = ICGx4_ASAP7_75t_L
 export BANK_TRIM_BUFFERS = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R
 
 # Bank clock feeds on the global routes
-# The aim lies below the window's middle, because the global routes' estimate put every bank 11 to 12 ps nearer
-# the registers than the extracted tree did.
+# The aim is the middle of the 40 to 80 ps window, because the extracted tree has put the banks from 6 ps nearer
+# to 12 ps further ahead of the registers than the global routes' estimate did, depending on the layout.
 export BANK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
 export BANK_FEED_BUFFERS = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L \
 	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
-export BANK_OFFSET_AIM = 48
+export BANK_OFFSET_AIM = 60
 
 # Routing
 export ROUTING_ADJUSTMENT = 0.25
