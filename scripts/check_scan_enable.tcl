@@ -99,16 +99,18 @@ foreach corner {slow fast} {
     puts [format "check: %s corner insertion from the port %.1f to %.1f ps" $corner $first $last]
 }
 
-# Report the worst setup and hold on the SE pins at each corner
+# Report the worst setup and hold on the SE pins at each corner, for the tester's edge against each clock
 foreach corner {slow fast} {
-    foreach {kind delay} {setup max hold min} {
-        with_output_to_variable text [list report_checks -path_delay $delay -scene $corner -to $pins -digits 2]
-        if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> end] \
-            || ![regexp {([-\d.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
-            fault "no $kind path to the SE pins at the $corner corner"
-            continue
+    foreach clock {clk_core clk_fab} {
+        foreach {kind delay} {setup max hold min} {
+            with_output_to_variable text [list report_checks -path_delay $delay -scene $corner \
+                -from [get_clocks $clock] -through $port -to $pins -digits 2]
+            if {![regexp {Endpoint: (\S+)} $text -> end] || ![regexp {([-\d.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+                fault "no $kind path from scan_en against $clock to the SE pins at the $corner corner"
+                continue
+            }
+            puts [format "check: %s corner, scan_en against %s, worst %s slack %.2f ps at %s" $corner $clock $kind $slack $end]
         }
-        puts [format "check: %s corner worst %s slack %.2f ps, from %s to %s" $corner $kind $slack $start $end]
     }
 }
 set slew 0.0
