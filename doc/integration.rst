@@ -404,12 +404,66 @@ Chains 0 to 6 and 11 therefore invert, and chains 7 to 10 do not.
 
 In functional mode you must hold ``scan_en`` at 0. Each ``scan_out`` is the
 last flop of its chain ANDed with ``scan_en`` and driven through a buffer of
-its own, so it stays at 0 in functional mode. Both modes fix ``scan_en`` by
-case analysis, so its own paths to the flops and the clock gates are not timed
-in either. Change it only while both clocks are stopped.
+its own, so it stays at 0 in functional mode.
+
+In shift mode ``scan_en`` is free and timed against both clocks, with the
+budget of every shift-mode port: it may change from 0 to 2.5 ns after the
+clock's mean register arrival. Its tree reaches the SE pin of every scan flop
+and clock gate and the gates on ``scan_out`` through four levels of buffers,
+at most 16 loads a net, and the capture paths between its edges are timed at
+the tester's 10 ns too. The table gives the routed block's insertion from the
+pin and its worst slack on the SE pins, from ``make check-scan-enable``.
+
+======  ==============  ============================  ============================
+Corner  Insertion (ps)  Against ``clk_core``          Against ``clk_fab``
+======  ==============  ============================  ============================
+SS      280.0 to 412.3  setup 6.79 ns, hold 235.5 ps  setup 6.93 ns, hold 108.3 ps
+FF      157.1 to 243.5  setup 7.04 ns, hold 125.6 ps  setup 7.13 ns, hold 51.4 ps
+======  ==============  ============================  ============================
+
+Measured from a rising edge at the clock pins, with both clocks in phase as
+the tester drives them, the block needs ``scan_en`` to change no earlier than
+the clock's mean register arrival less the hold slack, and no later than that
+arrival plus 2.5 ns plus the setup slack. The mean arrivals come from
+``make check-clocks-final``.
+
+=============  ======  ===============  =========================  ========================
+Clock          Corner  Mean arrival     Earliest change after      Latest change after
+                       (ps)             the edge (ps)              the edge (ns)
+=============  ======  ===============  =========================  ========================
+``clk_core``   SS      263.0            27.5                       9.55
+``clk_fab``    SS      125.5            17.2                       9.56
+``clk_core``   FF      153.7            28.1                       9.70
+``clk_fab``    FF      73.3             21.9                       9.70
+=============  ======  ===============  =========================  ========================
+
+So at the ``scan_en`` pin the tester must meet a hold of 30 ps after each
+rising edge and a setup of 0.45 ns before the next, with both clocks running.
+The clocks need not be stopped while ``scan_en`` changes.
 
 The scan shift run clocked both clocks in phase and covered shifting alone.
-Capture has no constraints and was not run, and no test patterns were made.
+No capture run was simulated and no test patterns were made.
+
+
+Spare cells
+-----------
+
+Twenty-four groups of spare cells stand on a 6 by 4 grid over the core, each
+moved toward the core's centre until it clears the banks and their channels
+by 3 um. Each group holds fifteen RVT cells, from which an adder bit, a
+multiplexer (AO22 with an inverter) and a register can be built:
+
+* ``FAx1``, ``XOR2x2``, ``XNOR2x2``, ``AO22x1``, ``AOI22x1``, ``OAI22x1``
+* ``NAND2x2``, ``NOR2x2``, ``AND2x2``, ``OR2x2``, two ``INVx2``, ``BUFx4``
+* ``SDFHx2``, a scan flop
+* ``TIELOx1``, which ties every input of the group low
+
+The cells are named ``spare<group>_<index>`` and ``spare<group>_tie``, their
+outputs are open, and every cell but the flop is dont_touch. The 360 cells
+cover 49.3 um². They are left out of the design's own cell, utilization and
+SLVT figures, which the floorplan check reports without them and beside them.
+A later change that needs only gate inputs can reconnect them on the metal
+layers.
 
 
 Views

@@ -115,7 +115,16 @@ fabric         ``ahb_regs``, the crossings and the reset logic at the south cent
 back end       search and output in the southeast, beside set B
 layers         signals on M1 to M7, M8 and M9 for power only, supply pins on M9, M5 straps
                over each bank join its M4 supply stripes
+spare cells    24 groups of 15 cells on a 6 by 4 grid over the core, moved toward the centre
+               until they clear the banks by 3 um
 =============  ===========================================================================
+
+Each spare group holds a full adder, XOR2, XNOR2, AO22, AOI22, OAI22, NAND2,
+NOR2, AND2 and OR2 gates, two inverters, a buffer and a scan flop, all RVT,
+with a tie cell that holds every input low. That is enough for an adder bit, a
+multiplexer and a register in each group. The groups are placed after global
+placement, so they take room from no logic, and their 360 cells (49.3 um²) are
+left out of the design's cell and utilization figures.
 
 Every bank is placed flush with the core edge. Two macros either abut or stand
 at least 20 um apart, because the platform's 2 um row halo leaves rows under
