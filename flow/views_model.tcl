@@ -1,19 +1,21 @@
-# Timing model of the routed block at one corner
+# Timing model of the routed block in one mode at one corner
 
+set mode $::env(VIEW_MODE)
+if {$mode ni {func shift}} { error "VIEW_MODE is $mode, not func or shift" }
 set corner [string tolower $::env(VIEW_CORNER)]
 set name $::env(DESIGN_NAME)
-set model $::env(VIEWS_DIR)/${name}_$corner.lib
+set model $::env(VIEWS_DIR)/${name}_${mode}_$corner.lib
 source flow/views_corner.tcl
 read_db $::env(RESULT_DIR)/final.odb
 read_spef $::env(RESULT_DIR)/final.spef
 
-# Read the functional constraints of this corner without the input drivers
+# Read the mode's constraints at this corner without the input drivers
 # A driving cell on the clock port would be counted into every arc of the model.
-set channel [open $::env(VIEWS_DIR)/${name}_func_$corner.sdc]
+set channel [open $::env(VIEWS_DIR)/${name}_${mode}_$corner.sdc]
 set constraints [read $channel]
 close $channel
 set kept [lsearch -all -inline -not -regexp [split $constraints \n] {^\s*set_driving_cell\s}]
-set undriven $::env(VIEWS_WORK)/${name}_func_${corner}_model.sdc
+set undriven $::env(VIEWS_WORK)/${name}_${mode}_${corner}_model.sdc
 file mkdir $::env(VIEWS_WORK)
 set channel [open $undriven w]
 puts $channel [join $kept \n]
@@ -23,7 +25,9 @@ read_sdc $undriven
 read_spef $::env(RESULT_DIR)/final.spef
 
 # Write the model
-write_timing_model -library_name ${name}_$corner -cell_name $name $model
+# The writer puts the constraints' derates into the setup and hold arcs only. Delays and clock tree paths stay
+# nominal, so that a top derates them with its own cells.
+write_timing_model -library_name ${name}_${mode}_$corner -cell_name $name $model
 
 # Add the leakage of the whole block, which the model does not carry
 # Leakage depends on no activity, so the design's default activity serves.
