@@ -195,7 +195,7 @@ $(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.def flow/merge_gds.py
 gds: $(RESULT_DIR)/final.gds
 
 # Hand-off views of the routed block
-# Each corner is written and read in a session of its own, from the functional constraints without input drivers.
+# Each model is written and read in a session of its own, from its mode's constraints without input drivers.
 export VIEWS_DIR ?= $(RESULT_DIR)/views
 export VIEWS_WORK ?= $(BUILD)/views_work
 export VIEW_THREADS = 4
@@ -203,7 +203,7 @@ VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 VIEW_LAYOUT = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v _pg.v _ss.spef _ff.spef)
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).sdc))
-VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
 VIEW_FILES = $(VIEW_LAYOUT) $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME)_pins.csv $(VIEW_SDCS) $(VIEW_MODELS)
 .PHONY: views check-views
 
@@ -227,12 +227,16 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_func_%.sdc: $(VIEWS_DIR)/views.key
 $(VIEWS_DIR)/$(DESIGN_NAME)_shift_%.sdc: $(VIEWS_DIR)/views.key
 	$(call run_stage,views_shift_$*,VIEW_MODE=shift VIEW_CORNER=$* $(PNR) scripts/write_sdc.tcl)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_func_%.sdc
-	$(call run_stage,views_model_$*,VIEW_CORNER=$* $(PNR) flow/views_model.tcl)
+$(VIEWS_DIR)/$(DESIGN_NAME)_func_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_func_%.sdc
+	$(call run_stage,views_model_func_$*,VIEW_MODE=func VIEW_CORNER=$* $(PNR) flow/views_model.tcl)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_shift_%.sdc
+	$(call run_stage,views_model_shift_$*,VIEW_MODE=shift VIEW_CORNER=$* $(PNR) flow/views_model.tcl)
 
 views: $(VIEW_FILES)
 
 # Read the views back as a top would, and time the stand-alone constraints against the flow's
+# The slow models are also timed in a small top against the netlist and parasitics behind the same cells.
 VIEW_READBACKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)_flow $(mode)_$(corner)_views))
 check-views: views
 	@rm -rf $(VIEWS_WORK)/readback
@@ -242,6 +246,17 @@ check-views: views
 		echo "check-views: timing $$1 $$2 from the $$3"; \
 		READ_VIEWS_STEP=timing VIEW_MODE=$$1 VIEW_CORNER=$$2 VIEW_SOURCE=$$3 $(PNR) scripts/read_views.tcl \
 			> $(LOG_DIR)/read_views_$$run.log 2>&1 || { tail -20 $(LOG_DIR)/read_views_$$run.log; exit 1; }; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+		echo "check-views: clock arrivals from the pins at $$corner"; \
+		READ_VIEWS_STEP=latency VIEW_CORNER=$$corner $(PNR) scripts/read_views.tcl \
+			> $(LOG_DIR)/read_views_latency_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/read_views_latency_$$corner.log; exit 1; }; \
+	done
+	@for run in $(foreach mode,$(VIEW_MODES),$(mode)_model $(mode)_flat); do \
+		set -- $$(echo $$run | tr _ ' '); \
+		echo "check-views: top with the slow $$1 $$2"; \
+		READ_VIEWS_STEP=top VIEW_MODE=$$1 VIEW_SOURCE=$$2 $(PNR) scripts/read_views.tcl \
+			> $(LOG_DIR)/read_views_top_$$run.log 2>&1 || { tail -20 $(LOG_DIR)/read_views_top_$$run.log; exit 1; }; \
 	done
 	@$(PNR) scripts/read_views.tcl > $(LOG_DIR)/read_views.log 2>&1; status=$$?; \
 		grep -h "^check:\|^read_views:\|Error" $(LOG_DIR)/read_views.log; exit $$status
