@@ -204,8 +204,42 @@ Clocks
 ------
 
 Both clocks enter at the south centre. Each drives one buffered tree, and the
-two are asynchronous to each other. ``make check-clocks-final`` gave these
-arrivals at the registers on the routed layout with its extracted parasitics.
+two are asynchronous to each other. Your tree delivers each clock to its pin,
+and the block's tree takes it on to the registers. Balance each clock pin as a
+sink whose latency is the block's mean register arrival counted from that pin,
+at the slew that your tree delivers there. The timing models count from the
+pin in the same way, without derates. ``make check-views`` gave these figures
+on the Release 1.0 routed database, where the range runs from the earliest
+early arrival to the latest late one at a sharp edge.
+
+============  ======  =========  ===========  ================  ===========
+Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
+                                 ps (ps)      (ps)              40 ps (ps)
+============  ======  =========  ===========  ================  ===========
+``clk_core``  SS      7,839      243.8        230.6 to 254.3    254.2
+``clk_core``  TT      7,839      184.6        175.7 to 193.0    192.9
+``clk_core``  FF      7,839      150.8        142.7 to 158.0    156.9
+``clk_fab``   SS      721        99.8         95.6 to 104.1     110.7
+``clk_fab``   TT      721        76.4         73.2 to 79.7      85.3
+``clk_fab``   FF      721        62.9         60.4 to 65.7      69.8
+============  ======  =========  ===========  ================  ===========
+
+The latency grows with the slew at the pin, as the second mean shows, and the
+models' tables carry that growth, so a top that times the models gets it for
+the slew it delivers. Each model's clock tree paths run from the pin to the
+earliest sink, which is a bank (below), and to the latest register, for
+example 168.0 to 254.3 ps for ``clk_core`` at SS. Your own clock driver adds
+its whole delay in front of the pin, which your timer takes from your
+netlist. A ``BUFx4_ASAP7_75t_R`` driving the ``clk_core`` pin at SS, for
+example, takes 46.1 to 46.8 ps and delivers a 54 ps slew, and the registers
+then see the edge 303.6 ps after its input on average.
+
+The block's own checks instead put the constraints' driving cell
+(``BUFx4_ASAP7_75t_R``) on each clock port, of which the timer counts only
+the delay above the cell's delay with no load, together with the effect of
+its slew. They therefore read the registers 34 ps later at SS and 12 ps later
+at FF than the table above. ``make check-clocks-final`` gave these figures,
+which are the block's internal references and not a latency to balance to.
 
 ============  ======  =========  ==============  ================  =========
 Clock         Corner  Registers  Insertion (ps)  Range (ps)        Skew (ps)
@@ -244,7 +278,8 @@ Port budgets
 The port delays do not count from the clock pins. They count from the mean
 clock arrival at the block's registers, which the constraints take from the
 register whose arrival lies nearest the mean at every corner. The sign-off's
-clocks check measured these references.
+clocks check measured these references, with the constraints' driving cell
+on the clock ports as above.
 
 ============  ========  ========  ========
 Clock         SS (ps)   TT (ps)   FF (ps)
@@ -253,13 +288,14 @@ Clock         SS (ps)   TT (ps)   FF (ps)
 ``clk_fab``   126.0     91.9      73.0
 ============  ========  ========  ========
 
-They differ from the insertion above by about 1 ps, because the sign-off
-extracts the layout afresh. To use the budgets as they stand, your tree must
-deliver the edge to the DSP's stream registers and to the fabric's AHB-Lite
-registers when the block's registers receive it, that is, with the block's
-clock pins balanced as sinks of these insertion delays at every corner. The
-stand-alone constraint files of ``make views`` have the reference resolved to
-numbers for each corner.
+They differ from the block's own check above by about 1 ps, because the
+sign-off extracts the layout afresh. To use the budgets as they stand, your
+tree must deliver the edge to the DSP's stream registers and to the fabric's
+AHB-Lite registers when the block's registers receive it, that is, with the
+block's clock pins balanced as sinks of the latency from the pin given under
+Clocks, at every corner. Do not balance them to these references, which hold
+the constraints' driving cell. The stand-alone constraint files of ``make
+views`` have the reference resolved to numbers for each corner.
 
 .. list-table::
    :header-rows: 1
@@ -297,12 +333,13 @@ numbers for each corner.
 
 These are the functional budgets. The scan ports get the stream budget there
 so that the first and last flop of every chain are timed in functional mode
-too. In scan shift every port has 2.5 ns on each side of the 10 ns period, and
-every output drives 10 fF. The constraints drive every input through a
-BUFx4_ASAP7_75t_R, so your drivers must be at least that strong, and your
-loads must not exceed those in the table. ``rst_core_n`` has no budget. It is
-bounded instead by a maximum delay of 813.8 ps from the pin to the first stage
-of its synchronizer, with hold not checked. The port registers of
+too. In scan shift every port has 2.5 ns on each side of the 10 ns period,
+``scan_en`` has it against both clocks, and every output drives 10 fF. The
+constraints drive every input through a BUFx4_ASAP7_75t_R, so your drivers
+must be at least that strong, and your loads must not exceed those in the
+table. ``rst_core_n`` has no budget. It is bounded instead by a maximum delay
+of 813.8 ps from the pin to the first stage of its synchronizer, with hold
+not checked. The port registers of
 ``clk_core`` lie within 7.8 ps of the mean at SS, and those of ``clk_fab``
 within 1.5 ps (the sign-off's clocks check).
 
@@ -480,10 +517,13 @@ File                           Contents
                                which the banks keep their LEF abstract
 ``prs_engine.lef``             abstract with the outline, the signal pins on M5, VDD and VSS
                                on M9, and obstructions on M1 to M9
-``prs_engine_ss.lib``          timing model of the routed block in functional mode, at SS
+``prs_engine_func_ss.lib``     timing model of the routed block in functional mode, at SS
                                (0.63 V, 100 C)
-``prs_engine_tt.lib``          the same at TT (0.7 V, 25 C)
-``prs_engine_ff.lib``          the same at FF (0.77 V, 0 C)
+``prs_engine_func_tt.lib``     the same at TT (0.7 V, 25 C)
+``prs_engine_func_ff.lib``     the same at FF (0.77 V, 0 C)
+``prs_engine_shift_ss.lib``    timing model of the routed block in scan shift mode, at SS
+``prs_engine_shift_tt.lib``    the same at TT
+``prs_engine_shift_ff.lib``    the same at FF
 ``prs_engine.v``               scan-inserted final netlist, without supply pins
 ``prs_engine_pg.v``            the same netlist with VDD and VSS
 ``prs_engine_ss.spef``         extracted parasitics, named for SS
@@ -499,6 +539,17 @@ File                           Contents
 ``prs_engine_pins.csv``        placed pins with port, direction, layer, centre x and y,
                                width and height in um
 =============================  ==============================================================
+
+The functional models hold ``scan_en`` at 0, so they have no arc on it or on
+the scan outputs. The shift models time the scan ports at the tester rate:
+``scan_in`` against the first flop of its chain, ``scan_out`` from the last
+flop of its chain and from ``scan_en`` through its output gate, and
+``scan_en`` against the flops of both clocks. Every model
+carries the block's derates (5 % on cells and wires, 10 % on the banks) in
+its setup and hold arcs, and leaves its delays and clock tree paths nominal.
+Time the models with derates of your own on, equal to the block's, so that
+they scale the delays. ``make check-views`` timed the slow models so in a
+small top and agreed with the routed netlist within 2.8 ps.
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 parasitics and the corners differ only in their cells. The kit has no layout
@@ -529,9 +580,9 @@ These figures are estimates, and these checks were not made.
 * The phase-continuity check of the reference model (the design review, R1)
   meets its bound of 2^-12 turn on channels with one dominant path. On faded
   multipath channels the residual reached 1.6 times the bound.
-* The timing models cover the functional mode only, and no top has read the
-  views yet. The models' clock paths read below the register arrivals (254 ps
-  against 270 to 284 ps at SS, ``runs/handoff.rst``), so balance your clocks
-  to the register arrivals given under Clocks, not to the models.
+* No top has read the views yet. ``make check-views`` timed the slow models
+  in a small top on a few paths only. A top whose derates differ from the
+  block's still times the block's inputs with the block's derates, which the
+  models' setup and hold arcs carry.
 * Four surviving mutants of the mutants check stay open
   (``runs/mutants.rst``).
