@@ -66,8 +66,8 @@ reason = "request, acknowledge and idle levels of the two handshakes, each throu
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset.first_stage"]
-modes = ["func"]
-reason = "the core reset is asynchronous at the pin and enters the core through reset_sync"
+modes = ["func", "shift"]
+reason = "the core reset is asynchronous at the pin and enters the core through reset_sync; with scan_en free in the shift mode its capture path into the first stage is live there too"
 
 [[crossing]]
 scheme = "reset"
