@@ -458,11 +458,14 @@ SS      280.0 to 412.3  setup 6.79 ns, hold 235.5 ps  setup 6.93 ns, hold 108.3 
 FF      157.1 to 243.5  setup 7.04 ns, hold 125.6 ps  setup 7.13 ns, hold 51.4 ps
 ======  ==============  ============================  ============================
 
-Measured from a rising edge at the clock pins, with both clocks in phase as
-the tester drives them, the block needs ``scan_en`` to change no earlier than
-the clock's mean register arrival less the hold slack, and no later than that
-arrival plus 2.5 ns plus the setup slack. The mean arrivals come from
-``make check-clocks-final``.
+Measured from a rising clock edge, with both clocks in phase as the tester
+drives them and the clock pins and ``scan_en`` driven by like cells (the
+constraints put a ``BUFx4_ASAP7_75t_R`` on each), the block needs ``scan_en``
+to change no earlier than the clock's mean register arrival less the hold
+slack, and no later than that arrival plus 2.5 ns plus the setup slack. The
+mean arrivals are those behind the driving cell, from
+``make check-clocks-final``, which the Clocks section sets against the
+latency from the bare pin.
 
 =============  ======  ===============  =========================  ========================
 Clock          Corner  Mean arrival     Earliest change after      Latest change after
