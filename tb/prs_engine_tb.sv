@@ -438,7 +438,7 @@ module prs_engine_tb;
     int polls;
     polls = 0;
     read_okay(STATUS, data);
-    while (((data & bit_mask) != 0) != value) begin
+    while ((data & bit_mask) !== (value ? bit_mask : 32'h0)) begin
       polls++;
       if (polls * 8 > IDLE_LIMIT_FAB) begin
         abort_run($sformatf("%s: STATUS stayed %08h", what, data));

@@ -76,7 +76,7 @@ module four_state_tb;
     if ($isunknown(enables)) begin
       failures++;
       $error("%s: clock gate enables %b (ingest, estimate, derotate, transform, search, output, network)", phase, enables);
-    end else if (open && enables != 7'h7f) begin
+    end else if (open && enables !== 7'h7f) begin
       failures++;
       $error("%s: clock gate enables %b, every gate must be open in core reset", phase, enables);
     end

@@ -21,7 +21,7 @@ module ahb_master (
   } transfer_t;
 
   transfer_t pending[$];
-  bit result_error[$];
+  logic result_error[$];
   logic [31:0] result_data[$];
   int issued;
   int completed;
@@ -30,8 +30,8 @@ module ahb_master (
   transfer_t data_item;
   bit address_valid;
   bit data_valid;
-  bit ready_seen;
-  bit error_seen;
+  logic ready_seen;
+  logic error_seen;
   logic [31:0] data_seen;
 
   initial begin
@@ -67,7 +67,7 @@ module ahb_master (
   endtask
 
   // pop the oldest result
-  task automatic take_result(output bit error, output logic [31:0] data);
+  task automatic take_result(output logic error, output logic [31:0] data);
     error = result_error.pop_front();
     data = result_data.pop_front();
   endtask
@@ -95,7 +95,7 @@ module ahb_master (
   // advance the pipeline just after each rising edge
   always @(posedge clk) begin
     #10;
-    if (ready_seen) begin
+    if (ready_seen === 1'b1) begin
       if (data_valid) begin
         result_error.push_back(error_seen);
         result_data.push_back(data_seen);

@@ -109,7 +109,7 @@ module ahb_regs_tb;
 
   // run one transfer to completion
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                          output bit error, output logic [31:0] read_data,
+                          output logic error, output logic [31:0] read_data,
                           input logic [2:0] size = 3'b010);
     u_master.push(write, address, data, size);
     u_master.drain();
@@ -119,29 +119,29 @@ module ahb_regs_tb;
   // write and expect the given response
   task automatic write_expect(input logic [11:0] address, input logic [31:0] data,
                               input bit error_expected, input string what);
-    bit error;
+    logic error;
     logic [31:0] read_data;
     transfer(1'b1, address, data, error, read_data);
-    check(error == error_expected, $sformatf("%s: write 0x%03h response %0d", what, address, error));
+    check(error === error_expected, $sformatf("%s: write 0x%03h response %0d", what, address, error));
   endtask
 
   // read and compare
   task automatic read_expect(input logic [11:0] address, input logic [31:0] value, input string what);
-    bit error;
+    logic error;
     logic [31:0] read_data;
     transfer(1'b0, address, 32'h0, error, read_data);
-    check(!error && read_data === value,
+    check(error === 1'b0 && read_data === value,
           $sformatf("%s: read 0x%03h gave %08h error %0d, expected %08h", what, address, read_data, error, value));
   endtask
 
   // collect the queued results and compare them with the expected ones
   task automatic expect_results(input bit errors[$], input logic [31:0] values[$], input string what);
-    bit error;
+    logic error;
     logic [31:0] read_data;
     u_master.drain();
     foreach (errors[index]) begin
       u_master.take_result(error, read_data);
-      check(error == errors[index], $sformatf("%s: transfer %0d response %0d", what, index, error));
+      check(error === errors[index], $sformatf("%s: transfer %0d response %0d", what, index, error));
       if (!errors[index] && !$isunknown(values[index])) begin
         check(read_data === values[index],
               $sformatf("%s: transfer %0d read %08h, expected %08h", what, index, read_data, values[index]));
@@ -156,6 +156,10 @@ module ahb_regs_tb;
   int protocol_errors = 0;
 
   always @(negedge clk_fab) begin
+    if (fab_rst_n && $isunknown({ahb_hreadyout, ahb_hresp, irq})) begin
+      protocol_errors++;
+      $display("FAIL hreadyout %b, hresp %b or irq %b unknown at %0t", ahb_hreadyout, ahb_hresp, irq, $time);
+    end
     if (fab_rst_n && last_reset_n) begin
       if (!ahb_hreadyout && !ahb_hresp) begin
         protocol_errors++;
@@ -401,7 +405,7 @@ module ahb_regs_tb;
     errors = '{1, 1, 1, 0, 0, 0, 0, 0};
     values = '{'x, 'x, 'x, 32'h1, 32'h1, 32'h200, 'x, 32'h1};
     expect_results(errors, values, "config while enabled");
-    check(hop_count == 3'd1 && ir_enable && hop_length[3] == 10'd0, "errors: outputs unchanged");
+    check(hop_count === 3'd1 && ir_enable === 1'b1 && hop_length[3] === 10'd0, "errors: outputs unchanged");
     write_expect(ADDR_CTRL, 32'h0, 1'b0, "errors: clear ENABLE");
   endtask
 
@@ -436,7 +440,7 @@ module ahb_regs_tb;
   task automatic test_events();
     bit errors[$];
     logic [31:0] values[$];
-    bit error;
+    logic error;
     logic [31:0] read_data;
     $display("events: capture, overrun, write-1-to-clear, irq");
     for (int word = 0; word < 8; word++) begin
@@ -482,7 +486,7 @@ module ahb_regs_tb;
     capture = 1'b0;
     u_master.drain();
     u_master.take_result(error, read_data);
-    check(!error, "events: W1C response");
+    check(error === 1'b0, "events: W1C response");
     read_expect(ADDR_EVENT, 32'h1, "events: capture wins over the clear");
 
     // CORE_RESET follows the synchronized core reset

@@ -391,7 +391,7 @@ module crossings_tb;
 
   // software side
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                          output bit error, output logic [31:0] read_data);
+                          output logic error, output logic [31:0] read_data);
     u_master.push(write, address, data);
     u_master.drain();
     u_master.take_result(error, read_data);
@@ -399,16 +399,16 @@ module crossings_tb;
 
   task automatic write_expect(input logic [11:0] address, input logic [31:0] data,
                               input bit error_expected, input string what);
-    bit error;
+    logic error;
     logic [31:0] read_data;
     transfer(1'b1, address, data, error, read_data);
-    check(error == error_expected, $sformatf("%s: write 0x%03h response %0d", what, address, error));
+    check(error === error_expected, $sformatf("%s: write 0x%03h response %0d", what, address, error));
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] value);
-    bit error;
+    logic error;
     transfer(1'b0, address, 32'h0, error, value);
-    check(!error, $sformatf("read 0x%03h answered OKAY", address));
+    check(error === 1'b0 && !$isunknown(value), $sformatf("read 0x%03h answered OKAY with known data", address));
   endtask
 
   // wait for IDLE, giving up after a bound
@@ -454,7 +454,7 @@ module crossings_tb;
     write_expect(ADDR_OUTPUT, $urandom, !reached, "configure: OUTPUT");
     write_expect(ADDR_CTRL, {30'h0, irq_enable, 1'b1}, 1'b0, "configure: set ENABLE");
     read_register(ADDR_CTRL, control);
-    check(control[0] == 1'b1, "configure: plan accepted");
+    check(control[0] === 1'b1, "configure: plan accepted");
   endtask
 
   // read a delivered report and clear the events
@@ -473,7 +473,7 @@ module crossings_tb;
       end
       delivered++;
     end
-    if (events != 0) begin
+    if (events !== 0) begin
       write_expect(ADDR_EVENT, events, 1'b0, "service: clear events");
     end
   endtask
@@ -559,7 +559,7 @@ module crossings_tb;
         pulse_core_reset(phase * 211, 300 + phase * 417);
         repeat (40) @(posedge clk_fab);
         read_register(ADDR_EVENT, events);
-        check(events == 32'h0 && !irq, $sformatf("counts: no DONE or irq after %0d reports, phase %0d", count, phase));
+        check(events === 32'h0 && irq === 1'b0, $sformatf("counts: no DONE or irq after %0d reports, phase %0d", count, phase));
         write_expect(ADDR_CTRL, 32'h3, 1'b0, "counts: set ENABLE");
       end
     end
@@ -583,7 +583,7 @@ module crossings_tb;
       service();
       expect_no_lost_report();
       read_register(ADDR_EVENT, events);
-      check(events == 32'h0, "in flight: events clear after service");
+      check(events === 32'h0, "in flight: events clear after service");
     end
   endtask
 
@@ -595,13 +595,13 @@ module crossings_tb;
     $display("overrun while DONE is set, delivery just after DONE is cleared");
     offer_report();
     read_register(ADDR_EVENT, events);
-    check(events == 32'h1, "overrun: DONE after the first report");
+    check(events === 32'h1, "overrun: DONE after the first report");
     offer_report();
     read_register(ADDR_EVENT, events);
-    check(events == 32'h3, "overrun: OVERRUN with DONE kept");
+    check(events === 32'h3, "overrun: OVERRUN with DONE kept");
     read_register(ADDR_REPORT_BASE + 12'h4, word);
     pattern = report_pattern(report_serial - 1);
-    check(word == pattern[0][63:32], "overrun: REPORT keeps the first report");
+    check(word === pattern[0][63:32], "overrun: REPORT keeps the first report");
     write_expect(ADDR_EVENT, 32'h3, 1'b0, "overrun: clear");
 
     // Offer the report a few core cycles either side of the edge at which the W1C lands,
@@ -632,9 +632,9 @@ module crossings_tb;
       repeat (20) @(posedge clk_fab);
       read_register(ADDR_EVENT, events);
       if (offer_time > clear_time) begin
-        check(events == 32'h1, $sformatf("clear: report offered %0d cycles after the clear is delivered", offset));
+        check(events === 32'h1, $sformatf("clear: report offered %0d cycles after the clear is delivered", offset));
       end else begin
-        check(events == 32'h1 || events == 32'h3, "clear: report offered before the clear is counted once");
+        check(events === 32'h1 || events === 32'h3, "clear: report offered before the clear is counted once");
       end
       service();
     end
@@ -700,7 +700,7 @@ module crossings_tb;
       repeat ($urandom_range(10, 60)) @(posedge clk_fab);
       pulse_fab_reset($urandom_range(1, 6));
       read_register(ADDR_STATUS, status);
-      check(status[2:1] == 2'b00, "fabric reset: STATUS after reset");
+      check(status[2:1] === 2'b00, "fabric reset: STATUS after reset");
       repeat (100) @(posedge clk_fab);
       check(!run_enable && between_occasions, "fabric reset: the core takes no new occasion");
       check(!irq, "fabric reset: irq masked");
@@ -733,12 +733,12 @@ module crossings_tb;
           u_master.push(1'b1, ADDR_GAIN, 32'h11);
           u_master.drain();
           begin
-            bit error;
+            logic error;
             logic [31:0] read_data;
             u_master.take_result(error, read_data);
             u_master.take_result(error, read_data);
             u_master.take_result(error, read_data);
-            check(error, "random: config write right after an ENABLE pulse is refused");
+            check(error === 1'b1, "random: config write right after an ENABLE pulse is refused");
           end
           configure(1'b1);
         end

@@ -76,7 +76,7 @@ module tb_cal_loop;
     derive_start = 1'b1;
     @(negedge clk);
     derive_start = 1'b0;
-    while (!derive_done) @(negedge clk);
+    while (derive_done !== 1'b1) @(negedge clk);
   endtask
 
   initial begin
@@ -105,7 +105,7 @@ module tb_cal_loop;
       meas_valid = 1'b1;
 
       // ready seen between edges means the next edge takes the measurement
-      while (!meas_ready) @(negedge clk);
+      while (meas_ready !== 1'b1) @(negedge clk);
       @(negedge clk);
       meas_valid = 1'b0;
       meas_pair = 2'bx;
@@ -118,7 +118,7 @@ module tb_cal_loop;
         derive_start = 1'b1;
         @(negedge clk);
         derive_start = 1'b0;
-        while (!derive_done) @(negedge clk);
+        while (derive_done !== 1'b1) @(negedge clk);
         check(index, 1'b0);
         check(index + 1, 1'b1);
         index++;
@@ -127,7 +127,7 @@ module tb_cal_loop;
         continue;
       end
       @(negedge clk);
-      while (!meas_ready) @(negedge clk);
+      while (meas_ready !== 1'b1) @(negedge clk);
       check(index, 1'b0);
     end
     $display("cal_loop: %0d measurements, %0d derives (%0d during an update), %0d mismatches", measures, derives, overlapped, errors);

@@ -53,7 +53,7 @@ module tb_cordic_vector;
       x = ~x;
       y = ~y;
       latency = 1;
-      while (!done) begin
+      while (done !== 1'b1) begin
         @(negedge clk);
         latency++;
       end

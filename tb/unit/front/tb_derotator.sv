@@ -64,12 +64,16 @@ module tb_derotator;
   // check reads from set A only, writes to set B only, and an idle bundle outside the step
   always @(posedge clk) begin
     if (rst_n) begin
-      if ((mem_we[3:0] != 4'd0) || ((mem_ce[7:4] & ~mem_we[7:4]) != 4'd0)) begin
+      if ((mem_we[3:0] !== 4'd0) || ((mem_ce[7:4] & ~mem_we[7:4]) !== 4'd0)) begin
         $display("  set A written or set B read: ce %02h we %02h", mem_ce, mem_we);
         errors++;
       end
-      if (!busy && (mem_ce != 8'd0 || mem_addr != '0 || mem_wdata != '0)) begin
+      if (!busy && (mem_ce !== 8'd0 || mem_addr !== '0 || mem_wdata !== '0)) begin
         $display("  bank bundle not idle");
+        errors++;
+      end
+      if ($isunknown({mem_ce, mem_we, done})) begin
+        $display("  bank requests ce %b we %b or done %b unknown", mem_ce, mem_we, done);
         errors++;
       end
       writes += $countones(mem_we);
@@ -99,7 +103,7 @@ module tb_derotator;
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
-      while (!done) begin
+      while (done !== 1'b1) begin
         @(negedge clk);
         cycles++;
       end
@@ -108,7 +112,7 @@ module tb_derotator;
       repeat (3) @(negedge clk);
       u_banks.compare({prefix, "_after.hex"}, 0, 7, mismatches);
       errors += mismatches;
-      if (writes != 1024) begin
+      if (writes !== 1024) begin
         $display("  case %0d: %0d word writes, expected 1024", index, writes);
         errors++;
       end

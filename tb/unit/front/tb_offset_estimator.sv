@@ -100,6 +100,10 @@ module tb_offset_estimator;
 
   // compare measurements as the loop takes them
   always @(posedge clk) begin
+    if (rst_n && $isunknown({meas_valid, meas_ready, done, derive_done})) begin
+      $display("  handshake unknown: meas_valid %b meas_ready %b done %b derive_done %b", meas_valid, meas_ready, done, derive_done);
+      errors++;
+    end
     if (rst_n && meas_valid && meas_ready) begin
       if ({6'd0, meas_pair, meas_phase, meas_slope, 5'd0, meas_center} !== measures[measured]) begin
         $display("  measurement %0d: pair %0d phase %06h slope %06h centre %0d, expected %018h", measured, meas_pair, meas_phase,
@@ -112,7 +116,7 @@ module tb_offset_estimator;
 
   // check that the bank bundle never writes and is idle outside the step
   always @(posedge clk) begin
-    if (rst_n && (mem_we != 8'd0 || (!busy && (mem_ce != 8'd0 || mem_addr != '0)))) begin
+    if (rst_n && (mem_we !== 8'd0 || (!busy && (mem_ce !== 8'd0 || mem_addr !== '0)))) begin
       $display("  bank bundle not idle: ce %02h we %02h", mem_ce, mem_we);
       errors++;
     end
@@ -144,7 +148,7 @@ module tb_offset_estimator;
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
-      while (!done) begin
+      while (done !== 1'b1) begin
         @(negedge clk);
         cycles++;
       end
@@ -152,7 +156,7 @@ module tb_offset_estimator;
       derive_start = 1'b1;
       @(negedge clk);
       derive_start = 1'b0;
-      while (!derive_done) @(negedge clk);
+      while (derive_done !== 1'b1) @(negedge clk);
 
       for (int slot = 0; slot < 3; slot++) begin
         seen[slot] = state_phase[slot];
@@ -167,7 +171,7 @@ module tb_offset_estimator;
           errors++;
         end
       end
-      if (measured != int'(config_words[10])) begin
+      if (measured !== int'(config_words[10])) begin
         $display("  case %0d: %0d measurements, expected %0d", index, measured, config_words[10]);
         errors++;
       end

@@ -105,8 +105,12 @@ module tb_tone_ingest;
 
   // check that the bank bundle and tready are idle outside the step
   always @(posedge clk) begin
-    if (rst_n && !busy && (mem_ce != 8'd0 || mem_addr != '0 || mem_wdata != '0 || s_axis_tready)) begin
+    if (rst_n && !busy && (mem_ce !== 8'd0 || mem_addr !== '0 || mem_wdata !== '0 || s_axis_tready !== 1'b0)) begin
       $display("  bank bundle or tready not idle outside the step");
+      errors++;
+    end
+    if (rst_n && $isunknown({s_axis_tready, done})) begin
+      $display("  tready %b or done %b unknown", s_axis_tready, done);
       errors++;
     end
   end
@@ -134,7 +138,7 @@ module tb_tone_ingest;
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
-      while (!done) begin
+      while (done !== 1'b1) begin
         @(negedge clk);
         cycles++;
       end
@@ -146,7 +150,7 @@ module tb_tone_ingest;
         $display("  case %0d: failed %0d status %0d, expected %0d %0d", index, failed, fail_status, config_words[11][0], config_words[12]);
         errors++;
       end
-      if (accepted != int'(config_words[10])) begin
+      if (accepted !== int'(config_words[10])) begin
         $display("  case %0d: %0d beats taken, expected %0d", index, accepted, config_words[10]);
         errors++;
       end

@@ -67,13 +67,16 @@ module output_stream_tb;
 
   // check the stream and bank rules
   always @(posedge clk) begin
-    if (rst_n && (mem_we != '0 || mem_wdata != '0)) begin
+    if (rst_n && (mem_we !== '0 || mem_wdata !== '0)) begin
       $error("output wrote to a bank");
     end
-    if (rst_n && !busy && (mem_ce != '0 || mem_addr != '0 || m_axis_tvalid)) begin
+    if (rst_n && !busy && (mem_ce !== '0 || mem_addr !== '0 || m_axis_tvalid !== 1'b0)) begin
       $error("activity while idle: ce %h valid %b", mem_ce, m_axis_tvalid);
     end
-    if (rst_n && held_valid && (!m_axis_tvalid || m_axis_tdata != held_data || m_axis_tlast != held_last)) begin
+    if (rst_n && $isunknown({m_axis_tvalid, done})) begin
+      $error("tvalid %b or done %b unknown", m_axis_tvalid, done);
+    end
+    if (rst_n && held_valid && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data || m_axis_tlast !== held_last)) begin
       $error("word changed or dropped while stalled");
     end
     held_valid <= m_axis_tvalid && !m_axis_tready;
@@ -106,8 +109,8 @@ module output_stream_tb;
     @(negedge clk);
     received = 0;
     cycles = 1;
-    while (!done) begin
-      if (m_axis_tvalid && m_axis_tready) begin
+    while (done !== 1'b1) begin
+      if (m_axis_tvalid !== 1'b0 && m_axis_tready) begin
         if (received >= expected) begin
           $error("case %0d: word beyond the last", index);
           errors++;
@@ -126,11 +129,14 @@ module output_stream_tb;
     end
     @(negedge clk);
     busy = 1'b0;
-    if (received != expected) begin
+    if (received !== expected) begin
       $display("case %0d: %0d words, expected %0d", index, received, expected);
       errors++;
     end
     $display("case %0d: %0d words in %0d cycles, tready %0d%%", index, received, cycles, ready_percent);
+
+    // give the idle checks a few edges between cases
+    repeat (4) @(negedge clk);
   endtask
 
   initial begin

@@ -72,13 +72,13 @@ module path_search_tb;
 
   // check the bank bundle rules
   always @(posedge clk) begin
-    if (rst_n && (mem_we != '0 || mem_wdata != '0)) begin
+    if (rst_n && (mem_we !== '0 || mem_wdata !== '0)) begin
       $error("search wrote to a bank");
     end
-    if (rst_n && !busy && (mem_ce != '0 || mem_addr != '0)) begin
+    if (rst_n && !busy && (mem_ce !== '0 || mem_addr !== '0)) begin
       $error("bank requests while idle: ce %h", mem_ce);
     end
-    if (rst_n && mem_ce[3:0] != '0) begin
+    if (rst_n && mem_ce[3:0] !== '0) begin
       $error("search read set A");
     end
   end
@@ -112,7 +112,7 @@ module path_search_tb;
     start <= 1'b0;
     @(negedge clk);
     cycles = 1;
-    while (!done) begin
+    while (done !== 1'b1) begin
       @(negedge clk);
       cycles++;
       if (cycles > 10000) begin
@@ -122,7 +122,7 @@ module path_search_tb;
     end
     @(negedge clk);
     busy = 1'b0;
-    if (done) begin
+    if (done !== 1'b0) begin
       $error("case %0d: done longer than one cycle", index);
       errors++;
     end

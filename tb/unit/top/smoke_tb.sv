@@ -127,9 +127,9 @@ module smoke_tb;
   end
 
   // AHB-Lite master, driving and sampling on the falling edge, away from the registers of the engine
-  task automatic ahb_transfer(input logic [11:0] address, input bit write, input logic [31:0] data, output logic [31:0] read_data, output bit error);
+  task automatic ahb_transfer(input logic [11:0] address, input bit write, input logic [31:0] data, output logic [31:0] read_data, output logic error);
     @(negedge clk_fab);
-    while (!ahb_hreadyout) @(negedge clk_fab);
+    while (ahb_hreadyout !== 1'b1) @(negedge clk_fab);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
@@ -139,25 +139,25 @@ module smoke_tb;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwdata = data;
-    while (!ahb_hreadyout) @(negedge clk_fab);
+    while (ahb_hreadyout !== 1'b1) @(negedge clk_fab);
     read_data = ahb_hrdata;
     error = ahb_hresp;
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
-    bit error;
+    logic error;
     ahb_transfer(address, 1'b1, data, unused, error);
-    if (error) begin
+    if (error !== 1'b0) begin
       $error("AHB write %03h = %08h got ERROR", address, data);
       errors++;
     end
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
-    bit error;
+    logic error;
     ahb_transfer(address, 1'b0, 32'd0, data, error);
-    if (error) begin
+    if (error !== 1'b0) begin
       $error("AHB read %03h got ERROR", address);
       errors++;
     end
@@ -171,7 +171,7 @@ module smoke_tb;
       s_axis_tid = vector[first + beat][34:33];
       s_axis_tlast = vector[first + beat][35];
       s_axis_tvalid = 1'b1;
-      while (!s_axis_tready) @(negedge clk_core);
+      while (s_axis_tready !== 1'b1) @(negedge clk_core);
     end
     @(negedge clk_core);
     s_axis_tvalid = 1'b0;
@@ -180,7 +180,7 @@ module smoke_tb;
 
   // check that no word leaves outside the expected ones
   always @(negedge clk_core) begin
-    if (!expecting && m_axis_tvalid) begin
+    if (rst_core_n && !expecting && m_axis_tvalid !== 1'b0) begin
       $error("unexpected output word %016h at cycle %0d", m_axis_tdata, core_cycle);
       errors++;
     end
@@ -194,7 +194,7 @@ module smoke_tb;
     while (received < count) begin
       @(negedge clk_core);
       m_axis_tready = ($urandom_range(99) < ready_percent);
-      if (m_axis_tvalid && m_axis_tready) begin
+      if (m_axis_tvalid !== 1'b0 && m_axis_tready) begin
         if ({m_axis_tlast, m_axis_tdata} !== vector[first + received][64:0]) begin
           if (errors < 20) begin
             $display("occasion %0d word %0d at cycle %0d: got %b %016h expected %017h", occasion, received, core_cycle, m_axis_tlast, m_axis_tdata, vector[first + received][64:0]);
@@ -216,19 +216,19 @@ module smoke_tb;
     repeat (2000) @(negedge clk_core);
     rst_core_n = 1'b0;
     repeat (20) @(negedge clk_core);
-    if (s_axis_tready || m_axis_tvalid) begin
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
       $error("occasion %0d: stream handshakes active in core reset", occasion);
       errors++;
     end
     ahb_read(ADDR_STATUS, value);
-    if (value[1:0] != 2'b10) begin
+    if (value[1:0] !== 2'b10) begin
       $error("occasion %0d: STATUS %08h in core reset", occasion, value);
       errors++;
     end
     rst_core_n = 1'b1;
     repeat (200) @(negedge clk_core);
     ahb_read(ADDR_EVENT, value);
-    if (value[0] || irq) begin
+    if (value[0] !== 1'b0 || irq !== 1'b0) begin
       $error("occasion %0d: DONE or irq after a dropped occasion", occasion);
       errors++;
     end
@@ -250,10 +250,10 @@ module smoke_tb;
     writes = int'(vector[line]);
     line++;
     status = '0;
-    for (int poll = 0; poll < 1000 && !status[0]; poll++) begin
+    for (int poll = 0; poll < 1000 && status[0] !== 1'b1; poll++) begin
       ahb_read(ADDR_STATUS, status);
     end
-    if (!status[0]) begin
+    if (status[0] !== 1'b1) begin
       $error("occasion %0d: STATUS.IDLE never set", occasion);
       errors++;
     end
@@ -290,14 +290,14 @@ module smoke_tb;
 
     // check the report copy in the registers
     status = '0;
-    for (int poll = 0; poll < 1000 && !status[0]; poll++) begin
+    for (int poll = 0; poll < 1000 && status[0] !== 1'b1; poll++) begin
       ahb_read(ADDR_EVENT, status);
     end
-    if (!status[0]) begin
+    if (status[0] !== 1'b1) begin
       $error("occasion %0d: EVENT.DONE never set", occasion);
       errors++;
     end
-    if (!irq) begin
+    if (irq !== 1'b1) begin
       $error("occasion %0d: irq low with DONE and IRQ_ENABLE set", occasion);
       errors++;
     end

@@ -72,6 +72,9 @@ module transform_engine_tb;
 
   always @(posedge clk) begin
     edge_number = edge_number + 1;
+    if (rst_n && $isunknown({bank_ce, bank_we, done})) begin
+      $error("bank requests ce %b we %b or done %b unknown", bank_ce, bank_we, done);
+    end
     if (transform_busy) begin
       for (int bank = 0; bank < 8; bank++) begin
         if (bank_ce[bank] && !bank_we[bank]) begin
@@ -182,11 +185,11 @@ module transform_engine_tb;
     // check cycles and writes
     $display("case %0d: transform_cycles %0d, bank edges %0d, expected %0d, %0d word writes, worst read to write %0d edges",
              number, transform_cycles, last_write - first_read + 1, EXPECTED_CYCLES, write_count, worst_latency);
-    if (transform_cycles != 16'(EXPECTED_CYCLES) || last_write - first_read + 1 != EXPECTED_CYCLES) begin
+    if (transform_cycles !== 16'(EXPECTED_CYCLES) || last_write - first_read + 1 !== EXPECTED_CYCLES) begin
       $error("case %0d: cycle count wrong", number);
       failures++;
     end
-    if (write_count != 10 * WORDS) begin
+    if (write_count !== 10 * WORDS) begin
       $error("case %0d: %0d word writes, expected %0d", number, write_count, 10 * WORDS);
       failures++;
     end
