@@ -14,15 +14,18 @@ module front_banks (
   logic [7:0][63:0] wdata_q;
   logic [63:0] image [2048];
   logic [63:0] contents [2048];
-  event load_request;
+  logic loading = 1'b0;
+  logic [7:0] load_row = '0;
+  logic [7:0][63:0] load_words = '0;
   event dump_request;
 
-  // register the bank inputs, as the bank network does
+  // Register the bank inputs, as the bank network does. While the bench loads an image, its rows take the write
+  // port of every bank, so that the memories keep one writer.
   always_ff @(posedge clk) begin
-    ce_q <= ce;
-    we_q <= we;
-    addr_q <= addr;
-    wdata_q <= wdata;
+    ce_q <= loading ? 8'hff : ce;
+    we_q <= loading ? 8'hff : we;
+    addr_q <= loading ? {8{load_row}} : addr;
+    wdata_q <= loading ? load_words : wdata;
   end
 
   for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
@@ -35,12 +38,6 @@ module front_banks (
       .ce_in   (ce_q[bank])
     );
 
-    always @(load_request) begin
-      for (int row = 0; row < 256; row++) begin
-        u_ram.memory[row] = image[bank * 256 + row];
-      end
-    end
-
     always @(dump_request) begin
       for (int row = 0; row < 256; row++) begin
         contents[bank * 256 + row] = u_ram.memory[row];
@@ -48,13 +45,24 @@ module front_banks (
     end
   end
 
-  // load and compare whole images, bank by bank
+  // Write a whole image, one row of every bank a cycle, while the unit is idle. The last row lands two edges after
+  // it is driven.
   task automatic load(input string path);
     $readmemh(path, image);
-    -> load_request;
-    #0.1;
+    for (int row = 0; row < 256; row++) begin
+      @(negedge clk);
+      loading = 1'b1;
+      load_row = 8'(row);
+      for (int bank = 0; bank < 8; bank++) begin
+        load_words[bank] = image[bank * 256 + row];
+      end
+    end
+    @(negedge clk);
+    loading = 1'b0;
+    repeat (2) @(negedge clk);
   endtask
 
+  // compare a whole image, bank by bank
   task automatic compare(input string path, input int first_bank, input int last_bank, output int errors);
     $readmemh(path, image);
     -> dump_request;
