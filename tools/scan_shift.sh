@@ -117,6 +117,21 @@ for ((chain = 0; chain < chains; chain++)); do
   else
     printf 'scan: chain %2d  %4s flops shifted, %4s stitched  FAIL\n' "$chain" "${simulated:-none}" "${stitched:-none}"
     failures=$((failures + 1))
+
+    # Give a count mismatch a verdict free of the chain's length, which changes with every layout
+    if [[ -n $simulated && -n $stitched ]]; then
+      difference=$((simulated - stitched))
+      if [[ ${difference#-} -eq 1 ]]; then
+        amount="one flop"
+      else
+        amount="${difference#-} flops"
+      fi
+      if [[ $difference -lt 0 ]]; then
+        echo "SCAN COUNT FAIL: $amount fewer shifted than stitched on chain $chain"
+      else
+        echo "SCAN COUNT FAIL: $amount more shifted than stitched on chain $chain"
+      fi
+    fi
   fi
 done
 if [[ $status -ne 0 ]] || ! grep -q "^SCAN PASS" "$work/run.log" || grep -q "SCAN FAIL" "$work/run.log"; then
