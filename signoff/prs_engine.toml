@@ -101,13 +101,12 @@ patch = "tests/faults/unreset_irq.patch"
 command = "make four-state"
 says = "FOUR-STATE FAIL"
 
-# The flop dropped lies on chain 11, whose stitched length of 721 is part of the expected line; a new layout must
-# renew it from the build step's log.
+# A dropped flop shows as a count mismatch, and a swapped input as a failed shift
 [[fault]]
 name = "skip_scan_flop"
 build = "python3 tests/faults/scan_netlist.py skip"
 command = "make -o build/prs_engine/final.def scan-shift"
-says = "720 flops shifted,  721 stitched  FAIL"
+says = "SCAN COUNT FAIL: one flop fewer shifted than stitched"
 needs = ["build/prs_engine/final.v"]
 release = true
 
