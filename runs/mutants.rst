@@ -135,7 +135,7 @@ proved alone. The outcome column gives the result at that level.
      - ``path_search.sv:517``
      - ``status[3]`` inverted on the hold path outside REPORT
      - Killed by ``top:search``. The report must hold for five cycles after
-       ``done``.
+       ``done``, as the interface specification states.
    * - 2 control 92
      - ``path_search.sv:480``
      - ``phase == SELECT`` inverted in the logic of ``first_power``
@@ -165,8 +165,9 @@ proved alone. The outcome column gives the result at that level.
    * - 3 all 14
      - ``cal_loop.sv:43``
      - ``meas_pair == 2'd3`` stuck at 0
-     - Killed by ``front:cal_loop``, which offers every other measurement of
-       pair 2 as pair 3.
+     - Open. No input at the ports reaches pair 3, and neither
+       specification defines it. ``front:cal_loop`` killed it only while it
+       offered pair 3 (see the last section).
    * - 3 all 15
      - ``prs_pkg.sv:35``
      - bit 0 of ``bank_of`` stuck at 1 in the output stream's compare for
@@ -189,8 +190,10 @@ proved alone. The outcome column gives the result at that level.
    * - 3 control 94
      - ``report_crossing.sv:99``
      - no fabric-side reset on ``report_ack``
-     - Killed by ``fabric:crossings_tb``. The handshake is idle after reset,
-       so an edge that resets the fabric side must leave the acknowledge low.
+     - Open. The acknowledge is no port, and the interface specification
+       allows both outcomes that it can change. ``fabric:crossings_tb``
+       killed it only while it checked the acknowledge at the reset edge (see
+       the last section).
    * - 3 control 98
      - ``path_search.sv:378``
      - ``power_valid`` stuck at 1 in the logic of ``peak_high_index``
@@ -217,20 +220,17 @@ Bench                       Check
 ``crossings_tb``            a report offered while the previous handshake is
                             busy is captured or overrun (at least 6 of the 12
                             offers must find the handshake busy)
-``crossings_tb``            an edge that resets the fabric side leaves the
-                            acknowledge low
 ``crossings_tb``            the core's copy changes only on a copy or in core
                             reset
-``tb_cal_loop``             the measurement changes after the handshake, and
-                            every other measurement of pair 2 is offered as
-                            pair 3
+``tb_cal_loop``             the measurement changes after the handshake
 ``path_search_tb``          the report holds for five cycles after ``done``
 ``smoke_tb``                every step clock gate is closed between occasions
                             while the core is out of reset
 ==========================  ==================================================
 
-The pair 3 expectation follows the loop's own clamp to pair 2, which its
-source states. The specification numbers the pairs 0 to 2 only.
+Two more checks, pair 3 taken as pair 2 and the acknowledge low at a
+fabric-side reset edge, were dropped later, with the kills of
+``meas_index_clamp`` and ``report_ack_reset`` (see the last section).
 
 Three of the ten were already caught by unit-bench checks that existed
 before: ``noise_sum_bit32`` by the full-scale search cases,
@@ -367,8 +367,8 @@ Coverage reached 99.5 % of lines and branches.
 Not run or not checked
 ----------------------
 
-Of the fifteen survivors taken to their units, ten are killed by unit
-benches, one is proved equal, and four stay open, one of them proved
+Of the fifteen survivors taken to their units, eight are killed by unit
+benches, one is proved equal, and six stay open, one of them proved
 harmless. ``search_noise_product`` and
 ``peak_high_index_valid`` were not decided at unit level by either checker.
 In the open engine the register correspondence leaves most of the search's
@@ -391,12 +391,8 @@ reset sets and that is read before it is written would be missed. The proof
 of ``search_tag_last_reset`` holds after a reset of four cycles. The core's
 reset lasts far longer.
 
-Three of the unit-bench expectations go beyond the specification's text:
-pair 3 is taken as pair 2, as the loop's source states, the report must
-hold while the search is idle, which the specification states only for the
-core, and the acknowledge must be low at a fabric-side reset edge, which is
-how the crossing is idle after reset. The unit benches run at the
-specified clocks, and no slower ``clk_fab`` was tried.
+The unit benches run at the specified clocks, and no slower ``clk_fab`` was
+tried.
 
 No budget above 900 s was tried at the top, and none above 300 s (the
 checker) or 600 s (the open engine) at unit level.
@@ -409,3 +405,76 @@ path would leave the check passing without catching that mutant.
 Seed 3 meets the bar for all modules by one mutant. Other seeds were not
 drawn, and the sign-off draws were not run again after the unit-bench
 changes.
+
+
+Expectations held to the interface
+----------------------------------
+
+Three unit-bench checks expected more than the interface specification
+said. Each was either written into the interface specification or dropped,
+according to whether a user of the block can see it and rely on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Expectation
+     - Decision
+     - Reason
+   * - pair 3 taken as pair 2 (``tb_cal_loop``)
+     - dropped
+     - ``meas_pair`` is internal. The estimator numbers the pairs 0 to
+       hop_count - 2, and a plan of more than four hops is refused, so no
+       input at the ports reaches pair 3. The clamp only keeps the loop's
+       reads inside its arrays.
+   * - report held while the search is idle (``path_search_tb``)
+     - stated
+     - The search holds its report by design until the next occasion, and
+       the output stream and the fabric's copy read it at different times.
+       Software relies on REPORT and W0 to W7 being the same report. The
+       report handshake section now states the hold. The unit must hold the
+       report itself, because its stopped clock is only a power measure.
+   * - acknowledge low at a fabric-side reset edge (``crossings_tb``)
+     - dropped
+     - The acknowledge is internal to the report crossing. Without its
+       reset it falls one or two ``clk_fab`` edges later, inside the 15
+       ``clk_core`` cycles that the core stays busy after a reset. By the
+       crossing's source, that delay can only decide whether a report whose
+       request a core reset cut short is still taken, which the interface
+       allows either way. The bench still checks that the handshake is idle
+       after every reset.
+
+With the pair 3 vectors and the acknowledge check gone, both mutants
+survive their former benches
+(``python3 scripts/mutant_check.py --work build/mutants/drop
+meas_index_clamp report_ack_reset``):
+
+::
+
+    meas_index_clamp: SURVIVED front:cal_loop passed (7 s)
+    report_ack_reset: SURVIVED fabric:crossings_tb passed (13 s)
+    0 passed, 2 failed
+
+Both are now listed without a killing test, and
+``python3 scripts/mutant_check.py --work build/mutants/check --all`` gave:
+
+::
+
+    none: SURVIVED 3 runs passed; fabric:bank_ram_tb passed; fabric:crossings_tb passed; front:cal_loop passed; top:search passed; top:smoke passed (97 s)
+    cal_target_phase: KILLED by front:cal_loop (5 s)
+    cal_target_slope: KILLED by front:cal_loop (7 s)
+    estimator_prior_big: KILLED by test=fullscale (40 s)
+    report_pending: KILLED by fabric:crossings_tb (10 s)
+    estimate_gate_open: KILLED by top:smoke (9 s)
+    search_status_toggle: KILLED by top:search (6 s)
+    ingest_merge_on_failure: KILLED by test=malformed (44 s)
+    noise_sum_bit32: KILLED by top:search (7 s)
+    request_sync_no_reset: KILLED by test=fab_reset (49 s)
+    bank3_gate_reset: KILLED by fabric:bank_ram_tb (6 s)
+    cfg_hop_start_copy: KILLED by fabric:crossings_tb (12 s)
+    12 passed, 0 failed
+
+That the two mutants change no port in a way the interface forbids rests on
+the reading above, not on a proof. Their proofs at the top gave no answer
+(``tools/mutant_proof_results.txt``), and no unit proof with the pair held
+below 3 was run.

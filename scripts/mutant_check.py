@@ -132,7 +132,6 @@ MUTANTS = {
         "draw": "rtl/cal_loop.sv:43, 'meas_pair == 2'd3' stuck at 0, logic of meas_index",
         "edits": [("rtl/cal_loop.sv", 43, "(meas_pair == 2'd3)", "(1'b0)")],
         "runs": [],
-        "units": ["front:cal_loop"],
     },
     "cfg_hop_start_copy": {
         "draw": "rtl/config_crossing.sv:149, copy_enable inverted as the condition, logic of cfg_hop_start",
@@ -149,7 +148,6 @@ MUTANTS = {
         "draw": "rtl/report_crossing.sv:99, fab_side_rst_n stuck at 1 in 'if (!fab_side_rst_n)', logic of report_ack",
         "edits": [("rtl/report_crossing.sv", 100, "report_ack <= 1'b0;", "report_ack <= request_fab;")],
         "runs": [],
-        "units": ["fabric:crossings_tb"],
     },
     "peak_high_index_valid": {
         "draw": "rtl/path_search.sv:378, power_valid stuck at 1 as the condition, logic of peak_high_index",

@@ -378,17 +378,6 @@ module crossings_tb;
     end
   end
 
-  // The handshake is idle after reset, so an edge that resets the fabric side leaves the acknowledge low.
-  bit fab_reset_at_edge;
-
-  always @(posedge clk_fab) begin
-    fab_reset_at_edge = !u_report.fab_side_rst_n;
-    #1;
-    if (fab_reset_at_edge) begin
-      check(!u_report.report_ack, "acknowledge low after a fabric-side reset edge");
-    end
-  end
-
   // software side
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                           output logic error, output logic [31:0] read_data);

@@ -151,10 +151,7 @@ def make_cal_loop(folder, rng):
             slope = rng.choice([rng.randint(0, TURN - 1), rng.randint(0, 4000), TURN - rng.randint(1, 4000)])
             center = rng.choice([state.center[pair], rng.randint(0, 2047)])
             model.calibrate(state, pair, phase, slope, center, gain)
-
-            # Every other measurement of pair 2 is offered as pair 3, which the loop clamps to pair 2.
-            code = 3 if pair == 2 and len(operations) % 2 else pair
-            operations.append((gain << 88) | (code << 80) | (phase << 56) | (slope << 32) | center)
+            operations.append((gain << 88) | (pair << 80) | (phase << 56) | (slope << 32) | center)
             values = state.phase + state.slope
         values += state.center
         expect.append(sum(value << (24 * slot) for slot, value in enumerate(values)))
