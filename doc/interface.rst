@@ -285,13 +285,16 @@ Report handshake
 
 A report crosses by a four-phase request and acknowledge, idle after any reset.
 The core raises the request when a report is complete and the handshake is
-idle, and holds the report until the handshake is idle again. No occasion
-starts before that. The fabric acknowledges every request at once, two or three
-``clk_fab`` edges after it is raised. If DONE is 0 it copies the report into
-REPORT and sets DONE at the following edge; otherwise it sets OVERRUN and drops
-the report. The core drops the request on the acknowledge, and the fabric drops
-the acknowledge when the request is low. The fabric never waits for software,
-so the core never stalls on an unread report.
+idle. It holds the report unchanged from the moment it is complete until the
+next occasion starts or the core is reset, and no occasion starts before the
+handshake is idle again. The output stream and the copy in REPORT therefore
+carry the same report, however late the fabric takes it. The fabric
+acknowledges every request at once, two or three ``clk_fab`` edges after it is
+raised. If DONE is 0 it copies the report into REPORT and sets DONE at the
+following edge; otherwise it sets OVERRUN and drops the report. The core drops
+the request on the acknowledge, and the fabric drops the acknowledge when the
+request is low. The fabric never waits for software, so the core never stalls
+on an unread report.
 
 
 Requests that meet
