@@ -195,7 +195,7 @@ module smoke_tb;
       @(negedge clk_core);
       m_axis_tready = ($urandom_range(99) < ready_percent);
       if (m_axis_tvalid !== 1'b0 && m_axis_tready) begin
-        if ({m_axis_tlast, m_axis_tdata} !== vector[first + received][64:0]) begin
+        if ({m_axis_tvalid, m_axis_tlast, m_axis_tdata} !== {1'b1, vector[first + received][64:0]}) begin
           if (errors < 20) begin
             $display("occasion %0d word %0d at cycle %0d: got %b %016h expected %017h", occasion, received, core_cycle, m_axis_tlast, m_axis_tdata, vector[first + received][64:0]);
           end
