@@ -318,7 +318,7 @@ check-targets: $(RESULT_DIR)/final.def
 # The whole sign-off, under the release bars unless SIGNOFF_FLAGS says otherwise
 SIGNOFF_FLAGS ?= --release
 signoff: $(RESULT_DIR)/final.gds
-	@$(MAKE) --no-print-directory check-place check-floorplan check-placed check-clocks-final check-scan-enable four-state scan-shift scan-shift-four-state check-targets
+	@$(MAKE) --no-print-directory check-place check-floorplan check-placed check-clocks-final check-scan-enable report-paths four-state scan-shift scan-shift-four-state check-targets
 	@$(MAKE) --no-print-directory views check-views
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 
