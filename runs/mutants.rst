@@ -118,9 +118,9 @@ proved alone. The outcome column gives the result at that level.
    * - 1 control 94
      - ``path_search.sv:450``
      - ``phase == THRESHOLD`` stuck at 1 in the logic of ``noise_product``
-     - Open. The unit proof gave no answer with either checker (see below).
-       The product is read only in the first cycle of the first-path pass,
-       and is loaded again at the next THRESHOLD.
+     - Proved equal at unit level by induction with lemmas (see below). The
+       product is read only in the first cycle of the first-path pass, and is
+       loaded again at the next THRESHOLD.
    * - 1 control 109
      - ``report_crossing.sv:53``
      - ``raise`` stuck at 1 in ``!raise``, so ``report_pending`` stays 0
@@ -197,9 +197,9 @@ proved alone. The outcome column gives the result at that level.
    * - 3 control 98
      - ``path_search.sv:378``
      - ``power_valid`` stuck at 1 in the logic of ``peak_high_index``
-     - Open. The unit proof gave no answer with either checker.
-       ``power_high`` changes only with valid data during the peak pass, so
-       the index it could write between valid cycles is the one already held.
+     - Proved equal at unit level by induction with lemmas (see below).
+       Outside the stream of the peak pass the extra write finds the scan
+       index equal to the peak index, or ``power_high`` not above the peak.
 
 
 Unit-level kills
@@ -345,6 +345,93 @@ mutant of the output stream with every output compared also differs, so the
 proof with the mask rests on the mask alone.
 
 
+Proofs by induction
+-------------------
+
+Both open search mutants change a register in cycles where nothing reads
+it, so no test reaches them, and a plain register correspondence cannot
+merge the two copies. ``scripts/induction_proof.py NAME`` supplies what the
+correspondence lacks. It proves lemmas about the frozen ``path_search``
+alone, then builds a miter of both copies that assumes those lemmas on the
+frozen copy and compares every output in every cycle. A register that may
+differ is compared only in the cycles in which it is read.
+
+``search_noise_product`` lets ``noise_product`` go on shifting outside
+THRESHOLD. The threshold reads it only in the first cycle of the first-path
+pass, which only the last multiply step leads to, and the first multiply
+step of the next occasion loads it again from ``k_noise``. The miter
+compares the product only under ``product_live`` (a multiply step after the
+first, or the cycle in which the threshold reads it). The two lemmas in
+``tb/formal/search_product_lemmas.sv`` state that the pass count is 0 from
+the peak drain to the last multiply step, and that the multiply count stays
+at or below 16.
+
+``peak_high_index_valid`` writes ``scan_index`` into ``peak_high_index``
+whenever ``power_high`` is above the peak in the peak pass, valid or not.
+Before the first power of the pass both indices are 0, as the clear leaves
+them. After the pass drains, no word is read until the first-path pass, so
+``power_high`` stays at the power of the last word, which the peak already
+covers. The miter assumes exactly this lemma, that the extra write finds
+the two indices equal. In ``tb/formal/search_peak_lemmas.sv`` it rests on 22
+others, which give the valid and last flags of every read stage in each
+phase, the pass number, the clear and the held word.
+
+The lemmas are proved by SymbiYosys with Yices (k-induction, depth 2), from
+any power-up with ``rst_n`` low in the first cycle and free after it. For the
+peak lemmas the four square multipliers are cut, and the lemma module
+assumes only that equal words give equal squares, which the multipliers
+satisfy. The miter is written as AIGER with every register at 0 and
+``rst_n`` free in every cycle, the start that the sign-off's own proof
+uses. ABC merges the registers that correspond by induction under the
+lemmas (``scorr -c`` with a conflict limit of 100,000), folds the lemmas into
+the property and proves the rest with ``pdr``. A trace that reaches an
+output is a difference, and anything short of a complete proof is no
+answer.
+
+The lines are kept in ``scripts/induction_proof_results.txt``.
+
+=========================  ==========================  ===========  ===============  =============
+Mutant                     Lemmas                      Lemma proof  Left by scorr    Miter
+=========================  ==========================  ===========  ===============  =============
+``search_noise_product``   2, nothing cut              passed, 1 s  55 of 2,146      proved, 120 s
+``peak_high_index_valid``  23, the multipliers cut     passed, 1 s  838 of 2,146     proved, 128 s
+=========================  ==========================  ===========  ===============  =============
+
+In both runs the compared outputs were constant once the registers had been
+merged (``Proved output 0 in frame 0 (trivial)``), and the registers left
+lie outside their cone.
+
+These checks were seen to fail:
+
+* ``search_status_toggle`` gives DIFFERS, alone and with the lemmas and the
+  relaxed register of either search mutant (``--as``), so neither set of
+  lemmas hides a difference that shows after the reset.
+* Without their lemmas (``--no-lemmas``, 150 s) both mutants end with no
+  answer, because the register correspondence does not finish.
+* With a false lemma (``phase`` stays IDLE) in place of one of the peak
+  lemmas, the base case fails at step 2, so the assumptions of the lemma
+  proof are not contradictory.
+* With the multipliers cut and no assumption on the squares, the induction
+  step of the peak lemmas fails with ``power_high`` rising in THRESHOLD.
+
+Several attempts gave no answer first. SymbiYosys k-induction on the miter,
+with every register pair asserted, passed its base case but did not finish
+its induction step in 600 s with Yices or in 300 s with Z3. ABC's
+``scorr`` with its default conflict limit of 1,000 merged no register of
+that miter in 52 s. The peak lemmas with the multipliers in place did not
+finish at depth 4 in 300 s, nor as ABC's ``bmc3`` and ``ind`` in 300 s. The
+work took about 30 minutes of machine time for ``search_noise_product`` and
+about 23 for ``peak_high_index_valid``, on one or two threads.
+
+The proofs have these limits. Registers that no reset sets start at 0 in
+both copies of the miter, as in the sign-off's proof, while the lemmas hold
+from any power-up. Other alike start values were not proved. The lemma
+modules read the unit's registers by name, and the proofs rest on Yosys's
+``read_slang``, SymbiYosys with Yices, and ABC's ``scorr`` with constraints
+and ``pdr``. They cover every input of the unit, so they also hold in the
+top.
+
+
 Final run
 ---------
 
@@ -368,13 +455,12 @@ Not run or not checked
 ----------------------
 
 Of the fifteen survivors taken to their units, eight are killed by unit
-benches, one is proved equal, and six stay open, one of them proved
-harmless. ``search_noise_product`` and
-``peak_high_index_valid`` were not decided at unit level by either checker.
-In the open engine the register correspondence leaves most of the search's
-registers unmerged, because the mutated register feeds the thresholds, the
-peak and the neighbour reads, and the remaining reachability proof ran out
-of time. ``search_first_power`` changes the report only while the search
+benches, three are proved equal, and four stay open, one of them proved
+harmless. ``search_noise_product`` and ``peak_high_index_valid`` were not
+decided by either checker alone, and were proved equal only by induction
+with lemmas, with the limits given under "Proofs by induction". The sign-off's
+draws still count both as survivors, since its own proof gives up after
+about a minute. ``search_first_power`` changes the report only while the search
 runs, where the specification gives it no value, so no test can catch it,
 and its proof with the report compared from ``done`` to the next ``start``
 gave no answer either.
