@@ -587,5 +587,6 @@ These figures are estimates, and these checks were not made.
   in a small top on a few paths only. A top whose derates differ from the
   block's still times the block's inputs with the block's derates, which the
   models' setup and hold arcs carry.
-* Six surviving mutants of the mutants check stay open
-  (``runs/mutants.rst``).
+* Four surviving mutants of the mutants check stay open
+  (``runs/mutants.rst``). Two more, in the path search, are proved equal at
+  unit level, which the sign-off's own draws do not count.
