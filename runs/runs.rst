@@ -120,6 +120,15 @@ means that the stage was not reached or the figure was not measured.
      - -
      - -
      - `handoff.rst`
+   * - Release 1.0.1, scan enable tree and spare cells, make signoff under the release bars
+     - GDS, views of both modes and whole sign-off, PASS
+     - +15.4
+     - 0
+     - +11.9
+     - 5
+     - 0
+     - 13,923
+     - `release_1.0.1.rst`
 
 Area is the design area after the last repair of the run (cells, taps and banks). The first two
 runs were made on earlier versions of the RTL, which changed between them.
