@@ -17,6 +17,13 @@ LANE_LATENCY = 9
 READ_TO_WRITE_LIMIT = 10
 RESIDUAL_LIMIT = 2.0 ** -12
 QUADRANT_PHASES = (0.1, 0.35, 0.6, 0.85)
+FADED_SEEDS = range(40)
+
+# Checks that this model is known to fail, with the reason. A listed check that
+# passes fails the run, so the list can only shrink.
+KNOWN_MISSES = {
+    "j": "the 17-bit tone products are taken by floor, and over weak tones the dropped bits add up to more than 2^-12 turn",
+}
 
 
 # schedule of the transform
@@ -110,9 +117,37 @@ def dominant_path():
     return stimulus.scale_to(stimulus.channel([(4.0, 1.0), (9.5, 0.25j), (23.0, -0.15)]), 16000)
 
 
-def run_two_hops(starts, lengths, phase, delay, gain, seed=None, occasions=1, engine=None):
+def faded_channel(seed):
+    """Six Rayleigh paths with the 32-tone overlap laid over the deepest fade between grid
+    507 and 1540, the fade 4 to 27 tones into it, and a drawn phase and delay of hop 1."""
+    rng = np.random.default_rng(seed)
+    paths = stimulus.random_paths(rng, 6, 4.0, 60.0)
+    response = stimulus.scale_to(stimulus.channel(paths), 16000)
+    fade = 507 + int(np.argmin(np.abs(response[507:1541])))
+    low = fade - int(rng.integers(4, 28))
+    phase = float(rng.uniform(0.0, 1.0))
+    delay = int(rng.integers(1, 9))
+    return response, [low - 480, low], phase, delay
+
+
+def exact_residual(config, tones, pair=0):
+    """Residual of the same estimator and derotator in floating point, in turns."""
+    low, high = model.shared_range(config, pair)
+    grid = np.arange(low, high + 1)
+    a = np.array([complex(*tones[pair][index - config["hop_start"][pair]]) for index in grid])
+    b = np.array([complex(*tones[pair + 1][index - config["hop_start"][pair + 1]]) for index in grid])
+    products = b * np.conj(a)
+    slope = np.angle(np.sum(products[1:] * np.conj(products[:-1])))
+    center = (low + high) >> 1
+    phase = np.angle(np.sum(products * np.exp(-1j * slope * (grid - center))))
+    derotated = b * np.exp(-1j * (phase + slope * (grid - center)))
+    return abs(np.angle(np.sum(derotated * np.conj(a)))) / (2 * np.pi)
+
+
+def run_two_hops(starts, lengths, phase, delay, gain, seed=None, occasions=1, engine=None, response=None):
     config = stimulus.make_config(starts, lengths, gain=gain, ir_enable=0)
-    response = multipath(seed) if seed is not None else dominant_path()
+    if response is None:
+        response = multipath(seed) if seed is not None else dominant_path()
     tones = stimulus.hop_tones(response, config, [0.0, phase], [0.0, delay])
     engine = engine or model.Engine()
     residuals = []
@@ -182,6 +217,24 @@ def check_timing_offset(report):
             report(joint < RESIDUAL_LIMIT and slope < RESIDUAL_LIMIT,
                    f"256 shared tones, phase {phase} turn, delay {delay} taps, GAIN 0: "
                    f"residual {joint * 4096:.3f}, slope error over the range {slope * 4096:.3f} of 2^-12 turn")
+
+
+def check_faded(report):
+    worst = 0.0
+    for seed in FADED_SEEDS:
+        response, starts, phase, delay = faded_channel(seed)
+        residuals, _ = run_two_hops(starts, [512, 512], phase, delay, 0, response=response)
+        fixed = residuals[0][0] * 4096
+        config = stimulus.make_config(starts, [512, 512])
+        tones = stimulus.hop_tones(response, config, [0.0, phase], [0.0, delay])
+        exact = exact_residual(config, tones) * 4096
+        worst = max(worst, fixed)
+
+        # where exact arithmetic misses the bound, stay within a quarter of it
+        good = fixed < 1.0 or (exact >= 1.0 and abs(fixed - exact) <= 0.25)
+        report(good, f"seed {seed}, shared tones {starts[1]} to {starts[1] + 31}, phase {phase:.3f} turn, "
+                     f"delay {delay} taps, GAIN 0: residual {fixed:.3f} fixed point, {exact:.3f} exact, of 2^-12 turn")
+    print(f"  worst residual {worst:.3f} of 2^-12 turn over {len(FADED_SEEDS)} channels", flush=True)
 
 
 def check_wrap(report):
@@ -268,6 +321,7 @@ CHECKS = [
     ("g", "partly covered words", check_merge),
     ("h", "stale bank contents", check_stale),
     ("i", "transform", check_transform),
+    ("j", "phase continuity on faded multipath", check_faded),
 ]
 
 
@@ -413,23 +467,44 @@ def main():
         apply_mutation(arguments.mutate)
 
     failures = 0
+    misses = 0
+    check_failures = 0
 
     def report(passed, text):
-        nonlocal failures
+        nonlocal check_failures
         if not passed:
-            failures += 1
+            check_failures += 1
         print(f"  {'PASS' if passed else 'FAIL'}  {text}", flush=True)
+
+    # a stale entry on the list of misses is itself a failure
+    letters = [letter for letter, _, _ in CHECKS]
+    for letter in sorted(set(KNOWN_MISSES) - set(letters)):
+        print(f"  FAIL  known miss ({letter}) names no check")
+        failures += 1
 
     for letter, title, check in CHECKS:
         if arguments.only and letter not in arguments.only:
             continue
         print(f"({letter}) {title}", flush=True)
+        check_failures = 0
+        completed = True
         try:
             check(report)
         except Exception as error:
+            completed = False
             report(False, f"{title} did not complete: {type(error).__name__}: {error}")
 
-    print(f"{failures} failures")
+        # judge a listed check as a whole, an unlisted or unfinished one by its lines
+        if letter not in KNOWN_MISSES or not completed:
+            failures += check_failures
+        elif check_failures:
+            misses += 1
+            print(f"  MISS  ({letter}) is a listed miss: {KNOWN_MISSES[letter]}", flush=True)
+        else:
+            failures += 1
+            print(f"  FAIL  ({letter}) is listed as a miss but passed, so take it off the list", flush=True)
+
+    print(f"{failures} failures, {misses} listed misses")
     return 1 if failures else 0
 
 
