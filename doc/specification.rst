@@ -324,8 +324,21 @@ is its centre. For every *g* from *lo* to *hi*, *a* is the set A sample (hop
 
 .. code-block:: text
 
-   pr = br*ar + bi*ai          pi = bi*ar - br*ai          (p = b * conj(a), exact)
-   qr = pr >>> 16              qi = pi >>> 16              (17 bits)
+   pr = br*ar + bi*ai + rr     pi = bi*ar - br*ai + ri     (p = b * conj(a), exact, plus the rest)
+   qr = pr >>> 16              qi = min(pi >>> 16, 32767)  (17 bits)
+   rr = pr[15:0]               ri = pi[15:0]               (the rest, unsigned, for the next tone)
+
+The rest ``rr``, ``ri`` is 0 at *g* = *lo* in each pass, so both passes form
+the same products. Carrying the 16 bits that each shift drops into the next
+product keeps the sum of any run of products within one LSB of the sum of the
+exact products shifted by 16. A plain floor would lose up to one LSB on every
+product, and on weak tones that turn slowly, adjacent products lose nearly the
+same fraction, so the loss neither averages out nor goes away with rounding to
+nearest. ``qr`` lies in -32,767 to +32,768. The rest can take ``qi`` to
++32,768 when ``bi*ar - br*ai`` lies within 2^16 of 2^31, so ``qi`` is limited
+to 32,767 and stays in 16 bits. The rest is added where the two multiplier
+outputs are summed into ``qr`` and ``qi``, in the register stage after the
+multipliers.
 
 The first pass measures the slope over *g* = *lo+1* to *hi*, and the second
 the phase at the centre, after turning each product back by the slope:
@@ -581,7 +594,10 @@ of one occasion. Unit benches can call ``sincos``, ``cordic``,
 
 Run ``python3 model/check_model.py`` to check the model against the
 architecture. It prints each check and exits non-zero on a failure, and
-``--mutate NAME`` applies a known fault to show that a check catches it.
+``--mutate NAME`` applies a known fault to show that a check catches it. A
+check that a model is known to fail can be listed in the script with its
+reason. It then prints as a listed miss and does not fail the run, but a listed
+check that passes does.
 
 =====  ==============================================================================
 Check  What it shows
@@ -597,12 +613,32 @@ f      centre 1536, GAIN 1, a one-tap offset: the error halves every occasion wi
 g      two plans whose hops meet inside a word keep every tone through ingest
 h      random stale bank contents never change an output
 i      the transform matches a floating-point inverse FFT within 3 LSB
+j      40 faded multipath channels, GAIN 0: the phase across 32 shared tones laid
+       over a fade is within 2^-12 turn, or within 0.25 of 2^-12 turn of the same
+       estimator's in floating point where that exceeds the bound
 =====  ==============================================================================
 
-Checks d and e use a channel with one dominant path, where the residual stayed
-within 0.6 of 2^-12 turn. The residual depends on the channel. Over 40 channels
-of six Rayleigh paths with fades inside a 32-tone overlap, the 17-bit products
-of the weak tones left up to 1.6 of 2^-12 turn.
+Checks d and e use a channel with one dominant path, where the residual stays
+within 0.41 and 0.61 of 2^-12 turn (``python3 model/check_model.py --only de``).
+The residual depends on the channel, and
+check j covers channels with fades. Channel *n* is drawn from seed *n*, 0 to
+39, as six Rayleigh paths at delays of 4 to 64 taps, scaled so that the
+strongest tone of the grid is 16,000. The 32 shared tones of hops
+``[lo - 480, 512]`` and ``[lo, 512]`` lie over the deepest fade between grid
+507 and 1540, with the fade 4 to 27 tones above *lo*. Hop 1 is turned by a
+drawn phase and delayed by 1 to 8 whole taps. For every channel the check
+prints the model's residual and that of the same estimator and derotator in
+floating point.
+
+The floating-point residual is below 10^-12 of 2^-12 turn on every channel,
+because the estimated phase is the angle of the same sum that the residual
+measures. No channel exceeds the bound in exact arithmetic, so the bound
+applies to all 40. With the carried rest of the tone products the worst
+channel is seed 38 at 0.81 of 2^-12 turn, the median 0.12 and the least 0.003
+(``python3 model/check_model.py --only j``). The plain floor of Release 1.0
+left 7.3 on seed 29, whose shared tones have an RMS magnitude of about 1,500,
+and 15 channels over the bound (the same check on the Release 1.0 model,
+where it is a listed miss).
 
 ``python3 model/make_cases.py`` writes every case under ``tests/cases/`` in a
 few seconds, with fixed seeds, so it writes the same bytes each time. Each case
@@ -637,7 +673,8 @@ hops3b          1          three overlapping hops whose tones and copies start o
 hops4           2          inter-hop phases in every quadrant
 offset12        2          256 shared tones and a 12-tap offset
 wrap            4          centre 1536, GAIN 1, a one-tap offset
-fullscale       2          full-scale tones that saturate the derotator and the butterflies
+fullscale       2          full-scale tones that saturate the derotator and the butterflies,
+                           and tone products whose ``qi`` reaches its limit
 single_tap      2          one path at tap 1, then at tap 37, reported in natural order
 no_path         1          thresholds that no tap exceeds, status NO_PATH
 malformed       6          a wrong tid, an early tlast and an over-long hop, each followed
