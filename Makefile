@@ -18,7 +18,7 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-PHONY_CHECKS = bench-four-state lanes model-check cases-check unit-benches bench-function four-state scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
+PHONY_CHECKS = bench-four-state lanes model-check cases-check eco-model-check unit-benches bench-function four-state scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
 .PHONY: $(PHONY_CHECKS) all synth cells floorplan place spares repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final check-scan-enable report-paths signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: gds
 
@@ -330,6 +330,10 @@ cases-check:
 	python3 model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
+
+# Model checks on a copy of the tree with the patches of eco/ applied
+eco-model-check:
+	eco/run.sh $(BUILD)/eco
 
 # Unit benches of the RTL
 unit-benches:
