@@ -70,3 +70,7 @@ the derotator, partly cancel, so rounding only the estimator's index makes the
 residual worse. Rounding both indexes as well would take the worst channel
 from 0.81 to 0.43, but it changes the derotator too and is not needed for the
 bound.
+
+On the 400 further channels of seeds 40 to 439 (``python3 eco/study.py
+--seeds 40:440``) the carried rest leaves at most 0.842 of 2^-12 turn and no
+channel over the bound. Release 1.0 leaves 32.6 and 103 channels over it.

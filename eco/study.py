@@ -216,9 +216,13 @@ def main():
     parser = argparse.ArgumentParser(description="Residual on the faded channels with one arithmetic part changed at a time")
     parser.add_argument("--only", help="variants whose name contains this text")
     parser.add_argument("--channels", action="store_true", help="print every channel's residual")
+    parser.add_argument("--seeds", help="first and last seed plus one, for example 40:440, instead of the check's")
     arguments = parser.parse_args()
 
     seeds = list(check_model.FADED_SEEDS)
+    if arguments.seeds:
+        first, end = (int(value) for value in arguments.seeds.split(":"))
+        seeds = list(range(first, end))
     print(f"{'variant':48s} {'worst':>6s} {'seed':>4s} {'median':>6s} {'least':>6s} {'over':>4s}")
     for name, change in VARIANTS:
         if arguments.only and arguments.only not in name:
