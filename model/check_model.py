@@ -18,6 +18,8 @@ READ_TO_WRITE_LIMIT = 10
 RESIDUAL_LIMIT = 2.0 ** -12
 QUADRANT_PHASES = (0.1, 0.35, 0.6, 0.85)
 FADED_SEEDS = range(40)
+LARGE_OFFSET_SEEDS = range(40, 80)
+NEAR_HALF_TURN_DELAY = 1000
 
 # Checks that this model is known to fail, with the reason. A listed check that
 # passes fails the run, so the list can only shrink.
@@ -119,7 +121,8 @@ def dominant_path():
 
 def faded_channel(seed):
     """Six Rayleigh paths with the 32-tone overlap laid over the deepest fade between grid
-    507 and 1540, the fade 4 to 27 tones into it, and a drawn phase and delay of hop 1."""
+    507 and 1540, the fade 4 to 27 tones into it, and a drawn phase and delay of hop 1,
+    1 to 8 taps, or -1024 to 1023 taps for the large-offset seeds."""
     rng = np.random.default_rng(seed)
     paths = stimulus.random_paths(rng, 6, 4.0, 60.0)
     response = stimulus.scale_to(stimulus.channel(paths), 16000)
@@ -127,7 +130,21 @@ def faded_channel(seed):
     low = fade - int(rng.integers(4, 28))
     phase = float(rng.uniform(0.0, 1.0))
     delay = int(rng.integers(1, 9))
+
+    # the slope pass covers a whole turn a tone, so draw any whole-tap delay
+    if seed in LARGE_OFFSET_SEEDS:
+        delay = int(rng.integers(-1024, 1024))
     return response, [low - 480, low], phase, delay
+
+
+def faded_channels():
+    """Seed and delay of every channel of check j, None for the drawn delay.
+
+    The faded seeds come again at a delay near half a turn a tone, where a rest
+    carried without turning adds up instead of cancelling.
+    """
+    channels = [(seed, None) for seed in list(FADED_SEEDS) + list(LARGE_OFFSET_SEEDS)]
+    return channels + [(seed, NEAR_HALF_TURN_DELAY) for seed in FADED_SEEDS]
 
 
 def exact_residual(config, tones, pair=0):
@@ -221,8 +238,10 @@ def check_timing_offset(report):
 
 def check_faded(report):
     worst = 0.0
-    for seed in FADED_SEEDS:
-        response, starts, phase, delay = faded_channel(seed)
+    channels = faded_channels()
+    for seed, delay in channels:
+        response, starts, phase, drawn = faded_channel(seed)
+        delay = drawn if delay is None else delay
         residuals, _ = run_two_hops(starts, [512, 512], phase, delay, 0, response=response)
         fixed = residuals[0][0] * 4096
         config = stimulus.make_config(starts, [512, 512])
@@ -234,7 +253,7 @@ def check_faded(report):
         good = fixed < 1.0 or (exact >= 1.0 and abs(fixed - exact) <= 0.25)
         report(good, f"seed {seed}, shared tones {starts[1]} to {starts[1] + 31}, phase {phase:.3f} turn, "
                      f"delay {delay} taps, GAIN 0: residual {fixed:.3f} fixed point, {exact:.3f} exact, of 2^-12 turn")
-    print(f"  worst residual {worst:.3f} of 2^-12 turn over {len(FADED_SEEDS)} channels", flush=True)
+    print(f"  worst residual {worst:.3f} of 2^-12 turn over {len(channels)} channels", flush=True)
 
 
 def check_wrap(report):
