@@ -263,9 +263,11 @@ bank read to bank write     10 edges at most                      9 at LANES 2 a
 SLVT cells                  at most 32 %                          LVT first, SLVT only where slack needs it
 ==========================  ====================================  ==========================================
 
-The estimator accumulators are 42 bits. A product ``q`` has at most 2^15 in
-each component, so one term of either sum is at most 2^31 in magnitude and 512
-terms stay below 2^40. The CORDIC works on 23-bit normalized inputs, and its
+The estimator accumulators are 42 bits. A product has ``qr`` in -2^15 to 2^15
+and ``qi`` in -2^15 to 2^15 - 1. A first-pass term is at most 2^31 in
+magnitude and there are at most 511 of them, and a second-pass term is below
+2^31 because no table entry exceeds 32,767, and there are at most 512. Both
+sums therefore stay below 2^40, half the range of the accumulators. The CORDIC works on 23-bit normalized inputs, and its
 gain of 1.65 on a vector of up to 2^22.5 stays below 2^24, so 26-bit signed
 registers are enough.
 
@@ -324,21 +326,55 @@ is its centre. For every *g* from *lo* to *hi*, *a* is the set A sample (hop
 
 .. code-block:: text
 
-   pr = br*ar + bi*ai + rr     pi = bi*ar - br*ai + ri     (p = b * conj(a), exact, plus the rest)
-   qr = pr >>> 16              qi = min(pi >>> 16, 32767)  (17 bits)
+   pr = br*ar + bi*ai + sr     pi = bi*ar - br*ai + si     (p = b * conj(a), exact, plus the carry)
+   qr = pr >>> 16              qi = sat16(pi >>> 16)       (qr 17 bits, qi 16 bits)
    rr = pr[15:0]               ri = pi[15:0]               (the rest, unsigned, for the next tone)
 
-The rest ``rr``, ``ri`` is 0 at *g* = *lo* in each pass, so both passes form
-the same products. Carrying the 16 bits that each shift drops into the next
-product keeps the sum of any run of products within one LSB of the sum of the
-exact products shifted by 16. A plain floor would lose up to one LSB on every
-product, and on weak tones that turn slowly, adjacent products lose nearly the
-same fraction, so the loss neither averages out nor goes away with rounding to
-nearest. ``qr`` lies in -32,767 to +32,768. The rest can take ``qi`` to
-+32,768 when ``bi*ar - br*ai`` lies within 2^16 of 2^31, so ``qi`` is limited
-to 32,767 and stays in 16 bits. The rest is added where the two multiplier
-outputs are summed into ``qr`` and ``qi``, in the register stage after the
-multipliers.
+The carry ``(sr, si)`` is the previous tone's rest turned by *t* quarter
+turns, that is j^t times ``rr + j*ri``:
+
+===  ================  =================
+*t*  ``sr``            ``si``
+===  ================  =================
+0    ``rr(g-1)``       ``ri(g-1)``
+1    ``-ri(g-1)``      ``rr(g-1)``
+2    ``-rr(g-1)``      ``-ri(g-1)``
+3    ``ri(g-1)``       ``-rr(g-1)``
+===  ================  =================
+
+*t* is 0 in the first pass. In the second pass it is the quarter turn nearest
+the measured slope, ``t = (slope_m + 2^21)[23:22]``. Each pass presents the
+tones *g* = *lo* to *hi* once each, in ascending order, and the carry is 0 at
+*g* = *lo* in both passes, although the first pass accumulates only from
+*lo+1*. The products therefore depend on the order of the tones and on
+nothing outside the shared range.
+
+Without the carry, the floor loses up to one LSB on every product. On a run of
+weak tones that turns slowly, adjacent products lose nearly the same fraction,
+so the loss neither averages out nor goes away with rounding to nearest. With
+the carry, the error of ``q(g) * 2^16`` is ``j^t r(g-1) - r(g)``. Over any run
+of tones in the first pass the products add up to the exact sum shifted by 16
+to within one LSB, plus one LSB for every tone at which the limit of ``qi``
+acts, because the rest is taken from the unlimited sum. The second pass turns
+each product back by ``w(g) = exp(-j slope (g - c))`` before it is summed, so
+the rests enter the phase sum as ``r(g) * (j^t exp(-j slope) - 1) * w(g)``
+plus the two end terms. With *t* nearest the slope, the factor is at most
+2 sin(pi/8) = 0.77 in magnitude. A rest carried without the turn would give a
+factor of up to 2 at a slope near half a turn a tone (a delay near 1,024
+taps), where it is worse than the plain floor.
+
+``pr + sr`` lies in -2^31 + 1 to 2^31 + 65,535, so the real sum takes 33
+bits and ``qr``, its bits [32:16], lies in -32,768 to +32,768. +32,768 is
+reached by ``br*ar + bi*ai`` of 2^31 with a carry of 0 or more, of
+2^31 - 32,768 with a carry of 32,768 or more, and of 2^31 - 65,535 with a
+carry of 65,535. It therefore no longer needs all four inputs at -32,768 and
+can come with a nonzero ``qi``.
+``pi + si`` lies in -2^31 - 32,767 to 2^31 + 32,767, also 33 bits, and its
+bits [32:16] are limited to 16 bits. In the first pass only the upper limit
+can act, when ``bi*ar - br*ai`` lies within 2^16 of 2^31. The lower limit can
+act only in the second pass with *t* of 2 or 3. The carry is selected into a
+register ahead of its sum and enters as a carry-save row in the register stage
+after the multipliers, which keep their operands and widths.
 
 The first pass measures the slope over *g* = *lo+1* to *hi*, and the second
 the phase at the centre, after turning each product back by the slope:
@@ -613,32 +649,60 @@ f      centre 1536, GAIN 1, a one-tap offset: the error halves every occasion wi
 g      two plans whose hops meet inside a word keep every tone through ingest
 h      random stale bank contents never change an output
 i      the transform matches a floating-point inverse FFT within 3 LSB
-j      40 faded multipath channels, GAIN 0: the phase across 32 shared tones laid
-       over a fade is within 2^-12 turn, or within 0.25 of 2^-12 turn of the same
-       estimator's in floating point where that exceeds the bound
+j      120 faded multipath channels, GAIN 0, small and large timing offsets: the
+       phase across 32 shared tones laid over a fade is within 2^-12 turn, or
+       within 0.25 of 2^-12 turn of the same estimator's in floating point where
+       that exceeds the bound
 =====  ==============================================================================
 
 Checks d and e use a channel with one dominant path, where the residual stays
 within 0.41 and 0.61 of 2^-12 turn (``python3 model/check_model.py --only de``).
-The residual depends on the channel, and
-check j covers channels with fades. Channel *n* is drawn from seed *n*, 0 to
-39, as six Rayleigh paths at delays of 4 to 64 taps, scaled so that the
-strongest tone of the grid is 16,000. The 32 shared tones of hops
-``[lo - 480, 512]`` and ``[lo, 512]`` lie over the deepest fade between grid
-507 and 1540, with the fade 4 to 27 tones above *lo*. Hop 1 is turned by a
-drawn phase and delayed by 1 to 8 whole taps. For every channel the check
-prints the model's residual and that of the same estimator and derotator in
-floating point.
+The residual depends on the channel, and check j covers channels with fades.
+Channel *n* is drawn from seed *n* as six Rayleigh paths at delays of 4 to 64
+taps, scaled so that the strongest tone of the grid is 16,000. The 32 shared
+tones of hops ``[lo - 480, 512]`` and ``[lo, 512]`` lie over the deepest fade
+between grid 507 and 1540, with the fade 4 to 27 tones above *lo*. Hop 1 is
+turned by a drawn phase and delayed by whole taps. The slope is a 24-bit angle
+that covers a whole turn a tone, so a delay of -1,024 to 1,023 taps is in
+range, and the channels cover it as follows.
 
-The floating-point residual is below 10^-12 of 2^-12 turn on every channel,
-because the estimated phase is the angle of the same sum that the residual
-measures. No channel exceeds the bound in exact arithmetic, so the bound
-applies to all 40. With the carried rest of the tone products the worst
-channel is seed 38 at 0.81 of 2^-12 turn, the median 0.12 and the least 0.003
-(``python3 model/check_model.py --only j``). The plain floor of Release 1.0
-left 7.3 on seed 29, whose shared tones have an RMS magnitude of about 1,500,
-and 15 channels over the bound (the same check on the Release 1.0 model,
-where it is a listed miss).
+===========  ============================  ==========================================
+Seeds        Delay of hop 1                Purpose
+===========  ============================  ==========================================
+0 to 39      1 to 8 taps, drawn            weak runs of tones that turn slowly
+40 to 79     -1,024 to 1,023 taps, drawn   the whole range of the slope
+0 to 39      1,000 taps                    a slope near half a turn a tone
+===========  ============================  ==========================================
+
+For every channel the check prints the model's residual and that of the same
+estimator and derotator in floating point. The floating-point residual is
+below 10^-12 of 2^-12 turn on every channel, because the estimated phase is the
+angle of the same sum that the residual measures. No channel exceeds the bound
+in exact arithmetic, so the bound applies to all 120 and the 0.25 clause lists
+no channel. The residuals of ``python3 model/check_model.py --only j`` are
+below, in units of 2^-12 turn, as worst (seed), median and channels at or over
+the bound.
+
+============================  ===============  ===============  ================
+Arithmetic                    Seeds 0 to 39    Seeds 40 to 79   Seeds 0 to 39 at
+                                                                1,000 taps
+============================  ===============  ===============  ================
+floor (Release 1.0)           7.34 (29), 0.70  4.37 (59), 0.18  0.83 (28), 0.17
+                              15 over          1 over           0 over
+rest carried, not turned      0.81 (38), 0.12  0.68 (78), 0.14  4.75 (29), 0.17
+                              0 over           0 over           2 over
+rest carried and turned       0.81 (38), 0.12  0.64 (64), 0.10  0.78 (7), 0.11
+                              0 over           0 over           0 over
+============================  ===============  ===============  ================
+
+The floor row is the same check on the Release 1.0 model, where it is a listed
+miss. An earlier version of this section gave 1.6 of 2^-12 turn as the worst of
+40 channels of six Rayleigh paths with fades inside a 32-tone overlap. The
+seeds, delays and placement of the overlap behind that figure were not
+recorded, so it cannot be reproduced. It is not a bound for the channels of
+check j, which lay the overlap over the deepest fade of the grid's middle and
+on which the same floor leaves 7.3. Seed 29, the worst, has shared tones with
+an RMS magnitude of about 1,500.
 
 ``python3 model/make_cases.py`` writes every case under ``tests/cases/`` in a
 few seconds, with fixed seeds, so it writes the same bytes each time. Each case
@@ -675,6 +739,10 @@ offset12        2          256 shared tones and a 12-tap offset
 wrap            4          centre 1536, GAIN 1, a one-tap offset
 fullscale       2          full-scale tones that saturate the derotator and the butterflies,
                            and tone products whose ``qi`` reaches its limit
+carried_rest    2          hops on odd tones beside stale half-words, with first tones
+                           whose rest takes the next ``qr`` to +32,768 or ``qi`` to its limit
+large_offset    2          large timing offsets that turn the carried rest by one, two and
+                           three quarter turns
 single_tap      2          one path at tap 1, then at tap 37, reported in natural order
 no_path         1          thresholds that no tap exceeds, status NO_PATH
 malformed       6          a wrong tid, an early tlast and an over-long hop, each followed
