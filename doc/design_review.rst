@@ -4,12 +4,16 @@ Design review
 The architecture plan was reviewed before design work by readers who had only
 the block requirements and the plan, and who worked concrete cases through it
 to find faults they could show. Their findings are R1 to R18 below. A second
-review of the changed plan found S1 to S6. Every fix is part of the block
-specification, and each row names the test or run that covers it.
+review of the changed plan found S1 to S6. After Release 1.0, a review of the
+carried rest of the tone products, with only the specification and the note
+of the change, found T1 to T8. Every fix is part of the block specification,
+and each row names the test or run that covers it.
 
 Bench runs are the runs of the top-level testbench (``+test=NAME``). Model
 checks are the lettered checks of ``model/check_model.py``. The unit benches
 are under ``tb/unit/``.
+The T rows are covered on the patched copy that ``eco/run.sh`` builds, and the
+mutants are those of ``eco/mutants/``.
 
 
 First review
@@ -158,3 +162,63 @@ Second review
      - serious
      - The derotator reads A and writes B, the transform starts from B, and pass 10 writes B.
      - model check b; transform unit bench; bench run workload
+
+
+Review of the carried rest
+--------------------------
+
+The change carries the 16 bits that each tone product's shift drops into the
+next tone's product. The review confirmed the ranges of ``qr`` and ``qi``,
+the condition of the ``qi`` limit, the 42-bit accumulators, the CORDIC input,
+the unchanged cycle counts and read-to-write edges, and the independence of
+the calibration loop. Its faults and risks are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With a delay near 1,024 taps the second pass turns the products by nearly half a turn a tone, and a rest carried into the next product then adds up instead of cancelling. Seed 29 of check j at 1,000 taps left 4.75 of 2^-12 turn against 0.83 with the plain floor. Check j drew only delays of 1 to 8 taps.
+     - serious
+     - The second pass turns the rest by the quarter turn nearest the measured slope before it is carried, which keeps its gain below 0.77 at every slope. Check j gained 40 channels with delays over the whole range of the slope and the 40 faded channels again at 1,000 taps.
+     - model check j (120 channels); bench run fullscale, case large_offset, at LANES 1 to 4; estimator unit bench, cases 8 to 10
+   * - T2
+     - The sum of a run of products was said to stay within one LSB of the exact sum. Where the ``qi`` limit acts, the rest is taken from the unlimited sum, so 32 tones with a = (-32768, -32768) and b = (32767, -32768) lose 16 LSB.
+     - minor
+     - Stated as one LSB plus one LSB for every tone at which the limit acts.
+     - specification, offset estimate
+   * - T3
+     - The width of the real sum was not given. A rest of 65,535 from tone lo (a = (1, 0), b = (-1, 0)) and tone lo+1 with a = b = (32767, -32768) give a sum of 2^31, so ``qr`` = +32,768, which a 32-bit sum turns into -32,768. A rest of 32,768 (b = (-32768, 0)) and a = (-32768, -32768), b = (-32768, -32767) give ``qr`` = +32,768 with ``qi`` = -1, which four inputs at -32,768 never did.
+     - serious
+     - The real sum is 33 bits and ``qr`` is its bits [32:16]. The correction of a +32,768 factor in the slope pass works on the registered value, not on the inputs.
+     - bench run fullscale, case carried_rest (pairs 0 and 1); mutant sum_32_bits
+   * - T4
+     - The rest of tone lo (a = (1, 0), b = (-1, -1)) is 65,535 in both parts, and tone lo+1 with a = (-32768, -32767), b = (32767, -32768) takes ``pi`` to 2^31.
+     - moderate
+     - ``qi`` is limited to 16 bits. The turned rest adds a lower limit, which acts only in the second pass.
+     - bench run fullscale, cases carried_rest (pair 2) and fullscale; mutant no_limit
+   * - T5
+     - The stage after the multipliers was said to still fit the cycle, but no slack of its endpoints was given.
+     - moderate
+     - Each carry is selected and complemented into a register ahead of its sum, so that only a carry-save row and the limit's select are added to the stage. The synthesis of the patched copy gives the slack of its endpoints against that of Release 1.0 (``eco/README.rst``).
+     - synthesis of the patched copy
+   * - T6
+     - The order of the tones is now part of the arithmetic. A rest cleared at lo+1, the first tone that the slope pass accumulates, or loaded in the wrong slot of the interleaved real and imaginary pipeline, or taken from the stale half-word below an odd lo, would make the passes differ.
+     - serious
+     - The specification states the ascending order and the clear at lo in both passes. The carry of each slot is gated by the tag of tone lo in that slot, not by a register clear.
+     - bench run fullscale, case carried_rest (odd lo, a first tone with a rest of 65,535); model check h; mutant rest_kept
+   * - T7
+     - "512 terms stay below 2^40" is false for terms of 2^31, and ``qi`` was still given as 17 bits.
+     - minor
+     - The term bound and count of each pass are given, and ``qi`` is 16 bits.
+     - specification, sizes and margins
+   * - T8
+     - The specification gave 1.6 of 2^-12 turn for 40 faded channels under the 17-bit floor, while check j gives 7.3 for the same floor.
+     - minor
+     - The specification says that the earlier channel set was not recorded and gives the figures of check j.
+     - model check j on Release 1.0 (listed miss)
