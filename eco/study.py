@@ -34,6 +34,8 @@ VARIANTS = [
     ("product floor, 20 bits", {"product": ("floor", 20)}),
     ("product rounded, 18 bits", {"product": ("round", 18)}),
     ("product floor, rest carried", {"product": ("carry", 17)}),
+    ("product floor, rest carried, turned in pass 2", {"product": ("turned", 17)}),
+    ("product rounded, signed rest carried", {"product": ("carry_round", 17)}),
     ("estimator sine exact", {"sine": ("exact", 0)}),
     ("estimator sine index rounded", {"sine": ("round", 12)}),
     ("estimator sine index 13 bits", {"sine": ("truncate", 13)}),
@@ -53,6 +55,8 @@ VARIANTS = [
     ("rest carried, estimator index rounded", {"product": ("carry", 17), "sine": ("round", 12)}),
     ("rest carried, both indexes rounded",
      {"product": ("carry", 17), "sine": ("round", 12), "derotator": ("round", 12)}),
+    ("rest turned, both indexes rounded",
+     {"product": ("turned", 17), "sine": ("round", 12), "derotator": ("round", 12)}),
 ]
 
 
@@ -71,21 +75,27 @@ def tone_product(a, b, mode, bits):
     return complex(real >> shift, imag >> shift)
 
 
-def carried_products(pairs, bits):
-    """Products whose dropped low bits are carried into the next tone's product, as the model does."""
+def carried_products(pairs, bits, turn=0, rounded=False):
+    """Products whose dropped low bits are turned by turn quarter turns and carried into the
+    next tone's product, as the model does; rounded takes the nearest and carries a signed rest."""
     shift = 33 - bits
-    mask = (1 << shift) - 1
-    rest_real = 0
-    rest_imag = 0
+    half = (1 << (shift - 1)) if rounded else 0
+    rest = 0
     products = []
+    limit = 1 << (bits - 2)
     for a, b in pairs:
-        product = complex(*b) * complex(*a).conjugate()
-        real = int(product.real) + rest_real
-        imag = int(product.imag) + rest_imag
-        rest_real = real & mask
-        rest_imag = imag & mask
-        products.append(complex(real >> shift, min(imag >> shift, (1 << (bits - 1)) - 1)))
+        product = complex(*b) * complex(*a).conjugate() + rest * 1j ** turn
+        real = int(round(product.real)) + half
+        imag = int(round(product.imag)) + half
+        quotient = complex(real >> shift, imag >> shift)
+        rest = complex(real - half, imag - half) - quotient * (1 << shift)
+        products.append(complex(quotient.real, max(-limit, min(quotient.imag, limit - 1))))
     return products
+
+
+def rest_turn(slope):
+    """Quarter turns nearest to the slope."""
+    return ((slope + (1 << 21)) % TURN) >> 22
 
 
 def sine_table(bits):
@@ -145,8 +155,11 @@ def cordic(value, iterations, bits):
 
 def measure(a, b, low, high, parts):
     center = (low + high) >> 1
-    if parts["product"][0] == "carry":
-        products = carried_products([(a[g], b[g]) for g in range(low, high + 1)], parts["product"][1])
+    pairs = [(a[g], b[g]) for g in range(low, high + 1)]
+    if parts["product"][0] in ("carry", "turned"):
+        products = carried_products(pairs, parts["product"][1])
+    elif parts["product"][0] == "carry_round":
+        products = carried_products(pairs, parts["product"][1], rounded=True)
     else:
         products = [tone_product(a[g], b[g], *parts["product"]) for g in range(low, high + 1)]
     exact = parts["product"][0] == "exact"
@@ -156,6 +169,8 @@ def measure(a, b, low, high, parts):
     if not exact:
         c1 = complex(model.check_accumulator(int(c1.real)), model.check_accumulator(int(c1.imag)))
     slope = cordic(c1, *parts["cordic"])
+    if parts["product"][0] == "turned":
+        products = carried_products(pairs, parts["product"][1], rest_turn(slope))
 
     # pass 2, phase at the centre
     c0 = 0
@@ -181,9 +196,10 @@ def derotate(sample, theta, mode, bits):
     return complex(model.sat16(model.rhe(i * cosine - q * sine, 15)), model.sat16(model.rhe(i * sine + q * cosine, 15)))
 
 
-def residual(seed, parts):
+def residual(seed, parts, delay=None):
     """Residual of one faded channel in 2^-12 turn, or the exact estimator's if parts is None."""
-    response, starts, phase, delay = check_model.faded_channel(seed)
+    response, starts, phase, drawn = check_model.faded_channel(seed)
+    delay = drawn if delay is None else delay
     config = stimulus.make_config(starts, [512, 512])
     tones = stimulus.hop_tones(response, config, [0.0, phase], [0.0, delay])
     if parts is None:
@@ -217,9 +233,10 @@ def main():
     parser.add_argument("--only", help="variants whose name contains this text")
     parser.add_argument("--channels", action="store_true", help="print every channel's residual")
     parser.add_argument("--seeds", help="first and last seed plus one, for example 40:440, instead of the check's")
+    parser.add_argument("--delay", type=int, help="delay of hop 1 in taps on every channel, instead of the drawn one")
     arguments = parser.parse_args()
 
-    seeds = list(check_model.FADED_SEEDS)
+    seeds = list(check_model.FADED_SEEDS) + list(check_model.LARGE_OFFSET_SEEDS)
     if arguments.seeds:
         first, end = (int(value) for value in arguments.seeds.split(":"))
         seeds = list(range(first, end))
@@ -228,7 +245,7 @@ def main():
         if arguments.only and arguments.only not in name:
             continue
         parts = None if change is None else {**RELEASED, **change}
-        values = [residual(seed, parts) for seed in seeds]
+        values = [residual(seed, parts, arguments.delay) for seed in seeds]
         worst = int(np.argmax(values))
         over = sum(value >= 1.0 for value in values)
         print(f"{name:48s} {values[worst]:6.3f} {seeds[worst]:4d} {np.median(values):6.3f} {min(values):6.3f} {over:4d}", flush=True)
