@@ -37,6 +37,9 @@ Run ``eco/mutants.sh`` after ``eco/run.sh`` to apply each patch of
 bench and the testbench's fullscale run at LANES 2. A mutant that both pass
 survives and fails the script, and a run that gives no verdict stops it. Its
 run after the LANES 1 to 4 run above took 2 min 1 s and killed all three.
+The testbench's first errors come from cases fullscale and estimator_edge.
+With the fullscale run cut down to cases carried_rest and large_offset, in a
+copy made by hand, carried_rest alone failed each mutant.
 
 =============  ==========================================  ===============================
 Mutant         Fault                                       Killed by
