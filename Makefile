@@ -18,7 +18,7 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-PHONY_CHECKS = bench-four-state lanes model-check cases-check eco-model-check unit-benches bench-function four-state scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
+PHONY_CHECKS = bench-four-state lanes model-check cases-check eco-model-check eco-check unit-benches bench-function four-state scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
 .PHONY: $(PHONY_CHECKS) all synth cells floorplan place spares repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final check-scan-enable report-paths signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: gds
 
@@ -333,7 +333,11 @@ cases-check:
 
 # Model checks on a copy of the tree with the patches of eco/ applied
 eco-model-check:
-	eco/run.sh $(BUILD)/eco
+	eco/run.sh --model-only $(BUILD)/eco
+
+# The same copy's model checks, estimator unit benches and testbench at one and two lanes
+eco-check:
+	eco/run.sh --lanes "1 2" $(BUILD)/eco
 
 # Unit benches of the RTL
 unit-benches:
@@ -381,7 +385,7 @@ equiv: $(RESULT_DIR)/scan_stitch.odb
 ci-flow: check-place check-floorplan equiv early
 
 # Everything that continuous integration runs
-CI_STEPS = model-check cases-check unit-benches unit-benches-four-state four-state lanes bench-four-state bench-function ci-flow check-place-targets scan-shift-four-state-stitched
+CI_STEPS = model-check cases-check eco-check unit-benches unit-benches-four-state four-state lanes bench-four-state bench-function ci-flow check-place-targets scan-shift-four-state-stitched
 
 # Run every step even after a failure, so one run lists them all, and fail after the summary
 ci:
