@@ -7,12 +7,14 @@ PRS engine integration
 abuts, and its supplies enter from above on M9. This guide gives what you need
 to place the block in the modem.
 
-Unless a row names another run, the figures come from the routed layout of the
-closing run (``runs/signoff_closing.rst``). The whole sign-off of that layout
-passed, and a clean checkout of commit 8452084 rebuilt it and passed again
-with the same figures (``runs/signoff_clean.rst``). Figures named after a
-check of the sign-off (routing, power, ir, clocks, slack) are from its report,
-and the clock tree figures are from ``make check-clocks-final``.
+Unless a row names another run, the figures come from Release 1.0.1
+(commit b3c8bcb). Its ``make signoff`` ran in a clean clone, built the layout
+with the scan enable tree and the spare cells, wrote the views and read them
+back, and passed the sign-off with the release bars. Figures named after a
+check of the sign-off (routing, power, ir, clocks, slack) are from its report.
+The clock tree figures are from ``make check-clocks-final``, and the latency
+from the clock pins and the models' figures from ``make check-views``, both
+in the same run.
 
 
 Outline and pins
@@ -96,13 +98,13 @@ Layer  Contents                                                     Signal wire
                                                                     (mm)
 =====  ===========================================================  ===========
 M1     cell pins, supply rails on the cell rows                     0
-M2     supply rails on the cell rows, signals                       62.9
-M3     signals                                                      97.3
-M4     signals, the banks' supply stripes                           87.5
-M5     signal pins, signals, straps 0.12 um wide at 5.4 um for      56.4
+M2     supply rails on the cell rows, signals                       63.0
+M3     signals                                                      96.8
+M4     signals, the banks' supply stripes                           87.2
+M5     signal pins, signals, straps 0.12 um wide at 5.4 um for      56.7
        each rail, and 0.12 um straps at 2.16 um over each bank
-M6     signals, straps 0.288 um wide at 5.4 um for each rail        55.3
-M7     signals, straps 0.544 um wide at 10.8 um for each rail       17.6
+M6     signals, straps 0.288 um wide at 5.4 um for each rail        56.2
+M7     signals, straps 0.544 um wide at 10.8 um for each rail       17.9
 M8     horizontal straps 1.6 um wide at 5.4 um for each rail        0
 M9     vertical straps 1.6 um wide at 5.4 um for each rail, which   0
        form the VDD and VSS pins
@@ -154,12 +156,12 @@ The drop check holds each feed point at the ideal supply, so the figures
 leave out the package and your own grid. At the power of the workload below
 (TT corner) the sign-off's ir check gave:
 
-====  ========  =====  ========================================  ======
-Rail  Drop (%)  (mV)   Worst point (um)                          Limit
-====  ========  =====  ========================================  ======
-VDD   1.17      8.2    ``u_bank6.u_ram`` at (192.79, 113.616)    2.5 %
-VSS   1.39      9.7    ``hold6364`` at (66.717, 120.42)          2.5 %
-====  ========  =====  ========================================  ======
+====  ========  =====  ==================================================  ======
+Rail  Drop (%)  (mV)   Worst point (um)                                    Limit
+====  ========  =====  ==================================================  ======
+VDD   1.17      8.2    ``u_bank6.u_ram`` at (192.79, 113.616)              2.5 %
+VSS   1.39      9.7    ``clkbuf_3_1__f__009081_`` at (66.96, 122.04)       2.5 %
+====  ========  =====  ==================================================  ======
 
 Your grid must feed each rail at least as densely as this, with pads of at
 least 16 um over the same straps, or the figures do not hold. With other
@@ -175,22 +177,23 @@ Power
 The sign-off's power check ran the workload case (``test=workload``, three
 occasions of four hops with the impulse response sent) on the final netlist
 with its extracted parasitics, in functional mode at the TT corner. It gave
-43.19 mW on average over the run's 32,345 ns, or 1,397 nJ. The split below
-is from the same check, rounded to 0.1 mW.
+43.25 mW on average over the run's 32,345 ns, or 1,399 nJ. The split below
+is from the same check and its power per instance, rounded to 0.1 mW, so its
+rows add to 43.3 mW.
 
 ============================================  ==========
 Part                                          Power (mW)
 ============================================  ==========
 clock tree (buffers and clock gates)          2.1
 registers                                     5.0
-combinational cells                           3.6
+combinational cells                           3.7
 banks, from their Liberty view                8.5
 banks, 3.0 mW added to each of the eight      24.0
 total                                         43.2
 ============================================  ==========
 
-Leakage is 1.10 mW of the total, of which the banks' Liberty view gives
-1.03 mW (0.129 mW a bank) and the standard cells 0.07 mW. The 3.0 mW a bank
+Leakage is 1.09 mW of the total, of which the banks' Liberty view gives
+1.03 mW (0.129 mW a bank) and the standard cells 0.06 mW. The 3.0 mW a bank
 is the specification's macro power, which the sign-off adds to the Liberty
 power of every bank. Of the Liberty power, each bank of set A (banks 0 to 3)
 draws 0.93 to 0.96 mW and each bank of set B (banks 4 to 7) 1.18 to 1.19 mW.
@@ -208,31 +211,31 @@ two are asynchronous to each other. Your tree delivers each clock to its pin,
 and the block's tree takes it on to the registers. Balance each clock pin as a
 sink whose latency is the block's mean register arrival counted from that pin,
 at the slew that your tree delivers there. The timing models count from the
-pin in the same way, without derates. ``make check-views`` gave these figures
-on the Release 1.0 routed database, where the range runs from the earliest
-early arrival to the latest late one at a sharp edge.
+pin in the same way, without derates. ``make check-views`` gave these
+figures, where the range runs from the earliest early arrival to the latest
+late one at a sharp edge.
 
 ============  ======  =========  ===========  ================  ===========
 Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
                                  ps (ps)      (ps)              40 ps (ps)
 ============  ======  =========  ===========  ================  ===========
-``clk_core``  SS      7,839      243.8        230.6 to 254.3    254.2
-``clk_core``  TT      7,839      184.6        175.7 to 193.0    192.9
-``clk_core``  FF      7,839      150.8        142.7 to 158.0    156.9
-``clk_fab``   SS      721        99.8         95.6 to 104.1     110.7
-``clk_fab``   TT      721        76.4         73.2 to 79.7      85.3
-``clk_fab``   FF      721        62.9         60.4 to 65.7      69.8
+``clk_core``  SS      7,839      228.9        219.5 to 240.7    239.3
+``clk_core``  TT      7,839      173.3        164.7 to 181.7    181.5
+``clk_core``  FF      7,839      141.4        131.8 to 149.5    147.6
+``clk_fab``   SS      721        101.2        97.2 to 105.1     112.3
+``clk_fab``   TT      721        77.4         74.3 to 80.5      86.7
+``clk_fab``   FF      721        63.7         61.2 to 66.3      70.9
 ============  ======  =========  ===========  ================  ===========
 
 The latency grows with the slew at the pin, as the second mean shows, and the
 models' tables carry that growth, so a top that times the models gets it for
 the slew it delivers. Each model's clock tree paths run from the pin to the
 earliest sink, which is a bank (below), and to the latest register, for
-example 168.0 to 254.3 ps for ``clk_core`` at SS. Your own clock driver adds
+example 157.6 to 240.7 ps for ``clk_core`` at SS. Your own clock driver adds
 its whole delay in front of the pin, which your timer takes from your
-netlist. A ``BUFx4_ASAP7_75t_R`` driving the ``clk_core`` pin at SS, for
-example, takes 46.1 to 46.8 ps and delivers a 54 ps slew, and the registers
-then see the edge 303.6 ps after its input on average.
+netlist. A ``BUFx4_ASAP7_75t_R`` driving the ``clk_core`` pin at SS in the
+small top of ``make check-views``, for example, takes 46.0 to 46.7 ps, and
+the registers then see the edge 288.6 ps after its input on average.
 
 The block's own checks instead put the constraints' driving cell
 (``BUFx4_ASAP7_75t_R``) on each clock port, of which the timer counts only
@@ -244,28 +247,29 @@ which are the block's internal references and not a latency to balance to.
 ============  ======  =========  ==============  ================  =========
 Clock         Corner  Registers  Insertion (ps)  Range (ps)        Skew (ps)
 ============  ======  =========  ==============  ================  =========
-``clk_core``  SS      7,839      278.0           269.8 to 283.5    13.7
-``clk_core``  FF      7,839      163.1           156.8 to 167.4    10.6
-``clk_fab``   SS      721        127.1           125.3 to 128.7    3.4
-``clk_fab``   FF      721        73.4            72.2 to 74.8      2.6
+``clk_core``  SS      7,839      263.0           257.7 to 270.3    12.6
+``clk_core``  FF      7,839      153.7           146.0 to 158.8    12.7
+``clk_fab``   SS      721        125.5           123.9 to 126.9    3.0
+``clk_fab``   FF      721        73.3            72.1 to 74.5      2.5
 ============  ======  =========  ==============  ================  =========
 
 The banks and the clock gates are left out of these counts. Each bank is
 clocked ahead of the registers, because a bank input needs 50 ps of hold
-(55 ps with the derate of its typical-only view). The same check gave each
-bank's offset from the mean register arrival.
+(55 ps with the derate of its typical-only view), and the tree aims each
+bank's clock feed at 60 ps ahead at SS. The same check gave each bank's
+offset from the mean register arrival.
 
 ======  ===========  ===========
 Bank    SS (ps)      FF (ps)
 ======  ===========  ===========
-0       60.1         35.8
-1       58.4         34.6
-2       65.3         40.8
-3       65.4         40.9
-4       55.7         36.5
-5       55.5         36.5
-6       62.6         38.5
-7       61.5         37.8
+0       59.7         35.3
+1       68.0         37.0
+2       65.1         40.2
+3       65.5         40.4
+4       50.0         31.6
+5       49.9         31.6
+6       60.8         36.2
+7       59.6         34.6
 ======  ===========  ===========
 
 The offsets lie within the window of 40 to 80 ps at SS and above the floor of
@@ -284,11 +288,11 @@ on the clock ports as above.
 ============  ========  ========  ========
 Clock         SS (ps)   TT (ps)   FF (ps)
 ============  ========  ========  ========
-``clk_core``  279.0     205.5     164.0
-``clk_fab``   126.0     91.9      73.0
+``clk_core``  264.6     194.4     154.9
+``clk_fab``   125.0     91.6      73.2
 ============  ========  ========  ========
 
-They differ from the block's own check above by about 1 ps, because the
+They differ from the block's own check above by up to 1.6 ps, because the
 sign-off extracts the layout afresh. To use the budgets as they stand, your
 tree must deliver the edge to the DSP's stream registers and to the fabric's
 AHB-Lite registers when the block's registers receive it, that is, with the
@@ -339,25 +343,24 @@ constraints drive every input through a BUFx4_ASAP7_75t_R, so your drivers
 must be at least that strong, and your loads must not exceed those in the
 table. ``rst_core_n`` has no budget. It is bounded instead by a maximum delay
 of 813.8 ps from the pin to the first stage of its synchronizer, with hold
-not checked. The port registers of
-``clk_core`` lie within 7.8 ps of the mean at SS, and those of ``clk_fab``
-within 1.5 ps (the sign-off's clocks check).
+not checked. In functional mode the port registers of ``clk_core`` lie
+within 2.8 ps of the mean at SS (4.5 ps at FF), and those of ``clk_fab``
+within 1.2 ps (the sign-off's clocks check).
 
-The sign-off of commit 8452084 timed the block at these budgets with 5 % OCV
+The sign-off of Release 1.0.1 timed the block at these budgets with 5 % OCV
 on the cells and wires and 10 % on the banks. Its worst slack in ps:
 
 ======  =====  ========  ========  ========
 Mode    Check  SS        TT        FF
 ======  =====  ========  ========  ========
-func    setup  +29.7     +235.3    +281.3
-func    hold   +31.5     +18.9     +12.2
-shift   setup  +474.1    +590.5    +655.2
-shift   hold   +31.5     +18.9     +12.2
+func    setup  +15.4     +225.8    +270.0
+func    hold   +30.3     +19.0     +11.9
+shift   setup  +472.1    +588.7    +654.1
+shift   hold   +30.3     +19.0     +11.9
 ======  =====  ========  ========  ========
 
-In the sign-off of the closing layout the worst path to an output port had
-+220.3 ps of setup at SS (``m_axis_tvalid``) and +51.5 ps of hold at FF
-(``m_axis_tdata[24]``).
+In the same sign-off the worst path to an output port had +208.4 ps of setup
+at SS (``m_axis_tvalid``) and +51.3 ps of hold at FF (``m_axis_tdata[5]``).
 
 
 Resets
@@ -490,7 +493,24 @@ Spare cells
 
 Twenty-four groups of spare cells stand on a 6 by 4 grid over the core, each
 moved toward the core's centre until it clears the banks and their channels
-by 3 um. Each group holds fifteen RVT cells, from which an adder bit, a
+by 3 um. Each group is set into the cell row under its site, and detailed
+placement legalizes it with the rest. The sites are those that the spare
+cell stage of the layout (``make spares``) reported.
+
+=========  ===================================================================
+Groups     Sites, west to east (x, y in um)
+=========  ===================================================================
+0 to 5     (17.75, 17.75), (51.10, 17.75), (84.44, 17.75), (117.79, 17.75),
+           (151.13, 17.75), (184.48, 17.75)
+6 to 11    (26.09, 52.76), (51.10, 51.10), (84.44, 51.10), (117.79, 51.10),
+           (151.13, 51.10), (176.14, 52.76)
+12 to 17   (26.09, 82.78), (51.10, 84.44), (84.44, 84.44), (117.79, 84.44),
+           (151.13, 84.44), (176.14, 82.78)
+18 to 23   (26.09, 112.78), (68.30, 100.59), (93.94, 89.30), (108.29, 89.30),
+           (133.93, 100.59), (176.14, 112.78)
+=========  ===================================================================
+
+Each group holds fifteen RVT cells, from which an adder bit, a
 multiplexer (AO22 with an inverter) and a register can be built:
 
 * ``FAx1``, ``XOR2x2``, ``XNOR2x2``, ``AO22x1``, ``AOI22x1``, ``OAI22x1``
@@ -500,10 +520,11 @@ multiplexer (AO22 with an inverter) and a register can be built:
 
 The cells are named ``spare<group>_<index>`` and ``spare<group>_tie``, their
 outputs are open, and every cell but the flop is dont_touch. The 360 cells
-cover 49.3 um². They are left out of the design's own cell, utilization and
-SLVT figures, which the floorplan check reports without them and beside them.
-A later change that needs only gate inputs can reconnect them on the metal
-layers.
+cover 49.3 um² (``make check-placed``). They are left out of the design's own
+cell, utilization and SLVT figures, which the floorplan check reports without
+them and beside them. After placement the core is 50.6 % used without the
+spares and 50.8 % with them. A later change that needs only gate inputs can
+reconnect them on the metal layers.
 
 
 Views
@@ -552,7 +573,7 @@ carries the block's derates (5 % on cells and wires, 10 % on the banks) in
 its setup and hold arcs, and leaves its delays and clock tree paths nominal.
 Time the models with derates of your own on, equal to the block's, so that
 they scale the delays. ``make check-views`` timed the slow models so in a
-small top and agreed with the routed netlist within 2.8 ps.
+small top and agreed with the routed netlist within 2.9 ps.
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 parasitics and the corners differ only in their cells. The kit has no layout
@@ -574,9 +595,8 @@ These figures are estimates, and these checks were not made.
 * The bank power is the Liberty view's plus the specification's 3.0 mW a bank,
   and glitch power is left out.
 * Both SPEF files come from one set of extraction rules.
-* The sign-off's DRC ran on 59 of the die's 294 windows, and left out 58,006
-  markers in 14 rules that the kit's own blocks also break (the sign-off of
-  Release 1.0). Its LVS traced the
+* The sign-off's DRC ran on 59 of the die's 294 windows, and left out 58,306
+  markers in 14 rules that the kit's own blocks also break. Its LVS traced the
   metal to the cells' pins with no device extraction, because the kit has no
   LVS deck. ASAP7 has no antenna rules, so the LEF carries no antenna data.
 * Scan capture was not run.

@@ -3,19 +3,17 @@ Hand-off views
 
 ``make views`` writes the views that a top needs of the routed block into
 ``build/prs_engine/views/``, and ``make check-views`` reads them back as chip
-integration would. The figures below are from both run on the Release 1.0
-routed database, in a copy of the release build folder. The layout files
-(``final.def``, ``final.gds``) were kept as built with make's ``-o``, because
-the shift constraints have changed since the release and would otherwise
-start the layout stages again. Each session ran on 4 threads (make's
-``THREADS=4``), two at once. Every model is written and read in a session of
-its own, because a timing view written with several corners loaded takes the
+integration would. The figures below are from Release 1.0.1 (commit b3c8bcb),
+whose ``make signoff`` ran both in a clean clone after it had built the
+layout with the scan enable tree and the spare cells. Each session ran on 4
+threads, one at a time. Every model is written and read in a session of its
+own, because a timing view written with several corners loaded takes the
 slow clock-to-output at the fast corner too.
 
-``make -j2 views`` took about 45 s, and a second call started no session.
-``make check-views`` took 43 s and ended with 105 passed and 3 failed. The
-three failures are the shift mode's hold on ``scan_en``, which the release
-layout misses (below).
+By the times of their logs, ``make views`` took about a minute and
+``make check-views`` 33 s. The read-back ended with 108 passed and 0 failed.
+The shift hold on ``scan_en``, which the Release 1.0 layout missed (below),
+is met.
 
 What is written
 ---------------
@@ -23,18 +21,18 @@ What is written
 ============================  ===========  =================================================
 File                          Bytes        Content
 ============================  ===========  =================================================
-``prs_engine.gds``            79,417,838   copy of ``final.gds``, the merged and filled GDS
+``prs_engine.gds``            80,585,710   copy of ``final.gds``, the merged and filled GDS
 ``prs_engine.lef``            37,737       abstract, 202.23 by 135.54 um
-``prs_engine.v``              11,309,422   scan-inserted final netlist, no supply pins
-``prs_engine_pg.v``           15,311,332   the same with VDD and VSS
-``prs_engine_ss.spef``        43,878,218   parasitics of the final extraction, SS
-``prs_engine_ff.spef``        43,878,218   the same parasitics, FF
-``prs_engine_func_ss.lib``    537,182      timing model, functional mode, SS
-``prs_engine_func_tt.lib``    530,524      timing model, functional mode, TT
-``prs_engine_func_ff.lib``    536,215      timing model, functional mode, FF
-``prs_engine_shift_ss.lib``   597,358      timing model, scan shift mode, SS
-``prs_engine_shift_tt.lib``   589,566      timing model, scan shift mode, TT
-``prs_engine_shift_ff.lib``   595,590      timing model, scan shift mode, FF
+``prs_engine.v``              11,521,213   scan-inserted final netlist, no supply pins
+``prs_engine_pg.v``           15,543,733   the same with VDD and VSS
+``prs_engine_ss.spef``        44,206,516   parasitics of the final extraction, SS
+``prs_engine_ff.spef``        44,206,516   the same parasitics, FF
+``prs_engine_func_ss.lib``    533,711      timing model, functional mode, SS
+``prs_engine_func_tt.lib``    526,769      timing model, functional mode, TT
+``prs_engine_func_ff.lib``    537,722      timing model, functional mode, FF
+``prs_engine_shift_ss.lib``   591,176      timing model, scan shift mode, SS
+``prs_engine_shift_tt.lib``   580,953      timing model, scan shift mode, TT
+``prs_engine_shift_ff.lib``   591,453      timing model, scan shift mode, FF
 ``prs_engine_func_ss.sdc``    7,453        stand-alone functional constraints, SS
 ``prs_engine_func_tt.sdc``    7,449        stand-alone functional constraints, TT
 ``prs_engine_func_ff.sdc``    7,449        stand-alone functional constraints, FF
@@ -73,16 +71,16 @@ a minimum output delay.
 =======  ========  ===========  ===============================================  ==========  =========
 Corner   Clock     Mean (ps)    Reference register                               Early (ps)  Late (ps)
 =======  ========  ===========  ===============================================  ==========  =========
-SS       clk_core  277.938      ``u_transform.u_network.bank_wdata[294]...``     258.796     297.082
-SS       clk_fab   127.064      ``u_regs.report[325]...``                        117.715     136.412
-TT       clk_core  204.534      ``u_transform.u_network.bank_wdata[273]...``     190.790     218.278
-TT       clk_fab   92.610       ``u_regs.hop_length[26]...``                     85.776      99.446
-FF       clk_core  163.103      ``u_derotator.low_result[16]...``                151.605     174.606
-FF       clk_fab   73.394       ``u_regs.report[252]...``                        68.137      78.654
+SS       clk_core  262.926      ``u_estimator.u_cordic.vector_y[6]...``          243.948     281.904
+SS       clk_fab   125.534      ``u_regs.report[106]...``                        116.117     134.947
+TT       clk_core  193.082      ``u_derotator.stage6_sample[14]...``             179.724     206.442
+TT       clk_fab   91.911       ``u_regs.report[15]...``                         85.110      98.716
+FF       clk_core  153.703      ``u_cal_loop.hop_slope[40]...``                  142.831     164.574
+FF       clk_fab   73.314       ``u_regs.report[373]...``                        68.087      78.542
 =======  ========  ===========  ===============================================  ==========  =========
 
-At SS the stream inputs then read ``-max 622.082`` and ``-min 258.796``, and
-the stream outputs ``-max 66.204`` and ``-min -297.082``. The shift mode takes
+At SS the stream inputs then read ``-max 606.904`` and ``-min 243.948``, and
+the stream outputs ``-max 81.052`` and ``-min -281.904``. The shift mode takes
 the same registers, and its files give ``scan_en`` an input delay on each
 clock.
 
@@ -106,7 +104,7 @@ its own, equal to the block's, which then scale the delays. The small top
 below shows both sides of this.
 
 The timer writes no leakage, so the block's leakage at the corner is added as
-``cell_leakage_power``: 1.465 mW at SS, 1.089 mW at TT and 1.068 mW at FF in
+``cell_leakage_power``: 1.417 mW at SS, 1.081 mW at TT and 1.063 mW at FF in
 both modes. Of that, 1.03 mW is the eight banks' typical view at every corner.
 
 The model writer warns at every corner that it leaves out path exceptions
@@ -114,54 +112,56 @@ with ``-through`` or ``-to``, so that the model may be too tight. These are
 the bounds and hold exclusions of the crossings, which end on 661 register
 pins inside the block. In the functional mode the inputs' fan-out in the
 timer ends on 417 pins, none of them among these, so the port arcs are not
-changed by them. In the shift mode ``scan_en`` also reaches the SE pins,
+changed by them. These two counts were taken on the Release 1.0 database and
+not again. In the shift mode ``scan_en`` also reaches the SE pins,
 which the exceptions do not name, since every one of them ends on D pins.
 
 Clock latency
 -------------
 
-The models' clock tree paths for ``clk_core`` at SS, 168.0 to 254.3 ps at a
-sharp edge, lay below the register arrivals of the clock checks, 269.8 to
-283.5 ps. Timing the routed netlist and SPEF at SS in each of these contexts,
+The models' clock tree paths for ``clk_core`` at SS, 157.6 to 240.7 ps at a
+sharp edge, lie below the register arrivals of the clock checks, 257.7 to
+270.3 ps. Timing the routed netlist and SPEF at SS in each of these contexts,
 without derates unless noted, gave the ``clk_core`` arrivals at its 7,839
 registers (earliest early to latest late, and the mean of the midpoints):
 
 ==========================================================  ================  =========
 Context                                                     Registers (ps)    Mean (ps)
 ==========================================================  ================  =========
-from the pin, sharp edge, as the models are written         230.6 to 254.3    243.8
-from the pin, 40 ps ramp                                    241.1 to 264.7    254.2
-constraints' driving cell ``BUFx4_ASAP7_75t_R`` on the pin  264.1 to 288.8    277.7
-the same, derated, midway (``make check-clocks-final``)     269.8 to 283.5    278.0
-a ``BUFx4_ASAP7_75t_R`` before the pin in a small top       289.9 to 314.7    303.6
+from the pin, sharp edge, as the models are written         219.5 to 240.7    228.9
+from the pin, 40 ps ramp                                    229.9 to 251.0    239.3
+constraints' driving cell ``BUFx4_ASAP7_75t_R`` on the pin  252.7 to 275.0    262.7
+the same, derated, midway (``make check-clocks-final``)     257.7 to 270.3    263.0
+a ``BUFx4_ASAP7_75t_R`` before the pin in a small top       278.6 to 300.8    288.6
 ==========================================================  ================  =========
 
-The model's paths equal the netlist's within 0.05 ps. The shorter one is the
-earliest sink, bank 3's clock pin at 168.0 ps, which the tree clocks about
-60 ps ahead of the registers on purpose, and the longer one is the latest
-register (``u_estimator.b_first[6]``, 254.3 ps). The clock checks time the
-block with the constraints' driving cell. A session of the timer on the same
-database showed that it counts 20.9 ps of the cell's delay at the port, the
-part above its delay with no load, because an input delay is taken to include
-the rest. The cell's 58.6 ps slew then adds about 13 ps in the root buffer,
-34 ps in all, and the derates do not move the midpoint. The two figures
-therefore count from different places, and neither is wrong. A real driver
-adds its whole delay in front of the pin (46.1 to 46.8 ps for the cell in the
-small top) and the same slew effect, which the models' tables carry (their
-tree paths grow by 10.4 ps at a 40 ps slew).
+The model's paths equal the netlist's within the 0.1 ps that the log prints.
+The shorter one is the earliest sink, a bank's clock pin at 157.6 ps, which
+the tree clocks about 60 ps ahead of the registers on purpose, and the longer
+one is the latest register at 240.7 ps. The clock checks time the block with
+the constraints' driving cell, which puts the registers 33.8 ps later on
+average, and the derates move the midpoint by 0.3 ps. On the Release 1.0
+database a session of the timer split that difference. It counts 20.9 ps of
+the cell's delay at the port, the part above its delay with no load, because
+an input delay is taken to include the rest, and the cell's 58.6 ps slew adds
+about 13 ps in the root buffer. That split was not measured again. The two
+figures therefore count from different places, and neither is wrong. A real
+driver adds its whole delay in front of the pin (46.0 to 46.7 ps for the cell
+in the small top) and the same slew effect, which the models' tables carry
+(their tree paths grow by 10.3 to 10.4 ps at a 40 ps slew).
 
-The models were left as they are. ``doc/integration.rst`` now gives the
-latency from the clock pin, as the models count it, for a top to balance to,
-and says what its own driver adds. ``make check-views`` compares every
-model's tree paths with the netlist's arrivals from the pin at 0 and 40 ps,
-within 1 ps, and prints the arrivals behind the constraints' driving cell.
-Means from the pin, in ps:
+The models were left as they are. ``doc/integration.rst`` gives the latency
+from the clock pin, as the models count it, for a top to balance to, and says
+what its own driver adds. ``make check-views`` compares every model's tree
+paths with the netlist's arrivals from the pin at 0 and 40 ps, within 1 ps,
+and prints the arrivals behind the constraints' driving cell. Means from the
+pin, in ps:
 
 ============  ========  ========  ========  ========  ========  ========
 Clock         SS, 0     SS, 40    TT, 0     TT, 40    FF, 0     FF, 40
 ============  ========  ========  ========  ========  ========  ========
-``clk_core``  243.8     254.2     184.6     192.9     150.8     156.9
-``clk_fab``   99.8      110.7     76.4      85.3      62.9      69.8
+``clk_core``  228.9     239.3     173.3     181.5     141.4     147.6
+``clk_fab``   101.2     112.3     77.4      86.7      63.7      70.9
 ============  ========  ========  ========  ========  ========  ========
 
 Read-back
@@ -174,55 +174,66 @@ with the netlist, times each slow model in a small top against the netlist,
 and compares the stand-alone constraints with the flow's own timing. For each
 mode and corner it times the flow's inputs (``final.odb``, ``final.spef`` and
 the committed SDC with the sign-off helper) in one session, and the views
-(``prs_engine.v``, the corner's SPEF and the stand-alone SDC) in another. The
-run ended::
+(``prs_engine.v``, the corner's SPEF and the stand-alone SDC) in another.
+Some lines of the log::
 
-    check: PASS prs_engine_func_ss clk_core tree path at 0 ps slew: model 168.0 to 254.3 ps, netlist 168.0 to 254.3 ps, within 1 ps
-    check: PASS prs_engine_func_ss m_axis_tvalid output setup derated slack in the top: model 237.3 ps, netlist 240.1 ps, within 5 ps
-    check: PASS prs_engine_shift_ss scan_en input hold derated slack in the top: model -226.9 ps, netlist -224.4 ps, within 5 ps
-    check: FAIL prs_engine_shift_ss.lib port arcs fit the budgets: {scan_en clk_fab to clk_core min -98.7}
-    check: FAIL prs_engine_shift_tt.lib port arcs fit the budgets: {scan_en clk_fab to clk_core min -83.6}
-    check: FAIL prs_engine_shift_ff.lib port arcs fit the budgets: {scan_en clk_fab to clk_core min -76.2}
-    check: PASS shift ss worst hold: flow -118.478 ps, stand-alone -118.478 ps, within 3 ps
-    check: 105 passed, 3 failed
+    check: PASS prs_engine_shift_ss.lib port arcs fit the budgets
+    check: PASS prs_engine_func_ss clk_core tree path at 0 ps slew: model 157.6 to 240.7 ps, netlist 157.6 to 240.7 ps, within 1 ps
+    check: PASS prs_engine_func_ss m_axis_tvalid output setup derated slack in the top: model 245.1 ps, netlist 247.7 ps, within 5 ps
+    check: PASS prs_engine_shift_ss scan_en input hold derated slack in the top: model 1.1 ps, netlist 3.6 ps, within 5 ps
+    check: PASS shift ss worst hold: flow 30.544 ps, stand-alone 30.544 ps, within 3 ps
+    check: 108 passed, 0 failed
 
 Worst slack of each mode, flow against stand-alone, in ps:
 
 ======  =====  ===================  ===================  ===================
 Mode    Check  SS                   TT                   FF
 ======  =====  ===================  ===================  ===================
-func    setup  +20.436 / +20.436    +229.027 / +229.026  +277.251 / +277.251
-func    hold   +31.654 / +31.654    +19.458 / +19.458    +12.383 / +12.383
-shift   setup  +460.595 / +460.595  +581.776 / +581.776  +647.578 / +647.578
-shift   hold   -118.478 / -118.478  -92.415 / -92.415    -80.410 / -80.410
+func    setup  +8.211 / +8.211      +212.809 / +212.809  +259.059 / +259.060
+func    hold   +30.544 / +30.544    +19.585 / +19.585    +10.964 / +10.964
+shift   setup  +457.356 / +457.356  +579.996 / +579.996  +646.196 / +646.196
+shift   hold   +30.544 / +30.544    +19.585 / +19.585    +12.003 / +12.003
 ======  =====  ===================  ===================  ===================
 
-Input paths agree within 1 fs. Output paths read 4 to 15 ps worse stand-alone
-(func SS stream outputs: setup +185.087 against +176.075, hold +86.626 against
-+77.614), because with a reference register the timer removes the common clock
-path's pessimism between the launching register and the reference, and a
-number has no clock path to share. The read-back therefore checks that no port
-group reads more than 3 ps better stand-alone than in the flow.
+Input paths agree within 1 fs. Output paths read 3.8 to 9.1 ps worse
+stand-alone (for the func SS stream outputs, setup +177.934 against +168.789
+ps and hold +92.218 against +83.072 ps), because with a reference register the
+timer removes the common clock path's pessimism between the launching register
+and the reference, and a number has no clock path to share. The read-back
+therefore checks that no port group reads more than 3 ps better stand-alone
+than in the flow.
 
 These figures are the flow's libraries on the flow's extraction. Sign-off
-extracts afresh and read +29.7 ps func setup at SS and +474.1 ps shift setup
-(``runs/signoff_clean.rst``), so the stand-alone constraints agree with the
+extracts afresh and read +15.4 ps func setup at SS and +472.1 ps shift setup
+in the sign-off of Release 1.0.1, so the stand-alone constraints agree with the
 flow's timing, not with sign-off's numbers.
 
-Shift hold on ``scan_en``
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Shift hold on ``scan_en`` in Release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shift constraints now time ``scan_en`` against both clocks, and the
-release layout, which was built before, misses hold there. The worst path
-starts at ``scan_en`` on ``clk_fab``, whose input delay counts from the
-fabric's reference register (117.7 ps early at SS). It reaches the SE pins of
-two ``clk_core`` flops (``u_transform.g_lane[0].u_lane.lower_imag[7]`` and
-``product_ri[9]``) through the port buffer alone, at 190.1 ps, while their
-clock arrives at 298.2 ps. The third worst endpoint has +54.8 ps. The shift
-models show the same miss through the budgets (-98.7 ps at SS), which counts
-every input delay of a port against the registers of each clock of the same
-period, as the timer does. These three failures stay in the check until the
-layout or the shift constraints change.
+The read-back was first run on the Release 1.0 database, which was built
+before the shift constraints timed ``scan_en`` against both clocks, and it
+failed three checks there::
+
+    check: FAIL prs_engine_shift_ss.lib port arcs fit the budgets: {scan_en clk_fab to clk_core min -98.7}
+    check: FAIL prs_engine_shift_tt.lib port arcs fit the budgets: {scan_en clk_fab to clk_core min -83.6}
+    check: FAIL prs_engine_shift_ff.lib port arcs fit the budgets: {scan_en clk_fab to clk_core min -76.2}
+    check: 105 passed, 3 failed
+
+In that layout the worst path started at ``scan_en`` on ``clk_fab``, whose
+input delay counts from the fabric's reference register (117.7 ps early at
+SS). It reached the SE pins of two ``clk_core`` flops
+(``u_transform.g_lane[0].u_lane.lower_imag[7]`` and ``product_ri[9]``)
+through the port buffer alone, at 190.1 ps, while their clock arrived at
+298.2 ps. The flow's worst shift hold was -118.5 ps at SS, and the shift
+models showed the same miss through the budgets (-98.7 ps at SS), which
+count every input delay of a port against the registers of each clock of the
+same period, as the timer does.
+
+Release 1.0.1 drives ``scan_en`` through a buffer tree of its own and passes
+these checks. Its worst shift hold is +30.5 ps at SS in the flow, the
+``scan_en`` group alone reads +107.9 ps, and the shift models' hold arc on
+``scan_en`` leaves +126.2 ps against the budgets at SS.
 
 Models in a small top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -242,29 +253,29 @@ without (reported):
 ========================  ======  ===================  ===================
 Path                      Check   Derated              Nominal
 ========================  ======  ===================  ===================
-``m_axis_tready`` in      setup   772.9 / 770.9        776.9 / 798.9
-``m_axis_tready`` in      hold    -185.5 / -183.2      -181.6 / -160.5
-``m_axis_tvalid`` out     setup   237.3 / 240.1        264.7 / 267.4
-``m_axis_tvalid`` out     hold    498.6 / 496.4        524.8 / 522.6
-``ahb_hready`` in         setup   1936.9 / 1935.8      1940.8 / 1975.8
-``ahb_hready`` in         hold    -44.6 / -43.2        -41.1 / -28.8
-``ahb_hreadyout`` out     setup   2136.3 / 2138.1      2153.6 / 2155.3
-``ahb_hreadyout`` out     hold    305.3 / 304.0        321.4 / 320.0
-``scan_en`` in (shift)    setup   8577.0 / 8574.8      8580.7 / 8656.9
-``scan_en`` in (shift)    hold    -226.9 / -224.4      -222.7 / -203.4
-``scan_out[0]`` (shift)   setup   9321.2 / 9324.0      9353.5 / 9356.2
-``scan_out[0]`` (shift)   hold    281.5 / 281.6        296.3 / 296.4
-``scan_out[11]`` (shift)  setup   9517.6 / 9519.2      9540.6 / 9542.1
-``scan_out[11]`` (shift)  hold    282.7 / 282.8        297.6 / 297.7
+``m_axis_tready`` in      setup   734.3 / 732.4        738.6 / 761.4
+``m_axis_tready`` in      hold    -183.4 / -181.1      -179.4 / -159.5
+``m_axis_tvalid`` out     setup   245.1 / 247.7        272.2 / 274.6
+``m_axis_tvalid`` out     hold    484.6 / 482.4        510.1 / 507.8
+``ahb_hready`` in         setup   1920.3 / 1919.4      1924.0 / 1960.1
+``ahb_hready`` in         hold    -46.8 / -45.7        -43.3 / -31.6
+``ahb_hreadyout`` out     setup   2138.6 / 2139.9      2155.8 / 2157.0
+``ahb_hreadyout`` out     hold    303.1 / 302.3        319.1 / 318.2
+``scan_en`` in (shift)    setup   9481.3 / 9481.9      9506.0 / 9506.6
+``scan_en`` in (shift)    hold    1.1 / 3.6            5.3 / 34.9
+``scan_out[0]`` (shift)   setup   9327.3 / 9330.2      9359.4 / 9362.1
+``scan_out[0]`` (shift)   hold    434.2 / 434.5        457.1 / 457.4
+``scan_out[11]`` (shift)  setup   9480.4 / 9481.0      9505.1 / 9505.7
+``scan_out[11]`` (shift)  hold    399.2 / 398.4        420.2 / 419.4
 ========================  ======  ===================  ===================
 
-Derated, every path agrees within 2.8 ps. The model's pins are bare
+Derated, every path agrees within 2.9 ps. The model's pins are bare
 capacitances, so the top's clock cell sees the whole net at once and takes
-48.8 to 49.7 ps against 46.1 to 46.8 ps flat, and its tables are interpolated
+48.7 to 49.6 ps against 46.0 to 46.7 ps flat, and its tables are interpolated
 between their index points. The tolerance of 5 ps covers both and still
-catches a clock path that is off by 20 ps. Without derates the inputs read 12
-to 76 ps worse on the model, which is the derate carried in its setup and
-hold arcs.
+catches a clock path that is off by 20 ps. Without derates the inputs read
+up to 36.1 ps worse on the model (``ahb_hready`` setup), which is the derate
+carried in its setup and hold arcs.
 
 Port arcs against the budgets
 -----------------------------
@@ -293,33 +304,31 @@ leaves, in ps:
 =========  ==========  ==================  ========  ========  ======  ========  ========  ======  ========  ========  ======
 Group      Port        Arc                 SS arc    SS ext    SS mrg  TT arc    TT ext    TT mrg  FF arc    FF ext    FF mrg
 =========  ==========  ==================  ========  ========  ======  ========  ========  ======  ========  ========  ======
-stream     in          setup               71.5      622.1     95.2    36.1      543.3     209.4   24.8      499.6     264.4
-stream     in          hold                175.1     258.8     75.7    139.6     190.8     43.2    117.7     151.6     25.9
-stream     out         clock-to-out max    521.1     66.2      201.5   370.0     134.2     284.6   281.8     173.4     333.6
-stream     out         clock-to-out min    350.6     -297.1    45.5    254.9     -218.3    28.7    200.2     -174.6    17.6
-AHB        in          setup               587.6     1386.4    451.0   393.9     1349.4    681.7   290.1     1328.7    806.3
-AHB        in          hold                56.5      117.7     53.2    46.1      85.8      31.7    39.0      68.1      21.2
-AHB        out         clock-to-out max    413.6     1132.3    879.1   281.5     1164.2    979.3   206.1     1181.9    1037.1
-AHB        out         clock-to-out min    254.0     -136.4    109.5   178.8     -99.4     71.3    136.0     -78.7     49.3
-scan       in          setup               2.5       622.1     164.2   -16.8     543.3     262.3   -29.1     499.6     318.3
-scan       in          hold                30.8      117.7     78.9    32.4      85.8      45.4    117.4     151.6     26.2
-shift      scan_en     setup               1462.7    2797.1    5665.2  995.4     2718.3    6211.3  731.6     2674.6    6518.8
-shift      scan_en     hold                208.5     117.7     -98.7   161.4     85.8      -83.6   136.3     68.1      -76.2
-shift      scan_out    clock-to-out max    647.2     2241.2    7036.5  453.9     2309.2    7161.9  342.0     2348.4    7234.6
-shift      scan_out    clock-to-out min    425.8     -297.1    120.8   308.8     -218.3    82.5    236.9     -174.6    54.3
-shift      scan_out    through max         323.0     5179.4    4422.7  217.2     5132.5    4575.3  160.4     5106.5    4658.1
-shift      scan_out    through min         244.6     -179.4    57.2    168.5     -132.5    28.0    123.7     -106.5    9.2
+stream     in          setup               104.1     606.9     77.8    63.7      531.4     193.7   52.8      489.6     246.4
+stream     in          hold                161.1     243.9     74.9    124.7     179.7     47.0    103.9     142.8     30.9
+stream     out         clock-to-out max    510.7     81.1      197.1   358.1     145.3     285.4   271.5     182.2     335.1
+stream     out         clock-to-out min    341.0     -281.9    51.1    245.6     -206.4    31.2    190.9     -164.6    18.4
+AHB        in          setup               607.2     1384.9    432.9   401.8     1348.7    674.5   295.4     1328.5    801.0
+AHB        in          hold                54.3      116.1     53.8    45.1      85.1      32.0    38.3      68.1      21.8
+AHB        out         clock-to-out max    426.6     1133.9    864.5   290.4     1164.9    969.7   212.2     1181.9    1030.9
+AHB        out         clock-to-out min    255.0     -134.9    112.1   179.2     -98.7     72.5    136.0     -78.5     49.4
+scan       in          setup               16.1      606.9     165.8   -7.4      531.4     264.8   -21.1     489.6     320.3
+scan       in          hold                47.4      116.1     60.7    42.3      85.1      34.8    39.4      68.1      20.7
+shift      scan_en     setup               393.7     2781.9    6749.4  297.2     2706.4    6921.3  238.3     2664.6    7022.1
+shift      scan_en     hold                -18.1     116.1     126.2   -5.9      85.1      83.0    5.0       68.1      55.0
+shift      scan_out    clock-to-out max    689.4     2256.1    6979.6  492.0     2320.3    7112.7  377.9     2357.2    7189.9
+shift      scan_out    clock-to-out min    414.1     -281.9    124.2   292.3     -206.4    77.8    222.8     -164.6    50.2
+shift      scan_out    through max         482.0     5165.8    4277.2  366.9     5121.3    4436.8  290.1     5096.5    4538.4
+shift      scan_out    through min         402.3     -165.8    228.5   293.5     -121.3    164.2   229.2     -96.5     124.7
 =========  ==========  ==================  ========  ========  ======  ========  ========  ======  ========  ========  ======
 
-The first ten rows are the functional models. Their output margins are 7 to
-25 ps smaller than before the delays were scaled by the derate. The worst
-ports at SS are ``m_axis_tready`` (stream setup), ``s_axis_tid[1]`` (stream
-hold), ``m_axis_tvalid`` and ``m_axis_tdata[24]`` (stream outputs),
-``ahb_hready`` and ``ahb_haddr[6]`` (AHB inputs) and ``ahb_hrdata[11]`` and
-``ahb_hreadyout`` (AHB outputs). Read against the bare budget, the input setup
-margins would grow by the reference register's late arrival (297 ps at SS)
-and the input hold margins would shrink by its early arrival, and the outputs
-the other way round. The arcs and the budgets only meet through that arrival,
+The first ten rows are the functional models. The worst ports at SS are
+``m_axis_tready`` (stream setup and hold), ``m_axis_tvalid`` and
+``m_axis_tdata[5]`` (stream outputs), ``ahb_haddr[4]`` and ``ahb_haddr[1]``
+(AHB inputs) and ``ahb_hrdata[11]`` and ``ahb_hreadyout`` (AHB outputs). Read
+against the bare budget, the input setup margins would grow by the reference
+register's late arrival (282 ps at SS) and the input hold margins would
+shrink by its early arrival, and the outputs the other way round. The arcs and the budgets only meet through that arrival,
 so the criterion includes it.
 
 29 ports have no checked arc in the functional models at every corner, and
@@ -333,10 +342,12 @@ the constraints bound it by ``set_max_delay`` instead. In the shift models
 Seen to fail
 ------------
 
-The views were copied into ``build/views_work/bad`` (``cp -a``), and every
-``clk_core`` arc of ``prs_engine_func_ss.lib`` there was moved as if its clock
-tree were 20 ps longer: setup tables 20 ps lower, hold, clock-to-output and
-tree path tables 20 ps higher, 233 arcs in all. ``make check-views
+The read-back was seen to fail on the Release 1.0 views, and these runs were
+not repeated on those of Release 1.0.1. The views were copied into
+``build/views_work/bad`` (``cp -a``), and every ``clk_core`` arc of
+``prs_engine_func_ss.lib`` there was moved as if its clock tree were 20 ps
+longer: setup tables 20 ps lower, hold, clock-to-output and tree path tables
+20 ps higher, 233 arcs in all. ``make check-views
 VIEWS_DIR=build/views_work/bad`` then exited 2 with six more failures::
 
     check: FAIL prs_engine_func_ss clk_core tree path at 0 ps slew: model 188.0 to 274.4 ps, netlist 168.0 to 254.3 ps, within 1 ps
@@ -371,4 +382,6 @@ Not run
   read only for its top cell (``prs_engine``) and extent.
 - The views were not written twice to compare them byte for byte in this
   run.
+- The bad inputs of the read-back and the split of the driving cell's delay
+  were not run again on Release 1.0.1.
 - The sign-off was not run on the views.
