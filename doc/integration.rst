@@ -484,7 +484,8 @@ So at the ``scan_en`` pin the tester must meet a hold of 30 ps after each
 rising edge and a setup of 0.45 ns before the next, with both clocks running.
 The clocks need not be stopped while ``scan_en`` changes.
 
-The scan shift run clocked both clocks in phase and covered shifting alone.
+The scan shift run shifted every chain with both clocks in phase, then each
+clock's chains with the other clock stopped, and covered shifting alone.
 No capture run was simulated and no test patterns were made.
 
 
