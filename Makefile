@@ -196,7 +196,9 @@ gds: $(RESULT_DIR)/final.gds
 
 # Hand-off views of the routed block
 # Each model is written and read in a session of its own, from its mode's constraints without input drivers.
-export VIEWS_DIR ?= $(RESULT_DIR)/views
+# VIEWS_SOURCE names the layout's folder: the released layout, or the functional change's (make views VIEWS_SOURCE=...).
+VIEWS_SOURCE ?= $(BUILD)/$(DESIGN_NAME)
+export VIEWS_DIR ?= $(VIEWS_SOURCE)/views
 export VIEWS_WORK ?= $(BUILD)/views_work
 export VIEW_THREADS = 4
 VIEW_CORNERS = ss tt ff
@@ -207,8 +209,8 @@ VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VI
 VIEW_FILES = $(VIEW_LAYOUT) $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME)_pins.csv $(VIEW_SDCS) $(VIEW_MODELS)
 .PHONY: views check-views
 
-$(VIEWS_DIR)/views.key: $(RESULT_DIR)/final.gds FORCE
-	@scripts/content_key $@ $(RESULT_DIR)/final.def $(RESULT_DIR)/final.spef $(RESULT_DIR)/final.gds \
+$(VIEWS_DIR)/views.key: $(VIEWS_SOURCE)/final.gds FORCE
+	@scripts/content_key $@ $(VIEWS_SOURCE)/final.def $(VIEWS_SOURCE)/final.spef $(VIEWS_SOURCE)/final.gds \
 		flow/views.tcl flow/views_corner.tcl flow/views_model.tcl scripts/write_sdc.tcl scripts/pin_file.py \
 		$(SDC_FILES) /opt/signoff/sdc.tcl VIEW_THREADS=$(VIEW_THREADS) "PNR=$(PNR_VERSION)"
 
@@ -216,10 +218,10 @@ $(VIEW_LAYOUT) &: $(VIEWS_DIR)/views.key
 	$(call run_stage,views,VIEW_CORNER=ss $(PNR) flow/views.tcl)
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_DIR)/views.key
-	cp $(RESULT_DIR)/final.gds $@
+	cp $(VIEWS_SOURCE)/final.gds $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_pins.csv: $(VIEWS_DIR)/views.key
-	$(call run_stage,views_pins,$(PYTHON) scripts/pin_file.py $(RESULT_DIR)/final.def $@)
+	$(call run_stage,views_pins,$(PYTHON) scripts/pin_file.py $(VIEWS_SOURCE)/final.def $@)
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_func_%.sdc: $(VIEWS_DIR)/views.key
 	$(call run_stage,views_func_$*,VIEW_MODE=func VIEW_CORNER=$* $(PNR) scripts/write_sdc.tcl)
@@ -234,6 +236,9 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_shift_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_shift_%.sdc
 	$(call run_stage,views_model_shift_$*,VIEW_MODE=shift VIEW_CORNER=$* $(PNR) flow/views_model.tcl)
 
 views: $(VIEW_FILES)
+
+# The view scripts read final.odb and final.spef from RESULT_DIR, and their logs go there
+$(VIEW_FILES) $(VIEWS_DIR)/views.key views check-views: private RESULT_DIR = $(VIEWS_SOURCE)
 
 # Read the views back as a top would, and time the stand-alone constraints against the flow's
 # The slow models are also timed in a small top against the netlist and parasitics behind the same cells.
@@ -316,11 +321,101 @@ check-targets: $(RESULT_DIR)/final.def
 
 # Whole sign-off of the final layout, after the project's own checks
 # The whole sign-off, under the release bars unless SIGNOFF_FLAGS says otherwise
+# The released layout comes first, then the functional change on it, each with its views.
 SIGNOFF_FLAGS ?= --release
 signoff: $(RESULT_DIR)/final.gds
 	@$(MAKE) --no-print-directory check-place check-floorplan check-placed check-clocks-final check-scan-enable report-paths four-state scan-shift scan-shift-four-state check-targets
-	@$(MAKE) --no-print-directory views check-views
+	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(RESULT_DIR)
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
+	@$(MAKE) --no-print-directory eco-checks
+	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(ECO_DIR)
+	@$(MAKE) --no-print-directory eco-signoff
+
+# Functional change on the released layout
+# The patches of eco/ make a copy of the design, which is synthesized with the released script. Only the cones of
+# the registers that changed are then taken into the released routed database, with every other cell in place.
+ECO_DIR = $(BUILD)/$(DESIGN_NAME)_eco
+ECO_COPY = $(ECO_DIR)/copy
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_RTL_FILES = $(addprefix $(ECO_COPY)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_NETLIST = $(ECO_DIR)/synth/$(DESIGN_NAME).v
+ECO_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+ECO_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*
+ECO_SETTINGS = ECO_RESULT_DIR=$(ECO_DIR) ECO_START_DB=$(RESULT_DIR)/final.odb ECO_START_SPEF=$(RESULT_DIR)/final.spef \
+	ECO_PATCH=$(ECO_DIR)/cones.tcl ECO_SPARE_RADIUS=$(ECO_SPARE_RADIUS) ECO_SCAN_BUFFER=$(ECO_SCAN_BUFFER) \
+	ECO_SCAN_LINK=$(ECO_SCAN_LINK) ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+# Spares within 4 um of a new gate's place stand in for it. Chain links of 15 um or more get a buffer.
+ECO_SPARE_RADIUS = 4
+ECO_SCAN_BUFFER = BUFx2_ASAP7_75t_R
+ECO_SCAN_LINK = 15
+ECO_AREA_PER_PERIOD = 20
+ECO_SETUP_MARGIN = 10
+.PHONY: eco-copy eco-synth eco-cones eco-layout eco-checks eco-signoff
+
+$(ECO_DIR)/copy.key: FORCE
+	@scripts/content_key $@ $(ECO_PATCHES) eco/copy.py design.json $$(git ls-files rtl tb tests model)
+
+$(ECO_DESIGN): $(ECO_DIR)/copy.key
+	$(call run_stage,eco_copy,$(PYTHON) eco/copy.py $(ECO_COPY) $@ $(ECO_PATCHES))
+
+eco-copy: $(ECO_DESIGN)
+
+# Synthesis of the patched copy, with the released script and constraints
+$(ECO_DIR)/synth.key: $(ECO_DESIGN) FORCE
+	@scripts/content_key $@ $(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILE) $(COMMON_SDC_FILE) THREADS=$(THREADS) "SYNTH=$(SYNTH_VERSION)"
+
+$(ECO_NETLIST): $(ECO_DIR)/synth.key
+	@mkdir -p $(ECO_DIR)/synth
+	$(call run_stage,eco_synth,SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH))
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(ECO_DIR)/synth/results.txt
+
+eco-synth: $(ECO_NETLIST)
+
+# Registers whose next state changed, and their cones from the patched netlist
+# A cone that no proof decides in its time keeps its released logic, and the sign-off equivalence check of the
+# layout against the patched netlist then decides it.
+$(ECO_DIR)/cones.tcl: $(NETLIST) $(ECO_NETLIST) eco/cones.py
+	$(call run_stage,eco_cones,$(PYTHON) eco/cones.py $(NETLIST) $(ECO_NETLIST) $(foreach lef,$(ECO_LEF),--lef "$(lef)") \
+		--liberty "$(ECO_LIBERTY)" --seconds 120 --workers 4 --keep-undecided --patch $@ --summary $(ECO_DIR)/cones.json)
+	@grep -h "^cones:\|^register\|^u_" $(ECO_DIR)/logs/eco_cones.log
+
+eco-cones: $(ECO_DIR)/cones.tcl
+
+# The cones in the routed database, routed, repaired and filled
+$(ECO_DIR)/layout.key: $(ECO_DIR)/cones.tcl $(RESULT_DIR)/final.def FORCE
+	@scripts/content_key $@ $(ECO_DIR)/cones.tcl $(RESULT_DIR)/final.def $(RESULT_DIR)/final.spef eco/apply.tcl eco/route.tcl \
+		flow/corners.tcl flow/scan_enable.tcl $(SDC_FILE) $(COMMON_SDC_FILE) $(ECO_SETTINGS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+		"DONT_USE_CELLS=$(DONT_USE_CELLS)" "FILL_CELLS=$(FILL_CELLS)" SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT) \
+		"SCAN_ENABLE_BUFFERS=$(SCAN_ENABLE_BUFFERS)" \
+		SCAN_CHAINS=$(SCAN_CHAINS) SCAN_FAB_CHAIN=$(SCAN_FAB_CHAIN) THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/layout.key
+	$(call run_stage,eco_apply,$(ECO_SETTINGS) $(PNR) eco/apply.tcl)
+	@grep -h "^eco: [0-9]" $(ECO_DIR)/logs/eco_apply.log
+	$(call run_stage,eco_route,$(ECO_SETTINGS) $(PNR) eco/route.tcl)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py
+	$(call run_stage,eco_merge_gds,$(PYTHON) flow/merge_gds.py $(ECO_DIR)/final.def $@)
+
+$(ECO_DIR)/%: private LOG_DIR = $(ECO_DIR)/logs
+
+eco-layout: $(ECO_DIR)/final.gds
+
+# The project's own checks on the changed layout, with the stitch report of its chains
+eco-checks: $(ECO_DIR)/final.gds
+	$(call run_stage,eco_check_clocks,CHECK_DB=$(ECO_DIR)/final.odb CHECK_SPEF=$(ECO_DIR)/final.spef \
+		CHECK_MAX_SKEW=$(CHECK_MAX_SKEW) $(PNR) scripts/check_clocks.tcl)
+	@grep "^check:" $(LOG_DIR)/eco_check_clocks.log
+	$(call run_stage,eco_check_scan_enable,CHECK_DB=$(ECO_DIR)/final.odb CHECK_SPEF=$(ECO_DIR)/final.spef \
+		$(PNR) scripts/check_scan_enable.tcl)
+	@grep "^check:" $(LOG_DIR)/eco_check_scan_enable.log
+	SCAN_WORK=$(ECO_DIR)/scan_shift tools/scan_shift.sh $(ECO_DIR)/final.v $(ECO_DIR)/scan_stitch.log
+
+eco-checks: private LOG_DIR = $(ECO_DIR)/logs
+
+eco-signoff: $(ECO_DIR)/final.gds
+	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
 
 # Reference model checks, and the committed cases against a fresh run of their generator
 model-check:
