@@ -52,6 +52,20 @@ def main():
     else:
         print("copy: note: no patch changes the model, so the cases are the released ones")
 
+    # Point the copy's benches at the copy's cases
+    # The benches open their cases by a path from the project's root, where the released cases lie.
+    for folder, _, names in os.walk(os.path.join(arguments.folder, "tb")):
+        for name in names:
+            if not name.endswith((".sv", ".svh", ".v")):
+                continue
+            path = os.path.join(folder, name)
+            with open(path) as handle:
+                text = handle.read()
+            if '"tests/cases/' in text:
+                with open(path, "w") as handle:
+                    handle.write(text.replace('"tests/cases/', f'"{arguments.folder}/tests/cases/'))
+                print(f"copy: {os.path.relpath(path, arguments.folder)} reads the copy's cases")
+
     # Point the design description at the copy
     with open("design.json") as handle:
         design = json.load(handle)
