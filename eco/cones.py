@@ -439,8 +439,8 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], help="Liberty file or pattern, for cell functions")
     parser.add_argument("--seconds", type=int, default=120, help="time for the proof of each register group")
     parser.add_argument("--workers", type=int, default=4, help="proofs run side by side")
-    parser.add_argument("--keep-undecided", action="store_true",
-                        help="keep the released logic of cones that no proof decides, for sign-off to compare")
+    parser.add_argument("--undecided", choices=("fail", "keep", "take"), default="fail",
+                        help="for cones that no proof decides: fail, keep the released logic, or take the new cone")
     parser.add_argument("--patch", help="write the cone patch for the layout here")
     parser.add_argument("--summary", help="write the figures as JSON here")
     arguments = parser.parse_args()
@@ -481,9 +481,9 @@ def main():
     proved_different, undecided = prove_equal(old, new, alike, functions, arguments.seconds, arguments.workers)
     print(f"cones: {len(alike) - len(proved_different) - len(undecided)} proved equal, "
           f"{len(proved_different)} more differ, {len(undecided)} undecided")
-    if undecided and not arguments.keep_undecided:
+    if undecided and arguments.undecided == "fail":
         raise SystemExit("cones: some cones were neither proved equal nor found to differ")
-    changed = sorted(changed + proved_different)
+    changed = sorted(changed + proved_different + (undecided if arguments.undecided == "take" else []))
     if removed:
         for point in removed:
             print(f"cones: removed endpoint {point[0]}/{point[1]}")
@@ -503,6 +503,9 @@ def main():
         if point[1] != "D":
             continue
         by_register[point[0]] = "new" if point[0] not in old_registers else "changed"
+    for point in undecided:
+        if point in changed and point[1] == "D":
+            by_register[point[0]] = "undecided"
     clock_changed = [point[0] for point in changed if point[1] == "CLK"]
     if clock_changed:
         raise SystemExit(f"cones: clocks changed at {clock_changed[:4]}")
@@ -531,11 +534,11 @@ def main():
     # Count the released cones that the patch replaces, which bound what the layout's sweep removes
     old_cone = set()
     for register, state in by_register.items():
-        if state == "changed":
+        if state != "new":
             old_cone |= cone_cells(old, [old.cells[old_registers[register]]["pins"]["D"]])
     still_used = set()
     for register, name in old_registers.items():
-        if by_register.get(register) == "changed":
+        if by_register.get(register) in ("changed", "undecided"):
             continue
         for net in old.inputs_of(name).values():
             still_used |= cone_cells(old, [net]) & old_cone
@@ -553,6 +556,7 @@ def main():
         "registers": len(by_register),
         "new_registers": sum(1 for state in by_register.values() if state == "new"),
         "changed_registers": sum(1 for state in by_register.values() if state == "changed"),
+        "undecided_registers": sum(1 for state in by_register.values() if state == "undecided"),
         "new_gates": len(all_cells),
         "frozen_cone_gates": len(old_cone),
         "dead_frozen_gates": len(dead),
