@@ -2,6 +2,7 @@
 
 source flow/corners.tcl
 source flow/scan_enable.tcl
+source $::env(ECO_REPAIR)
 set out $::env(ECO_RESULT_DIR)
 read_db $out/eco_global_route.odb
 set ::clock_tree_built 1
@@ -50,23 +51,27 @@ proc report_moved {step} {
     puts "eco: [llength $moved] start cells moved after $step [lrange $moved 0 3]"
 }
 
-# Repair on extracted wires, then route and extract again
-# The scan enable is let free, so that the new shift paths get their hold margin too.
-set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-global_route -start_incremental
-free_scan_enable
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -skip_cell_moves
-hold_scan_enable
-report_moved repair
-detailed_placement
-report_moved "detailed placement"
-global_route -end_incremental
-detailed_route -output_drc $out/eco_repair_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-report_moved "detailed routing"
+# Repair on extracted wires, then route and extract again, until setup and hold are met
+# The scan enable is let free, so that the new shift paths get their hold margin too. Repair works on the quick
+# extraction, which lets it buffer: after the exact one it only sized cells, and the new sums stayed 96 ps late.
+# The quick one read the late paths about 15 ps early, which the setup margin covers.
+for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    puts "eco: round $round starts at"
+    report_worst_slack -max
+    report_worst_slack -min
+    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $round > 1} break
+    global_route -start_incremental
+    free_scan_enable
+    repair_new_logic $::env(ECO_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(ECO_AREA_PER_PERIOD)
+    hold_scan_enable
+    report_moved "repair round $round"
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out/eco_repair_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    report_moved "routing round $round"
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach inst $held { $inst setDoNotTouch 0 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
