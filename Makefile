@@ -344,13 +344,18 @@ ECO_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/le
 ECO_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*
 ECO_SETTINGS = ECO_RESULT_DIR=$(ECO_DIR) ECO_START_DB=$(RESULT_DIR)/final.odb ECO_START_SPEF=$(RESULT_DIR)/final.spef \
 	ECO_PATCH=$(ECO_DIR)/cones.tcl ECO_SPARE_RADIUS=$(ECO_SPARE_RADIUS) ECO_SCAN_BUFFER=$(ECO_SCAN_BUFFER) \
-	ECO_SCAN_LINK=$(ECO_SCAN_LINK) ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
-# Spares within 4 um of a new gate's place stand in for it. Chain links of 15 um or more get a buffer.
-ECO_SPARE_RADIUS = 4
+	ECO_SCAN_LINK=$(ECO_SCAN_LINK) ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_REPAIR=$(ECO_REPAIR) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS)
+ECO_REPAIR = tools/eco_repair.tcl
+# Spares within ECO_SPARE_RADIUS um of a new gate's place stand in for it. None are taken here: the change brings
+# whole new cones, not new inputs to a few gates, and a fixed spare on a late path cannot be sized. Chain links of
+# 15 um or more get a buffer.
+ECO_SPARE_RADIUS = 0
 ECO_SCAN_BUFFER = BUFx2_ASAP7_75t_R
 ECO_SCAN_LINK = 15
 ECO_AREA_PER_PERIOD = 20
-ECO_SETUP_MARGIN = 10
+ECO_SETUP_MARGIN = 30
+ECO_REPAIR_ROUNDS = 3
 .PHONY: eco-copy eco-synth eco-cones eco-layout eco-checks eco-signoff
 
 $(ECO_DIR)/copy.key: FORCE
@@ -373,18 +378,18 @@ $(ECO_NETLIST): $(ECO_DIR)/synth.key
 eco-synth: $(ECO_NETLIST)
 
 # Registers whose next state changed, and their cones from the patched netlist
-# A cone that no proof decides in its time keeps its released logic, and the sign-off equivalence check of the
-# layout against the patched netlist then decides it.
+# A cone that no proof decides in its time is taken from the patched netlist too, so that the sign-off equivalence
+# check compares it with itself. Kept as released, a multiplier that synthesis built anew stays undecided there.
 $(ECO_DIR)/cones.tcl: $(NETLIST) $(ECO_NETLIST) eco/cones.py
 	$(call run_stage,eco_cones,$(PYTHON) eco/cones.py $(NETLIST) $(ECO_NETLIST) $(foreach lef,$(ECO_LEF),--lef "$(lef)") \
-		--liberty "$(ECO_LIBERTY)" --seconds 120 --workers 4 --keep-undecided --patch $@ --summary $(ECO_DIR)/cones.json)
+		--liberty "$(ECO_LIBERTY)" --seconds 120 --workers 4 --undecided take --patch $@ --summary $(ECO_DIR)/cones.json)
 	@grep -h "^cones:\|^register\|^u_" $(ECO_DIR)/logs/eco_cones.log
 
 eco-cones: $(ECO_DIR)/cones.tcl
 
 # The cones in the routed database, routed, repaired and filled
 $(ECO_DIR)/layout.key: $(ECO_DIR)/cones.tcl $(RESULT_DIR)/final.def FORCE
-	@scripts/content_key $@ $(ECO_DIR)/cones.tcl $(RESULT_DIR)/final.def $(RESULT_DIR)/final.spef eco/apply.tcl eco/route.tcl \
+	@scripts/content_key $@ $(ECO_DIR)/cones.tcl $(RESULT_DIR)/final.def $(RESULT_DIR)/final.spef eco/apply.tcl eco/route.tcl $(ECO_REPAIR) \
 		flow/corners.tcl flow/scan_enable.tcl $(SDC_FILE) $(COMMON_SDC_FILE) $(ECO_SETTINGS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
 		"DONT_USE_CELLS=$(DONT_USE_CELLS)" "FILL_CELLS=$(FILL_CELLS)" SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT) \
 		"SCAN_ENABLE_BUFFERS=$(SCAN_ENABLE_BUFFERS)" \
