@@ -14,3 +14,18 @@ prs_engine,setup_slack_ns,0.015446
 prs_engine,synth_cells,50806
 prs_engine,timed_endpoints,44029
 prs_engine,wire_length_um,377849
+prs_engine_eco,bench_occasion_cycles,13063
+prs_engine_eco,bench_transform_cycles,5210
+prs_engine_eco,cell_area_um2,8385.96
+prs_engine_eco,core_area_um2,26685.3
+prs_engine_eco,die_area_um2,27410.3
+prs_engine_eco,excepted_endpoints,2404
+prs_engine_eco,exceptions,21
+prs_engine_eco,hold_slack_ns,0.010914
+prs_engine_eco,max_delays_ns,0.8138
+prs_engine_eco,period_ns,0.8138
+prs_engine_eco,power_mw,43.4023
+prs_engine_eco,setup_slack_ns,0.014597
+prs_engine_eco,synth_cells,51297
+prs_engine_eco,timed_endpoints,44299
+prs_engine_eco,wire_length_um,393327
