@@ -464,6 +464,10 @@ def main():
                           and old_signatures.of(old_points[point]) != new_signatures.of(new_points[point]))
     print(f"cones: {len(old_points)} endpoints in the frozen netlist, {len(new_points)} in the patched one")
     print(f"cones: {len(added)} added, {len(removed)} removed, {len(restructured)} built differently")
+    if removed:
+        for point in removed[:8]:
+            print(f"cones: removed endpoint {point[0]}/{point[1]}")
+        raise SystemExit("cones: the layout patch does not remove registers")
 
     # Simulate the cones built differently, and keep those whose function differs
     # Synthesis restructures logic far from the change, so a different structure alone proves nothing.
@@ -484,10 +488,6 @@ def main():
     if undecided and arguments.undecided == "fail":
         raise SystemExit("cones: some cones were neither proved equal nor found to differ")
     changed = sorted(changed + proved_different + (undecided if arguments.undecided == "take" else []))
-    if removed:
-        for point in removed:
-            print(f"cones: removed endpoint {point[0]}/{point[1]}")
-        raise SystemExit("cones: the layout patch does not remove registers")
     unsupported = [point for point in added + changed
                    if point[0] == "port" or point[1] not in ("D", "CLK")]
     if unsupported:
