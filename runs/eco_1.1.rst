@@ -207,7 +207,11 @@ The sign-off of the change passed every check that applies:
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS prs_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The run took 11 min 10 s. Its bench ran the patched testbench against the
+The run took 11 min 10 s. A second run,
+``signoff run signoff/prs_engine_eco.toml --release --out
+build/signoff/eco_release``, applied the release bars to the same layout and
+ended ``SIGNOFF PASS prs_engine_eco: 30 passed``, with the record check
+finding every main figure equal to the row just written. Its bench ran the patched testbench against the
 patched model's cases, and the frozen check found every start cell in place,
 with the 756 removed cells listed under ``except``. The layout stage's own
 last extraction read +3.2 ps of setup and +11.2 ps of hold, against +14.6 ps
@@ -236,8 +240,8 @@ What failed or went unchecked
 - The bounds of ``cells_added`` were raised twice during the trial runs, as
   told under Bounds, so they rest on this change's repair more than a bound
   fixed beforehand would.
-- The sign-off ran without ``--release``, and ``make signoff`` as a whole
-  (the release, then the change, its views and its sign-off) was not run.
+- ``make signoff`` as a whole (the release, then the change, its views and
+  its sign-off) was not run, nor the change from a clean checkout.
 - The scan shift of the new netlist ran in Verilator only, not in four states.
 - The first sign-off of an earlier layout of the change failed the bench,
   because the copy's testbench read the released cases. ``eco/copy.py`` now
