@@ -129,6 +129,15 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 13,923
      - `release_1.0.1.rst`
+   * - Functional change on Release 1.0.1, changed register cones in the routed layout, sign-off under the release bars
+     - GDS, views and whole sign-off, PASS
+     - +14.6
+     - 0
+     - +10.9
+     - 13
+     - 0
+     - 14,101
+     - `eco_1.1.rst`
 
 Area is the design area after the last repair of the run (cells, taps and banks). The first two
 runs were made on earlier versions of the RTL, which changed between them.
