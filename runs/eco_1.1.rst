@@ -70,6 +70,28 @@ Each step saves a database in ``build/prs_engine_eco`` (``eco_cones.odb``,
 ``eco_detail_route.odb``, ``eco_repair.odb``, ``final.odb``), and lists of the
 added, removed and start cells and the changed nets.
 
+Residuals
+---------
+
+Model check j (phase continuity over 120 faded multipath channels: seeds 0 to
+39 at delays of 1 to 8 taps, seeds 40 to 79 at delays drawn over the slope's
+range, and seeds 0 to 39 again at 1,000 taps) on the released model
+(``make model-check``, where it is a listed miss) and on the patched copy
+(``make eco-model-check``), in units of 2^-12 turn:
+
+==================  ===================  ======  =====  ======================
+Model               Worst (seed)         Median  Least  Channels at or over 1
+==================  ===================  ======  =====  ======================
+Release 1.0.1       7.335 (29)           0.263   0.005  16
+with the change     0.808 (38)           0.107   0.002  0
+==================  ===================  ======  =====  ======================
+
+The exact estimator's residual is below 10^-12 on every channel, so no
+channel needs the specification's allowance for channels where exact
+arithmetic misses the bound. Outside check j, a sweep of 28 fixed delays over
+the same 120 seeds left one channel of 3,360 at 1.19 (seed 25 at 300 taps),
+against 0.16 for the released arithmetic there (``eco/README.rst``).
+
 Cones
 -----
 
@@ -170,25 +192,22 @@ Slack is the sign-off's, in ps. The before figures come from the sign-off of
 the same start layout, the after figures from
 ``signoff run signoff/prs_engine_eco.toml --out build/signoff/eco --record``.
 
-=====================================  ==============  ==============
-Figure                                 Release 1.0.1   With the change
-=====================================  ==============  ==============
-setup, func, SS / TT / FF              +15.4 / +225.8  +14.6 / +226.2
-                                       / +270.0        / +270.0
-hold, func and shift, SS / TT / FF     +30.3 / +19.0   +28.8 / +19.0
-                                       / +11.9         / +10.9
-setup, shift, SS / TT / FF             +472.1 / +588.7 +469.0 / +586.9
-                                       / +654.1        / +653.0
-synthesized cells (sign-off count)     50,806          51,297
-placed cells                           57,637          59,310
-cell area (um²)                        8,208.4         8,386.0
-wire length (um)                       377,849         393,327
-power on the workload (mW, TT)         43.25           43.40
-static IR drop (worst rail)            1.39%           1.39%
-transform at two lanes (cycles)        5,210           5,210
-cells added / removed / moved          -               2,429 / 756 / 0
-cells resized / nets rerouted          -               0 / 4,647
-=====================================  ==============  ==============
+==================================  ========================  ========================
+Figure                              Release 1.0.1             With the change
+==================================  ========================  ========================
+setup, func, SS / TT / FF           +15.4 / +225.8 / +270.0   +14.6 / +226.2 / +270.0
+hold, func and shift, SS / TT / FF  +30.3 / +19.0 / +11.9     +28.8 / +19.0 / +10.9
+setup, shift, SS / TT / FF          +472.1 / +588.7 / +654.1  +469.0 / +586.9 / +653.0
+synthesized cells (sign-off count)  50,806                    51,297
+placed cells, spares included      57,637                    59,310
+cell area (um²)                     8,208.4                   8,386.0
+wire length (um)                    377,849                   393,327
+power on the workload (mW, TT)      43.25                     43.40
+static IR drop (worst rail)         1.39%                     1.39%
+transform at two lanes (cycles)     5,210                     5,210
+cells added / removed / moved       -                         2,429 / 756 / 0
+cells resized / nets rerouted       -                         0 / 4,647
+==================================  ========================  ========================
 
 The sign-off of the change passed every check that applies:
 
