@@ -199,7 +199,7 @@ setup, func, SS / TT / FF           +15.4 / +225.8 / +270.0   +14.6 / +226.2 / +
 hold, func and shift, SS / TT / FF  +30.3 / +19.0 / +11.9     +28.8 / +19.0 / +10.9
 setup, shift, SS / TT / FF          +472.1 / +588.7 / +654.1  +469.0 / +586.9 / +653.0
 synthesized cells (sign-off count)  50,806                    51,297
-placed cells, spares included      57,637                    59,310
+placed cells, spares included       57,637                    59,310
 cell area (um²)                     8,208.4                   8,386.0
 wire length (um)                    377,849                   393,327
 power on the workload (mW, TT)      43.25                     43.40
