@@ -138,6 +138,15 @@ means that the stage was not reached or the figure was not measured.
      - 0
      - 14,101
      - `eco_1.1.rst`
+   * - Release 1.1, make signoff of the released layout and the change from a clean checkout
+     - both sign-offs under the release bars, PASS
+     - +14.6
+     - 0
+     - +10.9
+     - 13
+     - 0
+     - 14,101
+     - `release_1.1.rst`
 
 Area is the design area after the last repair of the run (cells, taps and banks). The first two
 runs were made on earlier versions of the RTL, which changed between them.
