@@ -7,14 +7,18 @@ PRS engine integration
 abuts, and its supplies enter from above on M9. This guide gives what you need
 to place the block in the modem.
 
-Unless a row names another run, the figures come from Release 1.0.1
-(commit b3c8bcb). Its ``make signoff`` ran in a clean clone, built the layout
-with the scan enable tree and the spare cells, wrote the views and read them
-back, and passed the sign-off with the release bars. Figures named after a
-check of the sign-off (routing, power, ir, clocks, slack) are from its report.
-The clock tree figures are from ``make check-clocks-final``, and the latency
-from the clock pins and the models' figures from ``make check-views``, both
-in the same run.
+Unless a row names another run, the figures come from Release 1.1 (commit
+2e6f2c6). Its ``make signoff`` ran in a clean clone
+(``runs/release_1.1.rst``). It rebuilt the layout of Release 1.0.1 and signed
+it off, took the functional change into that routed database
+(``runs/eco_1.1.rst``), wrote the change's views and read them back, and
+passed the change's sign-off with the release bars. The layout described here
+is therefore that of Release 1.0.1 with the functional change. Figures named
+after a check of the sign-off (routing, power, ir, clocks, slack) are from the
+change's report. The clock tree and scan enable figures are from
+``make eco-checks``, which runs the block's own checks on the changed layout,
+and the latency from the clock pins and the models' figures are from
+``make check-views``, all in the same run.
 
 
 Outline and pins
@@ -98,13 +102,13 @@ Layer  Contents                                                     Signal wire
                                                                     (mm)
 =====  ===========================================================  ===========
 M1     cell pins, supply rails on the cell rows                     0
-M2     supply rails on the cell rows, signals                       63.0
-M3     signals                                                      96.8
-M4     signals, the banks' supply stripes                           87.2
-M5     signal pins, signals, straps 0.12 um wide at 5.4 um for      56.7
+M2     supply rails on the cell rows, signals                       65.1
+M3     signals                                                      100.5
+M4     signals, the banks' supply stripes                           90.4
+M5     signal pins, signals, straps 0.12 um wide at 5.4 um for      59.3
        each rail, and 0.12 um straps at 2.16 um over each bank
-M6     signals, straps 0.288 um wide at 5.4 um for each rail        56.2
-M7     signals, straps 0.544 um wide at 10.8 um for each rail       17.9
+M6     signals, straps 0.288 um wide at 5.4 um for each rail        58.3
+M7     signals, straps 0.544 um wide at 10.8 um for each rail       19.7
 M8     horizontal straps 1.6 um wide at 5.4 um for each rail        0
 M9     vertical straps 1.6 um wide at 5.4 um for each rail, which   0
        form the VDD and VSS pins
@@ -177,23 +181,22 @@ Power
 The sign-off's power check ran the workload case (``test=workload``, three
 occasions of four hops with the impulse response sent) on the final netlist
 with its extracted parasitics, in functional mode at the TT corner. It gave
-43.25 mW on average over the run's 32,345 ns, or 1,399 nJ. The split below
-is from the same check and its power per instance, rounded to 0.1 mW, so its
-rows add to 43.3 mW.
+43.40 mW on average over the run's 32,345 ns, or 1,404 nJ. The split below
+is from the same check and its power per instance, rounded to 0.1 mW.
 
 ============================================  ==========
 Part                                          Power (mW)
 ============================================  ==========
 clock tree (buffers and clock gates)          2.1
 registers                                     5.0
-combinational cells                           3.7
+combinational cells                           3.8
 banks, from their Liberty view                8.5
 banks, 3.0 mW added to each of the eight      24.0
-total                                         43.2
+total                                         43.4
 ============================================  ==========
 
-Leakage is 1.09 mW of the total, of which the banks' Liberty view gives
-1.03 mW (0.129 mW a bank) and the standard cells 0.06 mW. The 3.0 mW a bank
+Leakage is 1.11 mW of the total, of which the banks' Liberty view gives
+1.03 mW (0.129 mW a bank) and the standard cells 0.08 mW. The 3.0 mW a bank
 is the specification's macro power, which the sign-off adds to the Liberty
 power of every bank. Of the Liberty power, each bank of set A (banks 0 to 3)
 draws 0.93 to 0.96 mW and each bank of set B (banks 4 to 7) 1.18 to 1.19 mW.
@@ -219,38 +222,39 @@ late one at a sharp edge.
 Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
                                  ps (ps)      (ps)              40 ps (ps)
 ============  ======  =========  ===========  ================  ===========
-``clk_core``  SS      7,839      228.9        219.5 to 240.7    239.3
-``clk_core``  TT      7,839      173.3        164.7 to 181.7    181.5
-``clk_core``  FF      7,839      141.4        131.8 to 149.5    147.6
-``clk_fab``   SS      721        101.2        97.2 to 105.1     112.3
-``clk_fab``   TT      721        77.4         74.3 to 80.5      86.7
-``clk_fab``   FF      721        63.7         61.2 to 66.3      70.9
+``clk_core``  SS      7,893      229.9        219.7 to 250.4    240.3
+``clk_core``  TT      7,893      174.0        165.4 to 189.0    182.2
+``clk_core``  FF      7,893      142.0        132.4 to 153.8    148.1
+``clk_fab``   SS      721        101.7        97.5 to 105.7     112.8
+``clk_fab``   TT      721        77.7         74.5 to 81.0      87.0
+``clk_fab``   FF      721        63.9         61.3 to 66.8      71.2
 ============  ======  =========  ===========  ================  ===========
 
 The latency grows with the slew at the pin, as the second mean shows, and the
 models' tables carry that growth, so a top that times the models gets it for
 the slew it delivers. Each model's clock tree paths run from the pin to the
 earliest sink, which is a bank (below), and to the latest register, for
-example 157.6 to 240.7 ps for ``clk_core`` at SS. Your own clock driver adds
+example 157.8 to 250.4 ps for ``clk_core`` at SS. Your own clock driver adds
 its whole delay in front of the pin, which your timer takes from your
 netlist. A ``BUFx4_ASAP7_75t_R`` driving the ``clk_core`` pin at SS in the
-small top of ``make check-views``, for example, takes 46.0 to 46.7 ps, and
-the registers then see the edge 288.6 ps after its input on average.
+small top of ``make check-views``, for example, takes 46.1 to 46.9 ps, and
+the registers then see the edge 289.8 ps after its input on average.
 
 The block's own checks instead put the constraints' driving cell
 (``BUFx4_ASAP7_75t_R``) on each clock port, of which the timer counts only
 the delay above the cell's delay with no load, together with the effect of
 its slew. They therefore read the registers 34 ps later at SS and 12 ps later
-at FF than the table above. ``make check-clocks-final`` gave these figures,
+at FF than the table above. The clock check of ``make eco-checks`` (that of
+``make check-clocks-final``, run on the changed layout) gave these figures,
 which are the block's internal references and not a latency to balance to.
 
 ============  ======  =========  ==============  ================  =========
 Clock         Corner  Registers  Insertion (ps)  Range (ps)        Skew (ps)
 ============  ======  =========  ==============  ================  =========
-``clk_core``  SS      7,839      263.0           257.7 to 270.3    12.6
-``clk_core``  FF      7,839      153.7           146.0 to 158.8    12.7
-``clk_fab``   SS      721        125.5           123.9 to 126.9    3.0
-``clk_fab``   FF      721        73.3            72.1 to 74.5      2.5
+``clk_core``  SS      7,893      264.2           258.2 to 278.5    20.4
+``clk_core``  FF      7,893      154.4           146.7 to 162.9    16.2
+``clk_fab``   SS      721        126.1           124.3 to 127.6    3.3
+``clk_fab``   FF      721        73.6            72.3 to 75.0      2.7
 ============  ======  =========  ==============  ================  =========
 
 The banks and the clock gates are left out of these counts. Each bank is
@@ -262,14 +266,14 @@ offset from the mean register arrival.
 ======  ===========  ===========
 Bank    SS (ps)      FF (ps)
 ======  ===========  ===========
-0       59.7         35.3
-1       68.0         37.0
-2       65.1         40.2
-3       65.5         40.4
-4       50.0         31.6
-5       49.9         31.6
-6       60.8         36.2
-7       59.6         34.6
+0       60.4         35.7
+1       68.8         37.4
+2       65.8         40.7
+3       66.3         40.8
+4       50.8         32.0
+5       50.7         32.0
+6       61.5         36.6
+7       60.3         35.0
 ======  ===========  ===========
 
 The offsets lie within the window of 40 to 80 ps at SS and above the floor of
@@ -288,11 +292,11 @@ on the clock ports as above.
 ============  ========  ========  ========
 Clock         SS (ps)   TT (ps)   FF (ps)
 ============  ========  ========  ========
-``clk_core``  264.6     194.4     154.9
-``clk_fab``   125.0     91.6      73.2
+``clk_core``  264.5     194.5     155.0
+``clk_fab``   125.4     91.9      73.4
 ============  ========  ========  ========
 
-They differ from the block's own check above by up to 1.6 ps, because the
+They differ from the block's own check above by up to 0.7 ps, because the
 sign-off extracts the layout afresh. To use the budgets as they stand, your
 tree must deliver the edge to the DSP's stream registers and to the fabric's
 AHB-Lite registers when the block's registers receive it, that is, with the
@@ -344,23 +348,23 @@ must be at least that strong, and your loads must not exceed those in the
 table. ``rst_core_n`` has no budget. It is bounded instead by a maximum delay
 of 813.8 ps from the pin to the first stage of its synchronizer, with hold
 not checked. In functional mode the port registers of ``clk_core`` lie
-within 2.8 ps of the mean at SS (4.5 ps at FF), and those of ``clk_fab``
-within 1.2 ps (the sign-off's clocks check).
+within 11.0 ps of the mean at SS (6.8 ps at FF), and those of ``clk_fab``
+within 1.5 ps (the sign-off's clocks check).
 
-The sign-off of Release 1.0.1 timed the block at these budgets with 5 % OCV
-on the cells and wires and 10 % on the banks. Its worst slack in ps:
+The sign-off of the change timed the block at these budgets with 5 % OCV on
+the cells and wires and 10 % on the banks. Its worst slack in ps:
 
 ======  =====  ========  ========  ========
 Mode    Check  SS        TT        FF
 ======  =====  ========  ========  ========
-func    setup  +15.4     +225.8    +270.0
-func    hold   +30.3     +19.0     +11.9
-shift   setup  +472.1    +588.7    +654.1
-shift   hold   +30.3     +19.0     +11.9
+func    setup  +14.6     +226.2    +270.0
+func    hold   +28.8     +19.0     +10.9
+shift   setup  +469.0    +586.9    +653.0
+shift   hold   +28.8     +19.0     +10.9
 ======  =====  ========  ========  ========
 
-In the same sign-off the worst path to an output port had +208.4 ps of setup
-at SS (``m_axis_tvalid``) and +51.3 ps of hold at FF (``m_axis_tdata[5]``).
+In the same sign-off the worst path to an output port had +208.9 ps of setup
+at SS (``m_axis_tvalid``) and +51.6 ps of hold at FF (``m_axis_tdata[5]``).
 
 
 Resets
@@ -423,24 +427,26 @@ Scan
 ----
 
 Every register is a scan flop on one of twelve chains, and no chain mixes
-clocks. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths
-are those of the scan stitch, and the scan shift run found the same lengths
-on the final netlist (``runs/targets.rst``).
+clocks. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The functional
+change put its new registers on the shortest core chains. The lengths are
+those of the change's scan stitch, and the scan shift run of
+``make eco-checks`` found the same lengths on the changed netlist.
 
-=======  ============  =====
-Chain    Clock         Flops
-=======  ============  =====
-0 to 6   ``clk_core``  713
-7 to 10  ``clk_core``  712
-11       ``clk_fab``   721
-=======  ============  =====
+=====================  ============  =====
+Chains                 Clock         Flops
+=====================  ============  =====
+0, 1, 5, 6, 7 and 9    ``clk_core``  718
+2, 3, 4, 8 and 10      ``clk_core``  717
+11                     ``clk_fab``   721
+=====================  ============  =====
 
 ``scan_en`` at 1 selects the scan input of every flop and opens every clock
 gate. Shift runs at 100 MHz, with both clocks at 10 ns
 (``constraints/prs_engine_shift.sdc``). The kit's scan flop passes only its
 inverted output to the next scan input, so a bit shifted into a chain of L
 flops appears at its ``scan_out`` L - 1 shifts later, inverted if L is odd.
-Chains 0 to 6 and 11 therefore invert, and chains 7 to 10 do not.
+Chains 2, 3, 4, 8, 10 and 11 therefore invert, and chains 0, 1, 5, 6, 7
+and 9 do not.
 
 In functional mode you must hold ``scan_en`` at 0. Each ``scan_out`` is the
 last flop of its chain ANDed with ``scan_en`` and driven through a buffer of
@@ -452,13 +458,14 @@ clock's mean register arrival. Its tree reaches the SE pin of every scan flop
 and clock gate and the gates on ``scan_out`` through four levels of buffers,
 at most 16 loads a net, and the capture paths between its edges are timed at
 the tester's 10 ns too. The table gives the routed block's insertion from the
-pin and its worst slack on the SE pins, from ``make check-scan-enable``.
+pin and its worst slack on the SE pins, from the scan enable check of
+``make eco-checks``.
 
 ======  ==============  ============================  ============================
 Corner  Insertion (ps)  Against ``clk_core``          Against ``clk_fab``
 ======  ==============  ============================  ============================
-SS      280.0 to 412.3  setup 6.79 ns, hold 235.5 ps  setup 6.93 ns, hold 108.3 ps
-FF      157.1 to 243.5  setup 7.04 ns, hold 125.6 ps  setup 7.13 ns, hold 51.4 ps
+SS      243.7 to 423.7  setup 6.78 ns, hold 181.3 ps  setup 6.92 ns, hold 53.5 ps
+FF      151.3 to 251.2  setup 7.04 ns, hold 120.6 ps  setup 7.12 ns, hold 46.2 ps
 ======  ==============  ============================  ============================
 
 Measured from a rising clock edge, with both clocks in phase as the tester
@@ -466,22 +473,22 @@ drives them and the clock pins and ``scan_en`` driven by like cells (the
 constraints put a ``BUFx4_ASAP7_75t_R`` on each), the block needs ``scan_en``
 to change no earlier than the clock's mean register arrival less the hold
 slack, and no later than that arrival plus 2.5 ns plus the setup slack. The
-mean arrivals are those behind the driving cell, from
-``make check-clocks-final``, which the Clocks section sets against the
-latency from the bare pin.
+mean arrivals are those behind the driving cell, from the clock check of
+``make eco-checks``, which the Clocks section sets against the latency from
+the bare pin.
 
 =============  ======  ===============  =========================  ========================
 Clock          Corner  Mean arrival     Earliest change after      Latest change after
                        (ps)             the edge (ps)              the edge (ns)
 =============  ======  ===============  =========================  ========================
-``clk_core``   SS      263.0            27.5                       9.55
-``clk_fab``    SS      125.5            17.2                       9.56
-``clk_core``   FF      153.7            28.1                       9.70
-``clk_fab``    FF      73.3             21.9                       9.70
+``clk_core``   SS      264.2            82.9                       9.54
+``clk_fab``    SS      126.1            72.6                       9.55
+``clk_core``   FF      154.4            33.8                       9.69
+``clk_fab``    FF      73.6             27.4                       9.70
 =============  ======  ===============  =========================  ========================
 
-So at the ``scan_en`` pin the tester must meet a hold of 30 ps after each
-rising edge and a setup of 0.45 ns before the next, with both clocks running.
+So at the ``scan_en`` pin the tester must meet a hold of 83 ps after each
+rising edge and a setup of 0.46 ns before the next, with both clocks running.
 The clocks need not be stopped while ``scan_en`` changes.
 
 The scan shift run shifted every chain with both clocks in phase, then each
@@ -496,7 +503,9 @@ Twenty-four groups of spare cells stand on a 6 by 4 grid over the core, each
 moved toward the core's centre until it clears the banks and their channels
 by 3 um. Each group is set into the cell row under its site, and detailed
 placement legalizes it with the rest. The sites are those that the spare
-cell stage of the layout (``make spares``) reported.
+cell stage of the layout (``make spares``) reported. The functional change
+used none of the spare cells and moved no cell, so every group is still
+whole and in place.
 
 =========  ===================================================================
 Groups     Sites, west to east (x, y in um)
@@ -523,17 +532,19 @@ The cells are named ``spare<group>_<index>`` and ``spare<group>_tie``, their
 outputs are open, and every cell but the flop is dont_touch. The 360 cells
 cover 49.3 um² (``make check-placed``). They are left out of the design's own
 cell, utilization and SLVT figures, which the floorplan check reports without
-them and beside them. After placement the core is 50.6 % used without the
-spares and 50.8 % with them. A later change that needs only gate inputs can
-reconnect them on the metal layers.
+them and beside them. After placement the core of Release 1.0.1 was 50.6 %
+used without the spares and 50.8 % with them. The functional change adds
+177.6 um² of cells (8,386 against 8,208 um² in the two sign-offs), about
+0.7 % of the core, and no check reports the utilization after it. A later
+change that needs only gate inputs can reconnect them on the metal layers.
 
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into
-``build/prs_engine/views/``. The read-back of these views, with their sizes,
-is recorded in ``runs/handoff.rst``.
+``make views`` writes the hand-off views of the changed layout into
+``build/prs_engine_eco/views/``. The read-back of these views, with their
+sizes, is recorded in ``runs/handoff.rst``.
 
 =============================  ==============================================================
 File                           Contents
@@ -574,7 +585,7 @@ carries the block's derates (5 % on cells and wires, 10 % on the banks) in
 its setup and hold arcs, and leaves its delays and clock tree paths nominal.
 Time the models with derates of your own on, equal to the block's, so that
 they scale the delays. ``make check-views`` timed the slow models so in a
-small top and agreed with the routed netlist within 2.9 ps.
+small top and agreed with the routed netlist within 2.8 ps.
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 parasitics and the corners differ only in their cells. The kit has no layout
@@ -596,7 +607,7 @@ These figures are estimates, and these checks were not made.
 * The bank power is the Liberty view's plus the specification's 3.0 mW a bank,
   and glitch power is left out.
 * Both SPEF files come from one set of extraction rules.
-* The sign-off's DRC ran on 59 of the die's 294 windows, and left out 58,306
+* The sign-off's DRC ran on 59 of the die's 294 windows, and left out 60,759
   markers in 14 rules that the kit's own blocks also break. Its LVS traced the
   metal to the cells' pins with no device extraction, because the kit has no
   LVS deck. ASAP7 has no antenna rules, so the LEF carries no antenna data.

@@ -2,16 +2,18 @@ Hand-off views
 ==============
 
 ``make views`` writes the views that a top needs of the routed block into
-``build/prs_engine/views/``, and ``make check-views`` reads them back as chip
-integration would. The figures below are from Release 1.0.1 (commit b3c8bcb),
-whose ``make signoff`` ran both in a clean clone after it had built the
-layout with the scan enable tree and the spare cells. Each session ran on 4
-threads, one at a time. Every model is written and read in a session of its
-own, because a timing view written with several corners loaded takes the
-slow clock-to-output at the fast corner too.
+``build/prs_engine_eco/views/``, and ``make check-views`` reads them back as
+chip integration would. The figures below are from Release 1.1 (commit
+2e6f2c6), whose ``make signoff`` ran in a clean clone
+(``runs/release_1.1.rst``). It rebuilt the layout of Release 1.0.1, took the
+functional change into it (``runs/eco_1.1.rst``) and then ran both on the
+changed layout, which is the one handed off. Each session ran on 4 threads,
+one at a time. Every model is written and read in a session of its own,
+because a timing view written with several corners loaded takes the slow
+clock-to-output at the fast corner too.
 
-By the times of their logs, ``make views`` took about a minute and
-``make check-views`` 33 s. The read-back ended with 108 passed and 0 failed.
+By the times of their logs, ``make views`` took about 50 s and
+``make check-views`` 37 s. The read-back ended with 108 passed and 0 failed.
 The shift hold on ``scan_en``, which the Release 1.0 layout missed (below),
 is met.
 
@@ -21,18 +23,18 @@ What is written
 ============================  ===========  =================================================
 File                          Bytes        Content
 ============================  ===========  =================================================
-``prs_engine.gds``            80,585,710   copy of ``final.gds``, the merged and filled GDS
+``prs_engine.gds``            83,647,650   copy of ``final.gds``, the merged and filled GDS
 ``prs_engine.lef``            37,737       abstract, 202.23 by 135.54 um
-``prs_engine.v``              11,521,213   scan-inserted final netlist, no supply pins
-``prs_engine_pg.v``           15,543,733   the same with VDD and VSS
-``prs_engine_ss.spef``        44,206,516   parasitics of the final extraction, SS
-``prs_engine_ff.spef``        44,206,516   the same parasitics, FF
-``prs_engine_func_ss.lib``    533,711      timing model, functional mode, SS
-``prs_engine_func_tt.lib``    526,769      timing model, functional mode, TT
-``prs_engine_func_ff.lib``    537,722      timing model, functional mode, FF
-``prs_engine_shift_ss.lib``   591,176      timing model, scan shift mode, SS
-``prs_engine_shift_tt.lib``   580,953      timing model, scan shift mode, TT
-``prs_engine_shift_ff.lib``   591,453      timing model, scan shift mode, FF
+``prs_engine.v``              11,657,763   scan-inserted final netlist, no supply pins
+``prs_engine_pg.v``           15,705,393   the same with VDD and VSS
+``prs_engine_ss.spef``        45,592,374   parasitics of the final extraction, SS
+``prs_engine_ff.spef``        45,592,374   the same parasitics, FF
+``prs_engine_func_ss.lib``    533,374      timing model, functional mode, SS
+``prs_engine_func_tt.lib``    526,214      timing model, functional mode, TT
+``prs_engine_func_ff.lib``    536,451      timing model, functional mode, FF
+``prs_engine_shift_ss.lib``   590,386      timing model, scan shift mode, SS
+``prs_engine_shift_tt.lib``   580,526      timing model, scan shift mode, TT
+``prs_engine_shift_ff.lib``   590,814      timing model, scan shift mode, FF
 ``prs_engine_func_ss.sdc``    7,453        stand-alone functional constraints, SS
 ``prs_engine_func_tt.sdc``    7,449        stand-alone functional constraints, TT
 ``prs_engine_func_ff.sdc``    7,449        stand-alone functional constraints, FF
@@ -71,16 +73,16 @@ a minimum output delay.
 =======  ========  ===========  ===============================================  ==========  =========
 Corner   Clock     Mean (ps)    Reference register                               Early (ps)  Late (ps)
 =======  ========  ===========  ===============================================  ==========  =========
-SS       clk_core  262.926      ``u_estimator.u_cordic.vector_y[6]...``          243.948     281.904
-SS       clk_fab   125.534      ``u_regs.report[106]...``                        116.117     134.947
-TT       clk_core  193.082      ``u_derotator.stage6_sample[14]...``             179.724     206.442
-TT       clk_fab   91.911       ``u_regs.report[15]...``                         85.110      98.716
-FF       clk_core  153.703      ``u_cal_loop.hop_slope[40]...``                  142.831     164.574
-FF       clk_fab   73.314       ``u_regs.report[373]...``                        68.087      78.542
+SS       clk_core  264.155      ``u_transform.u_control.read_bank_3[5]...``      245.871     282.440
+SS       clk_fab   126.066      ``u_regs.report[457]...``                        116.639     135.492
+TT       clk_core  193.934      ``u_estimator.sum_real[13]...``                  180.303     207.565
+TT       clk_fab   92.289       ``u_regs.k_noise[4]...``                         85.537      99.044
+FF       clk_core  154.358      ``u_derotator.low_result[31]...``                143.740     164.975
+FF       clk_fab   73.589       ``u_regs.report[324]...``                        68.342      78.836
 =======  ========  ===========  ===============================================  ==========  =========
 
-At SS the stream inputs then read ``-max 606.904`` and ``-min 243.948``, and
-the stream outputs ``-max 81.052`` and ``-min -281.904``. The shift mode takes
+At SS the stream inputs then read ``-max 607.440`` and ``-min 245.871``, and
+the stream outputs ``-max 79.129`` and ``-min -282.440``. The shift mode takes
 the same registers, and its files give ``scan_en`` an input delay on each
 clock.
 
@@ -104,7 +106,7 @@ its own, equal to the block's, which then scale the delays. The small top
 below shows both sides of this.
 
 The timer writes no leakage, so the block's leakage at the corner is added as
-``cell_leakage_power``: 1.417 mW at SS, 1.081 mW at TT and 1.063 mW at FF in
+``cell_leakage_power``: 1.523 mW at SS, 1.099 mW at TT and 1.074 mW at FF in
 both modes. Of that, 1.03 mW is the eight banks' typical view at every corner.
 
 The model writer warns at every corner that it leaves out path exceptions
@@ -119,34 +121,34 @@ which the exceptions do not name, since every one of them ends on D pins.
 Clock latency
 -------------
 
-The models' clock tree paths for ``clk_core`` at SS, 157.6 to 240.7 ps at a
-sharp edge, lie below the register arrivals of the clock checks, 257.7 to
-270.3 ps. Timing the routed netlist and SPEF at SS in each of these contexts,
-without derates unless noted, gave the ``clk_core`` arrivals at its 7,839
+The models' clock tree paths for ``clk_core`` at SS, 157.8 to 250.4 ps at a
+sharp edge, lie below the register arrivals of the clock checks, 258.2 to
+278.5 ps. Timing the routed netlist and SPEF at SS in each of these contexts,
+without derates unless noted, gave the ``clk_core`` arrivals at its 7,893
 registers (earliest early to latest late, and the mean of the midpoints):
 
 ==========================================================  ================  =========
 Context                                                     Registers (ps)    Mean (ps)
 ==========================================================  ================  =========
-from the pin, sharp edge, as the models are written         219.5 to 240.7    228.9
-from the pin, 40 ps ramp                                    229.9 to 251.0    239.3
-constraints' driving cell ``BUFx4_ASAP7_75t_R`` on the pin  252.7 to 275.0    262.7
-the same, derated, midway (``make check-clocks-final``)     257.7 to 270.3    263.0
-a ``BUFx4_ASAP7_75t_R`` before the pin in a small top       278.6 to 300.8    288.6
+from the pin, sharp edge, as the models are written         219.7 to 250.4    229.9
+from the pin, 40 ps ramp                                    230.1 to 260.7    240.3
+constraints' driving cell ``BUFx4_ASAP7_75t_R`` on the pin  253.2 to 284.9    263.9
+the same, derated, midway (``make eco-checks``)             258.2 to 278.5    264.2
+a ``BUFx4_ASAP7_75t_R`` before the pin in a small top       279.1 to 310.8    289.8
 ==========================================================  ================  =========
 
 The model's paths equal the netlist's within the 0.1 ps that the log prints.
-The shorter one is the earliest sink, a bank's clock pin at 157.6 ps, which
+The shorter one is the earliest sink, a bank's clock pin at 157.8 ps, which
 the tree clocks about 60 ps ahead of the registers on purpose, and the longer
-one is the latest register at 240.7 ps. The clock checks time the block with
-the constraints' driving cell, which puts the registers 33.8 ps later on
+one is the latest register at 250.4 ps. The clock checks time the block with
+the constraints' driving cell, which puts the registers 34.0 ps later on
 average, and the derates move the midpoint by 0.3 ps. On the Release 1.0
 database a session of the timer split that difference. It counts 20.9 ps of
 the cell's delay at the port, the part above its delay with no load, because
 an input delay is taken to include the rest, and the cell's 58.6 ps slew adds
 about 13 ps in the root buffer. That split was not measured again. The two
 figures therefore count from different places, and neither is wrong. A real
-driver adds its whole delay in front of the pin (46.0 to 46.7 ps for the cell
+driver adds its whole delay in front of the pin (46.1 to 46.9 ps for the cell
 in the small top) and the same slew effect, which the models' tables carry
 (their tree paths grow by 10.3 to 10.4 ps at a 40 ps slew).
 
@@ -160,8 +162,8 @@ pin, in ps:
 ============  ========  ========  ========  ========  ========  ========
 Clock         SS, 0     SS, 40    TT, 0     TT, 40    FF, 0     FF, 40
 ============  ========  ========  ========  ========  ========  ========
-``clk_core``  228.9     239.3     173.3     181.5     141.4     147.6
-``clk_fab``   101.2     112.3     77.4      86.7      63.7      70.9
+``clk_core``  229.9     240.3     174.0     182.2     142.0     148.1
+``clk_fab``   101.7     112.8     77.7      87.0      63.9      71.2
 ============  ========  ========  ========  ========  ========  ========
 
 Read-back
@@ -178,10 +180,10 @@ the committed SDC with the sign-off helper) in one session, and the views
 Some lines of the log::
 
     check: PASS prs_engine_shift_ss.lib port arcs fit the budgets
-    check: PASS prs_engine_func_ss clk_core tree path at 0 ps slew: model 157.6 to 240.7 ps, netlist 157.6 to 240.7 ps, within 1 ps
-    check: PASS prs_engine_func_ss m_axis_tvalid output setup derated slack in the top: model 245.1 ps, netlist 247.7 ps, within 5 ps
-    check: PASS prs_engine_shift_ss scan_en input hold derated slack in the top: model 1.1 ps, netlist 3.6 ps, within 5 ps
-    check: PASS shift ss worst hold: flow 30.544 ps, stand-alone 30.544 ps, within 3 ps
+    check: PASS prs_engine_func_ss clk_core tree path at 0 ps slew: model 157.8 to 250.4 ps, netlist 157.8 to 250.4 ps, within 1 ps
+    check: PASS prs_engine_func_ss m_axis_tvalid output setup derated slack in the top: model 244.3 ps, netlist 246.9 ps, within 5 ps
+    check: PASS prs_engine_shift_ss scan_en input hold derated slack in the top: model -54.1 ps, netlist -51.6 ps, within 5 ps
+    check: PASS shift ss worst hold: flow 29.999 ps, stand-alone 29.999 ps, within 3 ps
     check: 108 passed, 0 failed
 
 Worst slack of each mode, flow against stand-alone, in ps:
@@ -189,23 +191,23 @@ Worst slack of each mode, flow against stand-alone, in ps:
 ======  =====  ===================  ===================  ===================
 Mode    Check  SS                   TT                   FF
 ======  =====  ===================  ===================  ===================
-func    setup  +8.211 / +8.211      +212.809 / +212.809  +259.059 / +259.060
-func    hold   +30.544 / +30.544    +19.585 / +19.585    +10.964 / +10.964
-shift   setup  +457.356 / +457.356  +579.996 / +579.996  +646.196 / +646.196
-shift   hold   +30.544 / +30.544    +19.585 / +19.585    +12.003 / +12.003
+func    setup  +3.200 / +3.200      +212.567 / +212.567  +259.309 / +259.309
+func    hold   +29.999 / +29.999    +19.591 / +19.591    +11.228 / +11.228
+shift   setup  +454.529 / +454.529  +578.220 / +578.220  +645.056 / +645.056
+shift   hold   +29.999 / +29.999    +19.591 / +19.591    +11.731 / +11.731
 ======  =====  ===================  ===================  ===================
 
-Input paths agree within 1 fs. Output paths read 3.8 to 9.1 ps worse
-stand-alone (for the func SS stream outputs, setup +177.934 against +168.789
-ps and hold +92.218 against +83.072 ps), because with a reference register the
+Input paths agree within 1 fs. Output paths read 3.8 to 12.6 ps worse
+stand-alone (for the func SS stream outputs, setup +179.096 against +169.910
+ps and hold +93.409 against +84.223 ps), because with a reference register the
 timer removes the common clock path's pessimism between the launching register
 and the reference, and a number has no clock path to share. The read-back
 therefore checks that no port group reads more than 3 ps better stand-alone
 than in the flow.
 
 These figures are the flow's libraries on the flow's extraction. Sign-off
-extracts afresh and read +15.4 ps func setup at SS and +472.1 ps shift setup
-in the sign-off of Release 1.0.1, so the stand-alone constraints agree with the
+extracts afresh and read +14.6 ps func setup at SS and +469.0 ps shift setup
+in the sign-off of the change, so the stand-alone constraints agree with the
 flow's timing, not with sign-off's numbers.
 
 Shift hold on ``scan_en`` in Release 1.0
@@ -231,9 +233,11 @@ count every input delay of a port against the registers of each clock of the
 same period, as the timer does.
 
 Release 1.0.1 drives ``scan_en`` through a buffer tree of its own and passes
-these checks. Its worst shift hold is +30.5 ps at SS in the flow, the
-``scan_en`` group alone reads +107.9 ps, and the shift models' hold arc on
-``scan_en`` leaves +126.2 ps against the budgets at SS.
+these checks, and the functional change of Release 1.1 hangs its new
+registers on the same tree. In Release 1.1 the worst shift hold is +30.0 ps
+at SS in the flow, the ``scan_en`` group alone reads +53.2 ps, and the shift
+models' hold arc on ``scan_en`` leaves +71.8 ps against the budgets at SS
+(+30.5, +107.9 and +126.2 ps in Release 1.0.1).
 
 Models in a small top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -253,28 +257,28 @@ without (reported):
 ========================  ======  ===================  ===================
 Path                      Check   Derated              Nominal
 ========================  ======  ===================  ===================
-``m_axis_tready`` in      setup   734.3 / 732.4        738.6 / 761.4
-``m_axis_tready`` in      hold    -183.4 / -181.1      -179.4 / -159.5
-``m_axis_tvalid`` out     setup   245.1 / 247.7        272.2 / 274.6
-``m_axis_tvalid`` out     hold    484.6 / 482.4        510.1 / 507.8
-``ahb_hready`` in         setup   1920.3 / 1919.4      1924.0 / 1960.1
-``ahb_hready`` in         hold    -46.8 / -45.7        -43.3 / -31.6
-``ahb_hreadyout`` out     setup   2138.6 / 2139.9      2155.8 / 2157.0
-``ahb_hreadyout`` out     hold    303.1 / 302.3        319.1 / 318.2
-``scan_en`` in (shift)    setup   9481.3 / 9481.9      9506.0 / 9506.6
-``scan_en`` in (shift)    hold    1.1 / 3.6            5.3 / 34.9
-``scan_out[0]`` (shift)   setup   9327.3 / 9330.2      9359.4 / 9362.1
-``scan_out[0]`` (shift)   hold    434.2 / 434.5        457.1 / 457.4
-``scan_out[11]`` (shift)  setup   9480.4 / 9481.0      9505.1 / 9505.7
-``scan_out[11]`` (shift)  hold    399.2 / 398.4        420.2 / 419.4
+``m_axis_tready`` in      setup   735.5 / 733.6        739.8 / 762.7
+``m_axis_tready`` in      hold    -184.7 / -182.3      -180.7 / -160.7
+``m_axis_tvalid`` out     setup   244.3 / 246.9        271.4 / 273.9
+``m_axis_tvalid`` out     hold    485.1 / 483.0        510.7 / 508.4
+``ahb_hready`` in         setup   1919.1 / 1918.2      1922.8 / 1959.0
+``ahb_hready`` in         hold    -47.7 / -46.6        -44.3 / -32.6
+``ahb_hreadyout`` out     setup   2138.0 / 2139.3      2155.2 / 2156.5
+``ahb_hreadyout`` out     hold    303.7 / 302.8        319.6 / 318.7
+``scan_en`` in (shift)    setup   9480.5 / 9481.2      9505.3 / 9505.9
+``scan_en`` in (shift)    hold    -54.1 / -51.6        -49.9 / -20.6
+``scan_out[0]`` (shift)   setup   9334.9 / 9337.7      9366.6 / 9369.3
+``scan_out[0]`` (shift)   hold    433.9 / 434.2        456.7 / 457.0
+``scan_out[11]`` (shift)  setup   9480.3 / 9480.9      9505.1 / 9505.7
+``scan_out[11]`` (shift)  hold    398.9 / 398.1        419.9 / 419.1
 ========================  ======  ===================  ===================
 
-Derated, every path agrees within 2.9 ps. The model's pins are bare
+Derated, every path agrees within 2.8 ps. The model's pins are bare
 capacitances, so the top's clock cell sees the whole net at once and takes
-48.7 to 49.6 ps against 46.0 to 46.7 ps flat, and its tables are interpolated
+48.9 to 49.8 ps against 46.1 to 46.9 ps flat, and its tables are interpolated
 between their index points. The tolerance of 5 ps covers both and still
 catches a clock path that is off by 20 ps. Without derates the inputs read
-up to 36.1 ps worse on the model (``ahb_hready`` setup), which is the derate
+up to 36.2 ps worse on the model (``ahb_hready`` setup), which is the derate
 carried in its setup and hold arcs.
 
 Port arcs against the budgets
@@ -304,22 +308,22 @@ leaves, in ps:
 =========  ==========  ==================  ========  ========  ======  ========  ========  ======  ========  ========  ======
 Group      Port        Arc                 SS arc    SS ext    SS mrg  TT arc    TT ext    TT mrg  FF arc    FF ext    FF mrg
 =========  ==========  ==================  ========  ========  ======  ========  ========  ======  ========  ========  ======
-stream     in          setup               104.1     606.9     77.8    63.7      531.4     193.7   52.8      489.6     246.4
-stream     in          hold                161.1     243.9     74.9    124.7     179.7     47.0    103.9     142.8     30.9
-stream     out         clock-to-out max    510.7     81.1      197.1   358.1     145.3     285.4   271.5     182.2     335.1
-stream     out         clock-to-out min    341.0     -281.9    51.1    245.6     -206.4    31.2    190.9     -164.6    18.4
-AHB        in          setup               607.2     1384.9    432.9   401.8     1348.7    674.5   295.4     1328.5    801.0
-AHB        in          hold                54.3      116.1     53.8    45.1      85.1      32.0    38.3      68.1      21.8
-AHB        out         clock-to-out max    426.6     1133.9    864.5   290.4     1164.9    969.7   212.2     1181.9    1030.9
-AHB        out         clock-to-out min    255.0     -134.9    112.1   179.2     -98.7     72.5    136.0     -78.5     49.4
-scan       in          setup               16.1      606.9     165.8   -7.4      531.4     264.8   -21.1     489.6     320.3
-scan       in          hold                47.4      116.1     60.7    42.3      85.1      34.8    39.4      68.1      20.7
-shift      scan_en     setup               393.7     2781.9    6749.4  297.2     2706.4    6921.3  238.3     2664.6    7022.1
-shift      scan_en     hold                -18.1     116.1     126.2   -5.9      85.1      83.0    5.0       68.1      55.0
-shift      scan_out    clock-to-out max    689.4     2256.1    6979.6  492.0     2320.3    7112.7  377.9     2357.2    7189.9
-shift      scan_out    clock-to-out min    414.1     -281.9    124.2   292.3     -206.4    77.8    222.8     -164.6    50.2
-shift      scan_out    through max         482.0     5165.8    4277.2  366.9     5121.3    4436.8  290.1     5096.5    4538.4
-shift      scan_out    through min         402.3     -165.8    228.5   293.5     -121.3    164.2   229.2     -96.5     124.7
+stream     in          setup               103.2     607.4     78.2    62.9      532.6     193.3   52.2      490.0     246.6
+stream     in          hold                162.1     245.9     75.8    125.5     180.3     46.8    104.3     143.7     31.4
+stream     out         clock-to-out max    511.2     79.1      198.5   358.5     144.7     285.6   271.9     181.3     335.7
+stream     out         clock-to-out min    342.4     -282.4    52.0    246.7     -207.6    31.1    191.7     -165.0    18.8
+AHB        in          setup               608.5     1385.5    431.0   401.9     1349.0    674.1   296.7     1328.8    799.5
+AHB        in          hold                55.4      116.6     53.2    46.0      85.5      31.6    39.1      68.3      21.2
+AHB        out         clock-to-out max    427.1     1133.4    864.5   290.7     1164.5    969.8   212.4     1181.7    1031.0
+AHB        out         clock-to-out min    255.5     -135.5    112.0   179.5     -99.0     72.5    136.3     -78.8     49.4
+scan       in          setup               15.1      607.4     166.3   -8.1      532.6     264.4   -21.6     490.0     320.4
+scan       in          hold                47.9      116.6     60.7    42.7      85.5      34.9    39.7      68.3      20.6
+shift      scan_en     setup               404.8     2782.4    6737.8  306.6     2707.6    6910.8  246.1     2665.0    7013.9
+shift      scan_en     hold                36.8      116.6     71.8    17.9      85.5      59.6    10.4      68.3      49.9
+shift      scan_out    clock-to-out max    631.2     2254.1    7039.7  446.1     2319.7    7159.2  339.0     2356.3    7229.7
+shift      scan_out    clock-to-out min    415.1     -282.4    124.7   293.0     -207.6    77.5    223.3     -165.0    50.4
+shift      scan_out    through max         482.0     5165.8    4277.2  366.9     5122.0    4436.1  289.8     5096.6    4538.6
+shift      scan_out    through min         401.9     -165.8    228.1   293.2     -122.0    163.2   229.0     -96.6     124.3
 =========  ==========  ==================  ========  ========  ======  ========  ========  ======  ========  ========  ======
 
 The first ten rows are the functional models. The worst ports at SS are
@@ -343,7 +347,7 @@ Seen to fail
 ------------
 
 The read-back was seen to fail on the Release 1.0 views, and these runs were
-not repeated on those of Release 1.0.1. The views were copied into
+not repeated on those of Release 1.0.1 or 1.1. The views were copied into
 ``build/views_work/bad`` (``cp -a``), and every ``clk_core`` arc of
 ``prs_engine_func_ss.lib`` there was moved as if its clock tree were 20 ps
 longer: setup tables 20 ps lower, hold, clock-to-output and tree path tables
@@ -383,5 +387,5 @@ Not run
 - The views were not written twice to compare them byte for byte in this
   run.
 - The bad inputs of the read-back and the split of the driving cell's delay
-  were not run again on Release 1.0.1.
+  were not run again on Release 1.0.1 or 1.1.
 - The sign-off was not run on the views.
