@@ -612,9 +612,11 @@ These figures are estimates, and these checks were not made.
   metal to the cells' pins with no device extraction, because the kit has no
   LVS deck. ASAP7 has no antenna rules, so the LEF carries no antenna data.
 * Scan capture was not run.
-* The phase-continuity check of the reference model (the design review, R1)
-  meets its bound of 2^-12 turn on channels with one dominant path. On faded
-  multipath channels the residual reached 1.6 times the bound.
+* With the functional change, the phase-continuity check of the reference
+  model (the design review, R1) keeps all 120 channels of model check j within
+  its bound of 2^-12 turn (worst 0.808 of the bound). Outside check j, a sweep
+  of 28 fixed delays over 120 channels left one channel of 3,360 at 1.19 of
+  the bound (``eco/README.rst``).
 * No top has read the views yet. ``make check-views`` timed the slow models
   in a small top on a few paths only. A top whose derates differ from the
   block's still times the block's inputs with the block's derates, which the
