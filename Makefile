@@ -326,10 +326,10 @@ check-targets: $(RESULT_DIR)/final.def
 SIGNOFF_FLAGS ?= --release
 signoff: $(RESULT_DIR)/final.gds
 	@$(MAKE) --no-print-directory check-place check-floorplan check-placed check-clocks-final check-scan-enable report-paths four-state scan-shift scan-shift-four-state check-targets
-	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(RESULT_DIR)
+	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(RESULT_DIR) VIEWS_DIR=$(RESULT_DIR)/views
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory eco-checks
-	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(ECO_DIR)
+	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views
 	@$(MAKE) --no-print-directory eco-signoff
 
 # Functional change on the released layout

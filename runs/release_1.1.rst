@@ -117,3 +117,7 @@ Not run
   channel of 3,360 at 1.19 of 2^-12 turn (``eco/README.rst``).
 * The views and integration notes of the change come from the same run
   (``doc/integration.rst``, ``runs/handoff.rst``).
+* In this run the released layout's views were written into the change's
+  views folder, which the parent make had exported, were read back there,
+  and were then replaced by the change's views, which are the release's.
+  ``make signoff`` now names each layout's folder for its views.
