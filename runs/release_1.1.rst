@@ -120,4 +120,8 @@ Not run
 * In this run the released layout's views were written into the change's
   views folder, which the parent make had exported, were read back there,
   and were then replaced by the change's views, which are the release's.
-  ``make signoff`` now names each layout's folder for its views.
+  ``make signoff`` now names each layout's folder for its views. A second
+  ``make signoff`` in a clean clone of f7d3f62, which holds that fix, wrote
+  each layout's views into its own folder, read both back
+  (``check: 108 passed, 0 failed`` each) and ended both sign-offs in
+  ``SIGNOFF PASS`` (30 passed each), in 33 min 48 s.
