@@ -1,0 +1,77 @@
+# PRS stitching and first-path engine, four-lane derivative, flat ASAP7 block
+kind = "block"
+kit = "asap7"
+
+# Planned size 65,000 placed cells (four lanes); ceiling at twice that
+cells = 130000
+
+[limits]
+ir_drop_pct = 2.5
+
+[power]
+macro_mw = { fakeram_256x64 = 3.0 }
+
+[routing]
+top_layer = "M7"
+
+[timing]
+max_delay_ns = 0.8138
+
+# Functional clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.8138
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk_fab"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+# Scan shift on both clock ports
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+# Streams against the abutting positioning DSP
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.325]
+output_ns = [0.0, 0.325]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# AHB-Lite slave, its reset and its interrupt, across the modem fabric
+[[timing.port]]
+name = ["ahb_*", "irq", "rst_fab_n"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Clocks, the core reset and scan pins in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Every port in scan shift, a quarter of the 10 ns period each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Throughput with four lanes: 5,800 cycles scaled by 2/4
+[[goal]]
+figure = "bench_max_transform_cycles"
+max = 2900
