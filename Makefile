@@ -6,6 +6,11 @@ include tools/tools.mk
 # Build folder
 # build/ may be a link to a cache; a fresh checkout gets a plain folder.
 BUILD := $(shell test -e build || mkdir build; echo build)
+
+# Settings of a derivative over the block's
+ifdef DESIGN_CONFIG
+include $(DESIGN_CONFIG)
+endif
 export RESULT_DIR = $(BUILD)/$(DESIGN_NAME)
 export SYNTH_DIR = $(RESULT_DIR)/synth
 LOG_DIR = $(RESULT_DIR)/logs
@@ -19,7 +24,7 @@ SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
 PHONY_CHECKS = bench-four-state lanes model-check cases-check eco-model-check eco-check unit-benches bench-function four-state scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
-.PHONY: $(PHONY_CHECKS) all synth cells floorplan place spares repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final check-scan-enable report-paths signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
+.PHONY: $(PHONY_CHECKS) layout-signoff all synth cells floorplan place spares repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final check-scan-enable report-paths signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: gds
 
 # Run a stage into its log, and show the end of the log if it fails
@@ -323,14 +328,24 @@ check-targets: $(RESULT_DIR)/final.def
 # Whole sign-off of the final layout, after the project's own checks
 # The whole sign-off, under the release bars unless SIGNOFF_FLAGS says otherwise
 # The released layout comes first, then the functional change on it, each with its views.
+# The four-lane derivative comes last, on a layout of its own.
 SIGNOFF_FLAGS ?= --release
+LAYOUT_CHECKS = check-place check-floorplan check-placed check-clocks-final check-scan-enable report-paths scan-shift \
+	scan-shift-four-state check-targets
 signoff: $(RESULT_DIR)/final.gds
-	@$(MAKE) --no-print-directory check-place check-floorplan check-placed check-clocks-final check-scan-enable report-paths four-state scan-shift scan-shift-four-state check-targets
+	@$(MAKE) --no-print-directory four-state $(LAYOUT_CHECKS)
 	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(RESULT_DIR) VIEWS_DIR=$(RESULT_DIR)/views
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory eco-checks
 	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views
 	@$(MAKE) --no-print-directory eco-signoff
+	@$(MAKE) --no-print-directory x4-layout-signoff
+
+# Checks, views and sign-off of one layout
+layout-signoff: $(RESULT_DIR)/final.gds
+	@$(MAKE) --no-print-directory $(LAYOUT_CHECKS)
+	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(RESULT_DIR) VIEWS_DIR=$(RESULT_DIR)/views
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 
 # Functional change on the released layout
 # The patches of eco/ make a copy of the design, which is synthesized with the released script. Only the cones of
@@ -422,6 +437,27 @@ eco-checks: private LOG_DIR = $(ECO_DIR)/logs
 
 eco-signoff: $(ECO_DIR)/final.gds
 	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
+
+# Four-lane derivative
+# A copy of the patched design gets its own top and LANES = 4, with the bench and cases to match, and runs through
+# the block's flow with the settings of flow/prs_engine_x4.mk: make x4-TARGET makes TARGET for the derivative.
+X4_CONFIG = flow/prs_engine_x4.mk
+X4_DIR = $(BUILD)/prs_engine_x4
+X4_DESIGN = $(X4_DIR)/design.json
+.PHONY: x4-copy
+
+$(X4_DIR)/copy.key: $(ECO_DESIGN) FORCE
+	@scripts/content_key $@ $(ECO_DESIGN) $(ECO_RTL_FILES) $(ECO_DIR)/copy.key scripts/derive_copy.py scripts/run_lanes.py
+
+$(X4_DESIGN): $(X4_DIR)/copy.key
+	$(call run_stage,x4_copy,$(PYTHON) scripts/derive_copy.py $(ECO_DESIGN) $(X4_DIR)/copy $@ --top prs_engine_x4 --lanes 4)
+
+$(X4_DIR)/%: private LOG_DIR = $(X4_DIR)/logs
+
+x4-copy: $(X4_DESIGN)
+
+x4-%: x4-copy
+	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(X4_CONFIG) $*
 
 # Reference model checks, and the committed cases against a fresh run of their generator
 model-check:

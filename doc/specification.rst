@@ -751,3 +751,84 @@ stalls          2          occasions like the workload, for stalls added by the 
 base            2          two hops, impulse response off
 base_ir         2          the same occasions with the impulse response on
 ==============  =========  ==================================================================
+
+
+Four-lane derivative
+--------------------
+
+The derivative ``prs_engine_x4`` is the block with ``LANES`` = 4 and the
+functional change of Release 1.1, for a part that needs the transform in about
+half the time. Its ports, pin order, clocks, modes, budgets and registers are
+those of the block, and a library can hold its views beside the block's. The
+transform takes 2,650 cycles against a limit of 2,900 (5,800 x 2/4), and a bank
+read reaches the bank write in 9 edges.
+
+Size
+~~~~
+
+The first synthesis of the derivative, with the block's script and
+constraints, gave 64,678 cells, 10,543 of them registers. The planned size of
+about 65,000 cells (the block plus two lanes and the wider network) holds to
+within 0.5 %, so no figure of the plan changes.
+
+===========================================  =========  ==========
+Unit                                         Block      Derivative
+===========================================  =========  ==========
+lanes, multipliers and twiddle ROMs          10,688     21,272
+bank network and transform control           5,171      7,945
+estimator, CORDIC and loops                  12,830     13,344
+derotator and sine table                     7,011      7,048
+search                                       5,526      5,540
+ingest, output, registers and crossings      9,588      9,529
+total                                        50,814     64,678
+===========================================  =========  ==========
+
+The units are counted as for the block (``make x4-cells``). A lane takes
+5,318 cells, as at two lanes. The network grows by 2,774 cells, because each
+bank's read data now reaches four lanes and each bank input takes a write from
+four. The estimator carries the 470 cells of the functional change.
+
+Outline
+~~~~~~~
+
+The outline is derived as for the block, from the first synthesis at a
+starting utilization of 47 %. The cells take 8,858.8 um² and the eight banks
+5,617.9 um² by their LEF areas, 14,476.7 um² together, so the core needs
+14,476.7 / 0.47, about 30,801 um². On the site grid a 3:2 core of that area is
+214.974 by 143.370 um, 30,820.8 um². With the block's ring of 1.08 um the die
+is 217.134 by 145.530 um, 31,599.5 um², and the sign-off goal holds it to
+31,600 um². The south edge grows from 202.23 to 217.13 um, so the 220 pins stand
+0.864 um apart, 18 tracks of M5.
+
+Floorplan
+~~~~~~~~~
+
+At four lanes a pass reads one word from every bank of one set and writes one
+word into every bank of the other set in each cycle, and every word can go to
+any lane. The lanes and the network should therefore lie at about the same
+distance from all eight banks, and the block's floorplan already gives them
+that place. The derivative keeps it on its larger outline, with the same
+stage scripts and settings.
+
+=============  ===========================================================================
+Item           Placement
+=============  ===========================================================================
+banks          as in the block: 0 and 1 stacked on the west edge at its north end, 2 to 5
+               on the north edge as two pairs facing a 20 um channel, 6 and 7 on the east
+               edge, every bank flush with the core edge
+lanes          the four lanes with their twiddle ROMs in the centre under the north row,
+               with the bank network between them and the banks
+front end      ingest, estimator and derotator in the west, beside set A (banks 0 to 3),
+               which the derotator fills
+back end       search and output in the east, beside set B (banks 4 to 7), which holds the
+               result of the last pass
+fabric         ``ahb_regs``, the crossings and the reset logic at the south centre, by the
+               clock and reset pins
+pins           the block's order on the south edge on M5
+spare cells    24 groups of 15 cells on a 6 by 4 grid, as in the block
+=============  ===========================================================================
+
+Only the banks are placed by hand. The units find the places above in global
+placement, drawn by the banks and the pins, as in the block. The longest bank
+path runs from a west bank to the lanes, about 110 um, within the 150 um of
+the block's plan.

@@ -11,7 +11,8 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RESULT_DIR = os.path.join("build", "prs_engine")
+DESIGN_NAME = os.environ.get("DESIGN_NAME", "prs_engine")
+RESULT_DIR = os.environ.get("RESULT_DIR", os.path.join("build", DESIGN_NAME))
 
 SLVT_LIMIT_PCT = 32.0
 PLANNED_UTILIZATION_PCT = 47.0
@@ -202,7 +203,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the targets that sign-off does not measure")
     parser.add_argument("checks", nargs="*", help="slvt, utilization or transform (default: all three)")
     parser.add_argument("--final-netlist", default=os.path.join(RESULT_DIR, "final.v"))
-    parser.add_argument("--synth-netlist", default=os.path.join(RESULT_DIR, "synth", "prs_engine.v"))
+    parser.add_argument("--synth-netlist", default=os.path.join(RESULT_DIR, "synth", f"{DESIGN_NAME}.v"))
     parser.add_argument("--floorplan-def", default=os.path.join(RESULT_DIR, "floorplan.def"))
     parser.add_argument("--transform-work", default=os.path.join("build", "targets", "transform"))
     parser.add_argument("--transform-logs", help="judge these bench logs and run nothing")

@@ -1,0 +1,16 @@
+# PRS engine four-lane derivative settings
+
+# Design
+# The sources are the derivative's copy of the patched design, made by make x4-copy.
+export DESIGN_NAME = prs_engine_x4
+DERIVATIVE_DESIGN = $(BUILD)/$(DESIGN_NAME)/design.json
+ifeq ($(wildcard $(DERIVATIVE_DESIGN)),)
+$(error $(DERIVATIVE_DESIGN) is missing: make x4-copy writes it)
+endif
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DERIVATIVE_DESIGN)"))["files"]))')
+
+# Floorplan
+# The block's pin order and core utilization, on the derivative's own synthesized area
+export CORE_UTILIZATION = 47
+export CORE_ASPECT = 1.5
+export PIN_FILE = flow/prs_engine.pins
