@@ -40,6 +40,15 @@ mkdir -p "$work/cells"
 echo "scan: reading $netlist into the $simulator run"
 grep -v -E '^\s*(FILLER|DECAP|TAPCELL)[A-Za-z0-9_]* [^ ]+ \(\);\s*$' "$netlist" > "$work/netlist.v"
 
+# Give a derivative's top the block's name, which the shift bench instantiates
+modules=$(grep -c -E '^module ' "$work/netlist.v" || true)
+[[ $modules -eq 1 ]] || fail "$netlist holds $modules modules, not one flat top"
+top=$(sed -n -E 's/^module ([A-Za-z0-9_]+).*/\1/p' "$work/netlist.v")
+if [[ $top != prs_engine ]]; then
+  sed -i -E "s/^module $top\b/module prs_engine/" "$work/netlist.v"
+  echo "scan: top $top renamed prs_engine for the shift bench"
+fi
+
 if [[ $simulator == verilator ]]; then
   # Give every threshold the kit's combinational models
   # The kit models one threshold only; its cells are renamed for the others, and its UDP tables are dropped.
