@@ -522,7 +522,8 @@ equiv: $(RESULT_DIR)/scan_stitch.odb
 ci-flow: check-place check-floorplan equiv early
 
 # Everything that continuous integration runs
-CI_STEPS = model-check cases-check eco-check unit-benches unit-benches-four-state four-state lanes bench-four-state bench-function ci-flow check-place-targets scan-shift-four-state-stitched
+CI_STEPS = model-check cases-check eco-check unit-benches unit-benches-four-state four-state lanes bench-four-state bench-function ci-flow check-place-targets scan-shift-four-state-stitched \
+	x4-ci-flow x4-check-place-targets
 
 # Run every step even after a failure, so one run lists them all, and fail after the summary
 ci:
