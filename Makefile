@@ -372,7 +372,7 @@ ECO_SCAN_LINK = 15
 ECO_AREA_PER_PERIOD = 20
 ECO_SETUP_MARGIN = 30
 ECO_REPAIR_ROUNDS = 3
-.PHONY: eco-copy eco-synth eco-cones eco-layout eco-checks eco-signoff
+.PHONY: eco-copy eco-synth eco-cones eco-layout eco-check-removed eco-checks eco-signoff
 
 $(ECO_DIR)/copy.key: FORCE
 	@scripts/content_key $@ $(ECO_PATCHES) eco/copy.py design.json $$(git ls-files rtl tb tests model)
@@ -423,8 +423,12 @@ $(ECO_DIR)/%: private LOG_DIR = $(ECO_DIR)/logs
 
 eco-layout: $(ECO_DIR)/final.gds
 
+# Cells that the change removed, against the exceptions of its sign-off
+eco-check-removed: $(ECO_DIR)/final.def
+	$(PYTHON) eco/check_removed.py signoff/$(DESIGN_NAME)_eco.toml $(ECO_DIR)/removed.txt
+
 # The project's own checks on the changed layout, with the stitch report of its chains
-eco-checks: $(ECO_DIR)/final.gds
+eco-checks: $(ECO_DIR)/final.gds eco-check-removed
 	$(call run_stage,eco_check_clocks,CHECK_DB=$(ECO_DIR)/final.odb CHECK_SPEF=$(ECO_DIR)/final.spef \
 		CHECK_MAX_SKEW=$(CHECK_MAX_SKEW) $(PNR) scripts/check_clocks.tcl)
 	@grep "^check:" $(LOG_DIR)/eco_check_clocks.log

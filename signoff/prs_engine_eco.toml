@@ -88,7 +88,8 @@ reason = "report fields are held from the core's request until the acknowledge r
 
 # The released layout as the start
 # Only the cones of the changed registers were taken in, with every other cell locked in place. The cells under
-# except are those that the change removed (removed.txt of the change's build folder); a new patch renews the list.
+# except are those that the change removed, as removed.txt of the change's build folder lists them. make
+# eco-check-removed compares the two both ways, so a new patch must renew this list.
 [frozen]
 start = "build/prs_engine/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -199,3 +200,13 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# Faults in the project's own checks
+# The command takes the change's layout as built (make -o), so that make does not redo it in the copy.
+[[fault]]
+name = "removed_list_short"
+patch = "tests/faults/removed_list_short.patch"
+command = "make -o build/prs_engine_eco/final.def eco-check-removed"
+says = "FAIL removed list: 1 removed cell missing from [frozen] except: rebuffer900"
+needs = ["build/prs_engine_eco/removed.txt"]
+release = true
