@@ -427,7 +427,8 @@ eco-layout: $(ECO_DIR)/final.gds
 eco-check-removed: $(ECO_DIR)/final.def
 	$(PYTHON) eco/check_removed.py signoff/$(DESIGN_NAME)_eco.toml $(ECO_DIR)/removed.txt
 
-# The project's own checks on the changed layout, with the stitch report of its chains
+# The project's own checks on the changed layout, and its scan shift in two and four states against the stitch
+# report of its chains
 eco-checks: $(ECO_DIR)/final.gds eco-check-removed
 	$(call run_stage,eco_check_clocks,CHECK_DB=$(ECO_DIR)/final.odb CHECK_SPEF=$(ECO_DIR)/final.spef \
 		CHECK_MAX_SKEW=$(CHECK_MAX_SKEW) $(PNR) scripts/check_clocks.tcl)
@@ -436,6 +437,7 @@ eco-checks: $(ECO_DIR)/final.gds eco-check-removed
 		$(PNR) scripts/check_scan_enable.tcl)
 	@grep "^check:" $(LOG_DIR)/eco_check_scan_enable.log
 	SCAN_WORK=$(ECO_DIR)/scan_shift tools/scan_shift.sh $(ECO_DIR)/final.v $(ECO_DIR)/scan_stitch.log
+	SCAN_WORK=$(ECO_DIR)/scan_shift_four_state tools/scan_shift.sh -s four-state $(ECO_DIR)/final.v $(ECO_DIR)/scan_stitch.log
 
 eco-checks: private LOG_DIR = $(ECO_DIR)/logs
 
