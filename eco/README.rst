@@ -201,6 +201,31 @@ On the 400 channels of seeds 80 to 479 (``python3 eco/study.py --seeds
 80:480``, delays of 1 to 8 taps) the turned rest leaves at most 0.842 of 2^-12
 turn and no channel over the bound.
 
+Checks of the changed layout
+----------------------------
+
+The change's sign-off (``signoff/prs_engine_eco.toml``) holds the released
+layout frozen except for the cells listed under ``[frozen] except``. These
+are the cells that ``eco/apply.tcl`` removed, which it writes to
+``removed.txt`` in the change's build folder. The list is pasted into the
+configuration, so it goes stale when a new patch changes the cones. Run
+``make eco-check-removed`` to compare the two lists both ways with
+``eco/check_removed.py``. It prints a ``FAIL removed list:`` line for the
+names missing from the configuration, those it lists that were not removed
+and those it lists twice, or one ``PASS`` line. A missing or unreadable file,
+or a line of ``removed.txt`` that is not a cell name and master, fails it too.
+``make eco-checks`` runs it first, so ``make signoff`` stops there, ahead of
+the change's sign-off. The configuration's fault ``removed_list_short`` drops
+``rebuffer900`` from the list, and the check names that cell.
+
+``make eco-checks`` also shifts the change's twelve chains twice, in
+Verilator from a random start and in the four-state simulator from an
+unknown start on the kit's cell models, and holds each chain's length to the
+change's stitch report. On the Release 1.1 layout of the change
+(``build/prs_engine_eco/final.v``) both shifts passed, the Verilator run in
+51 s and the four-state run in 1 s, in one run of ``make eco-checks`` with
+the layout taken as built.
+
 Open items
 ----------
 
