@@ -804,11 +804,52 @@ Floorplan
 ~~~~~~~~~
 
 At four lanes a pass reads one word from every bank of one set and writes one
-word into every bank of the other set in each cycle, and every word can go to
-any lane. The lanes and the network should therefore lie at about the same
-distance from all eight banks, and the block's floorplan already gives them
-that place. The derivative keeps it on its larger outline, with the same
-stage scripts and settings.
+word into every bank of the other set in each cycle, and any word can go to
+any lane, so every bank port is busy and each bank's read data fans out to all
+four lanes. The banks therefore keep the block's places, in a ring round the
+north half where the network can reach all eight from one side, and the lanes
+are left to global placement, which puts them where the wiring to the banks,
+the ROMs and the network is shortest. Only the banks are placed by hand, by the
+block's stage scripts on the derivative's outline.
+
+The table gives where each unit's registers stand after detailed placement
+(``scripts/unit_places.py`` on the placed DEF of the derivative's first
+complete run), as the median and the middle 80 % in x and y from the core's
+southwest corner. The banks are given by their lower left corners.
+
+===============================  ========================  ========================
+Unit                             x (um)                    y (um)
+===============================  ========================  ========================
+lane 0 and its ROM               83 (75 to 98), ROM 77     36 (15 to 73), ROM 18
+lane 1 and its ROM               64 (50 to 72), ROM 41     47 (22 to 80), ROM 36
+lane 2 and its ROM               46 (26 to 74), ROM 30     78 (58 to 91), ROM 54
+lane 3 and its ROM               43 (24 to 77), ROM 27     113 (94 to 130), ROM 100
+bank network                     79 (50 to 129)            96 (59 to 138)
+transform control                74 (38 to 106)            74 (46 to 88)
+ingest                           112 (74 to 121)           40 (25 to 86)
+estimator                        137 (102 to 189)          37 (8 to 56)
+derotator                        129 (102 to 178)          92 (51 to 116)
+calibration loop                 181 (169 to 190)          57 (45 to 76)
+search                           153 (131 to 171)          81 (60 to 96)
+output                           162 (133 to 175)          29 (15 to 60)
+AHB registers                    155 (136 to 170)          54 (34 to 69)
+configuration crossing           129 (123 to 154)          36 (28 to 42)
+banks 0 and 1                    1                         102 and 60
+banks 2 to 5                     55, 92, 109 and 145       102
+banks 6 and 7                    199                       102 and 60
+===============================  ========================  ========================
+
+The four lanes stand in a column in the west half, lane 0 in the south and
+lane 3 in the north, each with its twiddle ROM on its west side. The bank
+network lies between the lanes and the north row of banks, and reaches east to
+bank 5. The read data of banks 6 and 7 has the longest way to the lanes, about
+150 um, and is given a whole cycle from the bank's output register to the word
+registers after the read crossbar. The front end and the back end share the
+east half: the estimator and its CORDIC and sine table in the south, by the
+core clock pin, the derotator under banks 4 and 5, and the search and output
+beside set B, with the output by the output stream pins at the east end of the
+south edge. The AHB registers and the configuration crossing stand at the
+south centre and east of it, by the clock pins and the AHB outputs.
 
 =============  ===========================================================================
 Item           Placement
@@ -816,19 +857,7 @@ Item           Placement
 banks          as in the block: 0 and 1 stacked on the west edge at its north end, 2 to 5
                on the north edge as two pairs facing a 20 um channel, 6 and 7 on the east
                edge, every bank flush with the core edge
-lanes          the four lanes with their twiddle ROMs in the centre under the north row,
-               with the bank network between them and the banks
-front end      ingest, estimator and derotator in the west, beside set A (banks 0 to 3),
-               which the derotator fills
-back end       search and output in the east, beside set B (banks 4 to 7), which holds the
-               result of the last pass
-fabric         ``ahb_regs``, the crossings and the reset logic at the south centre, by the
-               clock and reset pins
 pins           the block's order on the south edge on M5
+layers         as in the block
 spare cells    24 groups of 15 cells on a 6 by 4 grid, as in the block
 =============  ===========================================================================
-
-Only the banks are placed by hand. The units find the places above in global
-placement, drawn by the banks and the pins, as in the block. The longest bank
-path runs from a west bank to the lanes, about 110 um, within the 150 um of
-the block's plan.
