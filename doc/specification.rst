@@ -814,8 +814,9 @@ block's stage scripts on the derivative's outline.
 
 The table gives where each unit's registers stand after detailed placement
 (``scripts/unit_places.py`` on the placed DEF of the derivative's first
-complete run), as the median and the middle 80 % in x and y from the core's
-southwest corner. The banks are given by their lower left corners.
+complete run), as the median and the middle 80 % in x and y from the
+southwest corner of the die, whose core begins 1.08 um in. The banks are
+given by their lower left corners.
 
 ===============================  ========================  ========================
 Unit                             x (um)                    y (um)
@@ -845,11 +846,11 @@ network lies between the lanes and the north row of banks, and reaches east to
 bank 5. The read data of banks 6 and 7 has the longest way to the lanes, about
 150 um, and is given a whole cycle from the bank's output register to the word
 registers after the read crossbar. The front end and the back end share the
-east half: the estimator and its CORDIC and sine table in the south, by the
-core clock pin, the derotator under banks 4 and 5, and the search and output
+east half: the estimator and its CORDIC and sine table in the south, east of
+the clock pins, the derotator under banks 4 and 5, and the search and output
 beside set B, with the output by the output stream pins at the east end of the
-south edge. The AHB registers and the configuration crossing stand at the
-south centre and east of it, by the clock pins and the AHB outputs.
+south edge. The configuration crossing stands at the south centre, east of
+the clock pins, and the AHB registers east of it and of the AHB output pins.
 
 =============  ===========================================================================
 Item           Placement

@@ -14,3 +14,7 @@ export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 export CORE_UTILIZATION = 47
 export CORE_ASPECT = 1.5
 export PIN_FILE = flow/prs_engine.pins
+
+# Hand-off views
+# They are written from the derivative's own layout.
+VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)

@@ -17,7 +17,8 @@ max = 31600
 workload = "test=workload"
 # Supply feeds at the chip's bumps, written by scripts/bump_sources.py (make x4-bump-sources) from the final DEF.
 # The bumps are assumed at 50 um for each rail, the rails staggered by half a pitch, with 16 um pads, so each
-# pad feeds the three M9 straps of its rail under it and the grid carries the current between bumps.
+# pad feeds the M9 straps of its rail under it (three, or two at the west and east ends) and the grid carries the
+# current between bumps.
 sources.VDD = [["M9", 5.780, 22.765], ["M9", 5.780, 72.765], ["M9", 5.780, 122.765], ["M9", 11.180, 22.765], ["M9", 11.180, 72.765], ["M9", 11.180, 122.765], ["M9", 54.380, 22.765], ["M9", 54.380, 72.765], ["M9", 54.380, 122.765], ["M9", 59.780, 22.765], ["M9", 59.780, 72.765], ["M9", 59.780, 122.765], ["M9", 65.180, 22.765], ["M9", 65.180, 72.765], ["M9", 65.180, 122.765], ["M9", 102.980, 22.765], ["M9", 102.980, 72.765], ["M9", 102.980, 122.765], ["M9", 108.380, 22.765], ["M9", 108.380, 72.765], ["M9", 108.380, 122.765], ["M9", 113.780, 22.765], ["M9", 113.780, 72.765], ["M9", 113.780, 122.765], ["M9", 151.580, 22.765], ["M9", 151.580, 72.765], ["M9", 151.580, 122.765], ["M9", 156.980, 22.765], ["M9", 156.980, 72.765], ["M9", 156.980, 122.765], ["M9", 162.380, 22.765], ["M9", 162.380, 72.765], ["M9", 162.380, 122.765], ["M9", 205.580, 22.765], ["M9", 205.580, 72.765], ["M9", 205.580, 122.765], ["M9", 210.980, 22.765], ["M9", 210.980, 72.765], ["M9", 210.980, 122.765]]
 sources.VSS = [["M9", 30.080, 47.765], ["M9", 30.080, 97.765], ["M9", 35.480, 47.765], ["M9", 35.480, 97.765], ["M9", 40.880, 47.765], ["M9", 40.880, 97.765], ["M9", 78.680, 47.765], ["M9", 78.680, 97.765], ["M9", 84.080, 47.765], ["M9", 84.080, 97.765], ["M9", 89.480, 47.765], ["M9", 89.480, 97.765], ["M9", 127.280, 47.765], ["M9", 127.280, 97.765], ["M9", 132.680, 47.765], ["M9", 132.680, 97.765], ["M9", 138.080, 47.765], ["M9", 138.080, 97.765], ["M9", 175.880, 47.765], ["M9", 175.880, 97.765], ["M9", 181.280, 47.765], ["M9", 181.280, 97.765], ["M9", 186.680, 47.765], ["M9", 186.680, 97.765]]
 
