@@ -594,6 +594,352 @@ and obstructions only. You must replace that cell with the SRAM's layout
 before you stream out the chip.
 
 
+Four-lane derivative
+--------------------
+
+``prs_engine_x4`` is the block with four butterfly lanes (``LANES`` = 4) and
+the functional change of Release 1.1. It takes the transform in 2,650 cycles
+against the block's 5,210. It is a layout of its own, built by the block's
+flow scripts on a larger outline, so its outline, pin positions, supplies,
+clock latency, scan chains and power differ from the block's, and this section
+gives them. Its ports, pin order, layers, clocks, modes, port budgets, resets,
+spare cell groups and kinds of view are those of the block, and the sections
+above apply to it unchanged. The LEF macro, the Liberty cell and the netlist
+module are named ``prs_engine_x4``, so a library can hold both blocks.
+
+The figures in this section come from the derivative's first complete run, at
+commit ee37634. That run built the layout, ran the project's checks on it
+(``check-clocks-final``, ``check-scan-enable``, the scan shift in both
+simulators and ``check-targets``, each as ``make x4-TARGET``), wrote the
+views and read them back (``check: 108 passed, 0 failed``), and signed the
+layout off with ``signoff/prs_engine_x4.toml`` (``runs/release_1.2.rst``).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The origin is the lower left corner of the die, and the core is inset by
+1.08 um on every side, as in the block.
+
+==========  ==========  ===========  ============  ===========================
+Outline     Width (um)  Height (um)  Area (um²)    Corners (um)
+==========  ==========  ===========  ============  ===========================
+die         217.134     145.530      31,599.5      (0, 0) to (217.134, 145.530)
+core        214.974     143.370      30,820.8      (1.08, 1.08) to
+                                                   (216.054, 144.450)
+==========  ==========  ===========  ============  ===========================
+
+The signal pins are the block's rectangles of 0.024 by 0.4 um on M5 on the
+south edge, in the order of ``flow/prs_engine.pins``. Because the edge is
+longer, their centres stand 0.864 um apart within a group (18 tracks of M5),
+against 0.816 um in the block, and 1.92 um apart for the clocks and resets,
+which lie at the centre of the die. The positions below are pin centres from
+``prs_engine_x4_pins.csv``, which the read-back found equal to the abstract's
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Pins
+     - x of centres (um)
+   * - ``scan_en``, ``scan_in[11:0]``
+     - 13
+     - 16.620 to 26.988
+   * - input stream
+     - 37
+     - 27.852 to 58.956
+   * - AHB inputs
+     - 52
+     - 59.820 to 103.884
+   * - ``clk_fab``
+     - 1
+     - 105.708
+   * - ``rst_fab_n``
+     - 1
+     - 107.628
+   * - ``clk_core``
+     - 1
+     - 109.548
+   * - ``rst_core_n``
+     - 1
+     - 111.468
+   * - AHB outputs
+     - 35
+     - 113.292 to 142.668
+   * - output stream
+     - 67
+     - 143.532 to 200.556
+   * - ``scan_out[11:0]``
+     - 12
+     - 201.420 to 210.924
+
+The groups hold the same ports as in the block (Outline and pins). The
+router kept every signal net on M2 to M7, as in the block, with 466.0 mm of
+signal wire against the block's 393.3 mm.
+
+Supplies
+~~~~~~~~
+
+The supply grid is the block's, with the same strap widths and pitches on
+every layer, repeated over the wider core. Each supply pin is the set of its
+rail's M9 straps, 1.6 um wide, which run from y = 1.071 to 144.459 um.
+
+====  =====================================  ======
+Pin   Strap centres (um)                     Straps
+====  =====================================  ======
+VDD   x = 5.78 + 5.4 k, for k = 0 to 38      39
+VSS   x = 3.08 + 5.4 k, for k = 0 to 39      40
+====  =====================================  ======
+
+The drop figures rest on the block's assumed bumps (50 um a rail, the rails
+staggered by half a pitch, 16 um pads), centred on the derivative's die at
+(108.567, 72.765) um. The wider die takes five columns of VDD pads where the
+block takes three. Each pad feeds the straps of its rail that lie within its
+width, which are three under every pad but two under the westmost and
+eastmost VDD columns. ``make x4-bump-sources`` writes these feed points, and
+they stand in the ``[power]`` sources of ``signoff/prs_engine_x4.toml``.
+
+====  ================================  ===============  ====  ===========
+Rail  Bump centres, x (um)              y (um)           Pads  Feed points
+====  ================================  ===============  ====  ===========
+VDD   8.567, 58.567, 108.567, 158.567,  22.765, 72.765,  15    39
+      208.567                           122.765
+VSS   33.567, 83.567, 133.567, 183.567  47.765, 97.765   8     24
+====  ================================  ===============  ====  ===========
+
+At the power of the workload below the sign-off's ir check gave:
+
+====  ========  =====  ===========================================  ======
+Rail  Drop (%)  (mV)   Worst point (um)                             Limit
+====  ========  =====  ===========================================  ======
+VDD   0.85      5.98   ``_100787_`` at (74.466, 128.25)             2.5 %
+VSS   1.34      9.36   ``u_bank6.u_ram`` at (207.694, 123.216)      2.5 %
+====  ========  =====  ===========================================  ======
+
+The worst VSS point lies at bank 6 on the east edge, beyond the last column
+of VSS bumps. The rules of the block's Supplies section for your own grid
+apply here too.
+
+Power
+~~~~~
+
+The sign-off's power check ran the block's workload case on the final
+netlist with its extracted parasitics, in functional mode at the TT corner.
+It gave 46.57 mW on average over the run's 26,095 ns, or 1,215 nJ. The run
+is shorter than the block's 32,345 ns because each transform takes about half
+the cycles, so the energy of the workload is lower than the block's 1,404 nJ
+although the power is higher. The split is from the same check, rounded to
+0.1 mW.
+
+============================================  ==========  ==========
+Part                                          Derivative  Block
+                                              (mW)        (mW)
+============================================  ==========  ==========
+clock tree (buffers and clock gates)          2.2         2.1
+registers                                     5.7         5.0
+combinational cells                           4.4         3.8
+banks, from their Liberty view                10.3        8.5
+banks, 3.0 mW added to each of the eight      24.0        24.0
+total                                         46.6        43.4
+============================================  ==========  ==========
+
+Leakage is 1.12 mW, of which the banks give 1.03 mW (0.129 mW a bank) and the
+standard cells 0.09 mW. Of the Liberty power, each bank of set A draws 1.13 to
+1.16 mW and each bank of set B 1.43 to 1.45 mW. The limits of the block's
+figure (no glitch power, an average over a sustained workload, no peak or idle
+power) hold here too.
+
+Clocks
+~~~~~~
+
+Balance each clock pin as for the block (Clocks), to the derivative's own
+latency from the pin. The read-back of its views gave these figures, where the
+range runs from the earliest early arrival to the latest late one at a sharp
+edge.
+
+============  ======  =========  ===========  ================  ===========
+Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
+                                 ps (ps)      (ps)              40 ps (ps)
+============  ======  =========  ===========  ================  ===========
+``clk_core``  SS      9,822      210.4        200.8 to 221.0    220.9
+``clk_core``  TT      9,822      160.9        153.4 to 168.9    169.3
+``clk_core``  FF      9,822      133.2        126.4 to 140.0    139.5
+``clk_fab``   SS      721        111.0        102.8 to 116.0    121.6
+``clk_fab``   TT      721        85.2         79.3 to 89.6      93.7
+``clk_fab``   FF      721        70.2         65.5 to 74.4      76.7
+============  ======  =========  ===========  ================  ===========
+
+Against the block, ``clk_core`` arrives 19.5 ps earlier at SS and
+``clk_fab`` 9.3 ps later, so a top that holds both blocks must balance each
+pin to its own figure. The models' clock tree paths of ``clk_core`` at SS
+run from 153.2 ps at the earliest bank to 221.0 ps at the latest register. A
+``BUFx4_ASAP7_75t_R`` driving the ``clk_core`` pin at SS in the small top
+takes 44.6 to 45.4 ps, and the registers then see the edge 268.1 ps after
+its input on average.
+
+The block's own clock check, with the constraints' driving cell on each
+clock port, reads ``clk_core`` about 32 ps later at SS and 12 ps later at FF
+than the table above (``clk_fab`` 30 and 11 ps). These are internal
+references, not a latency to balance to.
+
+============  ======  =========  ==============  ================  =========
+Clock         Corner  Registers  Insertion (ps)  Range (ps)        Skew (ps)
+============  ======  =========  ==============  ================  =========
+``clk_core``  SS      9,822      242.5           237.1 to 248.1    11.1
+``clk_core``  FF      9,822      145.0           140.7 to 149.1    8.4
+``clk_fab``   SS      721        141.2           134.3 to 143.1    8.8
+``clk_fab``   FF      721        81.4            77.5 to 83.9      6.4
+============  ======  =========  ==============  ================  =========
+
+The same check gave each bank's offset ahead of the mean register arrival.
+
+======  ===========  ===========
+Bank    SS (ps)      FF (ps)
+======  ===========  ===========
+0       40.7         20.5
+1       44.3         24.8
+2       51.1         31.6
+3       50.6         31.3
+4       53.1         34.1
+5       53.5         34.4
+6       42.2         22.6
+7       46.0         26.9
+======  ===========  ===========
+
+The offsets lie within the check's window of 40 to 80 ps at SS and above its
+floor of 20 ps at FF, but banks 0 and 6 are within 2.6 ps of those bounds,
+closer than any bank of the block. They need nothing from you.
+
+The port budgets count from the mean register arrival, as in the block (Port
+budgets). The sign-off's clocks check measured these references, with the
+constraints' driving cell on the clock ports.
+
+============  ========  ========  ========
+Clock         SS (ps)   TT (ps)   FF (ps)
+============  ========  ========  ========
+``clk_core``  245.2     182.0     146.8
+``clk_fab``   142.1     103.7     81.9
+============  ========  ========  ========
+
+In functional mode the port registers of ``clk_core`` lie within 3.3 ps of
+the mean at SS (4.1 ps at FF), and those of ``clk_fab`` within 6.2 ps
+(3.6 ps at FF). The sign-off timed the derivative at the block's budgets and
+derates. Its worst slack in ps:
+
+======  =====  ========  ========  ========
+Mode    Check  SS        TT        FF
+======  =====  ========  ========  ========
+func    setup  +23.7     +216.9    +268.4
+func    hold   +30.6     +18.1     +12.1
+shift   setup  +449.2    +568.7    +636.1
+shift   hold   +30.6     +18.1     +12.1
+======  =====  ========  ========  ========
+
+The worst path to an output port had +202.5 ps of setup at SS
+(``s_axis_tready``) and +54.5 ps of hold at FF (``m_axis_tdata[13]``).
+
+Scan
+~~~~
+
+The twelve chains run as in the block, from ``scan_in[i]`` to
+``scan_out[i]``, with no chain mixing clocks, but the core chains are
+longer. The lengths are those of the derivative's scan stitch, and the scan
+shift in Verilator and in the four-state simulator found the same lengths on
+the routed netlist.
+
+=====================  ============  =====
+Chains                 Clock         Flops
+=====================  ============  =====
+0 to 9                 ``clk_core``  893
+10                     ``clk_core``  892
+11                     ``clk_fab``   721
+=====================  ============  =====
+
+A bit shifted into a chain of L flops appears at its ``scan_out`` L - 1
+shifts later, inverted if L is odd (Scan). Chains 0 to 9 and 11 therefore
+invert, and chain 10 does not.
+
+The scan enable is built as in the block. Its tree reaches 10,570 pins
+(10,558 SE pins and the 12 gates on ``scan_out``) through 707 buffers, at
+most four deep, and the worst slew at an SE pin is 168.3 ps. The clock tree
+stage added no delay at its root, because it met hold with 150.4 ps to
+spare. The scan enable check of the derivative gave:
+
+======  ==============  ============================  ============================
+Corner  Insertion (ps)  Against ``clk_core``          Against ``clk_fab``
+======  ==============  ============================  ============================
+SS      288.6 to 444.6  setup 6.75 ns, hold 242.8 ps  setup 6.86 ns, hold 150.9 ps
+FF      162.9 to 254.7  setup 7.03 ns, hold 131.1 ps  setup 7.09 ns, hold 75.0 ps
+======  ==============  ============================  ============================
+
+As in the block, the tester's window for ``scan_en`` opens at the clock's mean
+register arrival less the hold slack and closes at that arrival plus 2.5 ns
+plus the setup slack. The mean arrivals are those of the clock check above.
+
+=============  ======  ===============  =========================  ========================
+Clock          Corner  Mean arrival     Earliest change after      Latest change after
+                       (ps)             the edge (ps)              the edge (ns)
+=============  ======  ===============  =========================  ========================
+``clk_core``   SS      242.5            -0.3                       9.49
+``clk_fab``    SS      141.2            -9.7                       9.50
+``clk_core``   FF      145.0            13.9                       9.67
+``clk_fab``    FF      81.4             6.4                        9.67
+=============  ======  ===============  =========================  ========================
+
+So at the ``scan_en`` pin the tester must meet a hold of 14 ps after each
+rising edge and a setup of 0.51 ns before the next, with both clocks
+running, against 83 ps and 0.46 ns for the block. A tester program that
+changes ``scan_en`` between 83 ps and 9.49 ns after the edge serves both.
+The scan shift covered shifting alone, as for the block.
+
+Spare cells
+~~~~~~~~~~~
+
+The 24 groups of the block's fifteen spare cells stand on a 6 by 4 grid over
+the derivative's core, moved clear of the banks as in the block (Spare
+cells). The sites are those that ``make x4-spares`` reported.
+
+=========  ===================================================================
+Groups     Sites, west to east (x, y in um)
+=========  ===================================================================
+0 to 5     (18.99, 19.00), (54.82, 19.00), (90.65, 19.00), (126.48, 19.00),
+           (162.31, 19.00), (198.14, 19.00)
+6 to 11    (18.99, 54.84), (54.82, 54.84), (90.65, 54.84), (126.48, 54.84),
+           (162.31, 54.84), (198.14, 54.84)
+12 to 17   (27.95, 88.89), (54.82, 90.69), (90.65, 90.69), (126.48, 90.69),
+           (162.31, 90.69), (189.18, 88.89)
+18 to 23   (27.95, 121.15), (76.83, 104.51), (100.00, 98.48), (117.14, 98.48),
+           (140.30, 104.51), (189.18, 121.15)
+=========  ===================================================================
+
+After placement the core was 50.7 % used without the spares and 50.9 % with
+them (``make x4-check-placed``).
+
+Views
+~~~~~
+
+The derivative's views stand in ``build/prs_engine_x4/views/``. They are the
+block's set of files (Views), with ``prs_engine_x4`` in place of
+``prs_engine`` in every name. The read-back timed the slow models in the
+small top and agreed with the routed netlist within 3.2 ps.
+
+Estimates
+~~~~~~~~~
+
+The estimates of the next section apply to the derivative as well. Its
+sign-off's DRC ran on 66 of the die's 330 windows and left out 68,728
+markers in the 14 rules that the kit's own blocks also break. These points
+are the derivative's own:
+
+* The figures come from the derivative's first complete run, not from a
+  clean run of the release.
+* The sign-off of that run was not under the release bars, and its record
+  check failed, because ``runs/signoff.csv`` held no row of the derivative.
+  Every other check that applies passed.
+* Banks 0 and 6 sit within 2.6 ps of the bounds of the bank clock window,
+  which rests on the banks' typical-only view.
+
+
 Estimates and open items
 ------------------------
 
