@@ -613,6 +613,9 @@ commit ee37634. That run built the layout, ran the project's checks on it
 simulators and ``check-targets``, each as ``make x4-TARGET``), wrote the
 views and read them back (``check: 108 passed, 0 failed``), and signed the
 layout off with ``signoff/prs_engine_x4.toml`` (``runs/release_1.2.rst``).
+The clean ``make signoff`` of Release 1.2 (commit d282eb4) rebuilt the same
+final DEF and gave the same sign-off and check figures, and signed the
+derivative off under the release bars.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

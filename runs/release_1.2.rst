@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit COMMIT. It adds ``prs_engine_x4``, the four-lane
+Release 1.2 is commit d282eb4. It adds ``prs_engine_x4``, the four-lane
 derivative of the block, for a part that needs the transform in about half
 the time. The derivative is a copy of Release 1.1's patched design with its
 own top and ``LANES`` = 4 (``scripts/derive_copy.py``). It runs through the
@@ -13,32 +13,55 @@ the flow for the derivative, and ``make signoff`` runs it after the block and
 the functional change. The block's layout and Release 1.1's change are
 unchanged.
 
-The clean ``make signoff`` of COMMIT took WALLTIME of wall time.
-
-The figures below come from the derivative's first complete run, at commit
-ee37634, in one build folder. It synthesized the copy, took it through every
-stage of the layout to the GDS, ran the project's checks on it, wrote the
-views and read them back (``check: 108 passed, 0 failed``), and ran the
-sign-off without the release bars into ``build/signoff/x4_full``. Every check
-that applies passed except the record check, because ``runs/signoff.csv`` had
-no row of the derivative to compare with:
+``make signoff`` ran in a fresh clone of d282eb4, with an empty build folder
+and the locked limits beside it. It rebuilt and signed off the released
+layout and the functional change as in Release 1.1, then made the
+derivative's copy, synthesized it, took it through every stage of the layout
+to the GDS, ran the project's checks on it, wrote the views and read them back
+(``check: 108 passed, 0 failed``), and signed it off under the release bars.
+Each of the three sign-offs ended in ``SIGNOFF PASS``, and the whole run took
+50 min 59 s of wall time.
 
 ::
 
-    PASS  size         2 of 2 items passed, 44 s
-    PASS  equiv        6 of 6 items passed, 142 s
-    PASS  lvs          7 of 7 items passed, 218 s
-    PASS  slack        36 of 36 items passed, 528 s
-    PASS  bench        16 of 16 items passed, 564 s
-    PASS  clocks       16 of 16 items passed, 834 s
-    PASS  gatesim      24 of 24 items passed, 877 s
-    PASS  ir           2 of 2 items passed, 882 s
-    PASS  drc          3 of 3 items passed, 887 s
-    PASS  mutants      2 of 2 items passed, 1012 s
+    signoff run signoff/prs_engine.toml --release
+    SIGNOFF PASS prs_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    signoff run signoff/prs_engine_eco.toml --release
+    PASS  frozen       6 of 6 items passed, 154 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 1 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS prs_engine_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+    signoff run signoff/prs_engine_x4.toml --release
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  bench        16 of 16 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 123 s
+    PASS  lvs          7 of 7 items passed, 231 s
+    PASS  slack        36 of 36 items passed, 293 s
+    PASS  gatesim      24 of 24 items passed, 464 s
+    PASS  drc          3 of 3 items passed, 540 s
+    PASS  mutants      2 of 2 items passed, 630 s
+    PASS  clocks       16 of 16 items passed, 675 s
+    PASS  ir           2 of 2 items passed, 706 s
     PASS  goals        2 of 2 items passed, 0 s
-    ERROR record       0 of 1 items passed, 0 s
-            error run: runs/signoff.csv has no row for prs_engine_x4: run once with --record, and commit it
-    SIGNOFF FAIL prs_engine_x4 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS prs_engine_x4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The change's sign-off now also ran its planted fault (a removed cell left out
+of the frozen exceptions) and caught it. The derivative has no fault of its
+own: its checks are the block's scripts, whose faults the block's sign-off
+plants.
+
+The figures below come from the derivative's first complete run, at commit
+ee37634, whose sign-off without the release bars passed every check but the
+record, for want of a row of the derivative in ``runs/signoff.csv``. The row
+was then written with ``--record`` from that run and committed. The clean run
+of d282eb4 reproduced the first run exactly: the same final DEF, the same
+sign-off figures and the same lines from the clock, scan enable and placement
+checks.
 
 The bench ran the twelve testbench runs on the four-lane copy against its
 cases. The equivalence check proved all 10,551 registers' next states of the
@@ -261,15 +284,14 @@ the north.
 Not run or open
 ---------------
 
-* The sign-off of the first run was not under the release bars, and its
-  record check failed for want of a row of the derivative in
-  ``runs/signoff.csv``. A run with ``--record`` writes that row, which must
-  be committed before the release bars can compare with it.
-* The figures come from the first complete run at ee37634, not from the
-  clean ``make signoff`` of COMMIT.
 * Banks 0 and 6 stand within 2.2 ps of the bank clock window's floor at SS,
   and bank 0 within 0.5 ps at FF. The window rests on the banks'
-  typical-only view with a 10% derate.
+  typical-only view with a 10% derate. Every feed already has the fastest
+  cell of its list, so the aim of 60 ps is out of reach on this outline. A
+  trunk buffer of BUFx24 in place of BUFx12, tried at global route, moved
+  the banks' estimate 1.5 ps further ahead at SS and 2 ps back at FF, so the
+  derivative keeps the block's setting. Hold into the banks passes the
+  sign-off at every corner.
 * The estimates of the block hold for the derivative: the assumed bumps, the
   banks' timing and power, one set of extraction rules, DRC on 66 of the die's
   330 windows with 68,728 markers left out in 14 rules that the kit's own
