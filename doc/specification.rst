@@ -843,8 +843,9 @@ banks 6 and 7                    199                       102 and 60
 The four lanes stand in a column in the west half, lane 0 in the south and
 lane 3 in the north, each with its twiddle ROM on its west side. The bank
 network lies between the lanes and the north row of banks, and reaches east to
-bank 5. The read data of banks 6 and 7 has the longest way to the lanes, about
-150 um, and is given a whole cycle from the bank's output register to the word
+bank 5. The read data of banks 6 and 7 has the longest way to the lanes,
+about 120 to 160 um from their pins on the west side of the banks to the
+lanes' medians, within the cycle from the bank's clock edge to the word
 registers after the read crossbar. The front end and the back end share the
 east half: the estimator and its CORDIC and sine table in the south, east of
 the clock pins, the derotator under banks 4 and 5, and the search and output
