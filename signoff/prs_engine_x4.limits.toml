@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size 65,000 placed cells (four lanes); ceiling at twice that
+# Planned size about 65,000 cells (the block with two more lanes and the wider network); ceiling at twice that
 cells = 130000
 
 [limits]
@@ -75,3 +75,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_max_transform_cycles"
 max = 2900
+
+# Outline from the first synthesis at 47% starting utilization: die 217.134 x 145.530 um
+[[goal]]
+figure = "die_area_um2"
+max = 31600

@@ -6,12 +6,6 @@ design = "build/prs_engine_x4/design.json"
 name = "fakeram_256x64"
 
 # Outline
-# The derivative's first synthesis at 47% starting utilization on a 3:2 core with the block's ring: cells 8,858.8 um2
-# and banks 5,617.9 um2 give a core of 214.974 x 143.370 um and a die of 217.134 x 145.530 um, 31,599.5 um2.
-[[goal]]
-figure = "die_area_um2"
-max = 31600
-
 # Activity for power from the sustained workload run
 [power]
 workload = "test=workload"
