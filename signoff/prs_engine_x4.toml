@@ -5,7 +5,6 @@ design = "build/prs_engine_x4/design.json"
 [[macro]]
 name = "fakeram_256x64"
 
-# Outline
 # Activity for power from the sustained workload run
 [power]
 workload = "test=workload"
