@@ -50,6 +50,7 @@ synth: $(NETLIST)
 $(RESULT_DIR)/floorplan.key: $(NETLIST) FORCE
 	@scripts/content_key $@ $(NETLIST) flow/floorplan.tcl $(LIBRARIES) $(PIN_FILE) $(SDC_FILE) $(COMMON_SDC_FILE) \
 		CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) CORE_MARGIN=$(CORE_MARGIN) \
+		CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
 		MACRO_CHANNEL=$(MACRO_CHANNEL) MACRO_ROWS_HALO=$(MACRO_ROWS_HALO) PIN_LAYER=$(PIN_LAYER) \
 		TAP_DISTANCE=$(TAP_DISTANCE) ROUTING=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) "PNR=$(PNR_VERSION)"
 
@@ -444,19 +445,50 @@ eco-checks: private LOG_DIR = $(ECO_DIR)/logs
 eco-signoff: $(ECO_DIR)/final.gds
 	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
 
+# Metal-only change on Release 1.1's layout
+# The patches of metal/ follow those of eco/ in a copy of their own, so that the released design and Release 1.1's
+# change keep their copies. The copy is synthesized with the released script, for the equivalence of the change.
+METAL_DIR = $(BUILD)/$(DESIGN_NAME)_metal
+METAL_COPY = $(METAL_DIR)/copy
+METAL_PATCHES ?= $(sort $(wildcard metal/*.patch))
+METAL_DESIGN = $(METAL_DIR)/design.json
+METAL_RTL_FILES = $(addprefix $(METAL_COPY)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+METAL_NETLIST = $(METAL_DIR)/synth/$(DESIGN_NAME).v
+.PHONY: metal-copy metal-synth
+
+$(METAL_DIR)/copy.key: FORCE
+	@scripts/content_key $@ $(ECO_PATCHES) $(METAL_PATCHES) eco/copy.py design.json $$(git ls-files rtl tb tests model)
+
+$(METAL_DESIGN): $(METAL_DIR)/copy.key
+	$(call run_stage,metal_copy,$(PYTHON) eco/copy.py $(METAL_COPY) $@ $(ECO_PATCHES) $(METAL_PATCHES))
+
+metal-copy: $(METAL_DESIGN)
+
+$(METAL_DIR)/synth.key: $(METAL_DESIGN) FORCE
+	@scripts/content_key $@ $(METAL_RTL_FILES) tools/synth.tcl $(SDC_FILE) $(COMMON_SDC_FILE) THREADS=$(THREADS) "SYNTH=$(SYNTH_VERSION)"
+
+$(METAL_NETLIST): $(METAL_DIR)/synth.key
+	@mkdir -p $(METAL_DIR)/synth
+	$(call run_stage,metal_synth,SYNTH_DIR=$(METAL_DIR)/synth RTL_FILES="$(METAL_RTL_FILES)" $(SYNTH))
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(METAL_DIR)/synth/results.txt
+
+metal-synth: $(METAL_NETLIST)
+
+$(METAL_DIR)/%: private LOG_DIR = $(METAL_DIR)/logs
+
 # Four-lane derivative
-# A copy of the patched design gets its own top and LANES = 4, with the bench and cases to match, and runs through
+# A copy of the design with both changes gets its own top and LANES = 4, with the bench and cases to match, and runs through
 # the block's flow with the settings of flow/prs_engine_x4.mk: make x4-TARGET makes TARGET for the derivative.
 X4_CONFIG = flow/prs_engine_x4.mk
 X4_DIR = $(BUILD)/prs_engine_x4
 X4_DESIGN = $(X4_DIR)/design.json
 .PHONY: x4-copy
 
-$(X4_DIR)/copy.key: $(ECO_DESIGN) FORCE
-	@scripts/content_key $@ $(ECO_DESIGN) $(ECO_RTL_FILES) $(ECO_DIR)/copy.key scripts/derive_copy.py scripts/run_lanes.py
+$(X4_DIR)/copy.key: $(METAL_DESIGN) FORCE
+	@scripts/content_key $@ $(METAL_DESIGN) $(METAL_RTL_FILES) $(METAL_DIR)/copy.key scripts/derive_copy.py scripts/run_lanes.py
 
 $(X4_DESIGN): $(X4_DIR)/copy.key
-	$(call run_stage,x4_copy,$(PYTHON) scripts/derive_copy.py $(ECO_DESIGN) $(X4_DIR)/copy $@ --top prs_engine_x4 --lanes 4)
+	$(call run_stage,x4_copy,$(PYTHON) scripts/derive_copy.py $(METAL_DESIGN) $(X4_DIR)/copy $@ --top prs_engine_x4 --lanes 4)
 
 $(X4_DIR)/%: private LOG_DIR = $(X4_DIR)/logs
 

@@ -7,7 +7,8 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 # Size the core
-# Cells and banks as synthesized fill the core to the starting utilization, before scan, taps and repair.
+# Cells and banks as synthesized fill the core to the starting utilization, before scan, taps and repair, unless
+# CORE_WIDTH and CORE_HEIGHT give the core of a locked outline.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -17,9 +18,18 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {$site_width * round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $::env(CORE_ASPECT) / $row_height)}]
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+    # A locked outline: the core's width and height in um, on the site and row grid
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+    foreach {edge size step} [list width $core_width $site_width height $core_height $row_height] {
+        if {abs($size / $step - round($size / $step)) > 1e-6} { error "floorplan: core $edge $size um is off the $step um grid" }
+    }
+} else {
+    set core_area [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
+    set core_width [expr {$site_width * round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width)}]
+    set core_height [expr {$row_height * round($core_width / $::env(CORE_ASPECT) / $row_height)}]
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -10,9 +10,13 @@ endif
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DERIVATIVE_DESIGN)"))["files"]))')
 
 # Floorplan
-# The block's pin order and core utilization, on the derivative's own synthesized area
+# The block's pin order and the derivative's locked outline: its first synthesis filled a 3:2 core to 47%, which
+# gave a core of 214.974 x 143.370 um and, with the block's margin, a die of 217.134 x 145.530 um. The core is set
+# here, not derived again, so that a change of a few gates cannot move the outline.
 export CORE_UTILIZATION = 47
 export CORE_ASPECT = 1.5
+export CORE_WIDTH = 214.974
+export CORE_HEIGHT = 143.370
 export PIN_FILE = flow/prs_engine.pins
 
 # Hand-off views
