@@ -476,6 +476,42 @@ metal-synth: $(METAL_NETLIST)
 
 $(METAL_DIR)/%: private LOG_DIR = $(METAL_DIR)/logs
 
+# The change in Release 1.1's routed layout, on its spare cells
+# Nets that lose pins keep their wires, cut back to the pins that stay, with every wire on the held layers kept. The
+# other changed nets are routed again below METAL_TOP_LAYER, with every other wire held fixed, and their wires are
+# spliced into the cut DEF, so that no other net's wiring changes.
+METAL_BOTTOM_LAYER = M2
+METAL_TOP_LAYER = M4
+METAL_HELD_LAYERS = M5 M6 M7 M8 M9
+METAL_SETTINGS = METAL_RESULT_DIR=$(METAL_DIR) METAL_START_DB=$(ECO_DIR)/final.odb \
+	METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER)
+.PHONY: metal-layout
+
+$(METAL_DIR)/layout.key: $(ECO_DIR)/final.def FORCE
+	@scripts/content_key $@ $(ECO_DIR)/final.def metal/edit.tcl metal/wires.py metal/route.tcl metal/final.tcl \
+		flow/corners.tcl $(SDC_FILE) $(METAL_SETTINGS) "METAL_HELD_LAYERS=$(METAL_HELD_LAYERS)" THREADS=$(THREADS) \
+		"PNR=$(PNR_VERSION)"
+
+$(METAL_DIR)/final.def: $(METAL_DIR)/layout.key
+	@rm -f $@
+	$(call run_stage,metal_edit,$(METAL_SETTINGS) $(PNR) metal/edit.tcl)
+	@grep -h "^metal: spare" $(METAL_DIR)/logs/metal_edit.log
+	$(call run_stage,metal_cut,$(PYTHON) metal/wires.py cut $(METAL_DIR)/metal_edit.def $(METAL_DIR)/changes.txt \
+		$(METAL_DIR)/metal_cut.def --held $(METAL_HELD_LAYERS))
+	@grep -h "^wires:" $(METAL_DIR)/logs/metal_cut.log
+	$(call run_stage,metal_route,$(METAL_SETTINGS) $(PNR) metal/route.tcl)
+	$(call run_stage,metal_splice,$(PYTHON) metal/wires.py splice $(METAL_DIR)/metal_cut.def $(METAL_DIR)/metal_routed.def \
+		$(METAL_DIR)/changes.txt $(METAL_DIR)/metal_final.def)
+	@grep -h "^wires:" $(METAL_DIR)/logs/metal_splice.log
+	$(call run_stage,metal_final,$(METAL_SETTINGS) $(PNR) metal/final.tcl)
+	@mv $(METAL_DIR)/metal_final.def $@
+
+$(METAL_DIR)/final.gds: $(METAL_DIR)/final.def flow/merge_gds.py
+	$(call run_stage,metal_merge_gds,$(PYTHON) flow/merge_gds.py $(METAL_DIR)/final.def $@)
+
+metal-layout: $(METAL_DIR)/final.gds
+
+
 # Four-lane derivative
 # A copy of the design with both changes gets its own top and LANES = 4, with the bench and cases to match, and runs through
 # the block's flow with the settings of flow/prs_engine_x4.mk: make x4-TARGET makes TARGET for the derivative.
