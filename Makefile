@@ -328,8 +328,8 @@ check-targets: $(RESULT_DIR)/final.def
 
 # Whole sign-off of the final layout, after the project's own checks
 # The whole sign-off, under the release bars unless SIGNOFF_FLAGS says otherwise
-# The released layout comes first, then the functional change on it, each with its views.
-# The four-lane derivative comes last, on a layout of its own.
+# The released layout comes first, then the functional change on it and the metal-only change on that, each with
+# its views. The four-lane derivative comes last, on a layout of its own.
 SIGNOFF_FLAGS ?= --release
 LAYOUT_CHECKS = check-place check-floorplan check-placed check-clocks-final check-scan-enable report-paths scan-shift \
 	scan-shift-four-state check-targets
@@ -340,6 +340,9 @@ signoff: $(RESULT_DIR)/final.gds
 	@$(MAKE) --no-print-directory eco-checks
 	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views
 	@$(MAKE) --no-print-directory eco-signoff
+	@$(MAKE) --no-print-directory metal-checks
+	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(METAL_DIR) VIEWS_DIR=$(METAL_DIR)/views
+	@$(MAKE) --no-print-directory metal-signoff
 	@$(MAKE) --no-print-directory x4-layout-signoff
 
 # Checks, views and sign-off of one layout
@@ -510,6 +513,43 @@ $(METAL_DIR)/final.gds: $(METAL_DIR)/final.def flow/merge_gds.py
 	$(call run_stage,metal_merge_gds,$(PYTHON) flow/merge_gds.py $(METAL_DIR)/final.def $@)
 
 metal-layout: $(METAL_DIR)/final.gds
+
+# The project's own checks on the changed layout
+# The chains are Release 1.1's, so the scan shift holds them to its stitch report. Utilization is judged on the
+# block's floorplan, which the change keeps.
+.PHONY: metal-checks metal-signoff
+metal-checks: $(METAL_DIR)/final.gds
+	$(call run_stage,metal_check_clocks,CHECK_DB=$(METAL_DIR)/final.odb CHECK_SPEF=$(METAL_DIR)/final.spef \
+		CHECK_MAX_SKEW=$(CHECK_MAX_SKEW) $(PNR) scripts/check_clocks.tcl)
+	@grep "^check:" $(METAL_DIR)/logs/metal_check_clocks.log
+	$(call run_stage,metal_check_scan_enable,CHECK_DB=$(METAL_DIR)/final.odb CHECK_SPEF=$(METAL_DIR)/final.spef \
+		$(PNR) scripts/check_scan_enable.tcl)
+	@grep "^check:" $(METAL_DIR)/logs/metal_check_scan_enable.log
+	SCAN_WORK=$(METAL_DIR)/scan_shift tools/scan_shift.sh $(METAL_DIR)/final.v $(ECO_DIR)/scan_stitch.log
+	SCAN_WORK=$(METAL_DIR)/scan_shift_four_state tools/scan_shift.sh -s four-state $(METAL_DIR)/final.v $(ECO_DIR)/scan_stitch.log
+	RESULT_DIR=$(METAL_DIR) $(PYTHON) scripts/check_targets.py --synth-netlist $(METAL_NETLIST) \
+		--floorplan-def $(RESULT_DIR)/floorplan.def
+	$(call run_stage,metal_report_paths_func,RESULT_DIR=$(METAL_DIR) REPORT_MODE=func $(PNR) scripts/report_paths.tcl)
+	$(call run_stage,metal_report_paths_shift,RESULT_DIR=$(METAL_DIR) REPORT_MODE=shift $(PNR) scripts/report_paths.tcl)
+	@$(MAKE) --no-print-directory metal-paths
+
+metal-checks: private LOG_DIR = $(METAL_DIR)/logs
+
+metal-signoff: $(METAL_DIR)/final.gds
+	signoff run signoff/$(DESIGN_NAME)_metal.toml $(SIGNOFF_FLAGS)
+
+# Paths from rst_fab_n in both modes, in Release 1.1's layout and in the change's
+.PHONY: metal-paths
+metal-paths: $(METAL_DIR)/final.def
+	@mkdir -p $(METAL_DIR)/logs
+	@for mode in func shift; do for side in eco metal; do \
+		log=$(METAL_DIR)/logs/metal_paths_$${mode}_$${side}.log; \
+		echo "flow: paths from rst_fab_n, $$mode mode, $(DESIGN_NAME)_$$side"; \
+		PATHS_MODE=$$mode PATHS_DB=$(BUILD)/$(DESIGN_NAME)_$$side/final.odb \
+			PATHS_SPEF=$(BUILD)/$(DESIGN_NAME)_$$side/final.spef $(PNR) metal/reset_paths.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; echo "flow: see $$log"; exit 1; }; \
+		grep -h -A6 "^paths:" $$log | grep -v "^Startpoint\|^--$$\|^-*$$\|^$$"; \
+	done; done
 
 
 # Four-lane derivative
