@@ -552,6 +552,22 @@ metal-paths: $(METAL_DIR)/final.def
 	done; done
 
 
+# Fabric reset entry bench
+# It must pass on the changed copy. On Release 1.1's copy it fails, because that slave takes a transfer and a
+# report at the first edge of the reset, so make metal-bench-eco is expected to fail.
+.PHONY: metal-bench metal-bench-eco metal-bench-netlist
+
+metal-bench: $(METAL_DESIGN)
+	metal/fab_reset.sh --work $(METAL_DIR)/fab_reset $(METAL_DESIGN)
+
+metal-bench-eco: $(ECO_DESIGN)
+	metal/fab_reset.sh --work $(ECO_DIR)/fab_reset $(ECO_DESIGN)
+
+# The same bench on a netlist, by default the change's final one (make metal-bench-netlist NETLIST=FILE)
+metal-bench-netlist: NETLIST = $(METAL_DIR)/final.v
+metal-bench-netlist: $(METAL_DESIGN)
+	metal/fab_reset.sh --netlist $(NETLIST) $(METAL_DESIGN)
+
 # Four-lane derivative
 # A copy of the design with both changes gets its own top and LANES = 4, with the bench and cases to match, and runs through
 # the block's flow with the settings of flow/prs_engine_x4.mk: make x4-TARGET makes TARGET for the derivative.
@@ -569,6 +585,11 @@ $(X4_DESIGN): $(X4_DIR)/copy.key
 $(X4_DIR)/%: private LOG_DIR = $(X4_DIR)/logs
 
 x4-copy: $(X4_DESIGN)
+
+# The fabric reset entry bench on the derivative's RTL
+.PHONY: x4-metal-bench
+x4-metal-bench: $(X4_DESIGN)
+	metal/fab_reset.sh --work $(X4_DIR)/fab_reset $(X4_DESIGN)
 
 x4-%: x4-copy
 	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(X4_CONFIG) $*
@@ -636,7 +657,7 @@ equiv: $(RESULT_DIR)/scan_stitch.odb
 ci-flow: check-place check-floorplan equiv early
 
 # Everything that continuous integration runs
-CI_STEPS = model-check cases-check eco-check unit-benches unit-benches-four-state four-state lanes bench-four-state bench-function ci-flow check-place-targets scan-shift-four-state-stitched \
+CI_STEPS = model-check cases-check eco-check metal-bench unit-benches unit-benches-four-state four-state lanes bench-four-state bench-function ci-flow check-place-targets scan-shift-four-state-stitched \
 	x4-ci-flow x4-check-place-targets
 
 # Run every step even after a failure, so one run lists them all, and fail after the summary
