@@ -115,3 +115,25 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# The fabric reset entry bench, written for this change
+[[extra_bench]]
+top = "fab_reset_tb"
+files = ["metal/fab_reset_tb.sv"]
+plusargs = ["+test=transfers", "+test=report"]
+
+# Faults in the project's own tests and checks
+# Without the RTL patch the copy is Release 1.1's design, whose slave still answers a read at reset entry.
+[[fault]]
+name = "slave_reset_registered"
+build = "rm metal/rtl.patch"
+command = "make metal-bench"
+says = "read at entry"
+
+# A pin that the cut nets lose, placed away from its wire, must stop the cut.
+[[fault]]
+name = "cut_pin_misplaced"
+build = "sed -i -E 's/^(gone net533 _071653_\\/B) ([0-9]+)/\\1 1\\2/' build/prs_engine_metal/changes.txt"
+command = "python3 metal/wires.py cut build/prs_engine_metal/metal_edit.def build/prs_engine_metal/changes.txt build/prs_engine_metal/fault_cut.def --held M5 M6 M7 M8 M9"
+says = "no wire reaches _071653_/B in the released wiring"
+needs = ["build/prs_engine_metal/metal_edit.def", "build/prs_engine_metal/changes.txt"]
