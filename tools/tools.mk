@@ -8,8 +8,9 @@ SYNTH_VERSION = $(shell gatesyn --version 2>/dev/null | head -1)
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 PNR_VERSION = $(shell laypnr -version 2>/dev/null | head -1)
 
-# Pictures of the layout
+# Pictures of the layout, and with highlighted nets, which need the GUI's selection
 VIEW = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+VIEW_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(THREADS) -exit
 
 # Equivalence
 REFERENCE = gatesyn ref
