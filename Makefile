@@ -535,6 +535,16 @@ metal-checks: $(METAL_DIR)/final.gds
 
 metal-checks: private LOG_DIR = $(METAL_DIR)/logs
 
+# Picture of the rewired region, with the changed nets highlighted
+METAL_PICTURE_NETS = _008404_ metal_fab_rst_n metal_slave_reset net7809 net529 net533 spare2_low
+.PHONY: metal-picture
+metal-picture: $(METAL_DIR)/final.def
+	$(call run_stage,metal_picture,PICTURE_DEF=$(METAL_DIR)/final.def PICTURE_FILE=$(METAL_DIR)/changed.png \
+		PICTURE_RESOLUTION=0.05 PICTURE_AREA="82 14 127 46" PICTURE_NETS="$(METAL_PICTURE_NETS)" \
+		$(VIEW_GUI) metal/picture.tcl)
+
+metal-picture: private LOG_DIR = $(METAL_DIR)/logs
+
 metal-signoff: $(METAL_DIR)/final.gds
 	signoff run signoff/$(DESIGN_NAME)_metal.toml $(SIGNOFF_FLAGS)
 
