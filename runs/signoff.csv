@@ -29,6 +29,21 @@ prs_engine_eco,setup_slack_ns,0.014597
 prs_engine_eco,synth_cells,51297
 prs_engine_eco,timed_endpoints,44299
 prs_engine_eco,wire_length_um,393327
+prs_engine_metal,bench_occasion_cycles,13063
+prs_engine_metal,bench_transform_cycles,5210
+prs_engine_metal,cell_area_um2,8385.96
+prs_engine_metal,core_area_um2,26685.3
+prs_engine_metal,die_area_um2,27410.3
+prs_engine_metal,excepted_endpoints,2404
+prs_engine_metal,exceptions,21
+prs_engine_metal,hold_slack_ns,0.010949
+prs_engine_metal,max_delays_ns,0.8138
+prs_engine_metal,period_ns,0.8138
+prs_engine_metal,power_mw,43.4024
+prs_engine_metal,setup_slack_ns,0.014597
+prs_engine_metal,synth_cells,51262
+prs_engine_metal,timed_endpoints,44299
+prs_engine_metal,wire_length_um,393467
 prs_engine_x4,bench_occasion_cycles,10503
 prs_engine_x4,bench_transform_cycles,2650
 prs_engine_x4,cell_area_um2,10388.7
