@@ -155,7 +155,13 @@ Every flop has a synchronous reset, or none where a datapath register is always
 written before it is read. ``rst_core_n`` is asynchronous at the pin and passes
 through a two-flop ``reset_sync`` in ``clk_core``. ``rst_fab_n`` is the AHB-Lite
 HRESETn, already synchronous to ``clk_fab``, so it is registered once and timed
-as an ordinary AHB input. Only ``rst_core_n`` is bounded by a maximum delay of
+as an ordinary AHB input. The register delays the release by one edge, which
+leaves the master's first transfer to a slave already out of reset, but it would
+delay the entry as well. The AHB slave is therefore reset by the AND of the
+registered reset and the pin, so that it enters reset at the first edge at which
+``rst_fab_n`` is low and leaves it with the registered reset. The crossings take
+the registered reset alone, so no gate stands in front of their synchronizers.
+This is the change of Release 1.3, made in metal on the spare cells. Only ``rst_core_n`` is bounded by a maximum delay of
 813.8 ps with hold not checked. Each domain also sees the other's reset through
 a two-flop ``sync_cell``, and the endpoints of both crossings are held in reset
 while either domain is in reset.
@@ -185,7 +191,8 @@ core reset alone              The occasion in progress is dropped and the calibr
                               leaves reset with ENABLE at 1, it copies the configuration and resumes, the value
                               before its reset counting as 0. The next report number is 0.
 fabric reset alone            The registers return to their defaults, so ENABLE and IRQ_ENABLE are 0 and ``irq``
-                              is low. The slave takes the first transfer after ``rst_fab_n`` rises. The core
+                              is low. The slave takes no transfer from the first edge at which ``rst_fab_n`` is
+                              low, and takes the first transfer after ``rst_fab_n`` rises. The core
                               finishes the occasion in progress and then takes no new one. Its report is
                               captured, with DONE set and ``irq`` masked, if the fabric has left reset when the
                               report is offered, and dropped otherwise.
