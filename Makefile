@@ -202,9 +202,9 @@ gds: $(RESULT_DIR)/final.gds
 
 # Hand-off views of the routed block
 # Each model is written and read in a session of its own, from its mode's constraints without input drivers.
-# VIEWS_SOURCE names the layout's folder. The views of the release are those of the functional change on the
-# released layout; make views VIEWS_SOURCE=build/prs_engine writes those of the layout before it.
-VIEWS_SOURCE ?= $(BUILD)/$(DESIGN_NAME)_eco
+# VIEWS_SOURCE names the layout's folder. The views of the release are those of the metal-only change on the
+# layout of the functional change; make views VIEWS_SOURCE=build/prs_engine_eco writes those of the layout before it.
+VIEWS_SOURCE ?= $(BUILD)/$(DESIGN_NAME)_metal
 export VIEWS_DIR ?= $(VIEWS_SOURCE)/views
 export VIEWS_WORK ?= $(BUILD)/views_work
 export VIEW_THREADS = 4
