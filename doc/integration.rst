@@ -366,6 +366,11 @@ shift   hold   +28.8     +19.0     +10.9
 In the same sign-off the worst path to an output port had +208.9 ps of setup
 at SS (``m_axis_tvalid``) and +51.6 ps of hold at FF (``m_axis_tdata[5]``).
 
+Release 1.3 changed that layout in metal only, to fix the slave's entry into
+the fabric reset. The section Release 1.3 gives what it changed. Its
+sign-off gave the same worst setup and hold slack, power and clock figures as
+Release 1.1's, so the figures elsewhere in this guide hold for both.
+
 
 Resets
 ------
@@ -382,7 +387,8 @@ Reset          Use
                ``clk_core`` edges later, and the registers then reset at the next edge.
 ``rst_fab_n``  The AHB-Lite HRESETn. You must drive it synchronous to ``clk_fab``, because it
                is timed as an AHB-Lite input with the 1.25 ns budget and registered once. The
-               slave takes a transfer whose address phase is sampled at the first ``clk_fab``
+               slave enters reset at the first ``clk_fab`` edge at which ``rst_fab_n`` is low,
+               and takes a transfer whose address phase is sampled at the first ``clk_fab``
                edge after the edge at which ``rst_fab_n`` is first seen high.
 ============== ===============================================================================
 
@@ -504,8 +510,10 @@ moved toward the core's centre until it clears the banks and their channels
 by 3 um. Each group is set into the cell row under its site, and detailed
 placement legalizes it with the rest. The sites are those that the spare
 cell stage of the layout (``make spares``) reported. The functional change
-used none of the spare cells and moved no cell, so every group is still
-whole and in place.
+used none of the spare cells and moved no cell. The metal-only change of
+Release 1.3 connected the NAND2x2 and one INVx2 of group 2 (``spare2_6`` and
+``spare2_10``), so that group has one INVx2 and no NAND2x2 left, and the other
+23 groups are whole and in place.
 
 =========  ===================================================================
 Groups     Sites, west to east (x, y in um)
@@ -535,16 +543,57 @@ cell, utilization and SLVT figures, which the floorplan check reports without
 them and beside them. After placement the core of Release 1.0.1 was 50.6 %
 used without the spares and 50.8 % with them. The functional change adds
 177.6 um² of cells (8,386 against 8,208 um² in the two sign-offs), about
-0.7 % of the core, and no check reports the utilization after it. A later
-change that needs only gate inputs can reconnect them on the metal layers.
+0.7 % of the core, and no check reports the utilization after it. The
+metal-only change adds no cell.
+
+
+Release 1.3
+-----------
+
+Release 1.3 changes the layout of Release 1.1 in metal only, so that the
+AHB-Lite slave enters reset at the first ``clk_fab`` edge at which
+``rst_fab_n`` is low. Two spare cells of group 2 are connected by new wires
+on M2 to M4, and no cell is added, removed, moved or resized. The masks of
+M1, V1, M2, V2, M3, V3 and M4 change, and the change's sign-off holds V4 and
+every layer above it, the base layers and the placement as released
+(``runs/release_1.3.rst``).
+
+At the pins, only ``rst_fab_n`` changes its paths. It now reaches every
+register of the slave through the NAND and the slave's reset tree, with
++202.5 ps of setup at SS in functional mode (+1013.0 ps before, to the
+reset's flop alone), and +37.1 ps of hold at FF (+26.5 ps before). Its budget
+is still the AHB-Lite 1.25 ns. The outline, the pins, the clock trees, the
+scan chains and the supplies are those of Release 1.1, and the clock and
+skew figures in this guide hold for both.
+
+=============================  ==============================================================
+View                           Change from Release 1.1
+=============================  ==============================================================
+GDS                            M1 to M4 and V1 to V3 in the rewired region
+LEF abstract                   the same outline, pins and obstructions, with the supply
+                               pins written in another order
+pin file                       the same
+netlists                       two spare cells connected, sixteen pins on other nets
+SPEF                           extracted again; the changed nets and their neighbours differ
+Liberty models                 ``rst_fab_n``'s setup and hold arcs, and small changes of
+                               other arcs from the new extraction
+stand-alone SDC                the same constraints, with the mean-arrival port references
+                               moved by under 1 ps by the new extraction
+=============================  ==============================================================
+
+``make check-views`` read the views of Release 1.3 back with the same 108
+checks as Release 1.1's, all passed.
 
 
 Views
 -----
 
-``make views`` writes the hand-off views of the changed layout into
-``build/prs_engine_eco/views/``. The read-back of these views, with their
-sizes, is recorded in ``runs/handoff.rst``.
+``make views`` writes the hand-off views of the released layout into
+``build/prs_engine_metal/views/``, which is that of Release 1.3. Release 1.1's
+views come from ``make views VIEWS_SOURCE=build/prs_engine_eco``. The
+read-back of these views, with their sizes, is recorded in
+``runs/handoff.rst`` for Release 1.1 and in ``runs/release_1.3.rst`` for
+Release 1.3.
 
 =============================  ==============================================================
 File                           Contents
