@@ -7,9 +7,9 @@ to find faults they could show. Their findings are R1 to R18 below. A second
 review of the changed plan found S1 to S6. After Release 1.0, a review of the
 carried rest of the tone products, with only the specification and the note
 of the change, found T1 to T8. A reading of Release 1.1 against the
-interface guide found U1, which the RTL patch of ``metal/`` fixes. The other
-fixes are part of the block specification, and each row names the test or run
-that covers it.
+interface guide found U1, which the RTL patch of ``metal/`` fixes. Every fix
+is part of the block specification, and each row names the test or run that
+covers it.
 
 Bench runs are the runs of the top-level testbench (``+test=NAME``). Model
 checks are the lettered checks of ``model/check_model.py``. The unit benches
@@ -244,4 +244,4 @@ Reading against the interface
      - rst_fab_n falls just after an edge while the master presents a NONSEQ transfer. The slave's reset is rst_fab_n registered once, which is still high at the next edge, the first that samples rst_fab_n low, so the transfer is taken. For one cycle in reset the slave then answers ERROR to an unmapped address or a bad size, returns read data, or shows the second cycle of an ERROR whose first cycle ended at that edge. A report captured at that edge sets DONE and raises irq for one cycle with rst_fab_n low. The testbench's fabric resets start with the bus idle and its irq check skips their first two cycles.
      - serious
      - The slave's reset is the registered reset AND rst_fab_n, so the slave enters reset at the first edge that samples rst_fab_n low and still takes the first transfer after the release. The crossings keep the registered reset. Release 1.3 makes this change on Release 1.1's layout in metal only, on the spare cells.
-     - fabric reset entry bench, ``make metal-bench``, which fails on Release 1.1 (``make metal-bench-eco``), on the synthesized netlist (``make metal-bench-netlist``) and on the derivative (``make x4-metal-bench``)
+     - fabric reset entry bench, which passes on the changed copy (``make metal-bench``), on the change's final netlist (``make metal-bench-netlist``) and on the derivative's copy (``make x4-metal-bench``), and fails on Release 1.1 (``make metal-bench-eco``)
