@@ -23,7 +23,7 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-PHONY_CHECKS = bench-four-state lanes model-check cases-check eco-model-check eco-check unit-benches bench-function four-state scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
+PHONY_CHECKS = bench-four-state lanes model-check cases-check eco-model-check eco-check unit-benches bench-function four-state four-state-netlist scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
 .PHONY: $(PHONY_CHECKS) layout-signoff all synth cells floorplan place spares repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final check-scan-enable report-paths signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: gds
 
@@ -304,9 +304,13 @@ report-paths: $(RESULT_DIR)/final.def
 	$(call run_stage,report_paths_func,REPORT_MODE=func $(PNR) scripts/report_paths.tcl)
 	$(call run_stage,report_paths_shift,REPORT_MODE=shift $(PNR) scripts/report_paths.tcl)
 
-# Four-state reset run of the RTL
+# Four-state reset run of the RTL, or of the copy that FOUR_STATE_DESIGN describes
 four-state:
-	tools/four_state.sh
+	tools/four_state.sh $(FOUR_STATE_DESIGN)
+
+# The same run on the routed netlist, on the kit's own cell models
+four-state-netlist: $(RESULT_DIR)/final.def
+	FOUR_STATE_WORK=$(RESULT_DIR)/four_state_netlist tools/four_state.sh -n $(RESULT_DIR)/final.v
 
 # Scan shift through every chain of the routed and the stitched netlist
 scan-shift: $(RESULT_DIR)/final.def
@@ -345,9 +349,9 @@ signoff: $(RESULT_DIR)/final.gds
 	@$(MAKE) --no-print-directory metal-signoff
 	@$(MAKE) --no-print-directory x4-layout-signoff
 
-# Checks, views and sign-off of one layout
+# Checks, views and sign-off of one layout, with the checks that a derivative's settings add
 layout-signoff: $(RESULT_DIR)/final.gds
-	@$(MAKE) --no-print-directory $(LAYOUT_CHECKS)
+	@$(MAKE) --no-print-directory $(LAYOUT_CHECKS) $(DERIVATIVE_CHECKS)
 	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(RESULT_DIR) VIEWS_DIR=$(RESULT_DIR)/views
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 

@@ -22,3 +22,9 @@ export PIN_FILE = flow/prs_engine.pins
 # Hand-off views
 # They are written from the derivative's own layout.
 VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
+
+# Four-state reset runs
+# The block's run reads rtl/, so the derivative names its own copy, and its routed netlist gets the same run.
+FOUR_STATE_DESIGN = $(DERIVATIVE_DESIGN)
+export FOUR_STATE_WORK = $(BUILD)/$(DESIGN_NAME)/four_state
+DERIVATIVE_CHECKS = four-state four-state-netlist

@@ -86,3 +86,20 @@ scheme = "qualified"
 from = ["u_cal_loop.state_center", "u_cal_loop.state_phase", "u_cal_loop.state_slope", "u_ingest.failed", "u_search.first_index", "u_search.first_power", "u_search.neighbour", "u_search.noise", "u_search.occasion", "u_search.peak_index", "u_search.peak_power", "u_search.status", "u_transform.u_control.transform_cycles"]
 to = ["u_regs.report"]
 reason = "report fields are held from the core's request until the acknowledge returns, and the fabric copies them on the capture pulse from the synchronized request"
+
+# Faults in the derivative's own checks
+# The block's fault in the RTL is carried through the patches into the derivative's copy, which is made again.
+[[fault]]
+name = "x4_unreset_enable"
+patch = "tests/faults/unreset_enable.patch"
+build = "make -B x4-copy"
+command = "make DESIGN_CONFIG=flow/prs_engine_x4.mk four-state"
+says = "FOUR-STATE FAIL"
+
+# The routed netlist's run is taken on the layout as built (make -o), so that no stage is redone in the copy.
+[[fault]]
+name = "x4_unreset_enable_netlist"
+build = "python3 tests/faults/reset_netlist.py build/prs_engine_x4/final.v"
+command = "make -o build/prs_engine_x4/final.def DESIGN_CONFIG=flow/prs_engine_x4.mk four-state-netlist"
+says = "FOUR-STATE FAIL"
+needs = ["build/prs_engine_x4/final.v"]
