@@ -104,7 +104,11 @@ status=0
 poppy sim "${options[@]}" --timescale 1ns/1ps --threads 4 --build-threads 4 --top four_state_tb \
   "${sources[@]}" > "$log" 2>&1 || status=$?
 echo "four-state: simulator exit $status after $(( $(date +%s) - start )) s, log in $log"
-grep -E "^four-state:|ERROR|FOUR-STATE" "$log" | head -20 || true
+
+# Show the first findings and the bench's verdict
+# The verdict is printed apart, because a run with many failed checks pushes it past the excerpt.
+grep -E "^four-state:|ERROR" "$log" | head -20 || true
+grep -E "FOUR-STATE" "$log" || true
 
 # Judge the exit and the last verdict line
 if [[ $status -eq 0 ]] && grep -q "^FOUR-STATE PASS" "$log" && ! grep -q "FOUR-STATE FAIL" "$log"; then
