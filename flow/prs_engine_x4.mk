@@ -21,8 +21,7 @@ export PIN_FILE = flow/prs_engine.pins
 
 # Bank clock feeds on the global routes
 # The derivative's extracted tree put the banks 14 to 16 ps nearer to the registers than the global routes' estimate,
-# against at most 6 ps in the block, so the aim is raised by that much. A stronger trunk and feed let the far banks
-# reach it.
+# so the aim is raised by that much. A stronger trunk and feed let every bank reach it.
 export BANK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export BANK_FEED_BUFFERS = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L \
 	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
