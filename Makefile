@@ -98,7 +98,7 @@ spares: $(RESULT_DIR)/spares.odb
 $(RESULT_DIR)/repair.key: $(RESULT_DIR)/spares.odb FORCE
 	@scripts/content_key $@ $(RESULT_DIR)/spares.def flow/repair.tcl $(LIBRARIES) $(SDC_FILE) $(COMMON_SDC_FILE) \
 		SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT) "SCAN_ENABLE_BUFFERS=$(SCAN_ENABLE_BUFFERS)" \
-		SCAN_ENABLE_ROOT=$(SCAN_ENABLE_ROOT) THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
+		SCAN_ENABLE_ROOT=$(SCAN_ENABLE_ROOT) PORT_BUFFERS_ANEW=$(PORT_BUFFERS_ANEW) THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
 
 $(RESULT_DIR)/repair.odb: $(RESULT_DIR)/repair.key
 	$(call run_stage,repair,$(PNR) flow/repair.tcl)

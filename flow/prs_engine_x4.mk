@@ -21,11 +21,17 @@ export PIN_FILE = flow/prs_engine.pins
 
 # Bank clock feeds on the global routes
 # The derivative's extracted tree put the banks 14 to 16 ps nearer to the registers than the global routes' estimate,
-# so the aim is raised by that much. A stronger trunk and feed let every bank reach it.
+# which left the far banks under the window's floor with the block's trunk and feeds. A stronger trunk and feed let
+# every bank reach the block's aim.
 export BANK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export BANK_FEED_BUFFERS = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L \
 	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
-export BANK_OFFSET_AIM = 75
+export BANK_OFFSET_AIM = 60
+
+# Port buffers
+# Placement buffered ahb_haddr[1], so buffer_ports passed it by, and setup repair then removed that buffer and left
+# the port on logic. The derivative takes such buffers out before buffer_ports.
+export PORT_BUFFERS_ANEW = 1
 
 # Hand-off views
 # They are written from the derivative's own layout.

@@ -8,6 +8,23 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Buffer the ports
+# Placement may have buffered a port already, which buffer_ports passes by, and setup repair may then remove that
+# buffer and leave the port on logic. With PORT_BUFFERS_ANEW set, those buffers are taken out first, so that every
+# port gets its own.
+if {[info exists ::env(PORT_BUFFERS_ANEW)] && $::env(PORT_BUFFERS_ANEW)} {
+    set placed_buffers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set terms [$net getITerms]
+        if {[llength $terms] != 1} continue
+        set inst [[lindex $terms 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        lappend placed_buffers [$inst getName]
+    }
+    puts "repair: placement buffers at ports: $placed_buffers"
+    if {[llength $placed_buffers]} { remove_buffers [get_cells $placed_buffers] }
+}
 buffer_ports -inputs -outputs
 
 # Find the scan enable's loads

@@ -99,7 +99,7 @@ says = "FOUR-STATE FAIL"
 # The routed netlist's run is taken on the layout as built (make -o), so that no stage is redone in the copy.
 [[fault]]
 name = "x4_unreset_enable_netlist"
-build = "python3 tests/faults/reset_netlist.py build/prs_engine_x4/final.v"
+build = "python3 scripts/reset_netlist_fault.py build/prs_engine_x4/final.v"
 command = "make -o build/prs_engine_x4/final.def DESIGN_CONFIG=flow/prs_engine_x4.mk four-state-netlist"
 says = "FOUR-STATE FAIL"
 needs = ["build/prs_engine_x4/final.v"]
