@@ -46,16 +46,16 @@ prs_engine_metal,timed_endpoints,44299
 prs_engine_metal,wire_length_um,393467
 prs_engine_x4,bench_occasion_cycles,10503
 prs_engine_x4,bench_transform_cycles,2650
-prs_engine_x4,cell_area_um2,10388.7
+prs_engine_x4,cell_area_um2,10306.5
 prs_engine_x4,core_area_um2,30820.8
 prs_engine_x4,die_area_um2,31599.5
 prs_engine_x4,excepted_endpoints,2404
 prs_engine_x4,exceptions,21
-prs_engine_x4,hold_slack_ns,0.012114
+prs_engine_x4,hold_slack_ns,0.012245
 prs_engine_x4,max_delays_ns,0.8138
 prs_engine_x4,period_ns,0.8138
-prs_engine_x4,power_mw,46.5654
-prs_engine_x4,setup_slack_ns,0.023748
-prs_engine_x4,synth_cells,64670
+prs_engine_x4,power_mw,46.5396
+prs_engine_x4,setup_slack_ns,0.016683
+prs_engine_x4,synth_cells,64287
 prs_engine_x4,timed_endpoints,53944
-prs_engine_x4,wire_length_um,466025
+prs_engine_x4,wire_length_um,472342
