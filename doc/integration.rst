@@ -646,25 +646,40 @@ before you stream out the chip.
 Four-lane derivative
 --------------------
 
-``prs_engine_x4`` is the block with four butterfly lanes (``LANES`` = 4) and
-the functional change of Release 1.1. It takes the transform in 2,650 cycles
-against the block's 5,210. It is a layout of its own, built by the block's
-flow scripts on a larger outline, so its outline, pin positions, supplies,
-clock latency, scan chains and power differ from the block's, and this section
-gives them. Its ports, pin order, layers, clocks, modes, port budgets, resets,
-spare cell groups and kinds of view are those of the block, and the sections
-above apply to it unchanged. The LEF macro, the Liberty cell and the netlist
-module are named ``prs_engine_x4``, so a library can hold both blocks.
+``prs_engine_x4`` is the block with four butterfly lanes (``LANES`` = 4), the
+functional change of Release 1.1 and the fabric reset fix of Release 1.3,
+which the derivative takes in its RTL copy and synthesizes. It takes the
+transform in 2,650 cycles against the block's 5,210. It is a layout of its
+own, built by the block's flow scripts on a larger outline, so its outline,
+pin positions, supplies, clock latency, scan chains and power differ from the
+block's, and this section gives them. Its ports, pin order, layers, clocks,
+modes, port budgets, resets, spare cell groups and kinds of view are those of
+the block, and the sections above apply to it unchanged. The LEF macro, the
+Liberty cell and the netlist module are named ``prs_engine_x4``, so a library
+can hold both blocks.
 
-The figures in this section come from the derivative's first complete run, at
-commit ee37634. That run built the layout, ran the project's checks on it
-(``check-clocks-final``, ``check-scan-enable``, the scan shift in both
-simulators and ``check-targets``, each as ``make x4-TARGET``), wrote the
-views and read them back (``check: 108 passed, 0 failed``), and signed the
-layout off with ``signoff/prs_engine_x4.toml`` (``runs/release_1.2.rst``).
-The clean ``make signoff`` of Release 1.2 (commit d282eb4) rebuilt the same
-final DEF and gave the same sign-off and check figures, and signed the
-derivative off under the release bars.
+The settings of ``flow/prs_engine_x4.mk`` lock the outline (``CORE_WIDTH``
+and ``CORE_HEIGHT``), so that a change of a few gates cannot move it. Two
+more differ from the block's. The bank clocks run through a stronger trunk
+and stronger feeds, which the Clocks subsection below describes. The repair
+stage also takes placement's buffers off the ports before it buffers every
+port (``PORT_BUFFERS_ANEW``), because setup repair had once removed the buffer
+that placement put on ``ahb_haddr[1]`` and left that port driving logic
+directly. Every port of the derivative meets a buffer of its own, as in the
+block.
+
+The figures in this section come from the rebuild at commit 884961d, whose
+layout carries the fix. That run made the derivative's copy again and redid
+the layout from the repair stage to the GDS, with the synthesis, floorplan
+and placement that the same build had already made from unchanged inputs. It
+ran the project's checks on the layout (``check-clocks-final``,
+``check-scan-enable``, the scan shift in both simulators, ``check-targets``
+and the four-state reset runs on the copy and on the routed netlist, each as
+``make x4-TARGET``), wrote the views and read them back (``check: 108
+passed, 0 failed``), and signed the layout off with ``signoff run
+signoff/prs_engine_x4.toml --record``, without the release bars (``SIGNOFF
+PASS``, 29 checks passed). Release 1.3 (commit ed03932) contains these
+inputs, and its clean ``make signoff`` is expected to reproduce the figures.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -726,7 +741,7 @@ pins.
      - 201.420 to 210.924
 
 The groups hold the same ports as in the block (Outline and pins). The
-router kept every signal net on M2 to M7, as in the block, with 466.0 mm of
+router kept every signal net on M2 to M7, as in the block, with 472.3 mm of
 signal wire against the block's 393.3 mm.
 
 Supplies
@@ -764,8 +779,8 @@ At the power of the workload below the sign-off's ir check gave:
 ====  ========  =====  ===========================================  ======
 Rail  Drop (%)  (mV)   Worst point (um)                             Limit
 ====  ========  =====  ===========================================  ======
-VDD   0.85      5.98   ``_100787_`` at (74.466, 128.25)             2.5 %
-VSS   1.34      9.36   ``u_bank6.u_ram`` at (207.694, 123.216)      2.5 %
+VDD   0.81      5.65   ``hold7089`` at (128.007, 128.79)            2.5 %
+VSS   1.33      9.33   ``u_bank6.u_ram`` at (207.694, 123.216)      2.5 %
 ====  ========  =====  ===========================================  ======
 
 The worst VSS point lies at bank 6 on the east edge, beyond the last column
@@ -777,11 +792,12 @@ Power
 
 The sign-off's power check ran the block's workload case on the final
 netlist with its extracted parasitics, in functional mode at the TT corner.
-It gave 46.57 mW on average over the run's 26,095 ns, or 1,215 nJ. The run
+It gave 46.54 mW on average over the run's 26,095 ns, or 1,214 nJ. The run
 is shorter than the block's 32,345 ns because each transform takes about half
 the cycles, so the energy of the workload is lower than the block's 1,404 nJ
-although the power is higher. The split is from the same check, rounded to
-0.1 mW.
+although the power is higher. The split is from the same check. Each part
+and the total are rounded to 0.1 mW separately, so the parts add up to
+0.1 mW more than the total.
 
 ============================================  ==========  ==========
 Part                                          Derivative  Block
@@ -792,12 +808,12 @@ registers                                     5.7         5.0
 combinational cells                           4.4         3.8
 banks, from their Liberty view                10.3        8.5
 banks, 3.0 mW added to each of the eight      24.0        24.0
-total                                         46.6        43.4
+total                                         46.5        43.4
 ============================================  ==========  ==========
 
 Leakage is 1.12 mW, of which the banks give 1.03 mW (0.129 mW a bank) and the
 standard cells 0.09 mW. Of the Liberty power, each bank of set A draws 1.13 to
-1.16 mW and each bank of set B 1.43 to 1.45 mW. The limits of the block's
+1.15 mW and each bank of set B 1.41 to 1.46 mW. The limits of the block's
 figure (no glitch power, an average over a sustained workload, no peak or idle
 power) hold here too.
 
@@ -813,34 +829,34 @@ edge.
 Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
                                  ps (ps)      (ps)              40 ps (ps)
 ============  ======  =========  ===========  ================  ===========
-``clk_core``  SS      9,822      210.4        200.8 to 221.0    220.9
-``clk_core``  TT      9,822      160.9        153.4 to 168.9    169.3
-``clk_core``  FF      9,822      133.2        126.4 to 140.0    139.5
-``clk_fab``   SS      721        111.0        102.8 to 116.0    121.6
-``clk_fab``   TT      721        85.2         79.3 to 89.6      93.7
-``clk_fab``   FF      721        70.2         65.5 to 74.4      76.7
+``clk_core``  SS      9,822      207.8        196.3 to 221.4    218.1
+``clk_core``  TT      9,822      158.9        150.0 to 168.7    166.8
+``clk_core``  FF      9,822      131.4        122.5 to 138.9    137.3
+``clk_fab``   SS      721        89.4         84.9 to 93.9      99.6
+``clk_fab``   TT      721        70.1         66.2 to 73.4      78.1
+``clk_fab``   FF      721        59.1         55.6 to 61.8      65.0
 ============  ======  =========  ===========  ================  ===========
 
-Against the block, ``clk_core`` arrives 19.5 ps earlier at SS and
-``clk_fab`` 9.3 ps later, so a top that holds both blocks must balance each
-pin to its own figure. The models' clock tree paths of ``clk_core`` at SS
-run from 153.2 ps at the earliest bank to 221.0 ps at the latest register. A
-``BUFx4_ASAP7_75t_R`` driving the ``clk_core`` pin at SS in the small top
-takes 44.6 to 45.4 ps, and the registers then see the edge 268.1 ps after
-its input on average.
+Against the block, ``clk_core`` arrives 22.1 ps earlier at SS and
+``clk_fab`` 12.3 ps earlier, so a top that holds both blocks must balance
+each pin to its own figure. The models' clock tree paths of ``clk_core`` at
+SS run from 140.0 ps at the earliest bank to 221.4 ps at the latest register.
+A ``BUFx4_ASAP7_75t_R`` driving the ``clk_core`` pin at SS in the small top
+takes 45.8 to 46.5 ps, and the registers then see the edge 267.1 ps after its
+input on average.
 
 The block's own clock check, with the constraints' driving cell on each
-clock port, reads ``clk_core`` about 32 ps later at SS and 12 ps later at FF
-than the table above (``clk_fab`` 30 and 11 ps). These are internal
-references, not a latency to balance to.
+clock port, reads both clocks about 34 ps later at SS and 12 ps later at FF
+than the table above, as for the block. These are internal references, not
+a latency to balance to.
 
 ============  ======  =========  ==============  ================  =========
 Clock         Corner  Registers  Insertion (ps)  Range (ps)        Skew (ps)
 ============  ======  =========  ==============  ================  =========
-``clk_core``  SS      9,822      242.5           237.1 to 248.1    11.1
-``clk_core``  FF      9,822      145.0           140.7 to 149.1    8.4
-``clk_fab``   SS      721        141.2           134.3 to 143.1    8.8
-``clk_fab``   FF      721        81.4            77.5 to 83.9      6.4
+``clk_core``  SS      9,822      241.5           236.1 to 249.4    13.3
+``clk_core``  FF      9,822      143.5           138.3 to 147.7    9.4
+``clk_fab``   SS      721        123.5           121.9 to 124.8    2.9
+``clk_fab``   FF      721        71.3            69.5 to 72.3      2.7
 ============  ======  =========  ==============  ================  =========
 
 The same check gave each bank's offset ahead of the mean register arrival.
@@ -848,19 +864,29 @@ The same check gave each bank's offset ahead of the mean register arrival.
 ======  ===========  ===========
 Bank    SS (ps)      FF (ps)
 ======  ===========  ===========
-0       40.7         20.5
-1       44.3         24.8
-2       51.1         31.6
-3       50.6         31.3
-4       53.1         34.1
-5       53.5         34.4
-6       42.2         22.6
-7       46.0         26.9
+0       58.3         30.9
+1       59.5         32.7
+2       62.3         35.7
+3       62.6         35.7
+4       63.7         37.0
+5       64.6         37.8
+6       57.2         30.3
+7       56.1         29.6
 ======  ===========  ===========
 
 The offsets lie within the check's window of 40 to 80 ps at SS and above its
-floor of 20 ps at FF, but banks 0 and 6 are within 2.6 ps of those bounds,
-closer than any bank of the block. They need nothing from you.
+floor of 20 ps at FF. The nearest bank to a bound is bank 7, 16.1 ps inside
+the window at SS and 9.6 ps above the floor at FF. They need nothing from you.
+
+The banks' clock feeds are stronger than the block's. A ``BUFx16f`` trunk
+buffer drives the feeds of banks 0 to 3 and another those of banks 4 to 7, in
+place of the block's ``BUFx12``, and each feed is a ``BUFx6f`` in place of a
+``BUFx4``, aimed at the block's 60 ps ahead at SS. The flow picks the feeds
+on the global routes' estimate, and the derivative's extracted tree put the
+banks 14 to 16 ps nearer the registers than that estimate. With the block's
+cells a rebuild left banks 0, 1, 2, 3, 6 and 7 only 33.5 to 38.3 ps ahead at
+SS, and banks 0, 1, 6 and 7 only 15.7 to 19.2 ps ahead at FF, outside the
+window.
 
 The port budgets count from the mean register arrival, as in the block (Port
 budgets). The sign-off's clocks check measured these references, with the
@@ -869,26 +895,28 @@ constraints' driving cell on the clock ports.
 ============  ========  ========  ========
 Clock         SS (ps)   TT (ps)   FF (ps)
 ============  ========  ========  ========
-``clk_core``  245.2     182.0     146.8
-``clk_fab``   142.1     103.7     81.9
+``clk_core``  241.0     178.3     143.6
+``clk_fab``   123.6     90.1      71.5
 ============  ========  ========  ========
 
-In functional mode the port registers of ``clk_core`` lie within 3.3 ps of
-the mean at SS (4.1 ps at FF), and those of ``clk_fab`` within 6.2 ps
-(3.6 ps at FF). The sign-off timed the derivative at the block's budgets and
-derates. Its worst slack in ps:
+In functional mode the port registers of ``clk_core`` lie within 2.5 ps of
+the mean at SS (4.7 ps at FF), and those of ``clk_fab`` within 1.8 ps
+(1.9 ps at FF). Of ``clk_fab``, 708 registers now count as port registers,
+against 196 in the derivative of Release 1.2, because ``rst_fab_n`` reaches
+every register of the slave, as in Release 1.3. The sign-off timed the
+derivative at the block's budgets and derates. Its worst slack in ps:
 
 ======  =====  ========  ========  ========
 Mode    Check  SS        TT        FF
 ======  =====  ========  ========  ========
-func    setup  +23.7     +216.9    +268.4
-func    hold   +30.6     +18.1     +12.1
-shift   setup  +449.2    +568.7    +636.1
-shift   hold   +30.6     +18.1     +12.1
+func    setup  +16.7     +197.2    +252.2
+func    hold   +30.8     +19.3     +12.2
+shift   setup  +493.3    +601.4    +663.0
+shift   hold   +30.8     +19.3     +12.2
 ======  =====  ========  ========  ========
 
-The worst path to an output port had +202.5 ps of setup at SS
-(``s_axis_tready``) and +54.5 ps of hold at FF (``m_axis_tdata[13]``).
+The worst path to an output port had +233.9 ps of setup at SS
+(``m_axis_tdata[28]``) and +55.0 ps of hold at FF (``m_axis_tdata[43]``).
 
 Scan
 ~~~~
@@ -913,15 +941,15 @@ invert, and chain 10 does not.
 
 The scan enable is built as in the block. Its tree reaches 10,570 pins
 (10,558 SE pins and the 12 gates on ``scan_out``) through 707 buffers, at
-most four deep, and the worst slew at an SE pin is 168.3 ps. The clock tree
-stage added no delay at its root, because it met hold with 150.4 ps to
+most four deep, and the worst slew at an SE pin is 123.3 ps. The clock tree
+stage added no delay at its root, because it met hold with 142.7 ps to
 spare. The scan enable check of the derivative gave:
 
 ======  ==============  ============================  ============================
 Corner  Insertion (ps)  Against ``clk_core``          Against ``clk_fab``
 ======  ==============  ============================  ============================
-SS      288.6 to 444.6  setup 6.75 ns, hold 242.8 ps  setup 6.86 ns, hold 150.9 ps
-FF      162.9 to 254.7  setup 7.03 ns, hold 131.1 ps  setup 7.09 ns, hold 75.0 ps
+SS      291.5 to 417.4  setup 6.78 ns, hold 239.8 ps  setup 6.90 ns, hold 134.9 ps
+FF      161.7 to 246.9  setup 7.04 ns, hold 127.0 ps  setup 7.12 ns, hold 63.7 ps
 ======  ==============  ============================  ============================
 
 As in the block, the tester's window for ``scan_en`` opens at the clock's mean
@@ -932,16 +960,16 @@ plus the setup slack. The mean arrivals are those of the clock check above.
 Clock          Corner  Mean arrival     Earliest change after      Latest change after
                        (ps)             the edge (ps)              the edge (ns)
 =============  ======  ===============  =========================  ========================
-``clk_core``   SS      242.5            -0.3                       9.49
-``clk_fab``    SS      141.2            -9.7                       9.50
-``clk_core``   FF      145.0            13.9                       9.67
-``clk_fab``    FF      81.4             6.4                        9.67
+``clk_core``   SS      241.5            1.7                        9.52
+``clk_fab``    SS      123.5            -11.4                      9.53
+``clk_core``   FF      143.5            16.5                       9.69
+``clk_fab``    FF      71.3             7.6                        9.69
 =============  ======  ===============  =========================  ========================
 
-So at the ``scan_en`` pin the tester must meet a hold of 14 ps after each
-rising edge and a setup of 0.51 ns before the next, with both clocks
+So at the ``scan_en`` pin the tester must meet a hold of 17 ps after each
+rising edge and a setup of 0.48 ns before the next, with both clocks
 running, against 83 ps and 0.46 ns for the block. A tester program that
-changes ``scan_en`` between 83 ps and 9.49 ns after the edge serves both.
+changes ``scan_en`` between 83 ps and 9.52 ns after the edge serves both.
 The scan shift covered shifting alone, as for the block.
 
 Spare cells
@@ -964,7 +992,7 @@ Groups     Sites, west to east (x, y in um)
            (140.30, 104.51), (189.18, 121.15)
 =========  ===================================================================
 
-After placement the core was 50.7 % used without the spares and 50.9 % with
+After placement the core was 50.5 % used without the spares and 50.7 % with
 them (``make x4-check-placed``).
 
 Views
@@ -973,23 +1001,25 @@ Views
 The derivative's views stand in ``build/prs_engine_x4/views/``. They are the
 block's set of files (Views), with ``prs_engine_x4`` in place of
 ``prs_engine`` in every name. The read-back timed the slow models in the
-small top and agreed with the routed netlist within 3.2 ps.
+small top and agreed with the routed netlist within 3.1 ps.
 
 Estimates
 ~~~~~~~~~
 
 The estimates of the next section apply to the derivative as well. Its
-sign-off's DRC ran on 66 of the die's 330 windows and left out 68,728
-markers in the 14 rules that the kit's own blocks also break. These points
+sign-off's DRC ran on 66 of the die's 330 windows and left out 69,109
+markers in the 13 rules that the kit's own blocks also break. These points
 are the derivative's own:
 
-* The figures come from the derivative's first complete run, not from a
-  clean run of the release.
-* The sign-off of that run was not under the release bars, and its record
-  check failed, because ``runs/signoff.csv`` held no row of the derivative.
-  Every other check that applies passed.
-* Banks 0 and 6 sit within 2.6 ps of the bounds of the bank clock window,
-  which rests on the banks' typical-only view.
+* The figures come from the rebuild at commit 884961d, not yet from a clean
+  run of the release.
+* The sign-off of that run was not under the release bars. It ran with
+  ``--record``, so its record check wrote the figures to ``runs/signoff.csv``
+  and compared none. Every other check that applies passed, and the faults
+  check saw the four-state reset runs of the copy and of the routed netlist
+  fail on their planted faults.
+* The bank clock window rests on the banks' typical-only view, so the bank
+  offsets above are estimates.
 
 
 Estimates and open items
