@@ -763,49 +763,64 @@ base_ir         2          the same occasions with the impulse response on
 Four-lane derivative
 --------------------
 
-The derivative ``prs_engine_x4`` is the block with ``LANES`` = 4 and the
-functional change of Release 1.1, for a part that needs the transform in about
-half the time. Its ports, pin order, clocks, modes, budgets and registers are
-those of the block, and a library can hold its views beside the block's. The
-transform takes 2,650 cycles against a limit of 2,900 (5,800 x 2/4), and a bank
-read reaches the bank write in 9 edges.
+The derivative ``prs_engine_x4`` is the block with ``LANES`` = 4, the
+functional change of Release 1.1 and the fabric reset fix of Release 1.3, for
+a part that needs the transform in about half the time. The derivative takes
+the fix in its RTL copy, where the block has it in metal. Its ports, pin
+order, clocks, modes, budgets and registers are those of the block, and a
+library can hold its views beside the block's. The transform takes 2,650
+cycles against a limit of 2,900 (5,800 x 2/4), and a bank read reaches the
+bank write in 9 edges.
 
 Size
 ~~~~
 
-The first synthesis of the derivative, with the block's script and
-constraints, gave 64,678 cells, 10,543 of them registers. The planned size of
-about 65,000 cells (the block plus two lanes and the wider network) holds to
-within 0.5 %, so no figure of the plan changes.
+The synthesis of the derivative with the fix, with the block's script and
+constraints, gave 64,295 cells, 10,543 of them registers (64,287 by the
+sign-off's count). The planned size of about 65,000 cells (the block plus two
+lanes and the wider network) holds to within 1.1 %, so no figure of the plan
+changes.
 
 ===========================================  =========  ==========
 Unit                                         Block      Derivative
 ===========================================  =========  ==========
-lanes, multipliers and twiddle ROMs          10,688     21,272
-bank network and transform control           5,171      7,945
-estimator, CORDIC and loops                  12,830     13,344
-derotator and sine table                     7,011      7,048
-search                                       5,526      5,540
-ingest, output, registers and crossings      9,588      9,529
-total                                        50,814     64,678
+lanes, multipliers and twiddle ROMs          10,688     20,966
+bank network and transform control           5,171      7,933
+estimator, CORDIC and loops                  12,830     13,317
+derotator and sine table                     7,011      6,960
+search                                       5,526      5,611
+ingest, output, registers and crossings      9,588      9,508
+total                                        50,814     64,295
 ===========================================  =========  ==========
 
 The units are counted as for the block (``make x4-cells``). A lane takes
-5,318 cells, as at two lanes. The network grows by 2,774 cells, because each
-bank's read data now reaches four lanes and each bank input takes a write from
-four. The estimator carries the 470 cells of the functional change.
+about 5,240 cells, against 5,344 at two lanes. The network grows by 2,762
+cells, because each bank's read data now reaches four lanes and each bank
+input takes a write from four. The estimator carries the 470 cells of the
+functional change. The first synthesis, before the fix, gave 64,678 cells.
+The drop of 383 cells lies mostly in the lanes (306 fewer) and the derotator
+(88 fewer), which the fix does not touch.
 
 Outline
 ~~~~~~~
 
-The outline is derived as for the block, from the first synthesis at a
-starting utilization of 47 %. The cells take 8,858.8 um² and the eight banks
-5,617.9 um² by their LEF areas, 14,476.7 um² together, so the core needs
+The outline was derived as for the block, from the first synthesis at a
+starting utilization of 47 %. Its cells took 8,858.8 um² and the eight banks
+5,617.9 um² by their LEF areas, 14,476.7 um² together, so the core needed
 14,476.7 / 0.47, about 30,801 um². On the site grid a 3:2 core of that area is
 214.974 by 143.370 um, 30,820.8 um². With the block's ring of 1.08 um the die
 is 217.134 by 145.530 um, 31,599.5 um², and the sign-off goal holds it to
-31,600 um². The south edge grows from 202.23 to 217.13 um, so the 220 pins stand
-0.864 um apart, 18 tracks of M5.
+31,600 um². The south edge grows from 202.23 to 217.13 um, so the 220 pins
+stand 0.864 um apart, 18 tracks of M5.
+
+The outline is now locked. The flow sets this core (``CORE_WIDTH`` and
+``CORE_HEIGHT`` in ``flow/prs_engine_x4.mk``) rather than deriving it from
+the utilization, so that a change of a few gates cannot move it. The
+synthesis with the fix takes 14,438.0 um² with the banks by their LEF areas,
+46.8 % of the core in the floorplan check, and 14,323.9 um² by the Liberty
+areas that ``check-targets`` sums (8,820.1 um² of cells and 5,503.8 um² of
+banks), 46.47 %. Both lie within the checks' bounds of 0.5 % and 1 % about
+the planned 47 %.
 
 Floorplan
 ~~~~~~~~~
@@ -820,45 +835,50 @@ the ROMs and the network is shortest. Only the banks are placed by hand, by the
 block's stage scripts on the derivative's outline.
 
 The table gives where each unit's registers stand after detailed placement
-(``scripts/unit_places.py`` on the placed DEF of the derivative's first
-complete run), as the median and the middle 80 % in x and y from the
+(``scripts/unit_places.py`` on the placed DEF of the rebuild at commit
+884961d), as the median and the middle 80 % in x and y from the
 southwest corner of the die, whose core begins 1.08 um in. The banks are
 given by their lower left corners.
 
 ===============================  ========================  ========================
 Unit                             x (um)                    y (um)
 ===============================  ========================  ========================
-lane 0 and its ROM               83 (75 to 98), ROM 77     36 (15 to 73), ROM 18
-lane 1 and its ROM               64 (50 to 72), ROM 41     47 (22 to 80), ROM 36
-lane 2 and its ROM               46 (26 to 74), ROM 30     78 (58 to 91), ROM 54
-lane 3 and its ROM               43 (24 to 77), ROM 27     113 (94 to 130), ROM 100
-bank network                     79 (50 to 129)            96 (59 to 138)
-transform control                74 (38 to 106)            74 (46 to 88)
-ingest                           112 (74 to 121)           40 (25 to 86)
-estimator                        137 (102 to 189)          37 (8 to 56)
-derotator                        129 (102 to 178)          92 (51 to 116)
-calibration loop                 181 (169 to 190)          57 (45 to 76)
-search                           153 (131 to 171)          81 (60 to 96)
-output                           162 (133 to 175)          29 (15 to 60)
-AHB registers                    155 (136 to 170)          54 (34 to 69)
-configuration crossing           129 (123 to 154)          36 (28 to 42)
+lane 0 and its ROM               46 (33 to 60), ROM 39     63 (39 to 76), ROM 38
+lane 1 and its ROM               67 (58 to 79), ROM 59     41 (11 to 61), ROM 25
+lane 2 and its ROM               42 (25 to 93), ROM 27     102 (83 to 119), ROM 91
+lane 3 and its ROM               130 (64 to 145), ROM 138  89 (77 to 109), ROM 123
+bank network                     81 (46 to 129)            91 (60 to 131)
+transform control                105 (52 to 118)           63 (42 to 76)
+ingest                           107 (68 to 117)           44 (30 to 69)
+estimator                        119 (90 to 182)           24 (8 to 51)
+derotator                        93 (75 to 181)            89 (44 to 121)
+calibration loop                 177 (164 to 191)          43 (31 to 57)
+search                           165 (147 to 179)          74 (53 to 90)
+output                           159 (135 to 177)          14 (4 to 63)
+AHB registers                    152 (135 to 164)          43 (31 to 59)
+configuration crossing           124 (120 to 156)          31 (26 to 38)
 banks 0 and 1                    1                         102 and 60
 banks 2 to 5                     55, 92, 109 and 145       102
 banks 6 and 7                    199                       102 and 60
 ===============================  ========================  ========================
 
-The four lanes stand in a column in the west half, lane 0 in the south and
-lane 3 in the north, each with its twiddle ROM on its west side. The bank
-network lies between the lanes and the north row of banks, and reaches east to
-bank 5. The read data of banks 6 and 7 has the longest way to the lanes,
-about 120 to 160 um from their pins on the west side of the banks to the
-lanes' medians, within the cycle from the bank's clock edge to the word
-registers after the read crossbar. The front end and the back end share the
-east half: the estimator and its CORDIC and sine table in the south, east of
-the clock pins, the derotator under banks 4 and 5, and the search and output
-beside set B, with the output by the output stream pins at the east end of the
-south edge. The configuration crossing stands at the south centre, east of
-the clock pins, and the AHB registers east of it and of the AHB output pins.
+Lanes 0 to 2 stand in the west half, lane 1 in the south, lane 0 north-west
+of it and lane 2 further north, between the west banks and bank 2, each with
+its twiddle ROM on its south-west side. Lane 3 stands east of the centre,
+under bank 4, with its ROM in the 20 um channel between banks 4 and 5. In the
+derivative's first complete run the four lanes stood in a column in the west
+half, so the lanes' places can change from one netlist to the next. The bank network lies between the western lanes and the north row
+of banks, and reaches east past bank 4. The read data of banks 6 and 7 has
+the longest way, about 130 to 160 um west from their pins on the west side of
+the banks to the medians of lanes 0 to 2, within the cycle from the bank's
+clock edge to the word registers after the read crossbar. The front end and
+the back end stand mostly in the east half: the estimator and its sine table in the
+south, east of the clock pins, with its CORDIC near the south-east corner,
+the derotator spread across the centre under banks 3 and 4, and the search
+and output beside set B, with the output by the output stream pins at the
+east end of the south edge. The configuration crossing stands at the south
+centre, east of the clock pins, and the AHB registers east of it and of the
+AHB output pins.
 
 =============  ===========================================================================
 Item           Placement
