@@ -128,11 +128,13 @@ $(RESULT_DIR)/cts.odb: $(RESULT_DIR)/cts.key
 cts: $(RESULT_DIR)/cts.odb
 
 # Layout picture of the placed design
-export PICTURE_DEF ?= $(RESULT_DIR)/detail_place.def
-export PICTURE_FILE ?= $(RESULT_DIR)/placed.png
-export PICTURE_RESOLUTION ?= 0.2
+# The settings are passed to the script alone, so that the derivative's sub-make does not inherit the block's.
+PICTURE_DEF ?= $(RESULT_DIR)/detail_place.def
+PICTURE_FILE ?= $(RESULT_DIR)/placed.png
+PICTURE_RESOLUTION ?= 0.2
 picture: $(RESULT_DIR)/detail_place.odb
-	$(call run_stage,picture,$(VIEW) flow/picture.tcl)
+	$(call run_stage,picture,PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(PICTURE_FILE) \
+		PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) $(VIEW) flow/picture.tcl)
 
 # Cells of the synthesized netlist by unit
 cells: $(NETLIST)
