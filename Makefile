@@ -349,6 +349,7 @@ signoff: $(RESULT_DIR)/final.gds
 	@$(MAKE) --no-print-directory metal-checks
 	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(METAL_DIR) VIEWS_DIR=$(METAL_DIR)/views
 	@$(MAKE) --no-print-directory metal-signoff
+	@$(MAKE) --no-print-directory x4-metal-bench
 	@$(MAKE) --no-print-directory x4-layout-signoff
 
 # Checks, views and sign-off of one layout, with the checks that a derivative's settings add
@@ -524,7 +525,7 @@ metal-layout: $(METAL_DIR)/final.gds
 # The chains are Release 1.1's, so the scan shift holds them to its stitch report. Utilization is judged on the
 # block's floorplan, which the change keeps.
 .PHONY: metal-checks metal-signoff
-metal-checks: $(METAL_DIR)/final.gds
+metal-checks: $(METAL_DIR)/final.gds $(METAL_NETLIST)
 	$(call run_stage,metal_check_clocks,CHECK_DB=$(METAL_DIR)/final.odb CHECK_SPEF=$(METAL_DIR)/final.spef \
 		CHECK_MAX_SKEW=$(CHECK_MAX_SKEW) $(PNR) scripts/check_clocks.tcl)
 	@grep "^check:" $(METAL_DIR)/logs/metal_check_clocks.log
@@ -538,6 +539,7 @@ metal-checks: $(METAL_DIR)/final.gds
 	$(call run_stage,metal_report_paths_func,RESULT_DIR=$(METAL_DIR) REPORT_MODE=func $(PNR) scripts/report_paths.tcl)
 	$(call run_stage,metal_report_paths_shift,RESULT_DIR=$(METAL_DIR) REPORT_MODE=shift $(PNR) scripts/report_paths.tcl)
 	@$(MAKE) --no-print-directory metal-paths
+	@$(MAKE) --no-print-directory metal-bench-netlist
 
 metal-checks: private LOG_DIR = $(METAL_DIR)/logs
 
@@ -551,7 +553,7 @@ metal-picture: $(METAL_DIR)/final.def
 
 metal-picture: private LOG_DIR = $(METAL_DIR)/logs
 
-metal-signoff: $(METAL_DIR)/final.gds
+metal-signoff: $(METAL_DIR)/final.gds $(METAL_NETLIST)
 	signoff run signoff/$(DESIGN_NAME)_metal.toml $(SIGNOFF_FLAGS)
 
 # Paths from rst_fab_n in both modes, in Release 1.1's layout and in the change's
