@@ -678,8 +678,10 @@ and the four-state reset runs on the copy and on the routed netlist, each as
 ``make x4-TARGET``), wrote the views and read them back (``check: 108
 passed, 0 failed``), and signed the layout off with ``signoff run
 signoff/prs_engine_x4.toml --record``, without the release bars (``SIGNOFF
-PASS``, 29 checks passed). Release 1.3 (commit ed03932) contains these
-inputs, and its clean ``make signoff`` is expected to reproduce the figures.
+PASS``, 29 checks passed). The clean ``make signoff`` of Release 1.3, at
+commit 30fa69a, rebuilt the derivative from RTL with these inputs and signed
+it off under the release bars (``SIGNOFF PASS``, 30 checks passed), and its
+record check found the same figures.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
