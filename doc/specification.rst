@@ -801,6 +801,34 @@ functional change. The first synthesis, before the fix, gave 64,678 cells.
 The drop of 383 cells lies mostly in the lanes (306 fewer) and the derotator
 (88 fewer), which the fix does not touch.
 
+The drop is a new draw of the mapping, not an effect of the fix on the logic
+or the timing. Synthesis of one input repeats exactly: two runs of the copy
+with the fix, and two of a copy derived the same way from Release 1.1's copy
+without it (``scripts/derive_copy.py`` on ``build/prs_engine_eco/design.json``),
+each gave the same netlist byte for byte. Any change of the logic, however,
+makes synthesis cover the whole flat design anew. The fix gives 672 slave
+registers the AND of the two resets, and every unit's cells then change. The
+multipliers keep their planned form, but their adders take another mix of
+cells: against the copy with the fix, the lanes of the copy without it have
+91 fewer full adders, 154 more majority gates and 217 more XOR and XNOR gates,
+and AO332 in place of AO222 selects, with larger drives and 712 fewer LVT
+cells. The derotator shows the same pattern on a smaller scale. Other units
+move the other way (the calibration loop 98 cells fewer and the AHB registers
+51 fewer with the fix, the estimator and the search 71 more each).
+
+The timing did not force the change. The fabric reset path has over 600 ps
+of slack without wires, no fabric path fails in either synthesis report, and
+both netlists meet the core clock by the synthesis estimate of the layout,
+with 3 and 0 ps to spare. The difference lies within the spread of the
+synthesis itself: with three other seeds the copy with the fix gave 64,456 to
+64,971 cells and the copy without it 64,251 to 64,582, and at each of those
+seeds the copy with the fix came out larger, by 205 to 396 cells. The four
+lanes, one module built four times in one netlist, already differ by up to 90
+cells from each other. The register count is 10,543 in every run. A change of
+a few hundred cells in the derivative's synthesized count should therefore be
+read as a new draw of the mapping, and the register count and the sign-off
+figures compared instead.
+
 Outline
 ~~~~~~~
 
