@@ -918,3 +918,97 @@ pins           the block's order on the south edge on M5
 layers         as in the block
 spare cells    24 groups of 15 cells on a 6 by 4 grid, as in the block
 =============  ===========================================================================
+
+
+Low-power revision
+------------------
+
+The revision ``prs_engine_lp`` is the block with both of its changes (the
+functional change of Release 1.1 and the fabric reset fix of Release 1.3),
+``LANES`` = 2, laid out anew from RTL on the block's outline and pins, with
+clock gates added for power. Its function is the block's, bit for bit, and a
+library can hold its views beside ``prs_engine`` and ``prs_engine_x4``. The
+power limit is 41.5 mW on the whole sustained workload at TT, measured as for
+the block, and the revision aims at 41.0 mW.
+
+Power budget
+~~~~~~~~~~~~
+
+The budget starts from the sign-off power run of Release 1.3's change
+(``signoff run signoff/prs_engine_metal.toml --only power``, 43.40 mW), split
+by ``scripts/power_split.py`` (``make lp-power-split``) from the run's
+per-instance power, its pin activity and the final netlist. A register
+belongs to the unit of its name, a logic cell to the unit of the first
+register or bank that it feeds, and a clock buffer to the unit of most of the
+registers below it ("shared" where no unit has 90 % of them).
+
+===============================  ========  =====================================
+Class                            mW        Share
+===============================  ========  =====================================
+banks, 3 mW each as assumed      24.00     fixed by the specification
+banks, Liberty power             8.51      1.03 mW leakage, fixed by the accesses
+registers                        4.96      8,638 flops
+clock tree                       2.02      415 buffers
+clock gates                      0.10      15 gates
+logic                            2.73
+hold buffers                     0.50      0.41 mW of it at the bank inputs
+repair buffers                   0.58
+total                            43.40
+===============================  ========  =====================================
+
+The standard cells draw 10.90 mW, of which 0.09 mW is leakage, so threshold
+swaps can barely move it. The 1.9 mW to the limit, and 2.4 mW to the aim,
+must come out of the dynamic power of the registers, the clock tree and what
+their data drives. The registers are clocked on every edge while their unit's
+gate is open, and the next table gives, for each unit, the share of
+``clk_core`` edges on which its registers are clocked, the share on which
+they change, and the ratio of the two.
+
+=========================  =====  =======  =======  =====  ==========
+Unit                       Bits   Clocked  Changed  Ratio  mW (flops)
+=========================  =====  =======  =======  =====  ==========
+lanes                      1,542  0.394    0.150    0.38   1.54
+bank network               848    0.808    0.204    0.25   1.44
+transform control          426    0.394    0.085    0.22   0.36
+AHB registers              705    0.326    0.000    0.00   0.33
+search                     1,137  0.159    0.011    0.07   0.31
+derotator                  832    0.156    0.044    0.28   0.31
+configuration crossing     157    0.966    0.000    0.00   0.23
+ingest                     456    0.156    0.031    0.20   0.15
+output                     850    0.079    0.010    0.12   0.12
+estimator                  1,017  0.046    0.004    0.09   0.09
+=========================  =====  =======  =======  =====  ==========
+
+The AHB registers run on ``clk_fab``, which rises on 0.326 of the core's
+edges. A clocked flop that holds its value costs about 1.2 fJ an edge here
+(0.33 mW over 705 AHB register bits at 400 MHz), and an ICGx1 gate about four
+scan flops' worth of clock pin, so a gate pays only over groups of some 8 bits
+or more that hold for most of their clocked edges. The budget takes the
+following levers.
+
+=====================================  ==========================================  ========
+Lever                                  Cause in the split                          Buys, mW
+=====================================  ==========================================  ========
+bank write data gated by write enable  512 bits clocked on 0.987 of edges, a       1.2
+and address by select, a gate each     bank written on 0.115 and selected on
+per bank                               0.24 to 0.29; the hold buffers at the bank
+                                       inputs follow the data
+AHB report and configuration gated     512 report bits loaded on a capture and     0.45
+by capture and write                   181 configuration bits on a write, both
+                                       near 0 of their edges
+configuration crossing copy gated by   157 bits clocked on 0.966 of edges, loaded  0.34
+the copy                               once an occasion
+output FIFO entry gated by its write   520 bits, each entry written once in 8      0.05
+search neighbour taps gated            130 bits, ratio 0.0003                      0.03
+total                                                                              2.1
+=====================================  ==========================================  ========
+
+Each figure is the flops' clocked power that stops, the leaf buffers below
+them, and for the banks the hold buffers whose data stops. The lanes, the
+transform control and the derotator change on 0.22 to 0.38 of the edges on
+which they are clocked, because they are pipelines that move on every cycle
+of their step, so a gate there would only add its own power. For the same
+reason operand isolation of the lanes' multipliers buys nothing: their
+operands come from the read words, which load only on a read, on 0.98 of the
+transform's clocked edges. The clock tree, hold repair and sizing are left as
+the block has them unless the gates fall short.
