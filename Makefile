@@ -612,6 +612,44 @@ x4-metal-bench: $(X4_DESIGN)
 x4-%: x4-copy
 	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(X4_CONFIG) $*
 
+# Low-power revision
+# The design with both changes takes the power patches of lp/ in a copy of its own, gets its own top, and runs
+# through the block's flow on the block's outline with the settings of flow/prs_engine_lp.mk: make lp-TARGET makes
+# TARGET for the revision.
+LP_CONFIG = flow/prs_engine_lp.mk
+LP_DIR = $(BUILD)/prs_engine_lp
+LP_PATCHES ?= $(sort $(wildcard lp/*.patch))
+LP_PATCHED = $(LP_DIR)/patched
+LP_DESIGN = $(LP_DIR)/design.json
+.PHONY: lp-copy lp-fab-reset-bench lp-power-split
+
+$(LP_DIR)/copy.key: FORCE
+	@scripts/content_key $@ $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES) eco/copy.py scripts/derive_copy.py \
+		scripts/run_lanes.py design.json $$(git ls-files rtl tb tests model)
+
+$(LP_DESIGN): $(LP_DIR)/copy.key
+	$(call run_stage,lp_patch,$(PYTHON) eco/copy.py $(LP_PATCHED) $(LP_DIR)/patched.json $(ECO_PATCHES) $(METAL_PATCHES) \
+		$(LP_PATCHES))
+	$(call run_stage,lp_copy,$(PYTHON) scripts/derive_copy.py $(LP_DIR)/patched.json $(LP_DIR)/copy $@ --top prs_engine_lp \
+		--lanes 2)
+
+$(LP_DIR)/%: private LOG_DIR = $(LP_DIR)/logs
+
+lp-copy: $(LP_DESIGN)
+
+# The fabric reset entry bench on the revision's RTL
+lp-fab-reset-bench: $(LP_DESIGN)
+	metal/fab_reset.sh --work $(LP_DIR)/fab_reset $(LP_DESIGN)
+
+# Power of a sign-off power run by unit and class (make lp-power-split POWER_RUN=FOLDER POWER_NETLIST=FILE)
+POWER_RUN ?= $(BUILD)/signoff/lp_power
+POWER_NETLIST ?= $(LP_DIR)/final.v
+lp-power-split:
+	$(PYTHON) scripts/power_split.py $(POWER_RUN) $(POWER_NETLIST) --registers $(POWER_RUN)/registers.tsv
+
+lp-%: lp-copy
+	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(LP_CONFIG) $*
+
 # Reference model checks, and the committed cases against a fresh run of their generator
 model-check:
 	python3 model/check_model.py

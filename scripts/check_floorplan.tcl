@@ -34,7 +34,18 @@ foreach {- master} [regexp -all -inline -line {^\s+([A-Za-z0-9_]+)\s+\\?\S+\s+\(
     if {$cell ne "NULL"} { set synthesized [expr {$synthesized + [um [$cell getWidth]] * [um [$cell getHeight]]}] }
 }
 set start [expr {100 * $synthesized / ($core_width * $core_height)}]
-if {abs($start - 47) > 0.5} { fault [format "starting utilization is %.1f%%, not 47%%" $start] }
+# A design on another's outline is held to a ceiling, and one sized by its own utilization to the band.
+if {[info exists ::env(UTILIZATION_CEILING)] && $::env(UTILIZATION_CEILING) ne ""} {
+    if {$start > $::env(UTILIZATION_CEILING)} {
+        fault [format "starting utilization is %.1f%%, above %s%%" $start $::env(UTILIZATION_CEILING)]
+    }
+    if {abs($core_width - $::env(CORE_WIDTH)) > 0.01 || abs($core_height - $::env(CORE_HEIGHT)) > 0.01} {
+        fault [format "core is %.3f x %.3f um, not the settings' %s x %s" $core_width $core_height $::env(CORE_WIDTH) \
+            $::env(CORE_HEIGHT)]
+    }
+} elseif {abs($start - 47) > 0.5} {
+    fault [format "starting utilization is %.1f%%, not 47%%" $start]
+}
 set placed_area 0.0
 set spare_area 0.0
 set spares 0

@@ -149,6 +149,12 @@ def check_utilization(netlist, floorplan_def, platform):
     utilization = 100.0 * (cell_area + bank_area) / (width * height)
     progress(f"cells {cell_area:.1f} um2, {masters.get(BANK_CELL, 0)} banks {bank_area:.1f} um2, "
              f"core {width:.3f} x {height:.3f} um = {width * height:.1f} um2 from {floorplan_def}")
+    # Hold a design on another's outline to a ceiling, and one sized by its own utilization to the band
+    ceiling = os.environ.get("UTILIZATION_CEILING", "")
+    if ceiling:
+        passed = utilization <= float(ceiling)
+        return verdict("utilization", passed, f"starting utilization {utilization:.2f}%, at most {float(ceiling):.0f}% "
+                       f"on the outline that the settings give")
     passed = abs(utilization - PLANNED_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
     return verdict("utilization", passed, f"starting utilization {utilization:.2f}%, "
                    f"planned {PLANNED_UTILIZATION_PCT:.0f}% +/- {UTILIZATION_TOLERANCE_PCT:.0f}")
