@@ -18,6 +18,14 @@ export CORE_HEIGHT = 133.38
 export PIN_FILE = flow/prs_engine.pins
 export UTILIZATION_CEILING = 47
 
+# Bank clock feeds on the global routes
+# With the block's trunk and feeds, the global routes put banks 0 and 1 only 43 and 39 ps ahead of the registers
+# at the slow corner, and the extracted tree 37 and 33 ps, under the window's 40 ps. The derivative's stronger trunk
+# and feed let every bank reach the block's aim.
+export BANK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export BANK_FEED_BUFFERS = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L \
+	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+
 # Hand-off views
 # They are written from the revision's own layout.
 VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
