@@ -1,13 +1,15 @@
 #!/bin/sh
-# Equivalence of the stitched netlist against the RTL
+# Equivalence of the stitched netlist, or the one that EQUIV_NETLIST names, against the RTL
 set -eu
+netlist=${EQUIV_NETLIST:-$RESULT_DIR/scan_stitch.v}
+name=$(basename "$netlist")
 
 # Lay out the inputs one folder below a real work folder
 # The checker refuses paths through links and inputs in its own folder.
-work=$(realpath "$RESULT_DIR")/equiv
+work=$(realpath "$RESULT_DIR")/equiv_${name%.v}
 rm -rf "$work"
 mkdir -p "$work/ref" "$work/net"
-cp "$RESULT_DIR/scan_stitch.v" "$work/net/"
+cp "$netlist" "$work/net/"
 cp -r "$SYNTH_DIR/stages" "$work/stages"
 libs=""
 for vt in LVT RVT SLVT; do
@@ -31,7 +33,7 @@ lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done | sed 's/, $//')
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['ref/ref.v', 'ref/ref.v.boxes']
-  - ['net/scan_stitch.v', 'ref/ref.v.boxes']
+  - ['net/$name', 'ref/ref.v.boxes']
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [$lib_list]
@@ -51,6 +53,6 @@ log_file: 'equiv.log'
 JOB
 
 # Prove
-echo "equiv: proving net/scan_stitch.v against the RTL"
+echo "equiv: proving net/$name against the RTL"
 cd "$work"
 eqcheck --config job.yaml
