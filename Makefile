@@ -335,7 +335,7 @@ check-targets: $(RESULT_DIR)/final.def
 # Whole sign-off of the final layout, after the project's own checks
 # The whole sign-off, under the release bars unless SIGNOFF_FLAGS says otherwise
 # The released layout comes first, then the functional change on it and the metal-only change on that, each with
-# its views. The four-lane derivative comes last, on a layout of its own.
+# its views. The four-lane derivative and the low-power revision come last, each on a layout of its own.
 SIGNOFF_FLAGS ?= --release
 LAYOUT_CHECKS = check-place check-floorplan check-placed check-clocks-final check-scan-enable report-paths scan-shift \
 	scan-shift-four-state check-targets
@@ -351,6 +351,7 @@ signoff: $(RESULT_DIR)/final.gds
 	@$(MAKE) --no-print-directory metal-signoff
 	@$(MAKE) --no-print-directory x4-metal-bench
 	@$(MAKE) --no-print-directory x4-layout-signoff
+	@$(MAKE) --no-print-directory lp-layout-signoff
 
 # Checks, views and sign-off of one layout, with the checks that a derivative's settings add
 layout-signoff: $(RESULT_DIR)/final.gds
@@ -621,7 +622,7 @@ LP_DIR = $(BUILD)/prs_engine_lp
 LP_PATCHES ?= $(sort $(wildcard lp/*.patch))
 LP_PATCHED = $(LP_DIR)/patched
 LP_DESIGN = $(LP_DIR)/design.json
-.PHONY: lp-copy lp-fab-reset-bench lp-power-split
+.PHONY: lp-copy lp-fab-reset-bench lp-power-split equiv-final
 
 $(LP_DIR)/copy.key: FORCE
 	@scripts/content_key $@ $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES) eco/copy.py scripts/derive_copy.py \
@@ -710,11 +711,15 @@ early: $(RESULT_DIR)/scan_stitch.odb
 equiv: $(RESULT_DIR)/scan_stitch.odb
 	$(call run_stage,equiv,tools/equiv.sh)
 
+# The same proof for the routed netlist
+equiv-final: $(RESULT_DIR)/final.def
+	$(call run_stage,equiv_final,EQUIV_NETLIST=$(RESULT_DIR)/final.v tools/equiv.sh)
+
 ci-flow: check-place check-floorplan equiv early
 
 # Everything that continuous integration runs
 CI_STEPS = model-check cases-check eco-check metal-bench unit-benches unit-benches-four-state four-state lanes bench-four-state bench-function ci-flow check-place-targets scan-shift-four-state-stitched \
-	x4-ci-flow x4-check-place-targets
+	x4-ci-flow x4-check-place-targets lp-fab-reset-bench lp-ci-flow lp-check-place-targets
 
 # Run every step even after a failure, so one run lists them all, and fail after the summary
 ci:

@@ -30,8 +30,8 @@ export BANK_FEED_BUFFERS = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_
 # They are written from the revision's own layout.
 VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
 
-# Four-state reset runs and the fabric reset entry bench
+# Four-state reset runs, the fabric reset entry bench and the routed netlist's equivalence
 # The block's run reads rtl/, so the revision names its own copy, and its routed netlist gets the same run.
 FOUR_STATE_DESIGN = $(REVISION_DESIGN)
 export FOUR_STATE_WORK = $(BUILD)/$(DESIGN_NAME)/four_state
-DERIVATIVE_CHECKS = four-state four-state-netlist
+DERIVATIVE_CHECKS = four-state four-state-netlist lp-fab-reset-bench equiv-final

@@ -101,3 +101,22 @@ build = "python3 scripts/reset_netlist_fault.py build/prs_engine_lp/final.v"
 command = "make -o build/prs_engine_lp/final.def DESIGN_CONFIG=flow/prs_engine_lp.mk four-state-netlist"
 says = "FOUR-STATE FAIL"
 needs = ["build/prs_engine_lp/final.v"]
+
+# A core smaller than the block's holds the revision's cells above the ceiling.
+[[fault]]
+name = "lp_core_shrunk"
+patch = "lp/faults/core_shrunk.patch"
+build = "make DESIGN_CONFIG=flow/prs_engine_lp.mk floorplan"
+command = "make -o build/prs_engine_lp/scan_stitch.odb DESIGN_CONFIG=flow/prs_engine_lp.mk check-place-targets"
+says = "FAIL utilization:"
+needs = ["build/prs_engine_lp/synth/prs_engine_lp.v", "build/prs_engine_lp/floorplan.def"]
+release = true
+
+# A clock gate whose test enable is tied low stops its registers in shift.
+[[fault]]
+name = "lp_clock_gate_scan"
+build = "python3 lp/faults/clock_gate_scan.py build/prs_engine_lp/final.v"
+command = "make -o build/prs_engine_lp/final.def DESIGN_CONFIG=flow/prs_engine_lp.mk scan-shift"
+says = "SCAN FAIL"
+needs = ["build/prs_engine_lp/final.v"]
+release = true
