@@ -17,3 +17,11 @@ foreach {kind delay corner} {setup max slow hold min fast} {
     report_checks -path_delay $delay -scene $corner -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
         -digits 1 -fields {fanout}
 }
+
+# Report the five worst clock gate enables at the slow corner
+set enables [get_pins -quiet *u_icg/ENA]
+puts "paths: $::env(REPORT_MODE) clock gate enables at the slow corner, [llength $enables] gates"
+if {[llength $enables]} {
+    report_checks -path_delay max -scene slow -to $enables -group_path_count 5 -endpoint_path_count 1 \
+        -sort_by_slack -format summary -digits 1
+}
