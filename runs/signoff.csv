@@ -29,6 +29,21 @@ prs_engine_eco,setup_slack_ns,0.014597
 prs_engine_eco,synth_cells,51297
 prs_engine_eco,timed_endpoints,44299
 prs_engine_eco,wire_length_um,393327
+prs_engine_lp,bench_occasion_cycles,13063
+prs_engine_lp,bench_transform_cycles,5210
+prs_engine_lp,cell_area_um2,8148.53
+prs_engine_lp,core_area_um2,26685.3
+prs_engine_lp,die_area_um2,27410.3
+prs_engine_lp,excepted_endpoints,2404
+prs_engine_lp,exceptions,21
+prs_engine_lp,hold_slack_ns,0.012769
+prs_engine_lp,max_delays_ns,0.8138
+prs_engine_lp,period_ns,0.8138
+prs_engine_lp,power_mw,40.6929
+prs_engine_lp,setup_slack_ns,0.022574
+prs_engine_lp,synth_cells,49564
+prs_engine_lp,timed_endpoints,44261
+prs_engine_lp,wire_length_um,372893
 prs_engine_metal,bench_occasion_cycles,13063
 prs_engine_metal,bench_transform_cycles,5210
 prs_engine_metal,cell_area_um2,8385.96
