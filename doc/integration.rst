@@ -1024,6 +1024,109 @@ are the derivative's own:
   offsets above are estimates.
 
 
+Low-power revision
+------------------
+
+``prs_engine_lp`` is the block with both of its changes, laid out anew from
+RTL with 36 clock gates more than the block, so that registers that hold
+their value take no clock edge. Its function, ports, pin order and pin
+positions, outline, layers, supplies, modes, port budgets, resets, spare cell
+groups and kinds of view are the block's, and the sections above apply to it
+unchanged. The die is 202.23 by 135.54 um, and the routed DEF's pins equal
+the block's, so the revision drops into the block's place. The LEF macro, the
+Liberty cell and the netlist module are named ``prs_engine_lp``, so a library
+can hold it beside ``prs_engine`` and ``prs_engine_x4``. What differs is the
+clock latency, the scan chains' clock gates and the power, which this section
+gives. ``make lp-views`` and ``make lp-check-views`` write and read its views
+in ``build/prs_engine_lp/views/``.
+
+The figures come from the revision's layout as built at commit 0696bf5,
+whose inputs commit 38be1e0 left unchanged: the project's checks and views of
+``make lp-layout-signoff``, whose read-back gave ``check: 108 passed, 0
+failed``, and ``signoff run signoff/prs_engine_lp.toml --record`` (``SIGNOFF
+PASS``, 29 checks passed).
+
+Clocks
+~~~~~~
+
+Balance each clock pin as for the block (Clocks), to the revision's own
+latency from the pin, which the read-back of its views gave as follows.
+
+============  ======  =========  ===========  ================  ===========
+Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
+                                 ps (ps)      (ps)              40 ps (ps)
+============  ======  =========  ===========  ================  ===========
+``clk_core``  SS      7,893      202.9        187.5 to 217.3    213.2
+``clk_core``  TT      7,893      153.8        141.3 to 166.4    161.9
+``clk_core``  FF      7,893      126.2        115.4 to 136.9    132.2
+``clk_fab``   SS      721        118.7        112.4 to 123.9    129.3
+``clk_fab``   TT      721        90.6         86.4 to 94.4      99.2
+``clk_fab``   FF      721        74.5         71.2 to 78.0      81.1
+============  ======  =========  ===========  ================  ===========
+
+Against the block, ``clk_core`` arrives 27.0 ps earlier at SS and ``clk_fab``
+17.0 ps later, because the AHB registers' report and configuration now sit
+behind clock gates of their own. A top that replaces the block by the
+revision must balance both pins again. The eight banks are clocked 139.6 to
+159.0 ps after the ``clk_core`` pin at SS. The block's own clock check, with
+the constraints' driving cell on each clock port, reads ``clk_core`` at
+237.3 ps (230.3 to 245.5) with 15.2 ps of skew at SS, and ``clk_fab`` at
+148.4 ps with 3.5 ps of skew, as internal references.
+
+Clock gates
+~~~~~~~~~~~
+
+Besides the block's seven unit gates and eight bank gates, the revision has
+these gates, each an ICG cell whose test enable is ``scan_en``.
+
+====================================================  =====  =========  ==========================
+Gate                                                  Count  Registers  Opens on
+====================================================  =====  =========  ==========================
+``u_transform.u_network.g_bank[b].u_data_gate``       8      64 each    the bank's write enable
+``u_transform.u_network.g_bank[b].u_address_gate``    8      8 each     the bank's select
+``u_regs.u_report_gate``                              1      512        a report capture
+``u_regs.u_config_gate``                              1      181        a register write
+``u_config_crossing.u_copy_gate``                     1      157        the copy for an occasion
+``u_output.g_entry[e].u_entry_gate``                  8      65 each    a write to the entry
+``u_search.u_gather_gate``                            1      130        the gathering of the taps
+====================================================  =====  =========  ==========================
+
+Every gate also opens in reset, so each register still takes its reset
+value. The gates are not seen at the ports and need nothing from the top.
+
+Scan
+~~~~
+
+The revision's scan stitch gave 718 flops on chains 0 to 5, 717 on chains
+6 to 10 and 721 on chain 11 (``clk_fab``), the block's lengths on other core
+chains. Chains 6 to 11 therefore invert (Scan), and chains 0 to 5 do not.
+The scan shift in
+Verilator and in the four-state simulator shifted every chain end to end on
+the routed netlist, through every clock gate. ``scan_en`` reaches 8,657 SE
+pins (8,614 flops and 43 clock gates) and the 12 gates on ``scan_out``
+through 580 buffers, at most 4 deep.
+
+Power
+~~~~~
+
+The sign-off's power check on the same workload gave 40.69 mW, against the
+block's 43.40 mW.
+
+============================================  ==========  ==========
+Part                                          Block (mW)  Revision
+============================================  ==========  ==========
+clock tree (buffers and clock gates)          2.1         1.5
+registers                                     5.0         3.4
+combinational cells, hold and repair buffers  3.8         3.2
+banks, from their Liberty view                8.5         8.5
+banks, 3.0 mW added to each of the eight      24.0        24.0
+total                                         43.4        40.7
+============================================  ==========  ==========
+
+The bank write data and addresses now hold their last value between
+accesses, where the block's went to zero, so the banks see fewer input
+toggles. The record of Release 1.4 gives the split by unit.
+
 Estimates and open items
 ------------------------
 
