@@ -1012,3 +1012,22 @@ reason operand isolation of the lanes' multipliers buys nothing: their
 operands come from the read words, which load only on a read, on 0.98 of the
 transform's clocked edges. The clock tree, hold repair and sizing are left as
 the block has them unless the gates fall short.
+
+Outline and result
+~~~~~~~~~~~~~~~~~~
+
+The revision is laid out on the block's core of 200.07 by 133.38 um, which
+``flow/prs_engine_lp.mk`` sets, and keeps the block's pin order and layers,
+so its LEF abstract has the block's size and pins. The clock gates take the
+hold multiplexers of the gated registers out, and the synthesis at commit
+38be1e0 gave 49,564 cells, 1,698 fewer than the block with both changes.
+They fill the core to 46.8 % by LEF areas in the floorplan check and to
+46.36 % by the Liberty areas of ``check-targets`` (6,868.0 um² of cells and
+5,503.8 um² of banks), and both checks hold the revision to at most 47 % on
+the outline that its settings give, where the block and the derivative keep
+their bands about 47 %.
+
+The levers bought 2.54 mW in the units that they gate, against the budget's
+2.1 mW, and the revision signs off at 40.69 mW. The bank lever bought 1.61
+mW against 1.2, because the held write data also stops the toggles at the
+bank inputs. The record of Release 1.4 gives the split before and after.
