@@ -8,14 +8,47 @@ changes and the four-lane derivative are unchanged. The specification's
 section Low-power revision holds the power budget and the levers, and the
 integration notes give what differs for the engineer who places it.
 
+Clean run
+---------
+
+``make signoff`` ran from a clean clone of commit ba1751d, with ``build/`` a
+new, empty folder, in 90 min 41.6 s of wall time, and ended with exit status
+0. Each of its five sign-offs ran under the release bars:
+
+::
+
+    signoff run signoff/prs_engine.toml --release
+    SIGNOFF PASS prs_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff run signoff/prs_engine_eco.toml --release
+    SIGNOFF PASS prs_engine_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    signoff run signoff/prs_engine_metal.toml --release
+    SIGNOFF PASS prs_engine_metal: 31 passed; not applicable: antenna, rebuilt, levels
+    signoff run signoff/prs_engine_x4.toml --release
+    SIGNOFF PASS prs_engine_x4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff run signoff/prs_engine_lp.toml --release
+    SIGNOFF PASS prs_engine_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each record check passed (17 of 17 items each), so the run reproduced the
+committed rows of ``runs/signoff.csv`` for all five, the revision's 40.69 mW
+among them. The views read back with ``check: 108 passed, 0 failed`` five
+times. The fabric reset entry bench passed on the metal-only change's final
+netlist and on the derivative's and the revision's copies, the four-state
+reset run passed five times, the scan shift ten times, and the revision's
+routed netlist was proved equal to its copy's RTL. The revision's sign-off
+ran its four faults (``faults 4 of 4 items passed``): the reset removed in
+its copy and in its routed netlist, the shrunk core and the clock gate whose
+test enable is tied low. Run by hand before, the shrunk core gave ``FAIL
+utilization: starting utilization 48.30%`` and the tied gate stopped chains
+3 and 4 in the scan shift (``SCAN FAIL: 2 chains``).
+
 Power before and after
 ----------------------
 
 Both splits come from the sign-off's power check on the whole workload
 (``test=workload``, 32,345 ns) at TT, split by ``scripts/power_split.py``
 (``make lp-power-split``). "Before" is Release 1.3's change (``signoff run
-signoff/prs_engine_metal.toml --only power``, 43.40 mW, read from a build of
-this session). "After" is the revision's sign-off at commit 38be1e0
+signoff/prs_engine_metal.toml --only power``, 43.40 mW, on a build of
+commit 6f13133). "After" is the revision's sign-off at commit 38be1e0
 (``signoff run signoff/prs_engine_lp.toml --record``, 40.69 mW).
 
 ==================  ======  ======  ======
