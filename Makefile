@@ -1,5 +1,13 @@
 # PRS engine build
 
+# Stop at once without the kit's platform, which the flow scripts' installation holds
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: point it at the flow folder of the OpenROAD flow scripts, whose platforms/asap7 holds the kit's cells)
+endif
+ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7/lef),)
+$(error FLOW_HOME is $(FLOW_HOME), which holds no platforms/asap7/lef)
+endif
+
 include flow/config.mk
 include tools/tools.mk
 
