@@ -1028,7 +1028,7 @@ Low-power revision
 ------------------
 
 ``prs_engine_lp`` is the block with both of its changes, laid out anew from
-RTL with 36 clock gates more than the block, so that registers that hold
+RTL with 28 clock gates more than the block, so that registers that hold
 their value take no clock edge. Its function, ports, pin order and pin
 positions, outline, layers, supplies, modes, port budgets, resets, spare cell
 groups and kinds of view are the block's, and the sections above apply to it

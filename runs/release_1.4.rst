@@ -3,7 +3,7 @@ Release 1.4
 
 Release 1.4 adds ``prs_engine_lp``, a low-power revision of the block. It is
 the block with both of its changes, laid out anew from RTL on the block's
-outline and pins, with 36 more clock gates. The released block, its two
+outline and pins, with 28 more clock gates. The released block, its two
 changes and the four-lane derivative are unchanged. The specification's
 section Low-power revision holds the power budget and the levers, and the
 integration notes give what differs for the engineer who places it.
@@ -113,7 +113,7 @@ and the banks' wires then toggle only on writes, and the network's register
 power fell from 1.44 to 0.54 mW. The rest of the 2.71 mW comes with the new layout, whose synthesis has 1,698
 cells fewer, most of them the hold multiplexers that the gates replace. The
 derotator draws 0.13 mW less in its logic and repair buffers, which no lever
-touched; that change was not traced. The 36 new gates cost
+touched; that change was not traced. The 28 new gates cost
 0.05 mW of their own, mostly because repair sized 26 of the 43 gates up to
 ``ICGx8DC`` in SLVT.
 
@@ -236,7 +236,7 @@ Open and unchecked
   repair is the block's. Repair sized 26 of the 43 gates up to ``ICGx8DC``
   in SLVT, which a gate placement closer to its registers might avoid.
 * The four-state reset run's bench reads the enables of the seven unit
-  gates only, so the 36 new gates' enables are not checked there. Each of
+  gates only, so the 28 new gates' enables are not checked there. Each of
   them also opens in reset, and the four-state run found every register at
   its reset value after reset.
 * The clock gates' effect on the function is covered by the bench, the
