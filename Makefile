@@ -659,6 +659,40 @@ lp-power-split:
 lp-%: lp-copy
 	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(LP_CONFIG) $*
 
+# Faster speed grade
+# The low-power revision's design with the speed patches of fast/ after the power patches, in a copy of its own
+# whose description gives clk_core the grade's period; it runs through the block's flow on an outline derived
+# from its own cells, with the settings of flow/prs_engine_fast.mk: make fast-TARGET makes TARGET for the grade.
+FAST_CONFIG = flow/prs_engine_fast.mk
+FAST_DIR = $(BUILD)/prs_engine_fast
+FAST_PATCHES ?= $(sort $(wildcard fast/*.patch))
+FAST_PATCHED = $(FAST_DIR)/patched
+FAST_DESIGN = $(FAST_DIR)/design.json
+FAST_PERIOD_NS = 0.6781
+.PHONY: fast-copy fast-fab-reset-bench
+
+$(FAST_DIR)/copy.key: FORCE
+	@scripts/content_key $@ $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES) $(FAST_PATCHES) eco/copy.py \
+		scripts/derive_copy.py scripts/fast_copy.py scripts/run_lanes.py design.json FAST_PERIOD_NS=$(FAST_PERIOD_NS) \
+		$$(git ls-files rtl tb tests model)
+
+$(FAST_DESIGN): $(FAST_DIR)/copy.key
+	$(call run_stage,fast_patch,$(PYTHON) eco/copy.py $(FAST_PATCHED) $(FAST_DIR)/patched.json $(ECO_PATCHES) \
+		$(METAL_PATCHES) $(LP_PATCHES) $(FAST_PATCHES))
+	$(call run_stage,fast_copy,$(PYTHON) scripts/fast_copy.py $(FAST_DIR)/patched.json $(FAST_DIR)/copy $@ \
+		--top prs_engine_fast --period-ns $(FAST_PERIOD_NS))
+
+$(FAST_DIR)/%: private LOG_DIR = $(FAST_DIR)/logs
+
+fast-copy: $(FAST_DESIGN)
+
+# The fabric reset entry bench on the grade's RTL
+fast-fab-reset-bench: $(FAST_DESIGN)
+	metal/fab_reset.sh --work $(FAST_DIR)/fab_reset $(FAST_DESIGN)
+
+fast-%: fast-copy
+	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(FAST_CONFIG) $*
+
 # Reference model checks, and the committed cases against a fresh run of their generator
 model-check:
 	python3 model/check_model.py

@@ -39,12 +39,16 @@ if {[info exists ::env(UTILIZATION_CEILING)] && $::env(UTILIZATION_CEILING) ne "
     if {$start > $::env(UTILIZATION_CEILING)} {
         fault [format "starting utilization is %.1f%%, above %s%%" $start $::env(UTILIZATION_CEILING)]
     }
+} elseif {abs($start - 47) > 0.5} {
+    fault [format "starting utilization is %.1f%%, not 47%%" $start]
+}
+
+# Check a set outline
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
     if {abs($core_width - $::env(CORE_WIDTH)) > 0.01 || abs($core_height - $::env(CORE_HEIGHT)) > 0.01} {
         fault [format "core is %.3f x %.3f um, not the settings' %s x %s" $core_width $core_height $::env(CORE_WIDTH) \
             $::env(CORE_HEIGHT)]
     }
-} elseif {abs($start - 47) > 0.5} {
-    fault [format "starting utilization is %.1f%%, not 47%%" $start]
 }
 set placed_area 0.0
 set spare_area 0.0

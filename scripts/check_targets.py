@@ -149,6 +149,12 @@ def check_utilization(netlist, floorplan_def, platform):
     utilization = 100.0 * (cell_area + bank_area) / (width * height)
     progress(f"cells {cell_area:.1f} um2, {masters.get(BANK_CELL, 0)} banks {bank_area:.1f} um2, "
              f"core {width:.3f} x {height:.3f} um = {width * height:.1f} um2 from {floorplan_def}")
+    # Hold a set outline to the settings' core
+    set_width, set_height = os.environ.get("CORE_WIDTH", ""), os.environ.get("CORE_HEIGHT", "")
+    if set_width and (abs(width - float(set_width)) > 0.01 or abs(height - float(set_height)) > 0.01):
+        return verdict("utilization", False, f"core {width:.3f} x {height:.3f} um, not the settings' "
+                       f"{set_width} x {set_height}")
+
     # Hold a design on another's outline to a ceiling, and one sized by its own utilization to the band
     ceiling = os.environ.get("UTILIZATION_CEILING", "")
     if ceiling:
