@@ -160,6 +160,21 @@ check-floorplan: $(RESULT_DIR)/scan_stitch.odb
 check-placed: $(RESULT_DIR)/detail_place.odb
 	$(call run_stage,check_placed,CHECK_DB=$(RESULT_DIR)/detail_place.odb CHECK_LEGAL=1 $(PNR) scripts/check_floorplan.tcl)
 
+# Setup endpoints below a bound, listed by unit and cause: make endpoints ENDPOINT_STAGE=STAGE, where placement is
+# the stitched design before repair and repaired the detailed placement after it, both with ideal clocks and wires
+# estimated from placement, and global_route the routed tree and the global routes
+ENDPOINT_STAGE ?= placement
+ENDPOINT_SLACK_PS ?= 0
+ENDPOINT_DB = $(RESULT_DIR)/$(or $(word 2,$(subst :, ,$(filter $(ENDPOINT_STAGE):%,placement:scan_stitch \
+	repaired:detail_place global_route:global_route))),unknown_stage).odb
+ENDPOINT_LIST = $(RESULT_DIR)/endpoints_$(ENDPOINT_STAGE).tsv
+endpoints: $(ENDPOINT_DB)
+	$(call run_stage,endpoints_$(ENDPOINT_STAGE),ENDPOINT_DB=$(ENDPOINT_DB) ENDPOINT_STAGE=$(ENDPOINT_STAGE) \
+		ENDPOINT_GUIDE=$(RESULT_DIR)/global_route.guide ENDPOINT_SLACK_PS=$(ENDPOINT_SLACK_PS) ENDPOINT_OUT=$(ENDPOINT_LIST) \
+		$(PNR) scripts/endpoint_causes.tcl)
+	@grep "^endpoints:\|^worst slack" $(LOG_DIR)/endpoints_$(ENDPOINT_STAGE).log
+	$(PYTHON) scripts/endpoint_causes.py $(ENDPOINT_LIST)
+
 # Global routing, with repair on the routes
 $(RESULT_DIR)/global_route.key: $(RESULT_DIR)/cts.odb FORCE
 	@scripts/content_key $@ $(RESULT_DIR)/cts.def flow/global_route.tcl flow/bank_clocks.tcl flow/corners.tcl flow/scan_enable.tcl \
