@@ -1031,3 +1031,127 @@ The levers bought 2.54 mW in the units that they gate, against the budget's
 2.1 mW, and the revision signs off at 40.69 mW. The bank lever bought 1.61
 mW against 1.2, because the held write data also stops the toggles at the
 bank inputs. The record of Release 1.4 gives the split before and after.
+
+
+Faster speed grade
+------------------
+
+The grade ``prs_engine_fast`` runs the low-power revision's function, bit for
+bit and at ``LANES`` = 2, with ``clk_core`` at 1474.56 MHz, twelve times the
+carrier rate. Its period of 678.1 ps is 135.7 ps shorter than the block's, so
+a two-lane transform of 5,210 cycles takes 3.53 us against the 5,800-cycle
+(3.93 us) limit. Every other target is the block's, counted in cycles where
+the block counts cycles. The power limit is 47.0 mW on the whole sustained
+workload at the grade's clock, and the die may be at most 30,000 um². The
+grade is laid out anew from RTL on an outline of its own, from 47 % starting
+utilization, with the block's floorplan, pin order and layers.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+The revision's netlist as signed off at 813.8 ps has 1,596 of 18,290 setup
+endpoints with less than 135.7 ps of slack at SS, in every unit but the slave
+and the crossings. That netlist was mapped for the longer period, so it does
+not show what the same RTL gives when synthesis and repair aim at 678.1 ps.
+The revision's RTL was therefore taken unchanged through synthesis,
+placement, repair, the clock trees and global routing at the grade's period,
+with the grade's constraints, scan flops, clock gates, OCV and uncertainty,
+and with SLVT cells open to every step.
+
+Synthesis at 678.1 ps gave 51,535 cells, 1,971 more than at 813.8 ps, with
+the same 8,614 registers and 21.3 % of its cells in SLVT. Before repair, the
+stitched placement has 158 endpoints below zero at SS, the worst at -118.6 ps
+(``make fast-endpoints``). Their causes are read off the cells and names on
+each path, so they are estimates.
+
+=================  =========  ==========  ==========  ===========  ============
+Unit               Endpoints  Worst (ps)  Multiplier  Adder or     Multiplexer
+                                                      comparator   or crossbar
+=================  =========  ==========  ==========  ===========  ============
+estimator          64         -60.5       30          31           3
+lane 0             40         -48.5       13          27           0
+lane 1             33         -118.6      22          11           0
+search             16         -14.7       16          0            0
+derotator          4          -7.1        0           4            0
+bank network       1          -2.6        1           0            0
+=================  =========  ==========  ==========  ===========  ============
+
+No endpoint of the calibration loop, the ingest, the transform control, the
+output, the slave or the crossings is below zero, and none fails on a bank
+access, a port budget, a clock gate enable or a crossing. The worst path
+joins a lane's two half products (``ri_high`` to ``product_ri``): synthesis
+mapped that 33-bit sum as a ripple of majority cells, since its estimate by
+fan-out saw enough time, and the repair after placement rebuilds such chains
+with faster cells. After the placement repair the worst endpoint is +27.4 ps
+and five endpoints lie within 5 % of the period (33.9 ps), three in lane 0 and
+two in the derotator. With the clock trees and the global routes the worst is
++8.6 ps, and 401 endpoints lie within 33.9 ps, in the estimator (82), the
+output's stream ports (77), the lanes (138), the derotator (60), the search
+(33), the calibration loop (7) and the bank network (4).
+
+Timing plan
+~~~~~~~~~~~
+
+After the placement repair, placed timing at SS is +27.4 ps with the
+revision's RTL as it stands, inside 5 % of the period, and the global routes
+keep it positive. The plan therefore adds no register stage and restructures
+no path.
+Synthesis at the grade's period picks the adder and multiplier architecture,
+and repair sizes cells and picks their threshold. Each unit is left so, for
+the reason below.
+
+==================  ============================================================
+Unit                Plan and reason
+==================  ============================================================
+lanes               Sizing and threshold. The half-product join and the complex
+                    sum are the worst before repair; repair rebuilds their
+                    carry chains, and a register stage would cost a bank
+                    read-to-write edge at LANES 1 and 3.
+estimator           Sizing and threshold for its products and accumulators,
+                    which reach +10 ps at global route.
+search              Sizing and threshold for the squares and compares, all
+                    positive after repair.
+derotator           Sizing and threshold for the four products; the phase
+                    accumulator is not on the list.
+calibration loop    Left as it is: its update has 27 ps at global route, so it
+                    needs neither two cycles nor a new form.
+bank network        Sizing and threshold; one endpoint fell below zero before
+                    repair.
+ingest, transform   Left as they are, with no endpoint below zero before
+control, output     repair. The output's stream outputs keep the 325 ps budget
+                    and have 24 ps at global route.
+slave, crossings    Left as they are, in ``clk_fab`` or bounded at one core
+                    period.
+==================  ============================================================
+
+The lane pipeline keeps the edges of the transform schedule, so the bank read
+to write count stays at 10 edges at LANES 1 and 3 and 9 at LANES 2 and 4, and
+the transform takes 5,210 cycles at LANES 2. The registers stay at 8,614 and
+the 43 clock gates at their places. Synthesis for the shorter period adds
+about 4 % of cells and of cell area, which leaves the die well under its
+ceiling. Power was estimated from the revision's 40.69 mW with its clocked
+power scaled by 1474.56/1228.8 and a larger SLVT share, about 44 to 46 mW
+against the 47.0 mW limit. The SLVT share is expected near the synthesis
+figure of 21 %, under the 32 % cap, because repair swaps threshold only where
+a path needs it.
+
+The bank clock window is re-derived from the banks' delays as the sign-off
+times them, about 240 ps from clock to read data and 55 ps of setup with the
+10 % derate of their typical-only view. These are estimates. With a bank
+clocked 40 to 80 ps ahead of the registers, its read data leaves about 430 to
+470 ps for the read crossbar into the word registers, and the bank input
+registers have about 520 to 560 ps from their clock edge to a bank's pins,
+against 135.7 ps more of each at the block's period. The window's floor comes from hold at the
+bank inputs, which the period does not enter, so the grade keeps the block's
+40 to 80 ps window and its aim of 60 ps.
+
+Outline and result
+~~~~~~~~~~~~~~~~~~
+
+At the RTL freeze, the revision's RTL with no change for speed, the grade's
+synthesis fills a 3:2 core of 201.258 by 134.190 um to 47.0 % by LEF areas in
+the floorplan check and to 46.56 % by the Liberty areas of ``check-targets``
+(7,071.3 um² of cells and 5,503.8 um² of banks). With the block's margin of
+1.08 um, the die is 203.418 by 136.350 um, or 27,736 um². ``flow/
+prs_engine_fast.mk`` sets that core, and both checks hold the grade to it and
+to the 47 % band.
