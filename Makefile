@@ -31,7 +31,7 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-PHONY_CHECKS = bench-four-state lanes model-check cases-check eco-model-check eco-check unit-benches bench-function four-state four-state-netlist scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
+PHONY_CHECKS = endpoints bench-four-state lanes model-check cases-check eco-model-check eco-check unit-benches bench-function four-state four-state-netlist gate-enables scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
 .PHONY: $(PHONY_CHECKS) layout-signoff all synth cells floorplan place spares repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final check-scan-enable report-paths signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: gds
 
@@ -336,6 +336,10 @@ four-state:
 # The same run on the routed netlist, on the kit's own cell models
 four-state-netlist: $(RESULT_DIR)/final.def
 	FOUR_STATE_WORK=$(RESULT_DIR)/four_state_netlist tools/four_state.sh -n $(RESULT_DIR)/final.v
+
+# Enables of every clock gate after reset, in the RTL or the copy that FOUR_STATE_DESIGN describes
+gate-enables:
+	GATE_ENABLES_WORK=$(RESULT_DIR)/gate_enables tools/gate_enables.sh $(or $(FOUR_STATE_DESIGN),design.json)
 
 # Scan shift through every chain of the routed and the stitched netlist
 scan-shift: $(RESULT_DIR)/final.def

@@ -94,6 +94,15 @@ build = "make -B lp-copy"
 command = "make DESIGN_CONFIG=flow/prs_engine_lp.mk four-state"
 says = "FOUR-STATE FAIL"
 
+# The output buffer's valid flag without its reset leaves an entry gate's enable unknown, which the four-state reset
+# run does not see.
+[[fault]]
+name = "lp_unknown_gate_enable"
+patch = "lp/faults/unknown_gate_enable.patch"
+build = "make -B lp-copy"
+command = "make DESIGN_CONFIG=flow/prs_engine_lp.mk gate-enables"
+says = "GATE-ENABLES FAIL"
+
 # The routed netlist's run is taken on the layout as built (make -o), so that no stage is redone in the copy.
 [[fault]]
 name = "lp_unreset_enable_netlist"
