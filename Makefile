@@ -362,7 +362,8 @@ check-targets: $(RESULT_DIR)/final.def
 # Whole sign-off of the final layout, after the project's own checks
 # The whole sign-off, under the release bars unless SIGNOFF_FLAGS says otherwise
 # The released layout comes first, then the functional change on it and the metal-only change on that, each with
-# its views. The four-lane derivative and the low-power revision come last, each on a layout of its own.
+# its views. The four-lane derivative, the low-power revision and the faster speed grade come last, each on a layout
+# of its own.
 SIGNOFF_FLAGS ?= --release
 LAYOUT_CHECKS = check-place check-floorplan check-placed check-clocks-final check-scan-enable report-paths scan-shift \
 	scan-shift-four-state check-targets
@@ -379,6 +380,7 @@ signoff: $(RESULT_DIR)/final.gds
 	@$(MAKE) --no-print-directory x4-metal-bench
 	@$(MAKE) --no-print-directory x4-layout-signoff
 	@$(MAKE) --no-print-directory lp-layout-signoff
+	@$(MAKE) --no-print-directory fast-layout-signoff
 
 # Checks, views and sign-off of one layout, with the checks that a derivative's settings add
 layout-signoff: $(RESULT_DIR)/final.gds
