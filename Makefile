@@ -781,16 +781,19 @@ equiv-final: $(RESULT_DIR)/final.def
 ci-flow: check-place check-floorplan equiv early
 
 # Everything that continuous integration runs
-CI_STEPS = model-check cases-check eco-check metal-bench unit-benches unit-benches-four-state four-state lanes bench-four-state bench-function ci-flow check-place-targets scan-shift-four-state-stitched \
-	x4-ci-flow x4-check-place-targets lp-fab-reset-bench lp-ci-flow lp-check-place-targets
+# Steps joined by + run side by side, each flow at its own pinned thread count, so that their results repeat.
+CI_STEPS = model-check cases-check eco-check+lanes+metal-bench unit-benches unit-benches-four-state four-state \
+	bench-four-state bench-function+ci-flow check-place-targets scan-shift-four-state-stitched \
+	x4-ci-flow+lp-ci-flow+fast-ci-flow x4-check-place-targets lp-fab-reset-bench lp-check-place-targets lp-gate-enables \
+	fast-fab-reset-bench fast-check-place-targets fast-gate-enables
 
 # Run every step even after a failure, so one run lists them all, and fail after the summary
 ci:
 	@run=0; passed=""; failed=""; \
 	for step in $(CI_STEPS); do \
-		run=$$((run + 1)); start=$$(date +%s); \
+		run=$$((run + 1)); start=$$(date +%s); targets=$$(echo $$step | tr + ' '); \
 		echo "ci: $$step started"; \
-		if $(MAKE) --no-print-directory $$step; then \
+		if $(MAKE) --no-print-directory --output-sync=recurse -j $$(echo $$targets | wc -w) $$targets; then \
 			passed="$$passed $$step"; echo "ci: $$step passed after $$(( $$(date +%s) - start )) s"; \
 		else \
 			failed="$$failed $$step"; echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
