@@ -71,10 +71,43 @@ def cause_of(slack_line):
     return "other logic"
 
 
+# Count a sign-off timing table's setup endpoints below a bound by unit, where the table holds no path cells
+def count_signoff(path, bound_ps):
+    table = collections.Counter()
+    worst = {}
+    total = 0
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "slack" or len(fields) < 7 or fields[2] != "setup":
+                continue
+            try:
+                slack = 1000 * float(fields[4])
+            except ValueError:
+                sys.exit(f"endpoints: {path} line {number} holds no slack: {line[:80]!r}")
+            total += 1
+            if slack >= bound_ps:
+                continue
+            unit = unit_of(fields[5]) or unit_of(fields[6]) or "ports"
+            table[unit] += 1
+            worst[unit] = min(worst.get(unit, slack), slack)
+    if not total:
+        sys.exit(f"endpoints: {path} holds no setup slack lines")
+    print(f"endpoints: {sum(table.values())} of {total} setup endpoints below {bound_ps} ps in {path}")
+    print("unit".ljust(18) + "count".rjust(7) + "worst ps".rjust(10))
+    for unit in sorted(table, key=lambda name: -table[name]):
+        print(unit.ljust(18) + str(table[unit]).rjust(7) + f"{worst[unit]:10.1f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("list", help="endpoint list written by scripts/endpoint_causes.tcl")
+    parser.add_argument("list", help="endpoint list written by scripts/endpoint_causes.tcl, or with --below a "
+                        "sign-off timing table (timing/MODE/CORNER/sta.tsv)")
+    parser.add_argument("--below", type=float, help="count the sign-off table's endpoints below this slack in ps")
     arguments = parser.parse_args()
+    if arguments.below is not None:
+        count_signoff(arguments.list, arguments.below)
+        return
     table = collections.defaultdict(collections.Counter)
     worst = {}
     count = 0
