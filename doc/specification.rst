@@ -1094,8 +1094,8 @@ Timing plan
 
 After the placement repair, placed timing at SS is +27.4 ps with the
 revision's RTL as it stands, inside 5 % of the period, and the global routes
-keep it positive. The plan therefore adds no register stage and restructures
-no path.
+keep it positive. The plan therefore adds no register stage and leaves the arithmetic as it
+stands.
 Synthesis at the grade's period picks the adder and multiplier architecture,
 and repair sizes cells and picks their threshold. Each unit is left so, for
 the reason below.
@@ -1118,11 +1118,28 @@ calibration loop    Left as it is: its update has 27 ps at global route, so it
 bank network        Sizing and threshold; one endpoint fell below zero before
                     repair.
 ingest, transform   Left as they are, with no endpoint below zero before
-control, output     repair. The output's stream outputs keep the 325 ps budget
-                    and have 24 ps at global route.
+control             repair.
+output              A restructured output stage (below): the registers that
+                    ``m_axis_tready`` reaches take it as a late select.
 slave, crossings    Left as they are, in ``clk_fab`` or bounded at one core
                     period.
 ==================  ============================================================
+
+The first layout of the unchanged RTL signed off at 678.1 ps, but its timing
+models missed the stream input budget by 4.7 ps at SS (``make
+fast-check-views``). The models' setup arc of ``m_axis_tready`` is read at
+input and clock transitions up to 40 ps, where it needs 64.5 ps, against 678.1
+ps less the 25 ps uncertainty and the 593.3 ps by which the 325 ps budget
+lies after the pin. In the skid stage of the output, ``m_axis_tready`` enables
+the 65 output and the 65 skid registers through an OR, an OA21 with a fanout
+of 23 and a buffer with a fanout of 43, behind a hold buffer at the port, and
+these registers are clocked 42 ps ahead of the mean. The output stage is
+therefore rewritten so that the output registers form their next word ahead
+of the ready input, which then only selects between it and the held word, and
+the skid registers follow the FIFO head while they are empty and hold it once
+full, so that the ready input no longer reaches them. The ports see the same
+words on the same cycles. The change aims at 20 ps or more of margin in the
+models' arc.
 
 The lane pipeline keeps the edges of the transform schedule, so the bank read
 to write count stays at 10 edges at LANES 1 and 3 and 9 at LANES 2 and 4, and
