@@ -201,10 +201,12 @@ detail-route: $(RESULT_DIR)/detail_route.odb
 $(RESULT_DIR)/eco.key: $(RESULT_DIR)/detail_route.odb FORCE
 	@scripts/content_key $@ $(RESULT_DIR)/detail_route.def flow/eco.tcl flow/corners.tcl flow/scan_enable.tcl $(SDC_FILE) $(COMMON_SDC_FILE) \
 		HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) "DONT_USE_CELLS=$(DONT_USE_CELLS)" "FILL_CELLS=$(FILL_CELLS)" \
-		ROUTE_THREADS=$(ROUTE_THREADS) "PNR=$(PNR_VERSION)"
+		ROUTE_THREADS=$(ROUTE_THREADS) "PNR=$(PNR_VERSION)" $(if $(PORT_HOLD_TRIM),flow/port_hold_trim.tcl PORT_HOLD_TRIM=1)
 
+# With PORT_HOLD_TRIM set, the hold buffers that the stream inputs can spare are taken off the repaired design
 $(RESULT_DIR)/eco.odb: $(RESULT_DIR)/eco.key
 	$(call run_stage,eco,$(PNR_ROUTE) flow/eco.tcl)
+	$(if $(PORT_HOLD_TRIM),$(call run_stage,port_hold_trim,$(PNR_ROUTE) flow/port_hold_trim.tcl))
 
 eco: $(RESULT_DIR)/eco.odb
 

@@ -32,6 +32,12 @@ export BANK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export BANK_FEED_BUFFERS = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L \
 	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 
+# Hold trim at the stream inputs
+# Hold repair at the clock tree, the global routes and the routed design stacks buffers on the stream inputs, which
+# left the timing models 23 to 33 ps short of the 325 ps input budget at SS. The routed design gives up those that
+# its hold slack pays for at both corners (flow/port_hold_trim.tcl).
+export PORT_HOLD_TRIM = 1
+
 # Hand-off views
 VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
 
