@@ -110,6 +110,7 @@ def main():
         return
     table = collections.defaultdict(collections.Counter)
     worst = {}
+    worst_cause = {}
     count = 0
     with open(arguments.list) as handle:
         for number, line in enumerate(handle, 1):
@@ -125,6 +126,8 @@ def main():
             cause = cause_of(fields)
             table[unit][cause] += 1
             worst[unit] = min(worst.get(unit, slack), slack)
+            if slack < worst_cause.get((unit, cause), (float("inf"),))[0]:
+                worst_cause[(unit, cause)] = (slack, start, endpoint)
             count += 1
     print(f"endpoints: {count} in {arguments.list}")
     print("unit".ljust(18) + "count".rjust(7) + "worst ps".rjust(10) + "  " + ", ".join(f"{i + 1} {c}" for i, c in enumerate(CAUSES)))
@@ -136,6 +139,9 @@ def main():
     for counts in table.values():
         total.update(counts)
     print("all".ljust(18) + str(count).rjust(7) + " " * 10 + "  " + " ".join(f"{total[cause]:5d}" for cause in CAUSES))
+    print("worst endpoint of each unit and cause")
+    for (unit, cause), (slack, start, endpoint) in sorted(worst_cause.items(), key=lambda item: item[1][0]):
+        print(f"{unit:18s} {cause:26s} {slack:8.1f}  {start} -> {endpoint}")
 
 
 if __name__ == "__main__":
