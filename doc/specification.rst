@@ -1141,6 +1141,16 @@ full, so that the ready input no longer reaches them. The ports see the same
 words on the same cycles. The change aims at 20 ps or more of margin in the
 models' arc.
 
+The stream inputs also carry the hold repair of three stages (the clock
+trees, the global routes and the routed design), each of which sees the
+tree's arrivals a little differently and adds buffers to what the stage
+before left. A buffer that buys 15 to 20 ps of hold at FF costs 40 to 50 ps of
+setup at SS. After the routed repair, the grade therefore takes off the
+buffers on the paths from the stream inputs whose hold slack at both corners
+pays for their delay with the 10 ps hold margin kept, at most one from any
+path in each of up to three rounds, routing and extracting between rounds
+(``flow/port_hold_trim.tcl``).
+
 The lane pipeline keeps the edges of the transform schedule, so the bank read
 to write count stays at 10 edges at LANES 1 and 3 and 9 at LANES 2 and 4, and
 the transform takes 5,210 cycles at LANES 2. The registers stay at 8,614 and
@@ -1165,10 +1175,12 @@ bank inputs, which the period does not enter, so the grade keeps the block's
 Outline and result
 ~~~~~~~~~~~~~~~~~~
 
-At the RTL freeze, the revision's RTL with no change for speed, the grade's
-synthesis fills a 3:2 core of 201.258 by 134.190 um to 47.0 % by LEF areas in
-the floorplan check and to 46.56 % by the Liberty areas of ``check-targets``
-(7,071.3 um² of cells and 5,503.8 um² of banks). With the block's margin of
+The outline was first derived from the revision's RTL with no change for
+speed, whose synthesis filled a 3:2 core of 201.258 by 134.190 um to 47.0 %
+by LEF areas in the floorplan check and to 46.56 % by the Liberty areas of
+``check-targets`` (7,071.3 um² of cells and 5,503.8 um² of banks). At the RTL
+freeze, with the output stage changed, synthesis gives 12,688.2 um² of cells
+and banks by LEF areas against 12,689.2, which derives the same core. With the block's margin of
 1.08 um, the die is 203.418 by 136.350 um, or 27,736 um². ``flow/
 prs_engine_fast.mk`` sets that core, and both checks hold the grade to it and
 to the 47 % band.
