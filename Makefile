@@ -692,7 +692,7 @@ FAST_PATCHES ?= $(sort $(wildcard fast/*.patch))
 FAST_PATCHED = $(FAST_DIR)/patched
 FAST_DESIGN = $(FAST_DIR)/design.json
 FAST_PERIOD_NS = 0.6781
-.PHONY: fast-copy fast-fab-reset-bench
+.PHONY: fast-copy fast-fab-reset-bench fast-output-mutants
 
 $(FAST_DIR)/copy.key: FORCE
 	@scripts/content_key $@ $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES) $(FAST_PATCHES) eco/copy.py \
@@ -712,6 +712,10 @@ fast-copy: $(FAST_DESIGN)
 # The fabric reset entry bench on the grade's RTL
 fast-fab-reset-bench: $(FAST_DESIGN)
 	metal/fab_reset.sh --work $(FAST_DIR)/fab_reset $(FAST_DESIGN)
+
+# Mutants of the grade's output stage against every run of the locked testbench
+fast-output-mutants: $(FAST_DESIGN)
+	$(PYTHON) scripts/output_mutants.py $(FAST_DESIGN) $(FAST_DIR)/output_mutants
 
 fast-%: fast-copy
 	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(FAST_CONFIG) $*
