@@ -29,6 +29,21 @@ prs_engine_eco,setup_slack_ns,0.014597
 prs_engine_eco,synth_cells,51297
 prs_engine_eco,timed_endpoints,44299
 prs_engine_eco,wire_length_um,393327
+prs_engine_fast,bench_occasion_cycles,13063
+prs_engine_fast,bench_transform_cycles,5210
+prs_engine_fast,cell_area_um2,8425.94
+prs_engine_fast,core_area_um2,27006.8
+prs_engine_fast,die_area_um2,27736
+prs_engine_fast,excepted_endpoints,2404
+prs_engine_fast,exceptions,21
+prs_engine_fast,hold_slack_ns,0.010746
+prs_engine_fast,max_delays_ns,0.6781
+prs_engine_fast,period_ns,0.6781
+prs_engine_fast,power_mw,44.3363
+prs_engine_fast,setup_slack_ns,0.014359
+prs_engine_fast,synth_cells,51420
+prs_engine_fast,timed_endpoints,44261
+prs_engine_fast,wire_length_um,382102
 prs_engine_lp,bench_occasion_cycles,13063
 prs_engine_lp,bench_transform_cycles,5210
 prs_engine_lp,cell_area_um2,8148.53
