@@ -1127,6 +1127,156 @@ The bank write data and addresses now hold their last value between
 accesses, where the block's went to zero, so the banks see fewer input
 toggles. The record of Release 1.4 gives the split by unit.
 
+Faster speed grade
+------------------
+
+``prs_engine_fast`` runs the low-power revision's function with ``clk_core``
+at 1474.56 MHz, a period of 678.1 ps, and takes the two-lane transform in
+5,210 cycles, or 3.53 us. It is a layout of its own, built by the block's
+flow scripts from RTL on an outline derived from its own cells, so its
+outline, pin positions, supplies, clock latency, port timing, scan chains and
+power differ from the block's, and this section gives them. Its ports, pin
+order, layers, ``clk_fab``, modes, port budgets, resets, clock gates, spare
+cell groups and kinds of view are the revision's, and the sections above
+apply to it unchanged. The LEF macro, the Liberty cell and the netlist module
+are named ``prs_engine_fast``. ``make fast-views`` and ``make
+fast-check-views`` write and read its views in ``build/prs_engine_fast/views/``.
+
+Its constraints are the block's with ``clk_core`` and every bound of one
+core cycle at 678.1 ps (``constraints/prs_engine_fast_func.sdc`` and
+``constraints/prs_engine_fast_shift.sdc``). The port budgets are the block's
+in ps, so the stream's 325 ps now take 48 % of the core period.
+
+The figures come from the grade's layout at commit 0e0baab: the project's
+checks and views of ``make fast-layout-signoff``, whose read-back gave
+``check: 108 passed, 0 failed``, and ``signoff run
+signoff/prs_engine_fast.toml --record`` (``SIGNOFF PASS``, 29 checks passed).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The origin is the lower left corner of the die, and the core is inset by
+1.08 um on every side, as in the block.
+
+==========  ==========  ===========  ============  ===========================
+Outline     Width (um)  Height (um)  Area (um²)    Corners (um)
+==========  ==========  ===========  ============  ===========================
+die         203.418     136.350      27,736.0      (0, 0) to (203.418, 136.350)
+core        201.258     134.190      27,006.8      (1.08, 1.08) to
+                                                   (202.338, 135.270)
+==========  ==========  ===========  ============  ===========================
+
+The signal pins are the block's rectangles of 0.024 by 0.4 um on M5 on the
+south edge, in the order of ``flow/prs_engine.pins``, 0.816 um apart within a
+group and 1.92 um apart for the clocks and resets. The positions below are
+pin centres from ``prs_engine_fast_pins.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Pins
+     - x of centres (um)
+   * - ``scan_en``, ``scan_in[11:0]``
+     - 13
+     - 14.652 to 24.444
+   * - input stream
+     - 37
+     - 25.260 to 54.636
+   * - AHB inputs
+     - 52
+     - 55.452 to 97.068
+   * - ``clk_fab``
+     - 1
+     - 98.844
+   * - ``rst_fab_n``
+     - 1
+     - 100.764
+   * - ``clk_core``
+     - 1
+     - 102.684
+   * - ``rst_core_n``
+     - 1
+     - 104.604
+   * - AHB outputs
+     - 35
+     - 106.380 to 134.124
+   * - output stream
+     - 67
+     - 134.940 to 188.796
+   * - ``scan_out[11:0]``
+     - 12
+     - 189.612 to 198.588
+
+The supply grid is the block's, repeated over this core. Each supply pin is
+the set of its rail's M9 straps, 1.6 um wide, which run from y = 1.071 to
+135.279 um: VDD at x = 5.78 + 5.4 k and VSS at x = 3.08 + 5.4 k, for k = 0 to
+36, 37 straps each.
+
+Clocks
+~~~~~~
+
+Balance each clock pin as for the block (Clocks), to the grade's own latency
+from the pin, which the read-back of its views gave as follows.
+
+============  ======  =========  ===========  ================  ===========
+Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
+                                 ps (ps)      (ps)              40 ps (ps)
+============  ======  =========  ===========  ================  ===========
+``clk_core``  SS      7,893      229.2        213.3 to 244.0    239.6
+``clk_core``  TT      7,893      173.0        161.4 to 185.4    181.2
+``clk_core``  FF      7,893      140.9        130.3 to 153.3    147.0
+``clk_fab``   SS      721        145.3        139.2 to 151.2    155.7
+``clk_fab``   TT      721        110.6        103.8 to 115.1    118.7
+``clk_fab``   FF      721        90.7         83.4 to 94.5      96.7
+============  ======  =========  ===========  ================  ===========
+
+The eight banks are clocked 152.6 to 169.6 ps after the ``clk_core`` pin at
+SS. The block's own clock check, with the constraints' driving cell on each
+clock port, reads ``clk_core`` at 263.0 ps (250.5 to 271.4) with 20.9 ps of
+skew at SS, and the banks 65.5 to 71.0 ps ahead of the registers at SS and
+37.6 to 43.0 ps at FF.
+
+Port timing
+~~~~~~~~~~~
+
+The read-back timed each model's port arcs against the stand-alone
+constraints at input and clock transitions up to 40 ps. The tightest margins
+are these.
+
+==============================  ======  ===========  ======================
+Arc                             Corner  Margin (ps)  Port
+==============================  ======  ===========  ======================
+stream input setup              SS      6.7          ``s_axis_tdata[22]``
+stream input hold               FF      13.9         ``s_axis_tdata[23]``
+stream output, late             SS      105.7        ``m_axis_tvalid``
+stream output, early            FF      18.2         ``m_axis_tdata[42]``
+AHB input setup                 SS      357.0        ``ahb_haddr[2]``
+AHB input hold                  FF      26.9         ``ahb_haddr[1]``
+==============================  ======  ===========  ======================
+
+The stream inputs have little room at SS. A driver in your design that is
+slower than the budget's ``BUFx4_ASAP7_75t_R`` with 4 fF, or an input
+transition over 40 ps at the pin, can take the rest. The grade's input hold
+buffers were trimmed to the 10 ps hold margin for that reason (the
+specification, Faster speed grade).
+
+Scan and power
+~~~~~~~~~~~~~~
+
+The grade's scan stitch gave 718 flops on chains 0 to 5, 717 on chains 6 to
+10 and 721 on chain 11 (``clk_fab``), as in the revision, so chains 6 to 11
+invert. ``scan_en`` reaches 8,657 SE pins (8,614 flops and 43 clock gates)
+and the 12 gates on ``scan_out`` through 580 buffers, at most 4 deep. Shift
+stays at 100 MHz.
+
+The sign-off's power check on the same workload, run at the grade's clock,
+gave 44.34 mW against the limit of 47.0 mW, of which the banks draw 9.97 mW
+by their Liberty view and 24.0 mW by the specification's 3.0 mW a bank. The
+workload ends in 26,973 ns and takes 1,195.9 nJ. Leakage is 1.16 mW at TT,
+with 16.66 % of the cells in SLVT. The estimates below
+hold for the grade too.
+
 Estimates and open items
 ------------------------
 

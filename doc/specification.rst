@@ -1180,7 +1180,15 @@ speed, whose synthesis filled a 3:2 core of 201.258 by 134.190 um to 47.0 %
 by LEF areas in the floorplan check and to 46.56 % by the Liberty areas of
 ``check-targets`` (7,071.3 um² of cells and 5,503.8 um² of banks). At the RTL
 freeze, with the output stage changed, synthesis gives 12,688.2 um² of cells
-and banks by LEF areas against 12,689.2, which derives the same core. With the block's margin of
+and banks by LEF areas against 12,689.2, which derives the same core.
+
+The grade signs off at 678.1 ps with +14.4 ps of setup at SS and +10.7 ps of
+hold at FF, 51,420 synthesized cells, 8,614 registers and 43 clock gates,
+16.66 % of its cells in SLVT and 44.34 mW on the workload. The bank read to
+write count and the transform cycles are those of the schedule above, and
+the banks stand 65.5 to 71.0 ps ahead of the registers at SS, inside the
+window. The record of Release 1.5 gives the trials and the figures beside
+the revision's and the block's. With the block's margin of
 1.08 um, the die is 203.418 by 136.350 um, or 27,736 um². ``flow/
 prs_engine_fast.mk`` sets that core, and both checks hold the grade to it and
 to the 47 % band.
