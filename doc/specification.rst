@@ -1094,11 +1094,10 @@ Timing plan
 
 After the placement repair, placed timing at SS is +27.4 ps with the
 revision's RTL as it stands, inside 5 % of the period, and the global routes
-keep it positive. The plan therefore adds no register stage and leaves the arithmetic as it
-stands.
-Synthesis at the grade's period picks the adder and multiplier architecture,
-and repair sizes cells and picks their threshold. Each unit is left so, for
-the reason below.
+keep it positive. The plan therefore adds no register stage and leaves the
+arithmetic as it stands. Synthesis at the grade's period picks the adder and
+multiplier architecture, and repair sizes cells and picks their threshold.
+Each unit is left so, for the reason below.
 
 ==================  ============================================================
 Unit                Plan and reason
@@ -1137,8 +1136,9 @@ these registers are clocked 42 ps ahead of the mean. The output stage is
 therefore rewritten so that the output registers form their next word ahead
 of the ready input, which then only selects between it and the held word, and
 the skid registers follow the FIFO head while they are empty and hold it once
-full, so that the ready input no longer reaches them. The ports see the same
-words on the same cycles. The change aims at 20 ps or more of margin in the
+full, so that the ready input no longer reaches them. By construction the
+ports see the same words on the same cycles, and the locked testbench passes
+on the grade's copy. The change aims at 20 ps or more of margin in the
 models' arc.
 
 The stream inputs also carry the hold repair of three stages (the clock
@@ -1168,9 +1168,9 @@ times them, about 240 ps from clock to read data and 55 ps of setup with the
 clocked 40 to 80 ps ahead of the registers, its read data leaves about 430 to
 470 ps for the read crossbar into the word registers, and the bank input
 registers have about 520 to 560 ps from their clock edge to a bank's pins,
-against 135.7 ps more of each at the block's period. The window's floor comes from hold at the
-bank inputs, which the period does not enter, so the grade keeps the block's
-40 to 80 ps window and its aim of 60 ps.
+against 135.7 ps more of each at the block's period. The window's floor
+comes from hold at the bank inputs, which the period does not enter, so the
+grade keeps the block's 40 to 80 ps window and its aim of 60 ps.
 
 Outline and result
 ~~~~~~~~~~~~~~~~~~
@@ -1180,7 +1180,10 @@ speed, whose synthesis filled a 3:2 core of 201.258 by 134.190 um to 47.0 %
 by LEF areas in the floorplan check and to 46.56 % by the Liberty areas of
 ``check-targets`` (7,071.3 um² of cells and 5,503.8 um² of banks). At the RTL
 freeze, with the output stage changed, synthesis gives 12,688.2 um² of cells
-and banks by LEF areas against 12,689.2, which derives the same core.
+and banks by LEF areas against 12,689.2, which derives the same core. With
+the block's margin of 1.08 um, the die is 203.418 by 136.350 um, or 27,736
+um². ``flow/prs_engine_fast.mk`` sets that core, and both checks hold the
+grade to it and to the 47 % band.
 
 The grade signs off at 678.1 ps with +14.4 ps of setup at SS and +10.7 ps of
 hold at FF, 51,420 synthesized cells, 8,614 registers and 43 clock gates,
@@ -1188,7 +1191,4 @@ hold at FF, 51,420 synthesized cells, 8,614 registers and 43 clock gates,
 write count and the transform cycles are those of the schedule above, and
 the banks stand 65.5 to 71.0 ps ahead of the registers at SS, inside the
 window. The record of Release 1.5 gives the trials and the figures beside
-the revision's and the block's. With the block's margin of
-1.08 um, the die is 203.418 by 136.350 um, or 27,736 um². ``flow/
-prs_engine_fast.mk`` sets that core, and both checks hold the grade to it and
-to the 47 % band.
+the revision's and the block's.
