@@ -114,7 +114,7 @@ power fell from 1.44 to 0.54 mW. The rest of the 2.71 mW comes with the new layo
 cells fewer, most of them the hold multiplexers that the gates replace. The
 derotator draws 0.13 mW less in its logic and repair buffers, which no lever
 touched; that change was not traced. The 28 new gates cost
-0.05 mW of their own, mostly because repair sized 26 of the 43 gates up to
+0.05 mW of their own, mostly because the clock tree builder sized 26 of the 43 gates up to
 ``ICGx8DC`` in SLVT.
 
 The clock tree, sizing and threshold levers of the plan were not tried. The
@@ -233,7 +233,7 @@ Open and unchecked
 
 * The levers were measured on routed builds, not at placement.
 * The clock tree, sizing and threshold levers were not tried, and hold
-  repair is the block's. Repair sized 26 of the 43 gates up to ``ICGx8DC``
+  repair is the block's. The clock tree builder sized 26 of the 43 gates up to ``ICGx8DC``
   in SLVT, which a gate placement closer to its registers might avoid.
 * The four-state reset run's bench reads the enables of the seven unit
   gates only, so the 28 new gates' enables are not checked there. Each of
