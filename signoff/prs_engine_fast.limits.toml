@@ -77,11 +77,10 @@ load_ff = 10.0
 figure = "bench_max_transform_cycles"
 max = 5800
 
-# Outline from the 47% starting utilization at the grade's RTL freeze, which the project's floorplan check holds;
-# this ceiling, about a tenth above the block's die of 27,411 um2, bounds what the added pipeline registers may cost
+# Outline fixed at the grade's RTL freeze from the 47% starting utilization: die 203.418 x 136.350 um
 [[goal]]
 figure = "die_area_um2"
-max = 30000
+max = 27737
 
 # Power on the whole sustained workload at TT, run at the grade's period: the low-power revision's 40.69 mW with
 # its clocked power scaled by 1474.56/1228.8, pipeline registers and a larger SLVT share; the 24 mW that the banks
