@@ -245,3 +245,31 @@ Reading against the interface
      - serious
      - The slave's reset is the registered reset AND rst_fab_n, so the slave enters reset at the first edge that samples rst_fab_n low and still takes the first transfer after the release. The crossings keep the registered reset. Release 1.3 makes this change on Release 1.1's layout in metal only, on the spare cells.
      - fabric reset entry bench, which passes on the changed copy (``make metal-bench``), on the change's final netlist (``make metal-bench-netlist``) and on the derivative's copy (``make x4-metal-bench``), and fails on Release 1.1 (``make metal-bench-eco``)
+
+
+Review of the wide-bank plan
+----------------------------
+
+The plan of the derivative with wide banks was reviewed against the block's
+edge table and the power limit before its RTL. Its two findings are W1 and
+W2. The derivative's own benches are under ``wide/unit/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - With each sample kept in one natural word for the whole transform, the four samples of a word in passes 1 to 9 belong to four butterflies that one lane issues in four consecutive cycles. The word is whole three cycles after the first result, so at ``LANES`` 1 it is read at edge 0 and written at edge 12, over the limit of 10.
+     - serious
+     - Each pass writes its words in the layout that the next pass reads, so a written word holds the results of two butterflies issued in the same or consecutive cycles, and at ``LANES`` 1 the group's words are read again for its last two butterflies. Pass 10 writes the natural layout back for the search and the output.
+     - ``scripts/wide_schedule.py`` at ``LANES`` 1 to 4, which fails on ``--fault natural`` with 12 edges; the transform unit bench at ``LANES`` 1 to 4 (``wide/unit/transform/run.sh``), which checks every write against the read that fed it
+   * - W2
+     - Four banks save about 3.5 mW of the banks' Liberty power, more than the revision's clock gates save (about 2.5 mW). A limit kept at the revision's 41.5 mW would therefore pass a derivative that dropped every clock gate, at about 40 mW.
+     - serious
+     - The limit is the revision's 40.69 mW less the banks' saving plus about 1 mW for the grouping registers and the bank clock tree, 38.5 mW, which a derivative without the gates fails. The derivative keeps every gate of the revision, with one bank gate and one address and one data gate for each of its four banks.
+     - the sign-off's power check at 38.5 mW on the whole workload; the clock gate enable run on every gate of the derivative (``make wide-gate-enables``)

@@ -1192,3 +1192,204 @@ write count and the transform cycles are those of the schedule above, and
 the banks stand 65.5 to 71.0 ps ahead of the registers at SS, inside the
 window. The record of Release 1.5 gives the trials and the figures beside
 the revision's and the block's.
+
+
+Derivative with wide banks
+--------------------------
+
+The derivative ``prs_engine_wide`` runs the low-power revision's function,
+bit for bit and at ``LANES`` = 2, on four ``fakeram_256x128`` banks in place
+of the eight ``fakeram_256x64``. A bank is 16.72 by 84.0 um, holds 256 words
+of 128 bits and has no write mask, so a word holds four samples and each set
+of two banks still holds one 2,048-point spectrum. The kit's Liberty gives the
+wide bank the timing arcs and power figures of the narrow one. Every target of
+the block holds as written. The power limit is 38.5 mW on the whole sustained
+workload at TT, with each bank assumed to draw 6 mW, and the die may be at
+most 28,800 um². The derivative is laid out anew from RTL on an outline of
+its own, with the block's pin order and layers.
+
+Memory map
+~~~~~~~~~~
+
+Banks 0 and 1 form set A and banks 2 and 3 set B. A word *w* of a set is
+nine bits, and slot *s* of a word holds bits [32s+31:32s].
+
+===================  ==================================================================
+Item                 Rule
+===================  ==================================================================
+bank within the set  ``bank_of(w) = ^w[8:0]``, the parity of the word
+row                  ``row_of(w) = w[7:0]``
+physical bank        ``set * 2 + bank_of(w)``
+natural layout       sample *n* in word ``n[10:2]``, slot ``n[1:0]``
+===================  ==================================================================
+
+Ingest, the estimator and the derotator use the natural layout in both sets,
+and the transform leaves its result in it. Since the bank is the parity of
+the word, two words that differ in exactly one bit always lie in different
+banks of their set, which is the whole argument for conflict-freedom below.
+
+Transform schedule
+~~~~~~~~~~~~~~~~~~
+
+A map that keeps each sample in one word for the whole transform holds, in
+passes 1 to 9, the inputs of four different butterflies in each word. One
+lane issues those in four consecutive cycles, so a word read at edge 0 is
+written whole only at edge 12. The derivative therefore changes the layout at
+every pass, so that each written word holds the two results of two
+butterflies that issue in the same or in consecutive cycles.
+
+A pass issues 256 groups of four butterflies. Group *g* reads one word *P*
+and one word *Q* of the read set, and writes one word *X* with the results of
+its first two butterflies and one word *Y* with those of its last two. Pass
+*p* runs stage *p - 1* of span ``S = 2^t`` with ``t = 11 - p``, and pass 10
+runs stages 9 and 10 fused.
+
+======  ===================================  ============================  ===================================
+Pass    Read words                           Butterfly inputs a (b = a+S)  Written words
+======  ===================================  ============================  ===================================
+1       natural: P holds 4g to 4g+3,         4g, 4g+1, 4g+2, 4g+3          X = {4g, 4g+1024, 4g+1, 4g+1025},
+        Q = P + 1024                                                       Y = X + 2
+2..9    {i, i+2S, i+1, i+1+2S}, Q = P + S,   i, i+1, i+2S, i+1+2S          X = {i, i+S, i+1, i+1+S},
+        i = g spread round zeros at bits                                   Y = X + 2S
+        t+1, t and 0
+10      {i, i+4, i+1, i+5}, Q = P + 2,       i, i+1, i+4, i+5              X = {i, i+1, i+2, i+3} after stage
+        i = 8g                                                             10, Y = X + 4, natural layout
+======  ===================================  ============================  ===================================
+
+A written word of pass *p* is the word that the same samples occupy in the
+read layout of pass *p + 1*, so the layout of pass *p + 1*'s reads is named
+by the samples' indexes with bits ``t`` and 0 removed. In hardware the words
+are the group number with one bit inserted, 0 for *P* and *X* and 1 for *Q*
+and *Y*: at bit 8 for the reads and bit 0 for the writes of pass 1, and at
+bit ``9 - (p - 1)`` for both in passes 2 to 10. *P* and *Q* differ in that one
+bit, and so do *X* and *Y*, so each pair lies in both banks of its set. The
+sets alternate as in the block, so a bank never takes a read and a write at
+one edge.
+
+At ``LANES`` 2 the lanes take the first two butterflies of a group in the
+cycle of its read and the last two in the next, so *X* is written at edge 9
+and *Y* at edge 10, and the words are read once a group. At ``LANES`` 4 a
+group issues in one cycle and both words are written at edge 9. At
+``LANES`` 3 groups issue in the four-lane order as in the block, span two
+cycles and are written at edge 10, and a second pair of word registers holds
+a group's words for its second cycle while the next group's arrive. At ``LANES`` 1 the two words are read again
+for the last two butterflies of a group, so each written word is 10 edges
+after the read that fed it.
+
+======  =================  =====================  ================  ===================
+LANES   Transform cycles   Bank read to write     Reads a pass      Writes a pass
+======  =================  =====================  ================  ===================
+1       10,330             10 edges               1,024 words       512 words
+2       5,210              10 edges               512 words         512 words
+3       3,510              10 edges               512 words         512 words
+4       2,650              9 edges                512 words         512 words
+======  =================  =====================  ================  ===================
+
+The transform cycles are those of the block, because a pass still issues
+``ceil(1024 / LANES)`` cycles and drains in 9 more, so report word W0 carries
+the same figure and the model needs no parameter for it. The edge table of
+the transform schedule holds with two changes. At edge 2 a lane takes its
+slot of the two word registers through a 4:1 selection, since the butterfly
+that a lane runs moves through the group's slots. At edge 7 the write pairing
+register joins two butterflies' results into one 128-bit word (one word at
+``LANES`` 1 and 2, two at 3 and 4), and in pass 10 applies stage 10 to the two
+upper results and to the two lower ones. Everything else, the bank network's
+flop stage included, stays.
+
+``scripts/wide_schedule.py`` enumerates every bank access of ingest, the
+derotator, the ten passes, the search and the output at ``LANES`` 1 to 4
+against this map. It follows each sample through the passes, fails on a bank
+conflict or on a word written in parts, and counts for each written sample
+the edges from the read that fed it, failing above 10. It fails on
+``--fault conflict`` (a bank map that puts *P* and *Q* in one bank) and on
+``--fault natural`` (the map with fixed words, 12 edges at ``LANES`` 1).
+
+Units on the wide banks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ===========================================================================================
+Unit        Bank schedule
+==========  ===========================================================================================
+ingest      groups the tones of a word in a 128-bit register and writes whole words of set A, and
+            shared copies to set B; a word that the occasion's tones cover only partly is merged by a
+            read-modify-write while the input stalls, as in the block
+estimator   reads the shared tones' words of sets A and B and takes the tone's slot
+derotator   reads word *w* of set A, derotates its four samples and writes word *w* of set B, once each
+search      reads word ``bitrev9(t)`` of set B for *t* = 0 to 511 in each of its two passes, which
+            holds taps *t*, *t* + 1,024, *t* + 512 and *t* + 1,536 in slots 0 to 3, and keeps the peak
+            and the first hit of each quarter of the taps, joined in tap order
+output      reads words ``bitrev11(2j)[10:2]`` and that word with bit 8 set for output word *j*, in the
+            two banks of set B, and takes the same slot of each
+==========  ===========================================================================================
+
+The derotator, the transform and the search make half the bank accesses of
+the block, the output as many, and ingest as many or a few more at hop edges.
+Every unit keeps the block's request timing, data in its own register three
+edges after its request flop.
+
+Estimates
+~~~~~~~~~
+
+These are estimates from the revision's sign-off figures, to be measured on
+the derivative's layout.
+
+==========================================  ===============================================
+Item                                        Estimate
+==========================================  ===============================================
+registers                                   about 500 more: the second read word and the
+                                            lanes' slot selects, wider grouping registers in
+                                            ingest and the derotator, two more quarter
+                                            trackers in the search
+cells                                       1,500 to 2,500 more than the revision's 50,814
+                                            synthesized cells, within 5 % of the plan
+cell area                                   about 250 um² more
+bank area                                   5,618 um², as the eight narrow banks
+banks' Liberty power                        about 4.4 mW against 8.52 mW: leakage 0.52 mW
+                                            for four macros, access power halved with the
+                                            accesses of the transform, derotator and search
+other power                                 about 0.6 mW more for the grouping registers, the
+                                            selections and a bank clock tree of four feeds
+workload power                              about 37 mW against the limit of 38.5 mW
+SLVT share                                  near the revision's, well under 32 %
+==========================================  ===============================================
+
+The bank clock window is the block's, because the wide bank's arcs are the
+narrow one's: about 240 ps from clock to read data and 55 ps of setup with
+the 10 % derate of the typical-only view, so a bank clocked 40 to 80 ps ahead
+of the registers leaves about 470 ps for the read crossbar into the word
+registers. The crossbar now selects between two banks of a set rather than
+four, which shortens it. The aim stays at 60 ps.
+
+Synthesis uses the block's script at 813.8 ps. The lanes' 33-bit sums of half
+products and the estimator's 42-bit accumulators are written as plain
+additions, and synthesis chooses their structure from the period. Under the
+faster grade's shorter period it mapped a lane's sum as a ripple of majority
+cells that only placement repair rebuilt, so the derivative's placed timing
+is judged both at the stitched placement before repair and after it, by unit
+and cause (``make wide-endpoints``), and a path that misses before repair by
+more than about 5 % of the period is fixed in the RTL.
+
+Floorplan
+~~~~~~~~~
+
+The banks' pins all lie on one long edge, on M4, so two banks that abut
+would cover one bank's pins, and banks 84 um tall cannot stack on a side edge
+of a core about 134 um high. Each set therefore stands as two banks flush
+with the north edge, 20 um apart, at its side of the core.
+
+==========  ========================================================================================
+Bank        Placement
+==========  ========================================================================================
+0           on the west edge at its north end, mirrored so that its pins face east into the channel
+1           flush with the north edge 20 um east of bank 0, mirrored so that its pins face east
+2           flush with the north edge 20 um west of bank 3, pins facing west
+3           on the east edge at its north end, pins facing west into the channel
+==========  ========================================================================================
+
+The two channels open south into the core. The lanes and the bank network
+stand at the centre under the north edge, between banks 1 and 2, about 90 um
+of row between their pin edges. A data path from bank 1 or 2 runs about 50 um
+to the lanes, and one from bank 0 or 3 about 130 um at most, down its channel
+and across. The bank clock feeds come from the trunk at the centre, one to
+each bank's gate beside its pins. Every bank keeps its M5 straps, and the
+spare groups clear the banks by 3 um as in the block.
