@@ -17,7 +17,7 @@ for vt in LVT RVT SLVT; do
         libs="$libs $(ls "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib* | head -1)"
     done
 done
-libs="$libs $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib"
+libs="$libs $PLATFORM_DIR/lib/NLDM/${BANK_MACRO:-fakeram_256x64}.lib"
 
 # Write the reference
 echo "equiv: writing the reference"

@@ -6,8 +6,10 @@
 #        RTL_FOLDER stands in for rtl/ (a changed copy of the design)
 #        DESIGN.json names the sources and top of a derivative's copy
 #        -n runs a flat netlist on the kit's own cell models
+#        BANK_MODEL names the model of the banks' SRAM, by default tb/models/fakeram_256x64.sv
 set -euo pipefail
 cd "$(dirname "$0")/.."
+bank_model=${BANK_MODEL:-tb/models/fakeram_256x64.sv}
 
 netlist=
 if [[ ${1:-} == -n ]]; then
@@ -28,7 +30,7 @@ fail() {
 
 if [[ -z $netlist ]]; then
   # Collect the design's sources, with the models of the kit's clock gate and bank
-  sources=(tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv)
+  sources=(tb/models/ICGx1_ASAP7_75t_R.sv "$bank_model")
   if [[ $source == *.json ]]; then
     [[ -f $source ]] || fail "no design description $source"
     top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$source")
@@ -68,7 +70,7 @@ else
     done
   done
   echo "four-state: kit models of $(cat "$work"/cells/*.v | grep -c '^module') cells and their UDP tables in $work/cells"
-  sources=(tb/models/fakeram_256x64.sv "$work"/cells/*.v "$work/netlist.v")
+  sources=("$bank_model" "$work"/cells/*.v "$work/netlist.v")
 
   # Paths and timing checks are off, because the kit's models give them zero delays and zero limits.
   options=(-nospecify)

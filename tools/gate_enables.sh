@@ -3,13 +3,14 @@
 #
 # Usage: tools/gate_enables.sh [DESIGN.json], by default the block's design.json
 #        GATE_ENABLES_WORK names the work folder, by default build/gate_enables
+#        BANK_MODEL names the model of the banks' SRAM, by default tb/models/fakeram_256x64.sv
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 design=${1:-design.json}
 work=${GATE_ENABLES_WORK:-build/gate_enables}
 bench=lp/gate_enables_tb.sv
-models=(tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv)
+models=(tb/models/ICGx1_ASAP7_75t_R.sv "${BANK_MODEL:-tb/models/fakeram_256x64.sv}")
 
 fail() {
   echo "gate-enables: $*"

@@ -4,6 +4,7 @@
 # Usage: tools/scan_shift.sh [-s verilator|four-state] [NETLIST] [STITCH_LOG]
 #        NETLIST defaults to the routed netlist, STITCH_LOG to the flow's scan stitching log
 #        -s four-state runs poppy on the kit's own cell models from an unknown start, Verilator is the default
+#        BANK_MODEL names the model of the banks' SRAM, by default tb/models/fakeram_256x64.sv
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,6 +17,7 @@ fi
 netlist=${1:-build/prs_engine/final.v}
 stitch_log=${2:-build/prs_engine/logs/scan_stitch.log}
 chains=12
+bank_model=${BANK_MODEL:-tb/models/fakeram_256x64.sv}
 name=$(basename "$netlist" .v)
 begin=$(date +%s)
 
@@ -78,7 +80,7 @@ if [[ $simulator == verilator ]]; then
   verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module scan_shift_tb -Mdir "$work/obj" --build-jobs 4 \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    tb/models/fakeram_256x64.sv tb/scan/scan_cells.sv "$wrappers" "$work"/cells/{AO,INVBUF,OA,SIMPLE}_*.v \
+    "$bank_model" tb/scan/scan_cells.sv "$wrappers" "$work"/cells/{AO,INVBUF,OA,SIMPLE}_*.v \
     "$work/netlist.v" tb/scan/scan_shift_tb.sv > "$work/build.log" 2>&1 || {
     tail -20 "$work/build.log"
     fail "build failed after $(( $(date +%s) - start )) s, see $work/build.log"
@@ -106,7 +108,7 @@ else
 
   # Compile and shift from an unknown start
   # Paths and timing checks are off, because the kit's models give them zero delays and zero limits.
-  printf '%s\n' tb/models/fakeram_256x64.sv "$work"/cells/*.v "$work/netlist.v" tb/scan/scan_shift_tb.sv > "$work/sources.f"
+  printf '%s\n' "$bank_model" "$work"/cells/*.v "$work/netlist.v" tb/scan/scan_shift_tb.sv > "$work/sources.f"
   echo "scan: compiling and simulating $name in $work"
   start=$(date +%s)
   status=0

@@ -5,6 +5,7 @@ set top $::env(TOP)
 set out $::env(SYNTH_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
+set bank_macro [expr {[info exists ::env(BANK_MACRO)] ? $::env(BANK_MACRO) : "fakeram_256x64"}]
 
 # Read slow-corner cells, LVT first, then RVT and SLVT, banks last
 foreach vt {LVT RVT SLVT} {
@@ -12,14 +13,14 @@ foreach vt {LVT RVT SLVT} {
         read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
     }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$bank_macro.lib
 
 # Read the technology for wire estimates
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$bank_macro.lef
 
 # Bar cells
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN, which the scan swap turns into SDFH.
