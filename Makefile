@@ -32,7 +32,7 @@ SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
 PHONY_CHECKS = endpoints bench-four-state lanes model-check cases-check eco-model-check eco-check unit-benches bench-function four-state four-state-netlist gate-enables scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
-.PHONY: $(PHONY_CHECKS) layout-signoff all synth cells floorplan place spares repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final check-scan-enable report-paths signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
+.PHONY: $(PHONY_CHECKS) layout-signoff all synth cells unit-places floorplan place spares repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final check-scan-enable report-paths signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: gds
 
 # Run a stage into its log, and show the end of the log if it fails
@@ -45,7 +45,8 @@ endef
 
 # Synthesis
 $(RESULT_DIR)/synth.key: FORCE
-	@scripts/content_key $@ $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(COMMON_SDC_FILE) THREADS=$(THREADS) "SYNTH=$(SYNTH_VERSION)"
+	@scripts/content_key $@ $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(COMMON_SDC_FILE) THREADS=$(THREADS) \
+		BANK_MACRO=$(BANK_MACRO) "SYNTH=$(SYNTH_VERSION)"
 
 $(NETLIST): $(RESULT_DIR)/synth.key
 	@mkdir -p $(SYNTH_DIR)
@@ -60,6 +61,7 @@ $(RESULT_DIR)/floorplan.key: $(NETLIST) FORCE
 		CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) CORE_MARGIN=$(CORE_MARGIN) \
 		CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
 		MACRO_CHANNEL=$(MACRO_CHANNEL) MACRO_ROWS_HALO=$(MACRO_ROWS_HALO) PIN_LAYER=$(PIN_LAYER) \
+		BANK_MACRO=$(BANK_MACRO) BANK_COUNT=$(BANK_COUNT) BANK_PLAN=$(BANK_PLAN) \
 		TAP_DISTANCE=$(TAP_DISTANCE) ROUTING=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) "PNR=$(PNR_VERSION)"
 
 $(RESULT_DIR)/floorplan.odb: $(RESULT_DIR)/floorplan.key
@@ -143,6 +145,10 @@ PICTURE_RESOLUTION ?= 0.2
 picture: $(RESULT_DIR)/detail_place.odb
 	$(call run_stage,picture,PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(PICTURE_FILE) \
 		PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) $(VIEW) flow/picture.tcl)
+
+# Where the units' registers and the banks stand after detailed placement
+unit-places: $(RESULT_DIR)/detail_place.odb
+	$(PYTHON) scripts/unit_places.py $(RESULT_DIR)/detail_place.def
 
 # Cells of the synthesized netlist by unit
 cells: $(NETLIST)
@@ -364,8 +370,8 @@ check-targets: $(RESULT_DIR)/final.def
 # Whole sign-off of the final layout, after the project's own checks
 # The whole sign-off, under the release bars unless SIGNOFF_FLAGS says otherwise
 # The released layout comes first, then the functional change on it and the metal-only change on that, each with
-# its views. The four-lane derivative, the low-power revision and the faster speed grade come last, each on a layout
-# of its own.
+# its views. The four-lane derivative, the low-power revision, the faster speed grade and the derivative with wide
+# banks come last, each on a layout of its own.
 SIGNOFF_FLAGS ?= --release
 LAYOUT_CHECKS = check-place check-floorplan check-placed check-clocks-final check-scan-enable report-paths scan-shift \
 	scan-shift-four-state check-targets
@@ -383,6 +389,7 @@ signoff: $(RESULT_DIR)/final.gds
 	@$(MAKE) --no-print-directory x4-layout-signoff
 	@$(MAKE) --no-print-directory lp-layout-signoff
 	@$(MAKE) --no-print-directory fast-layout-signoff
+	@$(MAKE) --no-print-directory wide-layout-signoff
 
 # Checks, views and sign-off of one layout, with the checks that a derivative's settings add
 layout-signoff: $(RESULT_DIR)/final.gds
@@ -720,6 +727,59 @@ fast-output-mutants: $(FAST_DESIGN)
 fast-%: fast-copy
 	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(FAST_CONFIG) $*
 
+# Derivative with wide banks
+# The low-power revision's design with the bank patches of wide/ after the power patches, in a copy of its own whose
+# description names the wide SRAM; it runs through the block's flow on four banks and an outline derived from its
+# own cells, with the settings of flow/prs_engine_wide.mk: make wide-TARGET makes TARGET for the derivative.
+# WIDE_FAULT_PATCHES follow the bank patches, for the sign-off's faults in the derivative's own RTL.
+WIDE_CONFIG = flow/prs_engine_wide.mk
+WIDE_DIR = $(BUILD)/prs_engine_wide
+WIDE_PATCHES ?= $(sort $(wildcard wide/*.patch))
+WIDE_FAULT_PATCHES ?=
+WIDE_PATCHED = $(WIDE_DIR)/patched
+WIDE_DESIGN = $(WIDE_DIR)/design.json
+WIDE_MACRO = fakeram_256x128
+WIDE_MODEL = wide/models/$(WIDE_MACRO).sv
+.PHONY: wide-copy wide-fab-reset-bench
+
+$(WIDE_DIR)/copy.key: FORCE
+	@scripts/content_key $@ $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES) $(WIDE_PATCHES) $(WIDE_FAULT_PATCHES) \
+		eco/copy.py scripts/derive_copy.py scripts/wide_copy.py scripts/run_lanes.py design.json WIDE_MACRO=$(WIDE_MACRO) \
+		$$(git ls-files rtl tb tests model)
+
+$(WIDE_DESIGN): $(WIDE_DIR)/copy.key
+	$(call run_stage,wide_patch,$(PYTHON) eco/copy.py $(WIDE_PATCHED) $(WIDE_DIR)/patched.json $(ECO_PATCHES) \
+		$(METAL_PATCHES) $(LP_PATCHES) $(WIDE_PATCHES) $(WIDE_FAULT_PATCHES))
+	$(call run_stage,wide_copy,$(PYTHON) scripts/wide_copy.py $(WIDE_DIR)/patched.json $(WIDE_DIR)/copy $@ \
+		--top prs_engine_wide --macro $(WIDE_MACRO) --config $(WIDE_CONFIG) --sdc constraints/prs_engine_wide_func.sdc)
+
+$(WIDE_DIR)/%: private LOG_DIR = $(WIDE_DIR)/logs
+
+wide-copy: $(WIDE_DESIGN)
+
+# The fabric reset entry bench on the derivative's RTL
+wide-fab-reset-bench: $(WIDE_DESIGN)
+	BANK_MODEL=$(WIDE_MODEL) metal/fab_reset.sh --work $(WIDE_DIR)/fab_reset $(WIDE_DESIGN)
+
+# The derivative's own benches: every changed unit in Verilator and the four-state simulator, the map and schedule
+# check with its two faults, and the testbench's short runs at one, three and four lanes
+.PHONY: wide-unit-benches wide-schedule wide-lanes
+wide-unit-benches: $(WIDE_DESIGN)
+	wide/unit/transform/run.sh $(WIDE_DIR)/copy/rtl
+	wide/unit/transform/run.sh -s "$(UNIT_SIM)" $(WIDE_DIR)/copy/rtl
+	python3 wide/unit/front/run_units.py $(WIDE_DIR)/copy/rtl
+	wide/unit/top/run.sh $(WIDE_DIR)/copy/rtl
+
+wide-schedule:
+	python3 scripts/wide_schedule.py
+	wide/tests/test_wide_schedule.sh
+
+wide-lanes: $(WIDE_DESIGN)
+	python3 scripts/wide_lanes.py $(WIDE_DIR)/patched.json
+
+wide-%: wide-copy
+	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(WIDE_CONFIG) $*
+
 # Reference model checks, and the committed cases against a fresh run of their generator
 model-check:
 	python3 model/check_model.py
@@ -790,8 +850,9 @@ ci-flow: check-place check-floorplan equiv early
 # Steps joined by + run side by side, each flow at its own pinned thread count, so that their results repeat.
 CI_STEPS = model-check cases-check eco-check+lanes+metal-bench unit-benches unit-benches-four-state four-state \
 	bench-four-state bench-function+ci-flow check-place-targets scan-shift-four-state-stitched \
-	x4-ci-flow+lp-ci-flow+fast-ci-flow x4-check-place-targets lp-fab-reset-bench lp-check-place-targets lp-gate-enables \
-	fast-fab-reset-bench fast-check-place-targets fast-gate-enables
+	x4-ci-flow+lp-ci-flow+fast-ci-flow+wide-ci-flow x4-check-place-targets lp-fab-reset-bench lp-check-place-targets \
+	lp-gate-enables fast-fab-reset-bench fast-check-place-targets fast-gate-enables wide-fab-reset-bench \
+	wide-check-place-targets wide-gate-enables
 
 # Run every step even after a failure, so one run lists them all, and fail after the summary
 ci:

@@ -5,6 +5,8 @@
 # global routes' estimate of each bank's offset lay within 12 ps of the extracted one, so the feeds are chosen here.
 set feed_block [ord::get_db_block]
 set feed_master [ord::get_db]
+set feed_banks {}
+for {set index 0} {$index < $::env(BANK_COUNT)} {incr index} { lappend feed_banks $index }
 
 # Read a rising clk_core arrival, midway between early and late
 proc feed_arrival {pin corner} {
@@ -18,7 +20,7 @@ proc feed_register_mean {corner} {
     set sum 0.0
     set count 0
     foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-        if {[get_property [$pin instance] ref_name] eq "fakeram_256x64"} continue
+        if {[get_property [$pin instance] ref_name] eq $::env(BANK_MACRO)} continue
         if {[string match *u_icg* [get_full_name $pin]]} continue
         set time [feed_arrival $pin $corner]
         if {$time eq ""} continue
@@ -52,7 +54,7 @@ estimate_parasitics -global_routing
 set feed_mean [dict create slow [feed_register_mean slow] fast [feed_register_mean fast]]
 puts [format "bank clocks: mean register clock arrival %.1f ps slow, %.1f ps fast" \
     [dict get $feed_mean slow] [dict get $feed_mean fast]]
-foreach index {0 1 2 3 4 5 6 7} {
+foreach index $feed_banks {
     puts [format "bank clocks: bank %d before, %.1f ps ahead slow, %.1f fast, slew %.1f ps" \
         $index {*}[feed_offset $index [list u_bank$index.u_bank_gate.u_icg/CLK]]]
 }
@@ -62,7 +64,7 @@ foreach index {0 1 2 3 4 5 6 7} {
 set source_net [$feed_block findNet clknet_0_clk_core]
 set feed_cells $::env(BANK_FEED_BUFFERS)
 set feeds {}
-foreach index {0 1 2 3 4 5 6 7} {
+foreach index $feed_banks {
     set gate [$feed_block findInst u_bank$index.u_bank_gate.u_icg]
     set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
@@ -89,10 +91,12 @@ while {$removed} {
     }
 }
 
-# Drive the feeds of each column of banks through a trunk buffer at their middle
-# One long wire from the root to every gate gave the gates' clock pins 0.34 ns edges at the slow corner.
+# Drive the feeds of each half of the banks through a trunk buffer at their middle
+# One long wire from the root to every gate gave the gates' clock pins 0.34 ns edges at the slow corner. The lower
+# half of the bank numbers stands in the west.
 set trunks {}
-foreach {side banks} {west {0 1 2 3} east {4 5 6 7}} {
+set half [expr {[llength $feed_banks] / 2}]
+foreach {side banks} [list west [lrange $feed_banks 0 $half-1] east [lrange $feed_banks $half end]] {
     set pins {}
     set sum_x 0.0
     set sum_y 0.0
@@ -115,7 +119,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 
 # Size each feed to the cell that lands its bank nearest the aim
-foreach index {0 1 2 3 4 5 6 7} {
+foreach index $feed_banks {
     set feed [$feed_block findInst [dict get $feeds $index]]
     set pins [list [dict get $feeds $index]/A u_bank$index.u_bank_gate.u_icg/CLK]
     set best ""

@@ -12,6 +12,14 @@ export COMMON_SDC_FILE = constraints/prs_engine_common.sdc
 # Results repeat exactly only at a fixed thread count.
 export THREADS = 8
 
+# Banks
+# The kit's SRAM of every bank, how many there are and how the floorplan sets them out, and the SRAM's model in the
+# project's own simulations. A derivative with other banks sets all four.
+export BANK_MACRO = fakeram_256x64
+export BANK_COUNT = 8
+export BANK_PLAN = ring
+export BANK_MODEL = tb/models/fakeram_256x64.sv
+
 # Floorplan
 export CORE_UTILIZATION = 47
 export CORE_ASPECT = 1.5

@@ -6,7 +6,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$::env(BANK_MACRO).lef
 
 # Read both corners
 # The fast corner has two issues of the RVT gates; the one of the other corners is taken.
@@ -18,5 +18,5 @@ foreach {corner suffix} {slow SS fast FF} {
             read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$issue
         }
     }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty -corner $corner $platform/lib/NLDM/$::env(BANK_MACRO).lib
 }

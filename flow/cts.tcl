@@ -15,7 +15,7 @@ set_wire_rc -clock -layer M5
 # Size up the bank clock gates
 # The synthesized x1 gate drives the bank's clock pin with a 440 ps edge at the slow corner.
 set bank_gates {}
-foreach index {0 1 2 3 4 5 6 7} {
+for {set index 0} {$index < $::env(BANK_COUNT)} {incr index} {
     set gate [$block findInst u_bank$index.u_bank_gate.u_icg]
     if {$gate eq "NULL"} { error "cts: no clock gate for bank $index" }
     $gate swapMaster [[ord::get_db] findMaster $::env(BANK_GATE_CELL)]
@@ -63,7 +63,7 @@ proc register_mean {corner} {
     set sum 0.0
     set count 0
     foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-        if {[get_property [$pin instance] ref_name] eq "fakeram_256x64"} continue
+        if {[get_property [$pin instance] ref_name] eq $::env(BANK_MACRO)} continue
         if {[string match *u_icg* [get_full_name $pin]]} continue
         set time [clock_arrival $pin $corner]
         if {$time eq ""} continue

@@ -41,43 +41,73 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # Find the banks by their index
+set bank_macro $::env(BANK_MACRO)
+set bank_count $::env(BANK_COUNT)
 set banks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    if {[[$inst getMaster] getName] ne $bank_macro} continue
     regexp {(\d+)} [$inst getName] -> index
     dict set banks $index $inst
 }
-if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
-    error "floorplan: banks 0 to 7 expected, found [dict keys $banks]"
+set indexes {}
+for {set index 0} {$index < $bank_count} {incr index} { lappend indexes $index }
+if {[lsort -integer [dict keys $banks]] ne $indexes} {
+    error "floorplan: banks 0 to [expr {$bank_count - 1}] of $bank_macro expected, found [dict keys $banks]"
 }
 
 # Place the banks flush with the core edge
-# The north edge is taken down to the macro grid, which leaves the banks at most 48 nm below the core edge.
-# West and east columns stand at the north end; banks 0 and 1 are mirrored so their pins face east.
-# The lower bank of each column stands two macro grid steps below the upper one. A bank's lowest pin lies 48 nm
-# above its edge, and wide metal such as the other bank's obstruction needs 72 nm.
-# The north row holds two pairs whose pin edges face a channel that opens south, and the pairs abut back to back.
-set bank_width 16.72
-set bank_height 42.0
 set channel $::env(MACRO_CHANNEL)
 set left $margin
 set right [expr {$margin + $core_width}]
 set top [expr {$margin + $core_height}]
-set pair_width [expr {2 * $bank_width + $channel}]
 set macro_grid 0.048
-set north [expr {$macro_grid * floor(($top - $bank_height) / $macro_grid)}]
-set stack_gap [expr {2 * $macro_grid}]
-set south [expr {$north - $bank_height - $stack_gap}]
-set row_start [expr {$site_width * round(($margin + $core_width / 2 - $pair_width) / $site_width)}]
-set places [dict create \
-    0 [list $left $north MY] \
-    1 [list $left $south MY] \
-    2 [list $row_start $north MY] \
-    3 [list [expr {$row_start + $bank_width + $channel}] $north R0] \
-    4 [list [expr {$row_start + $pair_width}] $north MY] \
-    5 [list [expr {$row_start + $pair_width + $bank_width + $channel}] $north R0] \
-    6 [list [expr {$right - $bank_width}] $north R0] \
-    7 [list [expr {$right - $bank_width}] $south R0]]
+switch $::env(BANK_PLAN) {
+    ring {
+        # The north edge is taken down to the macro grid, which leaves the banks at most 48 nm below the core edge.
+        # West and east columns stand at the north end; banks 0 and 1 are mirrored so their pins face east.
+        # The lower bank of each column stands two macro grid steps below the upper one. A bank's lowest pin lies
+        # 48 nm above its edge, and wide metal such as the other bank's obstruction needs 72 nm.
+        # The north row holds two pairs whose pin edges face a channel that opens south, and the pairs abut back
+        # to back.
+        set bank_width 16.72
+        set bank_height 42.0
+        set pair_width [expr {2 * $bank_width + $channel}]
+        set north [expr {$macro_grid * floor(($top - $bank_height) / $macro_grid)}]
+        set stack_gap [expr {2 * $macro_grid}]
+        set south [expr {$north - $bank_height - $stack_gap}]
+        set row_start [expr {$site_width * round(($margin + $core_width / 2 - $pair_width) / $site_width)}]
+        set places [dict create \
+            0 [list $left $north MY] \
+            1 [list $left $south MY] \
+            2 [list $row_start $north MY] \
+            3 [list [expr {$row_start + $bank_width + $channel}] $north R0] \
+            4 [list [expr {$row_start + $pair_width}] $north MY] \
+            5 [list [expr {$row_start + $pair_width + $bank_width + $channel}] $north R0] \
+            6 [list [expr {$right - $bank_width}] $north R0] \
+            7 [list [expr {$right - $bank_width}] $south R0]]
+    }
+    pairs {
+        # Each side holds one set, a pair a channel apart with both pin edges facing the centre: banks 0 and 3
+        # stand at the north ends of the west and east edges, and banks 1 and 2 on the north edge. The outer
+        # bank's wires leave its channel over the inner bank on M5 to M7.
+        # The banks are turned half round (R180, mirrored as MX in the east), which puts the read data at the
+        # north end of the pin edge, level with the lanes, and the clock pin at the south end, nearest the clock
+        # pin of the block. Their pins fall on M4 tracks when the bank's foot lies 24 nm off the macro grid.
+        # No bank is turned a quarter to lie along an edge, because the router finds no access to its M4 pins
+        # on a horizontal edge.
+        set master [[dict get $banks 0] getMaster]
+        set bank_width [expr {[$master getWidth] / double($dbu)}]
+        set bank_height [expr {[$master getHeight] / double($dbu)}]
+        set half_grid [expr {$macro_grid / 2}]
+        set north [expr {$half_grid + $macro_grid * floor(($top - $bank_height - $half_grid) / $macro_grid)}]
+        set places [dict create \
+            0 [list $left $north R180] \
+            1 [list [expr {$left + $bank_width + $channel}] $north R180] \
+            2 [list [expr {$right - 2 * $bank_width - $channel}] $north MX] \
+            3 [list [expr {$right - $bank_width}] $north MX]]
+    }
+    default { error "floorplan: BANK_PLAN is $::env(BANK_PLAN), not ring or pairs" }
+}
 dict for {index place} $places {
     lassign $place x y orientation
     set inst [dict get $banks $index]
@@ -206,7 +236,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Build the bank grid
 # M5 straps over each bank join its M4 supply stripes to the core grid.
-define_pdn_grid -name banks -macro -cells fakeram_256x64 -voltage_domains CORE \
+define_pdn_grid -name banks -macro -cells $bank_macro -voltage_domains CORE \
     -halo [lrepeat 4 $::env(MACRO_ROWS_HALO)]
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid banks -layers {M4 M5}

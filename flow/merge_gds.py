@@ -8,6 +8,7 @@ import klayout.db as db
 platform = os.environ["PLATFORM_DIR"]
 def_file, gds_file = sys.argv[1], sys.argv[2]
 top_name = os.environ["DESIGN_NAME"]
+bank_macro = os.environ.get("BANK_MACRO", "fakeram_256x64")
 
 # Read the routed DEF with the platform's layer map
 # The technology's LEF paths count from the DEF's folder, so they are given here by absolute path,
@@ -20,7 +21,7 @@ lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram_256x64.lef")]
+    f"{bank_macro}.lef")]
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 

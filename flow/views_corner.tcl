@@ -6,7 +6,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$::env(BANK_MACRO).lef
 
 # Read the cells of the session's corner only
 # A view written with several corners loaded takes the slow clock-to-output at the fast corner too.
@@ -20,5 +20,5 @@ foreach vt {LVT RVT SLVT} {
 }
 
 # The banks have one typical view, which serves every corner
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$::env(BANK_MACRO).lib
 set_thread_count $::env(VIEW_THREADS)

@@ -3,7 +3,8 @@
 #
 # Usage: metal/fab_reset.sh [--netlist NETLIST] [--work FOLDER] DESIGN_JSON
 #        DESIGN_JSON names the RTL, its top and the clock periods. With --netlist the bench runs on that
-#        netlist instead, on the kit's cell models.
+#        netlist instead, on the kit's cell models. BANK_MODEL names the model of the banks' SRAM, by default
+#        tb/models/fakeram_256x64.sv.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,6 +19,7 @@ while [[ $# -gt 1 ]]; do
 done
 design=${1:?give a design description}
 runs=("+test=transfers" "+test=report")
+bank_model=${BANK_MODEL:-tb/models/fakeram_256x64.sv}
 begin=$(date +%s)
 
 fail() {
@@ -40,7 +42,7 @@ if [[ -z $netlist ]]; then
   mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
   mapfile -t includes < <(python3 -c 'import json, os, sys
 print("\n".join(sorted({"-I" + os.path.dirname(name) for name in json.load(open(sys.argv[1]))["inc"]})))' "$design")
-  sources=(tb/models/*.sv "${files[@]}")
+  sources=(tb/models/ICGx1_ASAP7_75t_R.sv "$bank_model" "${files[@]}")
   echo "fab-reset: RTL of $top from $design"
 else
   [[ -f $netlist ]] || fail "no netlist $netlist"
@@ -79,7 +81,7 @@ else
   done
   [[ -z $missing ]] || fail "no model for$missing"
   echo "fab-reset: netlist $netlist, top $top, $(grep -c '^module' "$wrappers") sequential cells modelled"
-  sources=(tb/models/fakeram_256x64.sv tb/scan/scan_cells.sv "$wrappers" "$work"/cells/{AO,INVBUF,OA,SIMPLE}_*.v
+  sources=("$bank_model" tb/scan/scan_cells.sv "$wrappers" "$work"/cells/{AO,INVBUF,OA,SIMPLE}_*.v
     "$work/netlist.v")
   includes=()
 fi

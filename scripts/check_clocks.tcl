@@ -40,7 +40,7 @@ foreach clock {clk_core clk_fab} {
     foreach corner {slow fast} {
         set times {}
         foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-            if {[get_property [$pin instance] ref_name] eq "fakeram_256x64"} continue
+            if {[get_property [$pin instance] ref_name] eq $::env(BANK_MACRO)} continue
             if {[string match *u_icg* [get_full_name $pin]]} continue
             set time [clock_arrival $pin $corner $clock]
             if {$time eq ""} { fault "[get_full_name $pin] has no $clock arrival at the $corner corner"; continue }
@@ -62,7 +62,7 @@ foreach clock {clk_core clk_fab} {
 # Report each bank's clock against the registers
 # The banks must be clocked 40 to 80 ps ahead of the mean register at the slow corner, and at least 20 ps ahead
 # at the fast one, where the whole tree runs about twice as fast.
-foreach index {0 1 2 3 4 5 6 7} {
+for {set index 0} {$index < $::env(BANK_COUNT)} {incr index} {
     set pin [get_pins -quiet u_bank$index.u_ram/clk]
     if {$pin eq ""} { fault "bank $index has no clock pin"; continue }
     set offsets {}

@@ -85,16 +85,22 @@ puts [format "check: SLVT cells %.1f%% of %d" $share $standard]
 
 # Check the banks
 # Each bank's side, orientation and pin edge follow the plan; macros stand a channel apart, or stacked 96 nm apart.
-set expected {0 {west MY} 1 {west MY} 2 {north MY} 3 {north R0} 4 {north MY} 5 {north R0} 6 {east R0} 7 {east R0}}
+switch $::env(BANK_PLAN) {
+    ring { set expected {0 {west MY} 1 {west MY} 2 {north MY} 3 {north R0} 4 {north MY} 5 {north R0} 6 {east R0} 7 {east R0}} }
+    pairs { set expected {0 {west R180} 1 {north R180} 2 {north MX} 3 {east MX}} }
+    default { fault "no bank plan $::env(BANK_PLAN)"; set expected {} }
+}
 set banks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    if {[[$inst getMaster] getName] ne $::env(BANK_MACRO)} continue
     regexp {(\d+)} [$inst getName] -> index
     dict set banks $index $inst
 }
-if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} { fault "banks found: [dict keys $banks]" }
+if {[lsort -integer [dict keys $banks]] ne [lsort -integer [dict keys $expected]]} { fault "banks found: [dict keys $banks]" }
 set edge 0.05
+set bank_height [um [[[ord::get_db] findMaster $::env(BANK_MACRO)] getHeight]]
 dict for {index inst} $banks {
+    if {![dict exists $expected $index]} continue
     lassign [dict get $expected $index] side orientation
     set box [$inst getBBox]
     if {[$inst getOrient] ne $orientation} { fault "bank $index is [$inst getOrient], not $orientation" }
@@ -107,7 +113,7 @@ dict for {index inst} $banks {
         north { set ok [expr {$at_north && !$at_west && !$at_east}] }
     }
     if {!$ok} { fault "bank $index is not flush with the $side edge" }
-    if {$side ne "north" && !$at_north && [um [$box yMax]] < [um [$core yMax]] - 42.2} {
+    if {$side ne "north" && !$at_north && [um [$box yMax]] < [um [$core yMax]] - $bank_height - 0.2} {
         fault "bank $index is not at the north end of the $side edge"
     }
 }
@@ -122,9 +128,39 @@ foreach a $indexes {
         if {$gap > 0.15 && $gap < $::env(MACRO_CHANNEL) - 0.05} { fault [format "banks %d and %d stand %.2f um apart" $a $b $gap] }
     }
 }
-foreach {pins facing} {2 3 4 5} {
+foreach {pins facing} [dict get {ring {2 3 4 5} pairs {0 1 2 3}} $::env(BANK_PLAN)] {
+    if {![dict exists $banks $pins] || ![dict exists $banks $facing]} continue
     set gap [um [expr {[[[dict get $banks $facing] getBBox] xMin] - [[[dict get $banks $pins] getBBox] xMax]}]]
     if {abs($gap - $::env(MACRO_CHANNEL)) > 0.05} { fault [format "channel between banks %d and %d is %.2f um" $pins $facing $gap] }
+}
+
+# Check that each bank's pins face the core
+# The pins lie on one edge of the bank, which must neither run along the core edge nor abut another bank.
+dict for {index inst} $banks {
+    set box [$inst getBBox]
+    set pin [[$inst findITerm clk] getBBox]
+    set pin_side ""
+    foreach {side far} [list west [expr {abs([$pin xMin] - [$box xMin])}] east [expr {abs([$pin xMax] - [$box xMax])}] \
+                            south [expr {abs([$pin yMin] - [$box yMin])}] north [expr {abs([$pin yMax] - [$box yMax])}]] {
+        if {$far == 0} { set pin_side $side }
+    }
+    if {$pin_side eq ""} { fault "bank $index has its clock pin on no edge"; continue }
+    set on_core [dict create west [expr {[um [$box xMin]] - [um [$core xMin]]}] east [expr {[um [$core xMax]] - [um [$box xMax]]}] \
+        south [expr {[um [$box yMin]] - [um [$core yMin]]}] north [expr {[um [$core yMax]] - [um [$box yMax]]}]]
+    if {[dict get $on_core $pin_side] < $edge} { fault "bank $index has its pins on the $pin_side core edge" }
+    dict for {other neighbour} $banks {
+        if {$other == $index} continue
+        set near [$neighbour getBBox]
+        set apart [um [dict get [dict create west [expr {[$box xMin] - [$near xMax]}] east [expr {[$near xMin] - [$box xMax]}] \
+            south [expr {[$box yMin] - [$near yMax]}] north [expr {[$near yMin] - [$box yMax]}]] $pin_side]]
+        if {$pin_side in {west east}} {
+            set beside [expr {[$near yMax] > [$box yMin] && [$near yMin] < [$box yMax]}]
+        } else {
+            set beside [expr {[$near xMax] > [$box xMin] && [$near xMin] < [$box xMax]}]
+        }
+        if {$beside && $apart >= 0 && $apart < 0.15} { fault "bank $index has its pins against bank $other" }
+    }
+    puts "check: bank $index [$inst getOrient], pins facing $pin_side"
 }
 
 # Check the keep-outs

@@ -25,7 +25,8 @@ CYCLES_CHECKED = (1, 3, 4)
 DECLARATIONS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
 FILL_CELL = re.compile(r"^(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(L|R|SL)$")
 STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(L|R|SL)$")
-BANK_CELL = "fakeram_256x64"
+BANK_CELL = os.environ.get("BANK_MACRO", "fakeram_256x64")
+TRANSFORM_BENCH = os.environ.get("TRANSFORM_BENCH", "tb/unit/transform/run.sh")
 
 
 class Unreadable(Exception):
@@ -171,7 +172,7 @@ def run_transform_bench(work):
     progress(f"running the transform unit bench at LANES {' '.join(map(str, LANES_CHECKED))} in {work}")
     environment = dict(os.environ, WORK=os.path.abspath(work), LANES_LIST=" ".join(map(str, LANES_CHECKED)))
     start = time.time()
-    process = subprocess.Popen([os.path.join(ROOT, "tb", "unit", "transform", "run.sh")], cwd=ROOT, env=environment,
+    process = subprocess.Popen([os.path.join(ROOT, TRANSFORM_BENCH)], cwd=ROOT, env=environment,
                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     for line in process.stdout:
         print(f"  {line.rstrip()}", flush=True)

@@ -246,7 +246,7 @@ if {$step eq "latency"} {
         foreach clock $clocks {
             set arrivals [dict create register {} bank {}]
             foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-                set kind [expr {[get_property [$pin instance] ref_name] eq "fakeram_256x64" ? "bank" : "register"}]
+                set kind [expr {[get_property [$pin instance] ref_name] eq $::env(BANK_MACRO) ? "bank" : "register"}]
                 dict lappend arrivals $kind [clock_arrival $pin $clock]
             }
             dict for {kind pairs} $arrivals {
@@ -374,7 +374,7 @@ if {$step eq "top"} {
         foreach clock $clocks {
             set pairs {}
             foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-                if {[get_property [$pin instance] ref_name] eq "fakeram_256x64"} continue
+                if {[get_property [$pin instance] ref_name] eq $::env(BANK_MACRO)} continue
                 lappend pairs [clock_arrival $pin $clock]
             }
             puts $channel [join [list registers $clock {*}[spread $pairs]] \t]

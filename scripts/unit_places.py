@@ -3,12 +3,14 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
 UNIT = re.compile(r"(u_transform\.g_lane\[\d+\]\.u_\w+|u_transform\.u_\w+|u_estimator\.u_\w+|u_\w+)\.")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
-BANK_CELL = "fakeram_256x64"
+BANK_CELL = os.environ.get("BANK_MACRO", "fakeram_256x64")
+BANK_COUNT = int(os.environ.get("BANK_COUNT", "8"))
 REGISTER = re.compile(r"^(SDFH|DFFH|ICG)\w*_ASAP7_75t_(L|R|SL)$")
 
 
@@ -44,8 +46,9 @@ def main():
                     unit = UNIT.match(name)
                     if unit:
                         places[unit.group(1)].append((int(x), int(y)))
-    if units is None or not places or len(banks) != 8:
-        sys.exit(f"places: {arguments.def_file} gave no units line, no registers or {len(banks)} banks, not 8")
+    if units is None or not places or len(banks) != BANK_COUNT:
+        sys.exit(f"places: {arguments.def_file} gave no units line, no registers or {len(banks)} banks, "
+                 f"not {BANK_COUNT}")
 
     # Give the median and the middle 80% of each unit
     print(f"{'unit':36s} {'registers':>9s}  {'x median (10-90%)':>20s}  {'y median (10-90%)':>20s}")

@@ -1,0 +1,58 @@
+# PRS engine derivative with wide banks, constraints of every mode
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The banks have a typical view only, so they carry twice the derate of the cells
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Core reset
+# rst_core_n is asynchronous at the pin and enters only the first stage of the core reset synchronizer.
+# Bound its wire so that the synchronizer sees it within a core cycle, and drop hold, which has no meaning for it.
+set_max_delay 813.8 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+# Configuration crossing
+# Each synchronizer's first stage takes a level from the other clock. Bound the wire to one core cycle so that
+# the second stage gets the rest of its cycle to settle, and drop hold, which the two clocks never share.
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_pins {u_config_crossing.u_request_sync.first_stage*/D}]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_pins {u_config_crossing.u_request_sync.first_stage*/D}]
+
+# The core's acknowledge returns to the fabric through a synchronizer.
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_config_crossing.u_ack_sync.first_stage*/D}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_config_crossing.u_ack_sync.first_stage*/D}]
+
+# The core's idle flag reaches STATUS.IDLE through a synchronizer.
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_config_crossing.u_idle_sync.first_stage*/D}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_config_crossing.u_idle_sync.first_stage*/D}]
+
+# The configuration fields are held static by the bus's ERROR rule from the request until IDLE, and the core
+# copies them only three core cycles after the synchronized request. Bound them like the request so that
+# they settle before the copy.
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_pins {u_config_crossing.cfg_*/D}]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_pins {u_config_crossing.cfg_*/D}]
+
+# Report crossing
+# The core's request enters the fabric through a synchronizer.
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_report_crossing.u_request_sync.first_stage*/D}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_report_crossing.u_request_sync.first_stage*/D}]
+
+# The fabric's acknowledge returns to the core through a synchronizer.
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_pins {u_report_crossing.u_ack_sync.first_stage*/D}]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_pins {u_report_crossing.u_ack_sync.first_stage*/D}]
+
+# The report registers hold still from the request until the acknowledge has returned, and the fabric copies
+# them one synchronizer after the request. Bound them like the request so that they settle before the copy.
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_regs.report[*/D}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_regs.report[*/D}]
+
+# Reset crossings
+# Each domain sees the other's reset through a synchronizer in both crossings.
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_pins {u_config_crossing.u_fab_reset_sync.first_stage*/D u_report_crossing.u_fab_reset_sync.first_stage*/D}]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_pins {u_config_crossing.u_fab_reset_sync.first_stage*/D u_report_crossing.u_fab_reset_sync.first_stage*/D}]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_config_crossing.u_core_reset_sync.first_stage*/D u_report_crossing.u_core_reset_sync.first_stage*/D}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_config_crossing.u_core_reset_sync.first_stage*/D u_report_crossing.u_core_reset_sync.first_stage*/D}]
