@@ -38,6 +38,10 @@ export BANK_FEED_BUFFERS = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_
 # its hold slack pays for at both corners (flow/port_hold_trim.tcl).
 export PORT_HOLD_TRIM = 1
 
+# Transform target
+# The bank read to bank write count is taken on the level's own transform RTL, whose bank network holds clock gates.
+export TRANSFORM_BENCH = lp/unit/transform/run.sh
+
 # Hand-off views
 VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
 

@@ -26,6 +26,10 @@ export BANK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export BANK_FEED_BUFFERS = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L \
 	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
 
+# Transform target
+# The bank read to bank write count is taken on the level's own transform RTL, whose bank network holds clock gates.
+export TRANSFORM_BENCH = lp/unit/transform/run.sh
+
 # Hand-off views
 # They are written from the revision's own layout.
 VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
