@@ -852,7 +852,7 @@ CI_STEPS = model-check cases-check eco-check+lanes+metal-bench unit-benches unit
 	bench-four-state bench-function+ci-flow check-place-targets scan-shift-four-state-stitched \
 	x4-ci-flow+lp-ci-flow+fast-ci-flow+wide-ci-flow x4-check-place-targets lp-fab-reset-bench lp-check-place-targets \
 	lp-gate-enables fast-fab-reset-bench fast-check-place-targets fast-gate-enables wide-fab-reset-bench \
-	wide-check-place-targets wide-gate-enables
+	wide-check-place-targets wide-gate-enables wide-schedule+wide-unit-benches
 
 # Run every step even after a failure, so one run lists them all, and fail after the summary
 ci:

@@ -1374,22 +1374,29 @@ Floorplan
 
 The banks' pins all lie on one long edge, on M4, so two banks that abut
 would cover one bank's pins, and banks 84 um tall cannot stack on a side edge
-of a core about 134 um high. Each set therefore stands as two banks flush
-with the north edge, 20 um apart, at its side of the core.
+of a core about 134 um high. A bank laid along the north edge was tried, and
+the router found no access point for the M4 pins of a horizontal pin edge.
+Each set therefore stands as two upright banks flush with the north edge, 20
+um apart, at its end of the core, every bank with its pins facing the
+centre.
 
 ==========  ========================================================================================
 Bank        Placement
 ==========  ========================================================================================
-0           on the west edge at its north end, mirrored so that its pins face east into the channel
-1           flush with the north edge 20 um east of bank 0, mirrored so that its pins face east
-2           flush with the north edge 20 um west of bank 3, pins facing west
-3           on the east edge at its north end, pins facing west into the channel
+0           on the west edge at its north end, turned half round (R180)
+1           flush with the north edge 20 um east of bank 0, turned half round (R180)
+2           flush with the north edge 20 um west of bank 3, mirrored (MX)
+3           on the east edge at its north end, mirrored (MX)
 ==========  ========================================================================================
 
-The two channels open south into the core. The lanes and the bank network
-stand at the centre under the north edge, between banks 1 and 2, about 90 um
-of row between their pin edges. A data path from bank 1 or 2 runs about 50 um
-to the lanes, and one from bank 0 or 3 about 130 um at most, down its channel
-and across. The bank clock feeds come from the trunk at the centre, one to
-each bank's gate beside its pins. Every bank keeps its M5 straps, and the
-spare groups clear the banks by 3 um as in the block.
+Turned half round, a bank has its read data at the north end of its pin
+edge, level with the lanes, and its clock pin at the south end. Each pair
+leaves a 20 um channel with rows and taps, and the outer banks' wires leave
+it over the inner banks on M5 to M7. On the placement of the frozen RTL the
+two lanes' registers stand about 82 um and 126 um from the west core edge, so
+bank 1 or 2 reaches its nearer lane within 50 um, and the longest read data
+path, bank 0 to lane 1, is 134.5 um (Manhattan, pin to the median register).
+A bank only mirrored, with its read data at the south end, would make that
+path about 165 um. The bank clock feeds come from one trunk for each half of
+the core, and a set's two clock pins stand 36.7 um apart. Every bank keeps its
+M5 straps, and the spare groups clear the banks by 3 um as in the block.

@@ -74,6 +74,21 @@ prs_engine_metal,setup_slack_ns,0.014597
 prs_engine_metal,synth_cells,51262
 prs_engine_metal,timed_endpoints,44299
 prs_engine_metal,wire_length_um,393467
+prs_engine_wide,bench_occasion_cycles,13075
+prs_engine_wide,bench_transform_cycles,5210
+prs_engine_wide,cell_area_um2,8348.52
+prs_engine_wide,core_area_um2,26901.8
+prs_engine_wide,die_area_um2,27629.7
+prs_engine_wide,excepted_endpoints,2404
+prs_engine_wide,exceptions,21
+prs_engine_wide,hold_slack_ns,0.012239
+prs_engine_wide,max_delays_ns,0.8138
+prs_engine_wide,period_ns,0.8138
+prs_engine_wide,power_mw,36.9862
+prs_engine_wide,setup_slack_ns,0.021122
+prs_engine_wide,synth_cells,50804
+prs_engine_wide,timed_endpoints,45811
+prs_engine_wide,wire_length_um,388616
 prs_engine_x4,bench_occasion_cycles,10503
 prs_engine_x4,bench_transform_cycles,2650
 prs_engine_x4,cell_area_um2,10306.5
