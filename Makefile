@@ -763,7 +763,7 @@ wide-fab-reset-bench: $(WIDE_DESIGN)
 
 # The derivative's own benches: every changed unit in Verilator and the four-state simulator, the map and schedule
 # check with its two faults, and the testbench's short runs at one, three and four lanes
-.PHONY: wide-unit-benches wide-schedule wide-lanes
+.PHONY: wide-unit-benches wide-schedule wide-lanes wide-lemmas
 wide-unit-benches: $(WIDE_DESIGN)
 	wide/unit/transform/run.sh $(WIDE_DIR)/copy/rtl
 	wide/unit/transform/run.sh -s "$(UNIT_SIM)" $(WIDE_DIR)/copy/rtl
@@ -776,6 +776,10 @@ wide-schedule:
 
 wide-lanes: $(WIDE_DESIGN)
 	python3 scripts/wide_lanes.py $(WIDE_DIR)/patched.json
+
+# The search lemmas, the derivative's own and the locked ones, proved on the derivative's search
+wide-lemmas: $(WIDE_DESIGN)
+	python3 wide/formal/prove_lemmas.py --rtl $(WIDE_DIR)/copy/rtl --work $(WIDE_DIR)/lemmas
 
 wide-%: wide-copy
 	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(WIDE_CONFIG) $*

@@ -51,4 +51,4 @@ VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
 FOUR_STATE_DESIGN = $(DERIVATIVE_DESIGN)
 export FOUR_STATE_WORK = $(BUILD)/$(DESIGN_NAME)/four_state
 DERIVATIVE_CHECKS = four-state four-state-netlist gate-enables wide-fab-reset-bench equiv-final wide-unit-benches \
-	wide-schedule wide-lanes
+	wide-schedule wide-lanes wide-lemmas
