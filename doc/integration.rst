@@ -1277,6 +1277,156 @@ workload ends in 26,973 ns and takes 1,195.9 nJ. Leakage is 1.16 mW at TT,
 with 16.66 % of the cells in SLVT. The estimates below
 hold for the grade too.
 
+Derivative with wide banks
+--------------------------
+
+``prs_engine_wide`` runs the low-power revision's function at 1228.8 MHz and
+``LANES`` = 2 on four ``fakeram_256x128`` banks, and takes the two-lane
+transform in 5,210 cycles, as the block. It is a layout of its own, built by
+the block's flow scripts from RTL on an outline derived from its own cells,
+so its outline, pin positions, supplies, clock latency, port timing, scan
+chains and power differ from the block's, and this section gives them. Its
+ports, pin order, layers, clocks, modes, port budgets, resets, spare cell
+groups and kinds of view are the revision's, and the sections above apply to
+it unchanged. The LEF macro, the Liberty cell and the netlist module are
+named ``prs_engine_wide``. ``make wide-views`` and ``make wide-check-views``
+write and read its views in ``build/prs_engine_wide/views/``. Its constraints
+are the block's, with the banks' derate on the wide SRAM
+(``constraints/prs_engine_wide_func.sdc`` and
+``constraints/prs_engine_wide_shift.sdc``).
+
+The figures come from the derivative's layout at commit 9e57978: the
+project's checks and views of ``make wide-layout-signoff``, whose read-back
+gave ``check: 108 passed, 0 failed``, and ``signoff run
+signoff/prs_engine_wide.toml --record`` (``SIGNOFF PASS``, 29 checks passed).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The origin is the lower left corner of the die, and the core is inset by
+1.08 um on every side, as in the block.
+
+==========  ==========  ===========  ============  ===========================
+Outline     Width (um)  Height (um)  Area (um²)    Corners (um)
+==========  ==========  ===========  ============  ===========================
+die         203.040     136.080      27,629.7      (0, 0) to (203.040, 136.080)
+core        200.880     133.920      26,901.8      (1.08, 1.08) to
+                                                   (201.960, 135.000)
+==========  ==========  ===========  ============  ===========================
+
+The four banks stand upright at the north edge, two at each end, so the
+north third of the die is mostly memory: banks 0 and 1 cover x = 1.08 to
+17.80 and 37.80 to 54.52 um, banks 2 and 3 x = 148.52 to 165.24 and 185.24 to
+201.96 um, each from y = 51.0 to 135.0 um. The banks' own LEF obstructs M1 to
+M4, so the block's signals cross them on M5 to M7. The LEF abstract obstructs
+M1 to M9 where the block has metal, as for the block. The kit has no layout of
+``fakeram_256x128`` either, so the GDS holds each bank as its LEF abstract,
+and you must replace that cell with the SRAM's layout before you stream out
+the chip.
+
+The signal pins are the block's rectangles of 0.024 by 0.4 um on M5 on the
+south edge, in the order of ``flow/prs_engine.pins``. The positions below are
+pin centres from ``prs_engine_wide_pins.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Pins
+     - x of centres (um)
+   * - ``scan_en``, ``scan_in[11:0]``
+     - 13
+     - 14.460 to 24.252
+   * - input stream
+     - 37
+     - 25.068 to 54.444
+   * - AHB inputs
+     - 52
+     - 55.260 to 96.876
+   * - ``clk_fab``
+     - 1
+     - 98.652
+   * - ``rst_fab_n``
+     - 1
+     - 100.572
+   * - ``clk_core``
+     - 1
+     - 102.492
+   * - ``rst_core_n``
+     - 1
+     - 104.412
+   * - AHB outputs
+     - 35
+     - 106.188 to 133.932
+   * - output stream
+     - 67
+     - 134.748 to 188.604
+   * - ``scan_out[11:0]``
+     - 12
+     - 189.420 to 198.396
+
+The supply grid is the block's, repeated over this core. Each supply pin is
+the set of its rail's M9 straps, 1.6 um wide, which run from y = 1.071 to
+135.009 um: VDD at x = 5.78 + 5.4 k and VSS at x = 3.08 + 5.4 k, for k = 0 to
+36, 37 straps each.
+
+Clocks
+~~~~~~
+
+Balance each clock pin as for the block (Clocks), to the derivative's own
+latency from the pin, which the read-back of its views gave as follows.
+
+============  ======  =========  ===========  ================  ===========
+Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
+                                 ps (ps)      (ps)              40 ps (ps)
+============  ======  =========  ===========  ================  ===========
+``clk_core``  SS      8,211      215.0        197.0 to 228.4    225.9
+``clk_core``  TT      8,211      162.3        147.8 to 173.2    171.3
+``clk_core``  FF      8,211      132.5        119.7 to 142.2    139.3
+``clk_fab``   SS      721        117.3        111.9 to 122.2    128.0
+``clk_fab``   TT      721        89.4         85.7 to 93.1      98.1
+``clk_fab``   FF      721        73.5         70.5 to 76.4      80.1
+============  ======  =========  ===========  ================  ===========
+
+The four banks are clocked 162.1 to 178.2 ps after the ``clk_core`` pin at
+SS. The block's own clock check, with the constraints' driving cell on each
+clock port, reads ``clk_core`` at 243.3 ps (230.3 to 250.0) with 19.7 ps of
+skew at SS, and the banks 69.6 to 76.6 ps ahead of the registers at SS and
+37.7 to 43.3 ps at FF.
+
+Port timing
+~~~~~~~~~~~
+
+The read-back timed each model's port arcs against the stand-alone
+constraints at input and clock transitions up to 40 ps. The tightest margins
+are these.
+
+==============================  ======  ===========  ======================
+Arc                             Corner  Margin (ps)  Port
+==============================  ======  ===========  ======================
+stream input setup              SS      18.8         ``m_axis_tready``
+stream input hold               FF      30.9         ``s_axis_tdata[20]``
+stream output, late             SS      229.0        ``m_axis_tdata[3]``
+stream output, early            FF      21.0         ``m_axis_tdata[59]``
+AHB input setup                 SS      424.2        ``ahb_haddr[0]``
+AHB input hold                  FF      22.4         ``ahb_haddr[0]``
+==============================  ======  ===========  ======================
+
+Scan and power
+~~~~~~~~~~~~~~
+
+The derivative's scan stitch gave 747 flops on chains 0 to 4, 746 on chains
+5 to 10 and 721 on chain 11 (``clk_fab``). ``scan_en`` reaches 8,975 pins
+(8,932 flops, 31 clock gates and the 12 gates on ``scan_out``) through 601
+buffers, at most 4 deep. Shift stays at 100 MHz.
+
+The sign-off's power check on the sustained workload gave 36.99 mW against
+the limit of 38.5 mW, of which the banks draw 4.84 mW by their Liberty view
+and 24.0 mW by the specification's 6.0 mW a wide bank. The workload ends in
+32,375 ns and takes 1,197.4 nJ. Leakage is 0.59 mW at TT, with 9.58 % of the
+cells in SLVT. The estimates below hold for the derivative too, with 6.0 mW a
+bank in place of 3.0 mW.
+
 Estimates and open items
 ------------------------
 

@@ -1269,12 +1269,12 @@ one edge.
 At ``LANES`` 2 the lanes take the first two butterflies of a group in the
 cycle of its read and the last two in the next, so *X* is written at edge 9
 and *Y* at edge 10, and the words are read once a group. At ``LANES`` 4 a
-group issues in one cycle and both words are written at edge 9. At
-``LANES`` 3 groups issue in the four-lane order as in the block, span two
-cycles and are written at edge 10, and a second pair of word registers holds
-a group's words for its second cycle while the next group's arrive. At ``LANES`` 1 the two words are read again
-for the last two butterflies of a group, so each written word is 10 edges
-after the read that fed it.
+group issues in one cycle and both words are written at edge 9. At ``LANES`` 3
+groups issue in the four-lane order as in the block, span two cycles and are
+written at edge 10, and a second pair of word registers holds a group's words
+for its second cycle while the next group's arrive. At ``LANES`` 1 the two
+words are read again for the last two butterflies of a group, so each written
+word is 10 edges after the read that fed it.
 
 ======  =================  =====================  ================  ===================
 LANES   Transform cycles   Bank read to write     Reads a pass      Writes a pass
@@ -1315,9 +1315,11 @@ ingest      groups the tones of a word in a 128-bit register and writes whole wo
             read-modify-write while the input stalls, as in the block
 estimator   reads the shared tones' words of sets A and B and takes the tone's slot
 derotator   reads word *w* of set A, derotates its four samples and writes word *w* of set B, once each
-search      reads word ``bitrev9(t)`` of set B for *t* = 0 to 511 in each of its two passes, which
-            holds taps *t*, *t* + 1,024, *t* + 512 and *t* + 1,536 in slots 0 to 3, and keeps the peak
-            and the first hit of each quarter of the taps, joined in tap order
+search      reads word ``bitrev9(t)`` of set B once for *t* = 0 to 511 in each of its two passes; it
+            holds taps *t*, *t* + 1,024, *t* + 512 and *t* + 1,536 in slots 0 to 3, and the block's
+            two squarer pairs take slots 0 and 1 in one cycle and slots 2 and 3, held, in the next;
+            each half of the taps keeps one peak and one first hit, and a tap of the first cycle
+            wins a tie against one of the second, which lies 512 taps higher
 output      reads words ``bitrev11(2j)[10:2]`` and that word with bit 8 set for output word *j*, in the
             two banks of set B, and takes the same slot of each
 ==========  ===========================================================================================
@@ -1340,7 +1342,7 @@ registers                                   about 500 more: the second read word
                                             lanes' slot selects, wider grouping registers in
                                             ingest and the derotator, two more quarter
                                             trackers in the search
-cells                                       1,500 to 2,500 more than the revision's 50,814
+cells                                       1,500 to 2,500 more than the revision's 49,564
                                             synthesized cells, within 5 % of the plan
 cell area                                   about 250 um² more
 bank area                                   5,618 um², as the eight narrow banks
@@ -1400,3 +1402,23 @@ A bank only mirrored, with its read data at the south end, would make that
 path about 165 um. The bank clock feeds come from one trunk for each half of
 the core, and a set's two clock pins stand 36.7 um apart. Every bank keeps its
 M5 straps, and the spare groups clear the banks by 3 um as in the block.
+
+Outline and result
+~~~~~~~~~~~~~~~~~~
+
+At the RTL freeze, synthesis gave 12,642.0 um² of cells and banks by LEF
+areas, which fills a 3:2 core of 200.880 by 133.920 um to 47.0 % (46.57 % by
+the Liberty areas of ``check-targets``: 7,024.0 um² of cells and 5,503.8 um²
+of banks). With the block's margin of 1.08 um, the die is 203.040 by 136.080
+um, or 27,630 um², under the ceiling of 28,800. ``flow/prs_engine_wide.mk``
+sets that core, and both checks hold the derivative to it and to the 47 %
+band.
+
+The derivative signs off with +21.1 ps of setup at SS and +12.2 ps of hold at
+FF, 50,804 synthesized cells, 8,932 registers and 31 clock gates, 9.58 % of its
+cells in SLVT and 36.99 mW on the workload, of which the banks draw 4.84 mW by
+their Liberty view. The bank read to write count is 10, 10, 10 and 9 edges at
+``LANES`` 1 to 4, the transform cycles are the block's, and the banks stand
+69.6 to 76.6 ps ahead of the registers at SS, inside the window. The record of
+Release 1.6 gives the figures beside the revision's and how they compare with
+the estimates above.
