@@ -80,11 +80,10 @@ load_ff = 10.0
 figure = "bench_max_transform_cycles"
 max = 5800
 
-# Outline from the 47% starting utilization at the derivative's RTL freeze, which the project's floorplan check
-# holds; this ceiling, about a twentieth above the block's die of 27,411 um2, bounds what the wide words may cost
+# Outline fixed at the derivative's RTL freeze from the 47% starting utilization: die 203.040 x 136.080 um
 [[goal]]
 figure = "die_area_um2"
-max = 28800
+max = 27630
 
 # Power on the whole sustained workload at TT: the low-power revision's 40.69 mW less about 3.5 mW of the banks'
 # Liberty power, since half the macros leak half as much and the transform, derotator and search make half the
