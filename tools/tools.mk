@@ -1,7 +1,8 @@
 # Tool commands of the PRS engine flow
 
 # Synthesis
-SYNTH = gatesyn tools/synth.tcl
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH = gatesyn $(SYNTH_SCRIPT)
 SYNTH_VERSION = $(shell gatesyn --version 2>/dev/null | head -1)
 
 # Place and route, which takes OpenROAD's commands
