@@ -45,7 +45,7 @@ endef
 
 # Synthesis
 $(RESULT_DIR)/synth.key: FORCE
-	@scripts/content_key $@ $(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(COMMON_SDC_FILE) THREADS=$(THREADS) \
+	@scripts/content_key $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE) $(COMMON_SDC_FILE) THREADS=$(THREADS) \
 		BANK_MACRO=$(BANK_MACRO) "SYNTH=$(SYNTH_VERSION)"
 
 $(NETLIST): $(RESULT_DIR)/synth.key
@@ -783,6 +783,40 @@ wide-lemmas: $(WIDE_DESIGN)
 
 wide-%: wide-copy
 	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(WIDE_CONFIG) $*
+
+# Area-recovery revision
+# The low-power revision's design with the area patches of compact/ after the power patches, in a copy of its own; it
+# runs through the block's flow on an outline derived from its own cells at the RTL freeze, with the settings of
+# flow/prs_engine_compact.mk: make compact-TARGET makes TARGET for the revision. COMPACT_FAULT_PATCHES follow the area
+# patches, for the sign-off's faults in the revision's own RTL.
+COMPACT_CONFIG = flow/prs_engine_compact.mk
+COMPACT_DIR = $(BUILD)/prs_engine_compact
+COMPACT_PATCHES ?= $(sort $(wildcard compact/*.patch))
+COMPACT_FAULT_PATCHES ?=
+COMPACT_PATCHED = $(COMPACT_DIR)/patched
+COMPACT_DESIGN = $(COMPACT_DIR)/design.json
+.PHONY: compact-copy compact-fab-reset-bench
+
+$(COMPACT_DIR)/copy.key: FORCE
+	@scripts/content_key $@ $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) $(COMPACT_FAULT_PATCHES) \
+		eco/copy.py scripts/derive_copy.py scripts/run_lanes.py design.json $$(git ls-files rtl tb tests model)
+
+$(COMPACT_DESIGN): $(COMPACT_DIR)/copy.key
+	$(call run_stage,compact_patch,$(PYTHON) eco/copy.py $(COMPACT_PATCHED) $(COMPACT_DIR)/patched.json $(ECO_PATCHES) \
+		$(METAL_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) $(COMPACT_FAULT_PATCHES))
+	$(call run_stage,compact_copy,$(PYTHON) scripts/derive_copy.py $(COMPACT_DIR)/patched.json $(COMPACT_DIR)/copy $@ \
+		--top prs_engine_compact --lanes 2)
+
+$(COMPACT_DIR)/%: private LOG_DIR = $(COMPACT_DIR)/logs
+
+compact-copy: $(COMPACT_DESIGN)
+
+# The fabric reset entry bench on the revision's RTL
+compact-fab-reset-bench: $(COMPACT_DESIGN)
+	metal/fab_reset.sh --work $(COMPACT_DIR)/fab_reset $(COMPACT_DESIGN)
+
+compact-%: compact-copy
+	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(COMPACT_CONFIG) $*
 
 # Reference model checks, and the committed cases against a fresh run of their generator
 model-check:

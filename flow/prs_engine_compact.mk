@@ -1,0 +1,35 @@
+# PRS engine area-recovery revision settings
+
+# Design
+# The sources are the revision's copy of the patched design with its power and area patches, made by make compact-copy.
+export DESIGN_NAME = prs_engine_compact
+REVISION_DESIGN = $(BUILD)/$(DESIGN_NAME)/design.json
+ifeq ($(wildcard $(REVISION_DESIGN)),)
+$(error $(REVISION_DESIGN) is missing: make compact-copy writes it)
+endif
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVISION_DESIGN)"))["files"]))')
+
+# Floorplan
+# The block's pin order, and the revision's own outline from the 47% starting utilization at its RTL freeze.
+export CORE_UTILIZATION = 47
+export CORE_ASPECT = 1.5
+export PIN_FILE = flow/prs_engine.pins
+
+# Bank clock feeds on the global routes
+# The low-power revision's and the wide derivative's stronger trunk and feed.
+export BANK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export BANK_FEED_BUFFERS = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L \
+	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+
+# Transform target
+# The area patches leave the transform as the low-power revision has it, clock gates in the bank network included,
+# so the bank read to bank write count is taken with that revision's transform bench on this copy's RTL.
+export TRANSFORM_BENCH = lp/unit/transform/run.sh
+
+# Hand-off views
+VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
+
+# Four-state reset runs, the clock gate enable run, the fabric reset entry bench and the routed netlist's equivalence
+FOUR_STATE_DESIGN = $(REVISION_DESIGN)
+export FOUR_STATE_WORK = $(BUILD)/$(DESIGN_NAME)/four_state
+DERIVATIVE_CHECKS = four-state four-state-netlist gate-enables compact-fab-reset-bench equiv-final
