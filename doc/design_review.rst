@@ -273,3 +273,41 @@ W2. The derivative's own benches are under ``wide/unit/``.
      - serious
      - The limit is the revision's 40.69 mW less the banks' saving plus about 1 mW for the grouping registers and the bank clock tree, 38.5 mW, which a derivative without the gates fails. The derivative keeps every gate of the revision, with one bank gate and one address and one data gate for each of its four banks.
      - the sign-off's power check at 38.5 mW on the whole workload; the clock gate enable run on every gate of the derivative (``make wide-gate-enables``)
+
+
+Review of the area-recovery plan
+--------------------------------
+
+The plan of the area-recovery revision was reviewed against its die goal, its
+occasion limit and the rule that fixes late paths in the RTL, before its RTL.
+Its four findings are A1 to A4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A core sized by hand from the Liberty sum, with the banks at 5,503.8 um² rather than their LEF area of 5,617.9 um², passes the die goal with about two thirds of the recovery. 6,548 um² of cells then give a core of 196.074 by 130.680 um and a die of 26,333 um² at 47.48 % by LEF areas, inside a band of 47 ± 0.5 %, with only 323 um² recovered.
+     - serious
+     - The core is the one that the flow's 47 % rule derives from the freeze netlist by LEF areas, set in the level's settings. The floorplan check derives it again from the netlist and fails unless the set core matches within one site and one row, and the band for this level is 46.5 to 47.1 % by LEF areas.
+     - the floorplan check and the utilization target (``make compact-check-floorplan``, ``make compact-check-place-targets``) and their faults ``compact_core_liberty`` and ``compact_core_grown``
+   * - A2
+     - No limit read the cell area after repair. A synthesis shrunk by lifting the bar on the smallest cells, which repair then upsizes back to the revision's 8,148 um², would pass the die goal at 53.7 % routed density.
+     - serious
+     - The sign-off's goal ``routed_cell_density`` (cell area over core area) is at most 0.306, the revision's own. Every lever is judged by its cell area after placement repair and at global route as well as at synthesis.
+     - the sign-off's ``routed_cell_density`` goal; the record's area split after repair (``make compact-area-split``)
+   * - A3
+     - An occasion limit of 13,700 cycles passes an estimator cut to two multipliers at four cycles a shared tone, since the workload shares 72 tones (288 more cycles), while a hop plan with 1,024 shared tones would take 4,096 more cycles an occasion.
+     - serious
+     - The occasion limit is 13,150 cycles, and every unit must keep the revision's rate for every hop plan that the interface allows.
+     - the sign-off's ``bench_occasion_cycles`` goal; the rate check on the plan with the most shared tones (``make compact-rate``) and its fault ``compact_estimator_slow``
+   * - A4
+     - A rule that fixes in the RTL every path that misses by more than 5 % before repair fires on unchanged RTL whose worst path moves with the synthesis draw (lane 1's 33-bit sum by 145.1 ps in one build of the revision, the CORDIC by 172.1 ps in the wide derivative), and forbids removing pipeline registers that timing does not need.
+     - moderate
+     - The rule applies to units that a lever changed. Such a unit may not miss before repair by more than its own figure in a build of the revision's RTL under the same flow, and worst setup at SS stays positive after repair with every derate.
+     - the record's endpoint table before and after repair for each lever (``make compact-endpoints``)

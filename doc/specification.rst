@@ -1422,3 +1422,181 @@ their Liberty view. The bank read to write count is 10, 10, 10 and 9 edges at
 69.6 to 76.6 ps ahead of the registers at SS, inside the window. The record of
 Release 1.6 gives the figures beside the revision's and how they compare with
 the estimates above.
+
+Area-recovery revision
+----------------------
+
+The area-recovery revision ``prs_engine_compact`` runs the low-power
+revision's function, pins, clocks and targets, bit for bit and at ``LANES`` =
+2, in less silicon. It keeps every unit at full size, the eight
+``fakeram_256x64`` banks in the block's ring and every clock gate, spare
+group and scan chain of the revision. Its die may be at most 26,400 um², its
+routed standard cells may fill at most 0.306 of its core, it may draw at most
+41.0 mW on the whole sustained workload at TT, and the workload's occasion may
+take at most 13,150 cycles. It is laid out anew from RTL on an outline of its
+own, so area comes back only from fewer and smaller cells.
+
+Outline rule
+~~~~~~~~~~~~
+
+The outline follows from the freeze netlist. With *A* the synthesized cells
+and banks by LEF area, the core is 3:2 with
+
+* width ``W = 0.054 * round(sqrt(1.5 * A / 0.47) / 0.054)`` um,
+* height ``H = 0.27 * round(W / 1.5 / 0.27)`` um,
+
+and the die adds the block's margin of 1.08 um on each side. The core is then
+set in the level's settings. The floorplan check derives *W* and *H* again
+from the synthesized netlist and fails unless the set core is within one
+site and one row of them, and the starting utilization by LEF areas must lie
+between 46.5 and 47.1 %. Liberty gives the banks 5,503.8 um² against 5,617.9
+um² by LEF, so a core sized from the Liberty sum is about one and a half
+sites narrower and fails that check. The bank ring needs a core at least
+180.32 um wide, which every outline below allows.
+
+======================  ============  ====================  ============
+Synthesized cells, um²  Core, um      Die, um²              Note
+======================  ============  ====================  ============
+6,868 (the revision's)  199.638 x     27,297                over the goal
+                        133.110
+6,444                   196.182 x     26,348                the goal's
+                        130.680                             limit
+======================  ============  ====================  ============
+
+The goal therefore asks for at least 424 um² (6.2 %) less synthesized cell
+area than the revision's, and the density goal for a routed cell area of at
+most ``0.306 * W * H``, about 7,845 um² on the goal's core against the
+revision's 8,148.5 um².
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The revision's synthesized netlist (49,564 cells) holds 6,868.0 um² of
+standard cells by LEF area beside the banks. Registers and clock gates are
+attributed by their instance paths, and each other cell to the first register
+whose data it reaches (``make lp-cells``, ``make lp-area-split``).
+
+========================  ========  ===========  =========  =====
+Unit                      Cells     Registers    Area, um²  Share
+========================  ========  ===========  =========  =====
+Butterfly lanes (two)     10,629    1,542        1,459.0    21.2 %
+Estimator                 10,153    1,017        1,281.0    18.7 %
+Derotator                 7,124     832          915.5      13.3 %
+Search                    5,515     1,138        812.6      11.8 %
+Transform, bank network   5,149     1,290        775.0      11.3 %
+Calibration loops         3,141     596          437.5      6.4 %
+Output                    2,216     858          404.7      5.9 %
+AHB-Lite registers        2,468     707          375.8      5.5 %
+Ingest                    1,861     456          279.6      4.1 %
+Other                     1,308     221          127.3      1.8 %
+========================  ========  ===========  =========  =====
+
+By class, the cells are registers and clock gates 2,525.2 um² (36.8 %),
+multipliers 1,493.8 um² (21.7 %), selection 1,042.6 um² (15.2 %), adders and
+shifters 913.5 um² (13.3 %), tables and ROMs 563.8 um² (8.2 %) and control
+329.1 um² (4.8 %). A cell's class is that of the register vector it feeds:
+the sine and twiddle tables by their instances, multipliers by their product
+registers, adders where full adders and XORs make at least 15 % of the cone,
+selection where AND-OR cells make half of it, and control for the rest. Each
+of the two ``sincos`` instances, in the estimator and in the derotator, takes
+about 217 um², of which 19 um² are its 64 registers.
+
+The revision's routed layout holds 8,245.2 um² of standard cells, of which
+the sign-off's cell area leaves out the taps and row end caps (8,148.5 um²).
+The flow adds to the synthesized cells:
+
+===================================  ==========  =====
+Addition                             Area, um²   Share
+===================================  ==========  =====
+Scan swap (DFFHQN to SDFH)           +628.0      7.6 %
+Hold buffers                         +293.9      3.6 %
+Timing and design repair buffers     +191.3      2.3 %
+Clock tree and bank clock feeds      +77.0       0.9 %
+Scan enable tree and scan outputs    +64.1       0.8 %
+Spares (24 groups)                   +49.3       0.6 %
+Resizing, less removed cells         -46.0       -0.6 %
+Port buffers and tie cells           +22.9       0.3 %
+Taps and row end caps                +96.6       1.2 %
+===================================  ==========  =====
+
+The scan swap, the spares and the taps are fixed by the rules. Hold buffers
+follow the 10 ps hold margin and the banks' 50 ps hold, and repair and
+resizing follow how far the placed design misses before repair.
+
+Levers
+~~~~~~
+
+These levers were weighed, in the order of their estimates. The synthesized
+figures of the first two come from trial syntheses of the revision's RTL with
+the changed script, the rest are estimated from the split above. No lever
+costs a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 24 12 12
+
+   * - Lever
+     - Synthesized
+     - After repair
+     - Timing
+     - Power
+     - Decision
+   * - Free the smallest drives (``xp``, ``x1p``) in synthesis, which the
+       platform's list bars. Repair keeps the flow's list, so it sizes only
+       to the larger drives.
+     - -787 um²
+     - about -600 um², since repair upsizes some of them
+     - synthesis estimate -293 ps against -101 ps, to be judged at placement
+       before repair
+     - smaller input loads, lower
+     - taken, if the router reaches their pins
+   * - A longer search in synthesis (high effort) on the same netlist
+     - -149 um² alone, -119 um² after the first
+     - half of it or less
+     - a slightly later worst path by the estimate
+     - none
+     - taken
+   * - Store the quarter-wave table of each ``sincos`` folded, entries 0 to
+       512 only, and read entry ``1024 - k`` swapped for ``k`` above 512
+     - about -190 um² for both instances
+     - about the same
+     - a 10-bit negation ahead of the table, in a stage with slack
+     - slightly lower
+     - taken, with a unit bench over every table index
+   * - Share the derotator's and the estimator's four multipliers and
+       ``sincos``, which are busy in different steps of an occasion
+     - -300 to -500 um², less the input multiplexers
+     - less, because the two units are placed apart and the shared
+       multipliers get long wires
+     - both units' critical paths gain a multiplexer and a long wire
+     - higher wire power
+     - not taken in this revision: the cross-unit multiplexing and its
+       proof of exclusive use weigh more than the remaining margin needs
+   * - Remove pipeline registers whose slack placed timing does not need
+     - about -20 um² a 33-bit register
+     - grows back wherever the path then misses
+     - the lanes' and the estimator's sums already miss before repair
+     - lower
+     - not taken: no unit of the revision has such a register with the
+       slack to spare at placement
+   * - Less hold and repair buffering than the 10 ps hold margin buys
+     - none
+     - up to -100 um² of the 294 um² of hold buffers
+     - hold margin at sign-off falls towards the 8 ps uncertainty only
+     - lower
+     - not taken: hold signs off with 12.8 ps, and the banks' typical-only
+       view makes the margin an estimate
+
+Unit rates
+~~~~~~~~~~
+
+Every unit keeps the revision's rate for every hop plan that the interface
+allows: the estimator two cycles a shared tone in each pass, the derotator
+two cycles a word, and the transform 521 cycles a pass at ``LANES`` 2. The
+most tones that a plan can share is 1,024. Hops that are not adjacent share
+no grid index, so the tones that hop 1 shares with hops 0 and 2 lie apart
+within its 512, and a plan with hops at 0 to 511, 0 to 511, 1,024 to 1,535
+and 1,024 to 1,535 reaches the bound with two pairs of 512 shared tones. The
+rate check (``make compact-rate``) runs that plan and the workload on the
+revision's copy and on this one, and fails if any unit's count of cycles
+grows.
