@@ -155,6 +155,12 @@ cells: $(NETLIST)
 	$(call run_stage,unit_cells,$(PNR) scripts/unit_cells.tcl)
 	@grep -A40 "^unit" $(LOG_DIR)/unit_cells.log
 
+# Standard-cell area by unit and class, and what the layout flow adds to the synthesized cells; for a revision,
+# make lp-area-split or make compact-area-split. It reads the finished build and does not run the flow.
+.PHONY: area-split
+area-split:
+	$(PYTHON) scripts/area_split.py $(NETLIST) --def $(RESULT_DIR)/final.def --stages --csv $(RESULT_DIR)/area_split
+
 # Checks of the placed design
 check-place: $(RESULT_DIR)/scan_stitch.odb
 	$(call run_stage,check_func,CHECK_SDC=$(SDC_FILE) $(PNR) scripts/check_constraints.tcl)
@@ -814,6 +820,14 @@ compact-copy: $(COMPACT_DESIGN)
 # The fabric reset entry bench on the revision's RTL
 compact-fab-reset-bench: $(COMPACT_DESIGN)
 	metal/fab_reset.sh --work $(COMPACT_DIR)/fab_reset $(COMPACT_DESIGN)
+
+# Unit rate of the area-recovery revision against the low-power revision's, on the hop plan with the most shared
+# tones and on the workload; COMPACT_RATE_FLAGS='-s "$(UNIT_SIM)"' runs it in the four-state simulator on one thread
+COMPACT_RATE_FLAGS ?=
+.PHONY: compact-rate
+compact-rate: $(LP_DESIGN) $(COMPACT_DESIGN)
+	$(PYTHON) compact/rate/run_rate.py $(COMPACT_RATE_FLAGS) --reference $(LP_DESIGN) --work $(BUILD)/compact_rate \
+		$(COMPACT_DESIGN)
 
 compact-%: compact-copy
 	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(COMPACT_CONFIG) $*
