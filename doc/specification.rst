@@ -1450,8 +1450,8 @@ set in the level's settings. The floorplan check derives *W* and *H* again
 from the synthesized netlist and fails unless the set core is within one
 site and one row of them, and the starting utilization by LEF areas must lie
 between 46.5 and 47.1 %. Liberty gives the banks 5,503.8 um² against 5,617.9
-um² by LEF, so a core sized from the Liberty sum is about one and a half
-sites narrower and fails that check. The bank ring needs a core at least
+um² by LEF, so a core sized from the Liberty sum is about 1 um narrower and
+two rows lower, and fails that check. The bank ring needs a core at least
 180.32 um wide, which every outline below allows.
 
 ======================  ============  ====================  ============
