@@ -45,7 +45,7 @@ endef
 
 # Synthesis
 $(RESULT_DIR)/synth.key: FORCE
-	@scripts/content_key $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE) $(COMMON_SDC_FILE) THREADS=$(THREADS) \
+	@scripts/content_key $@ $(RTL_FILES) $(SYNTH_INCLUDES) $(SYNTH_SCRIPT) $(SDC_FILE) $(COMMON_SDC_FILE) THREADS=$(THREADS) \
 		BANK_MACRO=$(BANK_MACRO) "SYNTH=$(SYNTH_VERSION)"
 
 $(NETLIST): $(RESULT_DIR)/synth.key
@@ -375,27 +375,42 @@ check-targets: $(RESULT_DIR)/final.def
 
 # Whole sign-off of the final layout, after the project's own checks
 # The whole sign-off, under the release bars unless SIGNOFF_FLAGS says otherwise
+# Each released level's final DEF and netlist must equal their committed digests as soon as it is built.
 # The released layout comes first, then the functional change on it and the metal-only change on that, each with
 # its views. The four-lane derivative, the low-power revision, the faster speed grade and the derivative with wide
-# banks come last, each on a layout of its own.
+# banks and the area-recovery revision come last, each on a layout of its own.
 SIGNOFF_FLAGS ?= --release
 LAYOUT_CHECKS = check-place check-floorplan check-placed check-clocks-final check-scan-enable report-paths scan-shift \
 	scan-shift-four-state check-targets
 signoff: $(RESULT_DIR)/final.gds
+	$(LAYOUT_DIGESTS) check --build $(BUILD) --level $(DESIGN_NAME)
 	@$(MAKE) --no-print-directory four-state $(LAYOUT_CHECKS)
 	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(RESULT_DIR) VIEWS_DIR=$(RESULT_DIR)/views
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
+	@$(MAKE) --no-print-directory eco-layout
+	$(LAYOUT_DIGESTS) check --build $(BUILD) --level $(DESIGN_NAME)_eco
 	@$(MAKE) --no-print-directory eco-checks
 	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views
 	@$(MAKE) --no-print-directory eco-signoff
+	@$(MAKE) --no-print-directory metal-layout
+	$(LAYOUT_DIGESTS) check --build $(BUILD) --level $(DESIGN_NAME)_metal
 	@$(MAKE) --no-print-directory metal-checks
 	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(METAL_DIR) VIEWS_DIR=$(METAL_DIR)/views
 	@$(MAKE) --no-print-directory metal-signoff
 	@$(MAKE) --no-print-directory x4-metal-bench
+	@$(MAKE) --no-print-directory x4-gds
+	$(LAYOUT_DIGESTS) check --build $(BUILD) --level prs_engine_x4
 	@$(MAKE) --no-print-directory x4-layout-signoff
+	@$(MAKE) --no-print-directory lp-gds
+	$(LAYOUT_DIGESTS) check --build $(BUILD) --level prs_engine_lp
 	@$(MAKE) --no-print-directory lp-layout-signoff
+	@$(MAKE) --no-print-directory fast-gds
+	$(LAYOUT_DIGESTS) check --build $(BUILD) --level prs_engine_fast
 	@$(MAKE) --no-print-directory fast-layout-signoff
+	@$(MAKE) --no-print-directory wide-gds
+	$(LAYOUT_DIGESTS) check --build $(BUILD) --level prs_engine_wide
 	@$(MAKE) --no-print-directory wide-layout-signoff
+	@$(MAKE) --no-print-directory compact-layout-signoff
 
 # Checks, views and sign-off of one layout, with the checks that a derivative's settings add
 layout-signoff: $(RESULT_DIR)/final.gds
@@ -821,6 +836,23 @@ compact-copy: $(COMPACT_DESIGN)
 compact-fab-reset-bench: $(COMPACT_DESIGN)
 	metal/fab_reset.sh --work $(COMPACT_DIR)/fab_reset $(COMPACT_DESIGN)
 
+# The revision's own benches: the folded sine table against its generator, the sine table bench in Verilator and
+# the four-state simulator on the revision's copy and on the low-power revision's, whose table is not folded, the
+# copy's front-end benches in both, and the testbench's short runs at one, three and four lanes
+.PHONY: compact-unit-benches compact-lanes
+compact-unit-benches: $(COMPACT_DESIGN) $(LP_DESIGN)
+	compact/tests/test_sine_table.sh
+	compact/unit/sincos/run.sh $(COMPACT_DIR)/copy/rtl
+	compact/unit/sincos/run.sh -s "$(UNIT_SIM)" $(COMPACT_DIR)/copy/rtl
+	compact/unit/sincos/run.sh $(LP_DIR)/copy/rtl
+	compact/unit/sincos/run.sh -s "$(UNIT_SIM)" $(LP_DIR)/copy/rtl
+	python3 $(COMPACT_DIR)/copy/tb/unit/front/run_units.py --build $(COMPACT_DIR)/unit_front sincos offset_estimator derotator
+	python3 $(COMPACT_DIR)/copy/tb/unit/front/run_units.py -s "$(UNIT_SIM)" --build $(COMPACT_DIR)/unit_front_four_state \
+		sincos offset_estimator derotator
+
+compact-lanes: $(COMPACT_DESIGN)
+	python3 compact/lanes.py $(COMPACT_DIR)/patched.json
+
 # Unit rate of the area-recovery revision against the low-power revision's, on the hop plan with the most shared
 # tones and on the workload; COMPACT_RATE_FLAGS='-s "$(UNIT_SIM)"' runs it in the four-state simulator on one thread
 COMPACT_RATE_FLAGS ?=
@@ -831,6 +863,18 @@ compact-rate: $(LP_DESIGN) $(COMPACT_DESIGN)
 
 compact-%: compact-copy
 	@$(MAKE) --no-print-directory DESIGN_CONFIG=$(COMPACT_CONFIG) $*
+
+# Digests of the released levels' final DEF and netlist
+# Every level is compared byte for byte with runs/layout_digests.txt. After a deliberate change of a level's
+# inputs or of the router, make layout-digests-write on a clean build writes the list anew.
+LAYOUT_DIGESTS = $(PYTHON) scripts/layout_digests.py
+.PHONY: layout-digests layout-digests-write
+
+layout-digests:
+	$(LAYOUT_DIGESTS) check --build $(BUILD)
+
+layout-digests-write:
+	$(LAYOUT_DIGESTS) write --build $(BUILD)
 
 # Reference model checks, and the committed cases against a fresh run of their generator
 model-check:
@@ -902,9 +946,10 @@ ci-flow: check-place check-floorplan equiv early
 # Steps joined by + run side by side, each flow at its own pinned thread count, so that their results repeat.
 CI_STEPS = model-check cases-check eco-check+lanes+metal-bench unit-benches unit-benches-four-state four-state \
 	bench-four-state bench-function+ci-flow check-place-targets scan-shift-four-state-stitched \
-	x4-ci-flow+lp-ci-flow+fast-ci-flow+wide-ci-flow x4-check-place-targets lp-fab-reset-bench lp-check-place-targets \
+	x4-ci-flow+lp-ci-flow+fast-ci-flow+wide-ci-flow+compact-ci-flow x4-check-place-targets lp-fab-reset-bench lp-check-place-targets \
 	lp-gate-enables fast-fab-reset-bench fast-check-place-targets fast-gate-enables wide-fab-reset-bench \
-	wide-check-place-targets wide-gate-enables wide-schedule+wide-unit-benches
+	wide-check-place-targets wide-gate-enables wide-schedule+wide-unit-benches compact-fab-reset-bench \
+	compact-check-place-targets compact-gate-enables compact-unit-benches+compact-rate
 
 # Run every step even after a failure, so one run lists them all, and fail after the summary
 ci:

@@ -8,12 +8,29 @@ ifeq ($(wildcard $(REVISION_DESIGN)),)
 $(error $(REVISION_DESIGN) is missing: make compact-copy writes it)
 endif
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVISION_DESIGN)"))["files"]))')
+# The area patch changes an included table, so synthesis is redone when an included file changes.
+export SYNTH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVISION_DESIGN)"))["inc"]))')
+
+# Synthesis
+# The revision's own script, which frees the smallest drives and searches longer (see the specification's levers).
+SYNTH_SCRIPT = tools/synth_compact.tcl
 
 # Floorplan
-# The block's pin order, and the revision's own outline from the 47% starting utilization at its RTL freeze.
+# The block's pin order, and the revision's own outline: its synthesis at the RTL freeze holds 11,505.5 um2 of cells
+# and banks by LEF areas, which at 47% and 3:2 gave a core of 191.646 x 127.710 um and, with the block's margin, a die
+# of 193.806 x 129.870 um. The core is set here, so that a change of a few gates cannot move the outline, and the
+# checks derive it again from the netlist and hold the revision to the band of 46.5 to 47.1% by LEF areas.
 export CORE_UTILIZATION = 47
 export CORE_ASPECT = 1.5
+export CORE_WIDTH = 191.646
+export CORE_HEIGHT = 127.710
+export UTILIZATION_BAND = 46.5 47.1
 export PIN_FILE = flow/prs_engine.pins
+
+# Port buffers
+# Placement buffered ahb_haddr[3] and [4], so buffer_ports passed them by, and setup repair then removed those
+# buffers and left the ports on logic. As in the four-lane derivative, such buffers are taken out first.
+export PORT_BUFFERS_ANEW = 1
 
 # Bank clock feeds on the global routes
 # The low-power revision's and the wide derivative's stronger trunk and feed.
@@ -32,4 +49,5 @@ VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
 # Four-state reset runs, the clock gate enable run, the fabric reset entry bench and the routed netlist's equivalence
 FOUR_STATE_DESIGN = $(REVISION_DESIGN)
 export FOUR_STATE_WORK = $(BUILD)/$(DESIGN_NAME)/four_state
-DERIVATIVE_CHECKS = four-state four-state-netlist gate-enables compact-fab-reset-bench equiv-final
+DERIVATIVE_CHECKS = four-state four-state-netlist gate-enables compact-fab-reset-bench equiv-final compact-unit-benches \
+	compact-lanes compact-rate

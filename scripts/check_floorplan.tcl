@@ -35,7 +35,20 @@ foreach {- master} [regexp -all -inline -line {^\s+([A-Za-z0-9_]+)\s+\\?\S+\s+\(
 }
 set start [expr {100 * $synthesized / ($core_width * $core_height)}]
 # A design on another's outline is held to a ceiling, and one sized by its own utilization to the band.
-if {[info exists ::env(UTILIZATION_CEILING)] && $::env(UTILIZATION_CEILING) ne ""} {
+# A level with its own band must also have the core that the floorplan derives from its freeze netlist.
+if {[info exists ::env(UTILIZATION_BAND)] && $::env(UTILIZATION_BAND) ne ""} {
+    lassign $::env(UTILIZATION_BAND) low high
+    if {$start < $low || $start > $high} {
+        fault [format "starting utilization is %.2f%%, outside the band of %s to %s%%" $start $low $high]
+    }
+    set derived_width [expr {0.054 * round(sqrt($synthesized / ($::env(CORE_UTILIZATION) / 100.0) * $::env(CORE_ASPECT)) / 0.054)}]
+    set derived_height [expr {0.27 * round($derived_width / $::env(CORE_ASPECT) / 0.27)}]
+    puts [format "check: core derived from the freeze netlist %.3f x %.3f um" $derived_width $derived_height]
+    if {abs($core_width - $derived_width) > 0.054 + 1e-6 || abs($core_height - $derived_height) > 0.27 + 1e-6} {
+        fault [format "core is %.3f x %.3f um, not the %.3f x %.3f um derived from the freeze netlist" $core_width \
+            $core_height $derived_width $derived_height]
+    }
+} elseif {[info exists ::env(UTILIZATION_CEILING)] && $::env(UTILIZATION_CEILING) ne ""} {
     if {$start > $::env(UTILIZATION_CEILING)} {
         fault [format "starting utilization is %.1f%%, above %s%%" $start $::env(UTILIZATION_CEILING)]
     }

@@ -81,6 +81,63 @@ def liberty_areas(paths):
     return areas
 
 
+# Read cell sizes from the kit's LEF files
+def lef_areas(paths):
+    areas = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise Unreadable(f"no LEF file {path}")
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+            size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", match.group(2), re.M)
+            if size:
+                areas[match.group(1)] = float(size.group(1)) * float(size.group(2))
+    return areas
+
+
+# Derive the core from the starting utilization, as the floorplan does
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+
+
+def derived_core(area, utilization, aspect):
+    width = SITE_WIDTH * round((area / (utilization / 100.0) * aspect) ** 0.5 / SITE_WIDTH)
+    height = ROW_HEIGHT * round(width / aspect / ROW_HEIGHT)
+    return width, height
+
+
+# Hold a core sized from its own freeze netlist to the band and the derived outline, by LEF areas
+def check_derived_core(netlist, floorplan_def, platform, band):
+    low, high = (float(value) for value in band.split())
+    lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
+    lefs.append(os.path.join(platform, "lef", f"{BANK_CELL}.lef"))
+    areas = lef_areas(lefs)
+    masters = netlist_masters(netlist)
+    missing = sorted(master for master in masters if master not in areas)
+    if missing:
+        raise Unreadable(f"no LEF size for {', '.join(missing[:5])}")
+    bank_area = masters.get(BANK_CELL, 0) * areas[BANK_CELL]
+    cell_area = sum(count * areas[master] for master, count in masters.items() if master != BANK_CELL)
+    width, height = core_area(floorplan_def)
+    set_width, set_height = os.environ.get("CORE_WIDTH", ""), os.environ.get("CORE_HEIGHT", "")
+    if set_width and (abs(width - float(set_width)) > 0.01 or abs(height - float(set_height)) > 0.01):
+        return verdict("utilization", False, f"core {width:.3f} x {height:.3f} um, not the settings' "
+                       f"{set_width} x {set_height}")
+    utilization = 100.0 * (cell_area + bank_area) / (width * height)
+    derived_width, derived_height = derived_core(cell_area + bank_area, float(os.environ.get("CORE_UTILIZATION", "47")),
+                                                 float(os.environ.get("CORE_ASPECT", "1.5")))
+    progress(f"by LEF areas: cells {cell_area:.1f} um2, {masters.get(BANK_CELL, 0)} banks {bank_area:.1f} um2; core "
+             f"{width:.3f} x {height:.3f} um, derived {derived_width:.3f} x {derived_height:.3f} um")
+    results = [verdict("utilization", low <= utilization <= high,
+                       f"starting utilization {utilization:.2f}% by LEF areas, band {low} to {high}%")]
+    matched = abs(width - derived_width) <= SITE_WIDTH + 1e-6 and abs(height - derived_height) <= ROW_HEIGHT + 1e-6
+    results.append(verdict("derived_core", matched,
+                           f"core {width:.3f} x {height:.3f} um against {derived_width:.3f} x {derived_height:.3f} um "
+                           f"derived from the freeze netlist, within one site and one row"))
+    return all(results)
+
+
 # Read the core area from a floorplan DEF's rows
 def core_area(path):
     if not os.path.isfile(path):
@@ -127,6 +184,9 @@ def check_slvt(netlist):
 
 
 def check_utilization(netlist, floorplan_def, platform):
+    band = os.environ.get("UTILIZATION_BAND", "")
+    if band:
+        return check_derived_core(netlist, floorplan_def, platform, band)
     libraries = []
     for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
         for vt in ("LVT", "RVT", "SLVT"):
