@@ -37,6 +37,10 @@ export PORT_BUFFERS_ANEW = 1
 export BANK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export BANK_FEED_BUFFERS = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L \
 	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+# On this outline the extracted tree put the east banks 16 to 18 ps further ahead of the registers than the global
+# routes did (banks 4 and 5 at 84 ps, over the window's 80), and the west banks within 3 ps. Aiming 8 ps below the
+# block's 60 ps lands both sides inside the 40 to 80 ps window.
+export BANK_OFFSET_AIM = 52
 
 # Transform target
 # The area patches leave the transform as the low-power revision has it, clock gates in the bank network included,
