@@ -925,6 +925,11 @@ bench-four-state:
 lanes:
 	python3 scripts/run_lanes.py 1 3 4
 
+# Mutant proofs under proved input bounds (meas_index_clamp, report_ack_reset), about 3 min on 4 threads
+.PHONY: mutant-bounds
+mutant-bounds:
+	python3 scripts/assumed_proof.py --timeout 600 --jobs 4
+
 # Bench, coverage and mutants of the sign-off command
 bench-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function

@@ -165,9 +165,9 @@ proved alone. The outcome column gives the result at that level.
    * - 3 all 14
      - ``cal_loop.sv:43``
      - ``meas_pair == 2'd3`` stuck at 0
-     - Open. No input at the ports reaches pair 3, and neither
-       specification defines it. ``front:cal_loop`` killed it only while it
-       offered pair 3 (see the last section).
+     - Proved equal at unit level under a proved bound on the pair (see
+       "Proofs under input bounds"). ``front:cal_loop`` killed it only while
+       it offered pair 3.
    * - 3 all 15
      - ``prs_pkg.sv:35``
      - bit 0 of ``bank_of`` stuck at 1 in the output stream's compare for
@@ -190,10 +190,10 @@ proved alone. The outcome column gives the result at that level.
    * - 3 control 94
      - ``report_crossing.sv:99``
      - no fabric-side reset on ``report_ack``
-     - Open. The acknowledge is no port, and the interface specification
-       allows both outcomes that it can change. ``fabric:crossings_tb``
-       killed it only while it checked the acknowledge at the reset edge (see
-       the last section).
+     - Proved equal at unit level while reports are offered only with the
+       handshake idle, which rests on a reading of ``occasion_control``.
+       Otherwise the report is taken about two fabric edges later (see
+       "Proofs under input bounds").
    * - 3 control 98
      - ``path_search.sv:378``
      - ``power_valid`` stuck at 1 in the logic of ``peak_high_index``
@@ -560,7 +560,66 @@ Both are now listed without a killing test, and
     cfg_hop_start_copy: KILLED by fabric:crossings_tb (12 s)
     12 passed, 0 failed
 
-That the two mutants change no port in a way the interface forbids rests on
-the reading above, not on a proof. Their proofs at the top gave no answer
-(``tools/mutant_proof_results.txt``), and no unit proof with the pair held
-below 3 was run.
+That the two mutants change no port in a way the interface forbids rested on
+the reading above. Their proofs at the top gave no answer
+(``tools/mutant_proof_results.txt``), so both were proved at unit level under
+input bounds, as the next section gives.
+
+
+Proofs under input bounds
+-------------------------
+
+``make mutant-bounds`` (``scripts/assumed_proof.py``) runs SymbiYosys, with
+ABC's ``pdr`` for the two-clock designs and Yices k-induction for the rest. A
+check passes only on a finished proof, and each proof has a run on a bad input
+that must end in a trace. The results are in ``formal/mutants/results.txt``.
+
+``meas_index_clamp`` is proved in three steps, each assuming what the step
+before proved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Step
+     - Assumes
+     - Proves
+   * - AHB-Lite registers and configuration crossing, both clocks
+     - any bus traffic, both resets low at power-up, 3 or 4 ``clk_core``
+       edges in each ``clk_fab`` period
+     - the core's copy of ``hop_count`` is at most 4
+   * - estimator
+     - ``hop_count`` at most 4 in every cycle
+     - ``meas_valid`` implies ``meas_pair`` at most 2
+   * - calibration loop against the mutant
+     - ``meas_valid`` implies ``meas_pair`` at most 2, any reads out of range
+     - every output equal in every cycle
+
+The bad inputs are a bound of 3 on the hop count (fails at step 163), a hop
+count of 5 (the estimator reaches pair 3 at step 15) and no pair bound (the
+outputs differ at step 5). Without the clock ratio the first step fails at
+step 38. If ``clk_core`` were slow against ``clk_fab``, a core reset that ends
+while the fabric still sees it would let the fabric drop a request that the
+core has sampled, accept a write of 6 to ``HOPS`` and have the core copy it.
+At the specified clocks (813.8 ps and 2.5 ns) the bound holds, so the safety
+of the configuration copy depends on that ratio.
+
+``report_ack_reset`` is proved equal on ``capture``, ``overrun`` and
+``report_idle`` in every cycle, including a request that a reset cuts short,
+while reports are offered only with the handshake idle. Without that
+assumption the two differ at step 23: after a fabric-side reset the mutant's
+acknowledge stays high about two more fabric edges, so a report offered in
+the 15-cycle settle window is taken about two fabric edges later, still as a
+copy or an overrun. The same assumption does not hide ``request_sync_no_reset``,
+which fails at step 7. The assumption rests on a reading of
+``occasion_control``, which offers a report once, at the end of the search,
+and starts an occasion only with the handshake idle, so only a fabric reset
+alone that overlaps the end of the search breaks it. The interface
+specification gives no bound from offer to copy after a fabric reset, so it
+allows both timings. That a later capture is the only effect outside the
+assumption was not proved.
+
+The two-clock proofs model ideal sampling without metastability and start
+from a power-up with both resets held together. A run of ``cal_target_phase``
+against the bounded calibration miter, as a second mutant that matters, did
+not finish at a depth of 30 in 600 s and was left out.
