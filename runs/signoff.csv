@@ -14,6 +14,22 @@ prs_engine,setup_slack_ns,0.015446
 prs_engine,synth_cells,50806
 prs_engine,timed_endpoints,44029
 prs_engine,wire_length_um,377849
+prs_engine_compact,bench_occasion_cycles,13063
+prs_engine_compact,bench_transform_cycles,5210
+prs_engine_compact,cell_area_um2,7372.27
+prs_engine_compact,core_area_um2,24475.1
+prs_engine_compact,die_area_um2,25169.6
+prs_engine_compact,excepted_endpoints,2404
+prs_engine_compact,exceptions,21
+prs_engine_compact,hold_slack_ns,0.012248
+prs_engine_compact,max_delays_ns,0.8138
+prs_engine_compact,period_ns,0.8138
+prs_engine_compact,power_mw,40.2474
+prs_engine_compact,routed_cell_density,0.301215
+prs_engine_compact,setup_slack_ns,0.022682
+prs_engine_compact,synth_cells,45926
+prs_engine_compact,timed_endpoints,44267
+prs_engine_compact,wire_length_um,329771
 prs_engine_eco,bench_occasion_cycles,13063
 prs_engine_eco,bench_transform_cycles,5210
 prs_engine_eco,cell_area_um2,8385.96
