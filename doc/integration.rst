@@ -1427,6 +1427,114 @@ and 24.0 mW by the specification's 6.0 mW a wide bank. The workload ends in
 cells in SLVT. The estimates below hold for the derivative too, with 6.0 mW a
 bank in place of 3.0 mW.
 
+Area-recovery revision
+----------------------
+
+``prs_engine_compact`` runs the low-power revision's function at 1228.8 MHz
+and ``LANES`` = 2, with its ports, pin order, layers, clocks, modes, port
+budgets, resets, clock gates, spare cell groups and kinds of view, on a
+smaller outline. It is a layout of its own, built by the block's flow scripts
+from RTL on an outline derived from its own cells, so its outline, pin
+positions, supplies, clock latency, scan chains and power differ from the
+block's, and this section gives them. The sections above apply to it
+otherwise. The LEF macro, the Liberty cell and the netlist module are named
+``prs_engine_compact``. ``make compact-views`` and ``make
+compact-check-views`` write and read its views in
+``build/prs_engine_compact/views/``. Its constraints are the block's.
+
+The figures come from the revision's layout at commit e153576: the
+project's checks and views of ``make compact-layout-signoff``, whose read-back
+gave ``check: 108 passed, 0 failed``, and ``signoff run
+signoff/prs_engine_compact.toml --record``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The origin is the lower left corner of the die, and the core is inset by
+1.08 um on every side, as in the block.
+
+==========  ==========  ===========  ============  ===========================
+Outline     Width (um)  Height (um)  Area (um²)    Corners (um)
+==========  ==========  ===========  ============  ===========================
+die         193.806     129.870      25,169.6      (0, 0) to (193.806, 129.870)
+core        191.646     127.710      24,475.1      (1.08, 1.08) to
+                                                   (192.726, 128.790)
+==========  ==========  ===========  ============  ===========================
+
+The eight banks stand in the block's ring: banks 0 and 1 on the west edge,
+banks 6 and 7 on the east edge and banks 2 to 5 along the north edge, each
+flush with the core edge. The die is 8.4 um narrower and 5.7 um lower than
+the block's, so the north channels between the banks and the corners below
+the west and east pairs are smaller. The kit has no layout of
+``fakeram_256x64``, so the GDS holds each bank as its LEF abstract, as for
+the block.
+
+The signal pins are the block's rectangles of 0.024 by 0.4 um on M5 on the
+south edge, in the order of ``flow/prs_engine.pins``, at a pitch of 0.768 um
+(0.816 um on the block) and 1.920 um around the clocks and resets. The
+positions below are pin centres from ``prs_engine_compact_pins.csv``.
+
+===============================  ====  ====================
+Group, west to east              Pins  x of centres (um)
+===============================  ====  ====================
+``scan_en``, ``scan_in[11:0]``   13    14.748 to 23.964
+input stream                     37    24.732 to 52.380
+AHB inputs                       52    53.148 to 92.316
+``clk_fab``                      1     94.044
+``rst_fab_n``                    1     95.964
+``clk_core``                     1     97.884
+``rst_core_n``                   1     99.804
+AHB outputs                      35    101.532 to 127.644
+output stream                    67    128.412 to 179.100
+``scan_out[11:0]``               12    179.868 to 188.316
+===============================  ====  ====================
+
+The supply grid is the block's, repeated over this core. Each supply pin is
+the set of its rail's M9 straps, 1.6 um wide, which run the height of the
+core: VDD at x = 5.78 + 5.4 k for k = 0 to 34, and VSS at x = 3.08 + 5.4 k for
+k = 0 to 35. The sign-off's drop analysis feeds them from bumps assumed at a
+50 um pitch for each rail, written in ``signoff/prs_engine_compact.toml``.
+
+Clocks
+~~~~~~
+
+Balance each clock pin as for the block (Clocks), to the revision's own
+latency from the pin, which the read-back of its views gave as follows.
+
+============  ======  =========  ===========  ================  ===========
+Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
+                                 ps (ps)      (ps)              40 ps (ps)
+============  ======  =========  ===========  ================  ===========
+``clk_core``  SS      7,895      240.0        226.6 to 255.3    250.6
+``clk_core``  TT      7,895      181.9        171.9 to 194.4    190.4
+``clk_core``  FF      7,895      148.6        138.8 to 159.7    155.0
+``clk_fab``   SS      721        139.1        133.0 to 144.7    150.0
+``clk_fab``   TT      721        105.7        101.6 to 109.9    114.6
+``clk_fab``   FF      721        86.6         83.7 to 90.1      93.4
+============  ======  =========  ===========  ================  ===========
+
+The eight banks are clocked 162.2 to 201.8 ps after the ``clk_core`` pin at
+SS. The block's own clock check, with the constraints' driving cell on each
+clock port, reads ``clk_core`` at 272.1 ps (264.9 to 281.2) with 16.3 ps of
+skew at SS, and the banks 49.0 to 67.2 ps ahead of the registers at SS and
+30.0 to 42.9 ps at FF. Every port arc of the six models fits its budget
+(``make compact-check-views``).
+
+Scan and power
+~~~~~~~~~~~~~~
+
+The revision's scan stitch gave 718 flops on chains 0 to 7, 717 on chains 8
+to 10 and 721 on chain 11 (``clk_fab``). ``scan_en`` reaches 8,671 pins
+(8,616 flops, 43 clock gates and the 12 gates on ``scan_out``) through 580
+buffers, at most 4 deep. Shift stays at 100 MHz.
+
+The sign-off's power check on the sustained workload gave 40.25 mW against
+the limit of 41.0 mW, of which the banks draw 8.43 mW by their Liberty view
+and 24.0 mW by the specification's 3.0 mW a bank. The workload ends in
+32,345 ns and takes 1,301.8 nJ. Leakage is 1.09 mW at TT, with 9.80 % of the
+cells in SLVT. The static drop is 1.12 % on VDD and 1.03 % on VSS at the
+assumed bumps. The estimates below hold for this revision too.
+
 Estimates and open items
 ------------------------
 

@@ -1205,7 +1205,8 @@ of two banks still holds one 2,048-point spectrum. The kit's Liberty gives the
 wide bank the timing arcs and power figures of the narrow one. Every target of
 the block holds as written. The power limit is 38.5 mW on the whole sustained
 workload at TT, with each bank assumed to draw 6 mW, and the die may be at
-most 28,800 um². The derivative is laid out anew from RTL on an outline of
+most 27,630 um², the outline that its RTL freeze fixed (203.040 by 136.080
+um). The derivative is laid out anew from RTL on an outline of
 its own, with the block's pin order and layers.
 
 Memory map
@@ -1410,7 +1411,7 @@ At the RTL freeze, synthesis gave 12,642.0 um² of cells and banks by LEF
 areas, which fills a 3:2 core of 200.880 by 133.920 um to 47.0 % (46.57 % by
 the Liberty areas of ``check-targets``: 7,024.0 um² of cells and 5,503.8 um²
 of banks). With the block's margin of 1.08 um, the die is 203.040 by 136.080
-um, or 27,630 um², under the ceiling of 28,800. ``flow/prs_engine_wide.mk``
+um, or 27,630 um², which is now the die goal. ``flow/prs_engine_wide.mk``
 sets that core, and both checks hold the derivative to it and to the 47 %
 band.
 
@@ -1600,3 +1601,18 @@ and 1,024 to 1,535 reaches the bound with two pairs of 512 shared tones. The
 rate check (``make compact-rate``) runs that plan and the workload on the
 revision's copy and on this one, and fails if any unit's count of cycles
 grows.
+
+As built
+~~~~~~~~
+
+The freeze netlist holds 5,887.6 um² of standard cells and the banks'
+5,617.9 um² by LEF areas, which gives a core of 191.646 by 127.710 um and a
+die of 193.806 by 129.870 um, or 25,170 um². The first two levers took 907
+um² out of synthesis and the folded tables about 74 um² more. In its first
+form the fold undid the swap with a multiplexer ahead of the second stage's
+negation, and the estimator's ``sincos`` then missed by 44.2 ps before
+repair, against the estimator's own 24.9 ps on the revision's RTL under the
+same flow, so the swap was joined to the quadrant's choice in the first
+stage. The routed cells fill 0.301 of the core, and the revision draws 40.25
+mW on the workload. Release 1.7 gives the trials and the figures beside the
+low-power revision's.
