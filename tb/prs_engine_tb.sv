@@ -1183,8 +1183,10 @@ module prs_engine_tb;
     read_expect(CTRL, ENABLE, ENABLE, {"ENABLE after ", what});
     read_expect(STATUS, PLAN_ERROR, 32'h0, {"PLAN_ERROR after ", what});
 
-    // The core copies the plan and starts an occasion that gets no input, so a core reset takes it back to idle.
+    // The core copies the plan and starts an occasion that gets no input. Clearing ENABLE drops that occasion, so IDLE
+    // returns without input, and a core reset then gives the next plan the calibration state of a reset.
     write_okay(CTRL, 32'h0);
+    wait_status(IDLE, 1'b1, {"IDLE after ENABLE was cleared with no input, ", what});
     core_reset_pulse(0.2, 12);
     core_reset_release();
     wait_status(IDLE, 1'b1, {"IDLE after ", what});
