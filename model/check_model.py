@@ -23,9 +23,7 @@ NEAR_HALF_TURN_DELAY = 1000
 
 # Checks that this model is known to fail, with the reason. A listed check that
 # passes fails the run, so the list can only shrink.
-KNOWN_MISSES = {
-    "j": "the 17-bit tone products are taken by floor, and over weak tones the dropped bits add up to more than 2^-12 turn",
-}
+KNOWN_MISSES = {}
 
 
 # schedule of the transform
@@ -356,7 +354,7 @@ def mutate_fold(word):
 
 def mutate_plain_c0(sets, low, high):
     center = (low + high) >> 1
-    products = [model.tone_product(sets[0][index], sets[1][index]) for index in range(low, high + 1)]
+    products = model.tone_products(sets, low, high)
     c1 = [0, 0]
     for offset in range(1, len(products)):
         qr, qi = products[offset]

@@ -254,18 +254,52 @@ def check_accumulator(value):
 
 
 def tone_product(a, b):
-    """p = b * conj(a) shifted down to 17 bits."""
+    """p = b * conj(a), exact."""
     ar, ai = a
     br, bi = b
-    product_real = br * ar + bi * ai
-    product_imag = bi * ar - br * ai
-    return product_real >> 16, product_imag >> 16
+    return br * ar + bi * ai, bi * ar - br * ai
+
+
+def tone_products(sets, low, high, turn=0):
+    """Products of the shared tones shifted down to 17 bits.
+
+    The 16 bits that a shift drops are turned by turn quarter turns and added to
+    the next tone's product. The imaginary part is limited to 16 bits.
+    """
+    products = []
+    rest_real = 0
+    rest_imag = 0
+    for index in range(low, high + 1):
+        product_real, product_imag = tone_product(sets[0][index], sets[1][index])
+        carried_real, carried_imag = turn_rest(rest_real, rest_imag, turn)
+        product_real += carried_real
+        product_imag += carried_imag
+        rest_real = product_real & 0xFFFF
+        rest_imag = product_imag & 0xFFFF
+        products.append((product_real >> 16, sat16(product_imag >> 16, "estimate")))
+    return products
+
+
+def turn_rest(rest_real, rest_imag, turn):
+    """The rest times j^turn."""
+    if turn == 0:
+        return rest_real, rest_imag
+    if turn == 1:
+        return -rest_imag, rest_real
+    if turn == 2:
+        return -rest_real, -rest_imag
+    return rest_imag, -rest_real
+
+
+def rest_turn(slope):
+    """Quarter turns nearest to the slope, which the phase pass turns the rest by."""
+    return ((slope + (1 << 21)) % TURN) >> 22
 
 
 def measure_pair(sets, low, high):
     """Return (phase at the centre, slope) of one pair's shared tones."""
     center = (low + high) >> 1
-    products = [tone_product(sets[0][index], sets[1][index]) for index in range(low, high + 1)]
+    products = tone_products(sets, low, high)
 
     # pass 1, slope
     c1_real = 0
@@ -277,7 +311,8 @@ def measure_pair(sets, low, high):
         c1_imag = check_accumulator(c1_imag + qi * pr - qr * pi)
     slope = cordic(c1_real, c1_imag)
 
-    # pass 2, phase at the centre
+    # pass 2, phase at the centre, with the rest turned by the slope
+    products = tone_products(sets, low, high, rest_turn(slope))
     c0_real = 0
     c0_imag = 0
     for offset, (qr, qi) in enumerate(products):

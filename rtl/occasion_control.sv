@@ -7,6 +7,7 @@ module occasion_control
   input  logic       run_enable,
   input  logic       report_idle,
   input  logic       ingest_done,
+  input  logic       ingest_dropped,
   input  logic       ingest_failed,
   input  logic       estimate_done,
   input  logic       derive_done,
@@ -76,7 +77,9 @@ module occasion_control
           end
         end
         INGEST: begin
-          if (ingest_done) begin
+          if (ingest_dropped) begin
+            step <= IDLE;
+          end else if (ingest_done) begin
             // A failed ingest goes straight to the search, which then builds only the error report.
             if (ingest_failed) begin
               step <= SEARCH;
@@ -158,7 +161,9 @@ module occasion_control
           between_occasions <= !(run_enable && report_idle);
         end
         INGEST: begin
-          ingest_active <= !ingest_done;
+          ingest_active <= !ingest_done && !ingest_dropped;
+          any_active <= !ingest_dropped;
+          between_occasions <= ingest_dropped;
           estimate_active <= ingest_done && !ingest_failed;
           search_active <= ingest_done && ingest_failed;
         end

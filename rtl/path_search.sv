@@ -118,6 +118,7 @@ module path_search
   logic [3:0][31:0] neighbour;
   logic [3:0]  status;
   logic [7:0]  occasion;
+  logic [15:0] cycles;
 
   logic        read_pass;
   logic        pass_number;
@@ -420,33 +421,35 @@ module path_search
   assign noise_partial = {1'b0, noise_product[47:16]} + (noise_product[0] ? {1'b0, noise} : 33'd0);
   assign peak_partial = {1'b0, peak_product[47:16]} + (peak_product[0] ? {1'b0, peak_power} : 33'd0);
 
-  // form noise and thresholds
+  // form noise and peak
+  // The report's fields have no reset, so that a core reset during the report handshake leaves the report that the
+  // fabric may still copy. Each search clears them at its start.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       peak_power <= '0;
       peak_index <= '0;
       noise <= '0;
+    end
+
+    if (phase == NOISE) begin
+      noise <= 32'(noise_sum >> window_log2);
+      if (peak_high_power > peak_low_power) begin
+        peak_power <= peak_high_power;
+        peak_index <= {1'b1, peak_high_index};
+      end else begin
+        peak_power <= peak_low_power;
+        peak_index <= {1'b0, peak_low_index};
+      end
+    end
+  end
+
+  // form thresholds
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       noise_product <= '0;
       peak_product <= '0;
       threshold <= '0;
     end else begin
-      if (clear) begin
-        peak_power <= '0;
-        peak_index <= '0;
-        noise <= '0;
-      end
-
-      if (phase == NOISE) begin
-        noise <= 32'(noise_sum >> window_log2);
-        if (peak_high_power > peak_low_power) begin
-          peak_power <= peak_high_power;
-          peak_index <= {1'b1, peak_high_index};
-        end else begin
-          peak_power <= peak_low_power;
-          peak_index <= {1'b0, peak_low_index};
-        end
-      end
-
       if (phase == THRESHOLD) begin
         if (multiply_count == 5'd0) begin
           noise_product <= {32'd0, k_noise};
@@ -471,14 +474,18 @@ module path_search
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_found <= 1'b0;
-      first_index <= '0;
-      first_power <= '0;
     end else if (clear) begin
       first_found <= 1'b0;
+    end else if (phase == SELECT) begin
+      first_found <= found_low || found_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
       first_index <= '0;
       first_power <= '0;
     end else if (phase == SELECT) begin
-      first_found <= found_low || found_high;
       if (found_low) begin
         first_index <= {1'b0, first_low_index};
         first_power <= first_low_power;
@@ -496,12 +503,17 @@ module path_search
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gather_count <= '0;
-      neighbour <= '0;
     end else if (clear) begin
       gather_count <= '0;
-      neighbour <= '0;
     end else if (data_valid && (phase == NEIGHBOURS || phase == NEIGHBOUR_DRAIN)) begin
       gather_count <= gather_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      neighbour <= '0;
+    end else if (data_valid && (phase == NEIGHBOURS || phase == NEIGHBOUR_DRAIN)) begin
       neighbour[gather_count] <= data_half ? data_word[63:32] : data_word[31:0];
     end else if (phase == REPORT && !first_found) begin
       neighbour[0] <= '0;
@@ -509,13 +521,11 @@ module path_search
     end
   end
 
-  // hold status and occasion
+  // hold status, occasion and transform cycles
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status <= '0;
-      occasion <= '0;
-    end else if (phase == REPORT) begin
+    if (phase == REPORT) begin
       occasion <= occasion_number;
+      cycles <= failed ? 16'd0 : transform_cycles;
       if (failed) begin
         status <= fail_status;
       end else begin
@@ -524,15 +534,15 @@ module path_search
     end
   end
 
-  // Build the report from the held results. The calibration state and the transform cycle count stay
-  // unchanged until the next occasion starts, which waits for the report to be taken.
+  // Build the report from the held results. Words 0 to 4 hold through a core reset, and the calibration state of
+  // words 5 to 7 stays unchanged until the next occasion starts, which waits for the report to be taken.
   always_comb begin
     report = '0;
     report[0][10:0] = first_index;
     report[0][26:16] = peak_index;
     report[0][35:32] = status;
     report[0][47:40] = occasion;
-    report[0][63:48] = failed ? 16'd0 : transform_cycles;
+    report[0][63:48] = cycles;
     report[1] = {peak_power, first_power};
     report[2] = {neighbour[1], neighbour[0]};
     report[3] = {neighbour[3], neighbour[2]};

@@ -54,6 +54,13 @@ module prs_engine
     fab_rst_n <= rst_fab_n;
   end
 
+  // The slave enters reset at the first edge at which rst_fab_n is low, and leaves it with the registered reset,
+  // so that it takes no transfer while rst_fab_n is low and still takes the first transfer after it. The crossings
+  // keep the registered reset alone, so no gate stands in front of their synchronizers.
+  logic slave_rst_n;
+
+  assign slave_rst_n = fab_rst_n & rst_fab_n;
+
   // connect the registers and crossings
   logic             enable;
   logic [2:0]       hop_count;
@@ -87,7 +94,7 @@ module prs_engine
 
   ahb_regs u_regs (
     .clk_fab       (clk_fab),
-    .fab_rst_n     (fab_rst_n),
+    .fab_rst_n     (slave_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -168,6 +175,7 @@ module prs_engine
   logic       start_search;
   logic       start_output;
   logic       ingest_done;
+  logic       ingest_dropped;
   logic       estimate_done;
   logic       derive_done;
   logic       derotate_done;
@@ -191,6 +199,7 @@ module prs_engine
     .run_enable        (cfg_run_enable),
     .report_idle       (report_idle),
     .ingest_done       (ingest_done),
+    .ingest_dropped    (ingest_dropped),
     .ingest_failed     (ingest_failed),
     .estimate_done     (estimate_done),
     .derive_done       (derive_done),
@@ -317,7 +326,9 @@ module prs_engine
     .clk           (ingest_clk),
     .rst_n         (core_rst_n),
     .start         (start_ingest),
+    .run_enable    (cfg_run_enable),
     .done          (ingest_done),
+    .dropped       (ingest_dropped),
     .hop_count     (cfg_hop_count),
     .hop_start     (cfg_hop_start),
     .hop_length    (cfg_hop_length),

@@ -5,7 +5,9 @@ module tone_ingest
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   start,
+  input  logic                   run_enable,
   output logic                   done,
+  output logic                   dropped,
   input  logic [2:0]             hop_count,
   input  logic [3:0][10:0]       hop_start,
   input  logic [3:0][9:0]        hop_length,
@@ -73,6 +75,13 @@ module tone_ingest
   // closes on it and never takes a beat of the next occasion.
   assign final_beat = accept && s_axis_tlast && (s_axis_tid == last_hop);
 
+  // Drop an occasion that has taken no beat once the run is no longer enabled. A beat taken at the same edge keeps
+  // the occasion going.
+  logic beat_taken;
+  logic drop;
+
+  assign drop = running && !beat_taken && !run_enable && !accept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
@@ -86,10 +95,10 @@ module tone_ingest
       skid_valid <= skid_next;
       if (start) begin
         port_open <= 1'b1;
-      end else if (final_beat) begin
+      end else if (final_beat || drop) begin
         port_open <= 1'b0;
       end
-      s_axis_tready <= port_open && !final_beat && (settle == 2'd0) && !skid_next;
+      s_axis_tready <= port_open && !final_beat && !drop && (settle == 2'd0) && !skid_next;
     end
   end
 
@@ -158,6 +167,8 @@ module tone_ingest
       settle <= 2'd0;
       closing <= 1'b0;
       done <= 1'b0;
+      dropped <= 1'b0;
+      beat_taken <= 1'b0;
       failed <= 1'b0;
       fail_status <= 4'd0;
       discarding <= 1'b0;
@@ -168,10 +179,14 @@ module tone_ingest
       mem_we <= 8'd0;
     end else begin
       done <= 1'b0;
+      dropped <= 1'b0;
       mem_ce <= 8'd0;
       mem_we <= 8'd0;
       if (settle != 2'd0) begin
         settle <= settle - 2'd1;
+      end
+      if (accept) begin
+        beat_taken <= 1'b1;
       end
 
       // start with hop 0 after the plan values settle
@@ -184,6 +199,13 @@ module tone_ingest
         discarding <= 1'b0;
         hold_valid <= 1'b0;
         hop <= 2'd0;
+        beat_taken <= 1'b0;
+      end
+
+      // stop without a report
+      if (drop) begin
+        running <= 1'b0;
+        dropped <= 1'b1;
       end
 
       // finish once the last write has issued
