@@ -30,9 +30,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_config_crossin
 set_max_delay 678.1 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_config_crossing.u_idle_sync.first_stage*/D}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_config_crossing.u_idle_sync.first_stage*/D}]
 
-# The configuration fields are held static by the bus's ERROR rule from the request until IDLE, and the core
-# copies them only three core cycles after the synchronized request. Bound them like the request so that
-# they settle before the copy.
+# The bus's ERROR rule holds the configuration fields from the request until IDLE. The core copies them at the
+# first clk_core edge of the synchronized request and confirms the copy three edges later. A fabric reset clears
+# them one clk_fab edge before it drops the request, and the core sees that reset before it confirms, so a copy of
+# cleared fields is never used. Bound them like the request so that they settle before the copy.
 set_max_delay 678.1 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_pins {u_config_crossing.cfg_*/D}]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_pins {u_config_crossing.cfg_*/D}]
 
@@ -45,8 +46,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_report_crossin
 set_max_delay 678.1 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_pins {u_report_crossing.u_ack_sync.first_stage*/D}]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_pins {u_report_crossing.u_ack_sync.first_stage*/D}]
 
-# The report registers hold still from the request until the acknowledge has returned, and the fabric copies
-# them one synchronizer after the request. Bound them like the request so that they settle before the copy.
+# Words 0 to 4 of the report are loaded when the search finishes and have no reset, so they hold from the
+# request until the acknowledge has returned, through a core reset too. The loop states of words 5 to 7 hold
+# unless a core reset clears them. The fabric copies the report one synchronizer after the request. Bound them like
+# the request so that they settle before the copy.
 set_max_delay 678.1 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_regs.report[*/D}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_regs.report[*/D}]
 

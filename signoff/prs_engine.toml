@@ -77,13 +77,13 @@ reason = "each domain's reset reaches the other through a two-stage sync_cell in
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.hop_count", "u_regs.hop_start", "u_regs.hop_length", "u_regs.gain", "u_regs.noise_start", "u_regs.noise_log2", "u_regs.k_noise", "u_regs.k_peak", "u_regs.ir_enable"]
-reason = "configuration fields are held by the bus's ERROR rule while a request is open and copied three core cycles after the synchronized request"
+reason = "the core copies the configuration fields at the first clk_core edge of the synchronized request and confirms the copy three edges later; the bus's ERROR rule holds them while a request is open, and a fabric reset, which clears them one clk_fab edge before it drops the request, reaches the core before it confirms, so a copy of cleared fields is never used"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cal_loop.state_center", "u_cal_loop.state_phase", "u_cal_loop.state_slope", "u_ingest.failed", "u_search.first_index", "u_search.first_power", "u_search.neighbour", "u_search.noise", "u_search.occasion", "u_search.peak_index", "u_search.peak_power", "u_search.status", "u_transform.u_control.transform_cycles"]
+from = ["u_cal_loop.state_center", "u_cal_loop.state_phase", "u_cal_loop.state_slope", "u_search.cycles", "u_search.first_index", "u_search.first_power", "u_search.neighbour", "u_search.noise", "u_search.occasion", "u_search.peak_index", "u_search.peak_power", "u_search.status"]
 to = ["u_regs.report"]
-reason = "report fields are held from the core's request until the acknowledge returns, and the fabric copies them on the capture pulse from the synchronized request"
+reason = "words 0 to 4 are loaded when the search finishes and have no reset, so they hold from the core's request until the acknowledge returns, through a core reset too; the loop states of words 5 to 7 hold unless a core reset clears them, which the interface allows; the fabric copies the report on the capture pulse from the synchronized request"
 
 # Faults in the project's own checks
 # Commands on the layout take its database as built (make -o), because a patch or build step here changes an input
@@ -167,3 +167,16 @@ command = "make -o build/prs_engine/final.def check-clocks-final"
 says = "check: FAIL bank 3 is clocked"
 needs = ["build/prs_engine/final.odb", "build/prs_engine/final.spef"]
 release = true
+
+# The fabric reset entry bench
+[[extra_bench]]
+top = "fab_reset_tb"
+files = ["metal/fab_reset_tb.sv"]
+plusargs = ["+test=transfers", "+test=report"]
+
+# Without the slave's reset entry, the slave still answers a read at the first edge of a fabric reset.
+[[fault]]
+name = "slave_reset_registered"
+build = "patch -R -p1 < metal/rtl.patch"
+command = "make metal-bench"
+says = "read at entry"

@@ -1,3 +1,5 @@
+# Sign-off of the functional change on Release 1.0.1's routed layout, which is built at commit f15b465 only.
+# The RTL of rtl/ holds this change now, and the block gets a layout of its own from it.
 include = "signoff/prs_engine.limits.toml"
 design = "build/prs_engine_eco/design.json"
 
@@ -78,13 +80,13 @@ reason = "each domain's reset reaches the other through a two-stage sync_cell in
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.hop_count", "u_regs.hop_start", "u_regs.hop_length", "u_regs.gain", "u_regs.noise_start", "u_regs.noise_log2", "u_regs.k_noise", "u_regs.k_peak", "u_regs.ir_enable"]
-reason = "configuration fields are held by the bus's ERROR rule while a request is open and copied three core cycles after the synchronized request"
+reason = "the core copies the configuration fields at the first clk_core edge of the synchronized request and confirms the copy three edges later; the bus's ERROR rule holds them while a request is open, and a fabric reset, which clears them one clk_fab edge before it drops the request, reaches the core before it confirms, so a copy of cleared fields is never used"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cal_loop.state_center", "u_cal_loop.state_phase", "u_cal_loop.state_slope", "u_ingest.failed", "u_search.first_index", "u_search.first_power", "u_search.neighbour", "u_search.noise", "u_search.occasion", "u_search.peak_index", "u_search.peak_power", "u_search.status", "u_transform.u_control.transform_cycles"]
 to = ["u_regs.report"]
-reason = "report fields are held from the core's request until the acknowledge returns, and the fabric copies them on the capture pulse from the synchronized request"
+reason = "report fields are held from the core's request until the acknowledge returns unless a core reset clears them: in this level's RTL a core reset after the fabric has sampled the request lets the fabric copy the cleared words 0 to 4; the fabric copies them on the capture pulse from the synchronized request"
 
 # The released layout as the start
 # Only the cones of the changed registers were taken in, with every other cell locked in place. The cells under
