@@ -241,9 +241,8 @@ gds: $(RESULT_DIR)/final.gds
 
 # Hand-off views of the routed block
 # Each model is written and read in a session of its own, from its mode's constraints without input drivers.
-# VIEWS_SOURCE names the layout's folder. The views of the release are those of the metal-only change on the
-# layout of the functional change; make views VIEWS_SOURCE=build/prs_engine_eco writes those of the layout before it.
-VIEWS_SOURCE ?= $(BUILD)/$(DESIGN_NAME)_metal
+# VIEWS_SOURCE names the layout's folder, by default the design's own.
+VIEWS_SOURCE ?= $(RESULT_DIR)
 export VIEWS_DIR ?= $(VIEWS_SOURCE)/views
 export VIEWS_WORK ?= $(BUILD)/views_work
 export VIEW_THREADS = 4
@@ -376,27 +375,16 @@ check-targets: $(RESULT_DIR)/final.def
 # Whole sign-off of the final layout, after the project's own checks
 # The whole sign-off, under the release bars unless SIGNOFF_FLAGS says otherwise
 # Each released level's final DEF and netlist must equal their committed digests as soon as it is built.
-# The released layout comes first, then the functional change on it and the metal-only change on that, each with
-# its views. The four-lane derivative, the low-power revision, the faster speed grade and the derivative with wide
-# banks and the area-recovery revision come last, each on a layout of its own.
+# The block comes first, with its views, then the four-lane derivative, the low-power revision, the faster speed
+# grade, the derivative with wide banks and the area-recovery revision, each on a layout of its own.
 SIGNOFF_FLAGS ?= --release
 LAYOUT_CHECKS = check-place check-floorplan check-placed check-clocks-final check-scan-enable report-paths scan-shift \
 	scan-shift-four-state check-targets
 signoff: $(RESULT_DIR)/final.gds
 	$(LAYOUT_DIGESTS) check --build $(BUILD) --level $(DESIGN_NAME)
-	@$(MAKE) --no-print-directory four-state $(LAYOUT_CHECKS)
+	@$(MAKE) --no-print-directory four-state $(LAYOUT_CHECKS) metal-bench-netlist
 	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(RESULT_DIR) VIEWS_DIR=$(RESULT_DIR)/views
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
-	@$(MAKE) --no-print-directory eco-layout
-	$(LAYOUT_DIGESTS) check --build $(BUILD) --level $(DESIGN_NAME)_eco
-	@$(MAKE) --no-print-directory eco-checks
-	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(ECO_DIR) VIEWS_DIR=$(ECO_DIR)/views
-	@$(MAKE) --no-print-directory eco-signoff
-	@$(MAKE) --no-print-directory metal-layout
-	$(LAYOUT_DIGESTS) check --build $(BUILD) --level $(DESIGN_NAME)_metal
-	@$(MAKE) --no-print-directory metal-checks
-	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(METAL_DIR) VIEWS_DIR=$(METAL_DIR)/views
-	@$(MAKE) --no-print-directory metal-signoff
 	@$(MAKE) --no-print-directory x4-metal-bench
 	@$(MAKE) --no-print-directory x4-gds
 	$(LAYOUT_DIGESTS) check --build $(BUILD) --level prs_engine_x4
@@ -410,6 +398,8 @@ signoff: $(RESULT_DIR)/final.gds
 	@$(MAKE) --no-print-directory wide-gds
 	$(LAYOUT_DIGESTS) check --build $(BUILD) --level prs_engine_wide
 	@$(MAKE) --no-print-directory wide-layout-signoff
+	@$(MAKE) --no-print-directory compact-gds
+	$(LAYOUT_DIGESTS) check --build $(BUILD) --level prs_engine_compact
 	@$(MAKE) --no-print-directory compact-layout-signoff
 
 # Checks, views and sign-off of one layout, with the checks that a derivative's settings add
@@ -418,233 +408,37 @@ layout-signoff: $(RESULT_DIR)/final.gds
 	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(RESULT_DIR) VIEWS_DIR=$(RESULT_DIR)/views
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 
-# Functional change on the released layout
-# The patches of eco/ make a copy of the design, which is synthesized with the released script. Only the cones of
-# the registers that changed are then taken into the released routed database, with every other cell in place.
-ECO_DIR = $(BUILD)/$(DESIGN_NAME)_eco
-ECO_COPY = $(ECO_DIR)/copy
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_DESIGN = $(ECO_DIR)/design.json
-ECO_RTL_FILES = $(addprefix $(ECO_COPY)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-ECO_NETLIST = $(ECO_DIR)/synth/$(DESIGN_NAME).v
-ECO_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-ECO_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*
-ECO_SETTINGS = ECO_RESULT_DIR=$(ECO_DIR) ECO_START_DB=$(RESULT_DIR)/final.odb ECO_START_SPEF=$(RESULT_DIR)/final.spef \
-	ECO_PATCH=$(ECO_DIR)/cones.tcl ECO_SPARE_RADIUS=$(ECO_SPARE_RADIUS) ECO_SCAN_BUFFER=$(ECO_SCAN_BUFFER) \
-	ECO_SCAN_LINK=$(ECO_SCAN_LINK) ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_REPAIR=$(ECO_REPAIR) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS)
-ECO_REPAIR = tools/eco_repair.tcl
-# Spares within ECO_SPARE_RADIUS um of a new gate's place stand in for it. None are taken here: the change brings
-# whole new cones, not new inputs to a few gates, and a fixed spare on a late path cannot be sized. Chain links of
-# 15 um or more get a buffer.
-ECO_SPARE_RADIUS = 0
-ECO_SCAN_BUFFER = BUFx2_ASAP7_75t_R
-ECO_SCAN_LINK = 15
-ECO_AREA_PER_PERIOD = 20
-ECO_SETUP_MARGIN = 30
-ECO_REPAIR_ROUNDS = 3
-.PHONY: eco-copy eco-synth eco-cones eco-layout eco-check-removed eco-checks eco-signoff
+# Copy with the estimator change's bench additions
+# The cases and unit vectors that the offset estimator's change added to the locked benches are kept as a patch
+# (eco/bench.patch), which a copy of the tree takes. The derived designs start from that copy. The functional change
+# and the metal-only change on Release 1.0.1's routed layout, with their scripts in eco/ and metal/, run at commit
+# f15b465 and are no longer built: their RTL is part of rtl/.
+BENCH_DIR = $(BUILD)/$(DESIGN_NAME)_bench
+BENCH_COPY = $(BENCH_DIR)/copy
+BENCH_PATCHES ?= eco/bench.patch
+BENCH_DESIGN = $(BENCH_DIR)/design.json
+BENCH_RTL_FILES = $(addprefix $(BENCH_COPY)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+.PHONY: bench-copy
 
-$(ECO_DIR)/copy.key: FORCE
-	@scripts/content_key $@ $(ECO_PATCHES) eco/copy.py design.json $$(git ls-files rtl tb tests model)
+$(BENCH_DIR)/copy.key: FORCE
+	@scripts/content_key $@ $(BENCH_PATCHES) eco/copy.py design.json $$(git ls-files rtl tb tests model)
 
-$(ECO_DESIGN): $(ECO_DIR)/copy.key
-	$(call run_stage,eco_copy,$(PYTHON) eco/copy.py $(ECO_COPY) $@ $(ECO_PATCHES))
+$(BENCH_DESIGN): $(BENCH_DIR)/copy.key
+	$(call run_stage,bench_copy,$(PYTHON) eco/copy.py $(BENCH_COPY) $@ $(BENCH_PATCHES))
 
-eco-copy: $(ECO_DESIGN)
+$(BENCH_DIR)/%: private LOG_DIR = $(BENCH_DIR)/logs
 
-# Synthesis of the patched copy, with the released script and constraints
-$(ECO_DIR)/synth.key: $(ECO_DESIGN) FORCE
-	@scripts/content_key $@ $(ECO_RTL_FILES) tools/synth.tcl $(SDC_FILE) $(COMMON_SDC_FILE) THREADS=$(THREADS) "SYNTH=$(SYNTH_VERSION)"
+bench-copy: $(BENCH_DESIGN)
 
-$(ECO_NETLIST): $(ECO_DIR)/synth.key
-	@mkdir -p $(ECO_DIR)/synth
-	$(call run_stage,eco_synth,SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH))
-	@grep -h "^cells\|^registers\|^area\|^worst slack" $(ECO_DIR)/synth/results.txt
+# Fabric reset entry bench on the block's RTL
+.PHONY: metal-bench metal-bench-netlist
+metal-bench:
+	metal/fab_reset.sh --work $(RESULT_DIR)/fab_reset design.json
 
-eco-synth: $(ECO_NETLIST)
-
-# Registers whose next state changed, and their cones from the patched netlist
-# A cone that no proof decides in its time is taken from the patched netlist too, so that the sign-off equivalence
-# check compares it with itself. Kept as released, a multiplier that synthesis built anew stays undecided there.
-$(ECO_DIR)/cones.tcl: $(NETLIST) $(ECO_NETLIST) eco/cones.py
-	$(call run_stage,eco_cones,$(PYTHON) eco/cones.py $(NETLIST) $(ECO_NETLIST) $(foreach lef,$(ECO_LEF),--lef "$(lef)") \
-		--liberty "$(ECO_LIBERTY)" --seconds 120 --workers 4 --undecided take --patch $@ --summary $(ECO_DIR)/cones.json)
-	@grep -h "^cones:\|^register\|^u_" $(ECO_DIR)/logs/eco_cones.log
-
-eco-cones: $(ECO_DIR)/cones.tcl
-
-# The cones in the routed database, routed, repaired and filled
-$(ECO_DIR)/layout.key: $(ECO_DIR)/cones.tcl $(RESULT_DIR)/final.def FORCE
-	@scripts/content_key $@ $(ECO_DIR)/cones.tcl $(RESULT_DIR)/final.def $(RESULT_DIR)/final.spef eco/apply.tcl eco/route.tcl $(ECO_REPAIR) \
-		flow/corners.tcl flow/scan_enable.tcl $(SDC_FILE) $(COMMON_SDC_FILE) $(ECO_SETTINGS) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
-		"DONT_USE_CELLS=$(DONT_USE_CELLS)" "FILL_CELLS=$(FILL_CELLS)" SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT) \
-		"SCAN_ENABLE_BUFFERS=$(SCAN_ENABLE_BUFFERS)" \
-		SCAN_CHAINS=$(SCAN_CHAINS) SCAN_FAB_CHAIN=$(SCAN_FAB_CHAIN) THREADS=$(THREADS) "PNR=$(PNR_VERSION)"
-
-$(ECO_DIR)/final.def: $(ECO_DIR)/layout.key
-	$(call run_stage,eco_apply,$(ECO_SETTINGS) $(PNR) eco/apply.tcl)
-	@grep -h "^eco: [0-9]" $(ECO_DIR)/logs/eco_apply.log
-	$(call run_stage,eco_route,$(ECO_SETTINGS) $(PNR) eco/route.tcl)
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py
-	$(call run_stage,eco_merge_gds,$(PYTHON) flow/merge_gds.py $(ECO_DIR)/final.def $@)
-
-$(ECO_DIR)/%: private LOG_DIR = $(ECO_DIR)/logs
-
-eco-layout: $(ECO_DIR)/final.gds
-
-# Cells that the change removed, against the exceptions of its sign-off
-eco-check-removed: $(ECO_DIR)/final.def
-	$(PYTHON) eco/check_removed.py signoff/$(DESIGN_NAME)_eco.toml $(ECO_DIR)/removed.txt
-
-# The project's own checks on the changed layout, and its scan shift in two and four states against the stitch
-# report of its chains
-eco-checks: $(ECO_DIR)/final.gds eco-check-removed
-	$(call run_stage,eco_check_clocks,CHECK_DB=$(ECO_DIR)/final.odb CHECK_SPEF=$(ECO_DIR)/final.spef \
-		CHECK_MAX_SKEW=$(CHECK_MAX_SKEW) $(PNR) scripts/check_clocks.tcl)
-	@grep "^check:" $(LOG_DIR)/eco_check_clocks.log
-	$(call run_stage,eco_check_scan_enable,CHECK_DB=$(ECO_DIR)/final.odb CHECK_SPEF=$(ECO_DIR)/final.spef \
-		$(PNR) scripts/check_scan_enable.tcl)
-	@grep "^check:" $(LOG_DIR)/eco_check_scan_enable.log
-	SCAN_WORK=$(ECO_DIR)/scan_shift tools/scan_shift.sh $(ECO_DIR)/final.v $(ECO_DIR)/scan_stitch.log
-	SCAN_WORK=$(ECO_DIR)/scan_shift_four_state tools/scan_shift.sh -s four-state $(ECO_DIR)/final.v $(ECO_DIR)/scan_stitch.log
-
-eco-checks: private LOG_DIR = $(ECO_DIR)/logs
-
-eco-signoff: $(ECO_DIR)/final.gds
-	signoff run signoff/$(DESIGN_NAME)_eco.toml $(SIGNOFF_FLAGS)
-
-# Metal-only change on Release 1.1's layout
-# The patches of metal/ follow those of eco/ in a copy of their own, so that the released design and Release 1.1's
-# change keep their copies. The copy is synthesized with the released script, for the equivalence of the change.
-METAL_DIR = $(BUILD)/$(DESIGN_NAME)_metal
-METAL_COPY = $(METAL_DIR)/copy
-METAL_PATCHES ?= $(sort $(wildcard metal/*.patch))
-METAL_DESIGN = $(METAL_DIR)/design.json
-METAL_RTL_FILES = $(addprefix $(METAL_COPY)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-METAL_NETLIST = $(METAL_DIR)/synth/$(DESIGN_NAME).v
-.PHONY: metal-copy metal-synth
-
-$(METAL_DIR)/copy.key: FORCE
-	@scripts/content_key $@ $(ECO_PATCHES) $(METAL_PATCHES) eco/copy.py design.json $$(git ls-files rtl tb tests model)
-
-$(METAL_DESIGN): $(METAL_DIR)/copy.key
-	$(call run_stage,metal_copy,$(PYTHON) eco/copy.py $(METAL_COPY) $@ $(ECO_PATCHES) $(METAL_PATCHES))
-
-metal-copy: $(METAL_DESIGN)
-
-$(METAL_DIR)/synth.key: $(METAL_DESIGN) FORCE
-	@scripts/content_key $@ $(METAL_RTL_FILES) tools/synth.tcl $(SDC_FILE) $(COMMON_SDC_FILE) THREADS=$(THREADS) "SYNTH=$(SYNTH_VERSION)"
-
-$(METAL_NETLIST): $(METAL_DIR)/synth.key
-	@mkdir -p $(METAL_DIR)/synth
-	$(call run_stage,metal_synth,SYNTH_DIR=$(METAL_DIR)/synth RTL_FILES="$(METAL_RTL_FILES)" $(SYNTH))
-	@grep -h "^cells\|^registers\|^area\|^worst slack" $(METAL_DIR)/synth/results.txt
-
-metal-synth: $(METAL_NETLIST)
-
-$(METAL_DIR)/%: private LOG_DIR = $(METAL_DIR)/logs
-
-# The change in Release 1.1's routed layout, on its spare cells
-# Nets that lose pins keep their wires, cut back to the pins that stay, with every wire on the held layers kept. The
-# other changed nets are routed again below METAL_TOP_LAYER, with every other wire held fixed, and their wires are
-# spliced into the cut DEF, so that no other net's wiring changes.
-METAL_BOTTOM_LAYER = M2
-METAL_TOP_LAYER = M4
-METAL_HELD_LAYERS = M5 M6 M7 M8 M9
-METAL_SETTINGS = METAL_RESULT_DIR=$(METAL_DIR) METAL_START_DB=$(ECO_DIR)/final.odb \
-	METAL_BOTTOM_LAYER=$(METAL_BOTTOM_LAYER) METAL_TOP_LAYER=$(METAL_TOP_LAYER)
-.PHONY: metal-layout
-
-$(METAL_DIR)/layout.key: $(ECO_DIR)/final.def FORCE
-	@scripts/content_key $@ $(ECO_DIR)/final.def metal/edit.tcl metal/wires.py metal/route.tcl metal/final.tcl \
-		flow/corners.tcl $(SDC_FILE) $(METAL_SETTINGS) "METAL_HELD_LAYERS=$(METAL_HELD_LAYERS)" THREADS=$(THREADS) \
-		"PNR=$(PNR_VERSION)"
-
-$(METAL_DIR)/final.def: $(METAL_DIR)/layout.key
-	@rm -f $@
-	$(call run_stage,metal_edit,$(METAL_SETTINGS) $(PNR) metal/edit.tcl)
-	@grep -h "^metal: spare" $(METAL_DIR)/logs/metal_edit.log
-	$(call run_stage,metal_cut,$(PYTHON) metal/wires.py cut $(METAL_DIR)/metal_edit.def $(METAL_DIR)/changes.txt \
-		$(METAL_DIR)/metal_cut.def --held $(METAL_HELD_LAYERS))
-	@grep -h "^wires:" $(METAL_DIR)/logs/metal_cut.log
-	$(call run_stage,metal_route,$(METAL_SETTINGS) $(PNR) metal/route.tcl)
-	$(call run_stage,metal_splice,$(PYTHON) metal/wires.py splice $(METAL_DIR)/metal_cut.def $(METAL_DIR)/metal_routed.def \
-		$(METAL_DIR)/changes.txt $(METAL_DIR)/metal_final.def)
-	@grep -h "^wires:" $(METAL_DIR)/logs/metal_splice.log
-	$(call run_stage,metal_final,$(METAL_SETTINGS) $(PNR) metal/final.tcl)
-	@mv $(METAL_DIR)/metal_final.def $@
-
-$(METAL_DIR)/final.gds: $(METAL_DIR)/final.def flow/merge_gds.py
-	$(call run_stage,metal_merge_gds,$(PYTHON) flow/merge_gds.py $(METAL_DIR)/final.def $@)
-
-metal-layout: $(METAL_DIR)/final.gds
-
-# The project's own checks on the changed layout
-# The chains are Release 1.1's, so the scan shift holds them to its stitch report. Utilization is judged on the
-# block's floorplan, which the change keeps.
-.PHONY: metal-checks metal-signoff
-metal-checks: $(METAL_DIR)/final.gds $(METAL_NETLIST)
-	$(call run_stage,metal_check_clocks,CHECK_DB=$(METAL_DIR)/final.odb CHECK_SPEF=$(METAL_DIR)/final.spef \
-		CHECK_MAX_SKEW=$(CHECK_MAX_SKEW) $(PNR) scripts/check_clocks.tcl)
-	@grep "^check:" $(METAL_DIR)/logs/metal_check_clocks.log
-	$(call run_stage,metal_check_scan_enable,CHECK_DB=$(METAL_DIR)/final.odb CHECK_SPEF=$(METAL_DIR)/final.spef \
-		$(PNR) scripts/check_scan_enable.tcl)
-	@grep "^check:" $(METAL_DIR)/logs/metal_check_scan_enable.log
-	SCAN_WORK=$(METAL_DIR)/scan_shift tools/scan_shift.sh $(METAL_DIR)/final.v $(ECO_DIR)/scan_stitch.log
-	SCAN_WORK=$(METAL_DIR)/scan_shift_four_state tools/scan_shift.sh -s four-state $(METAL_DIR)/final.v $(ECO_DIR)/scan_stitch.log
-	RESULT_DIR=$(METAL_DIR) $(PYTHON) scripts/check_targets.py --synth-netlist $(METAL_NETLIST) \
-		--floorplan-def $(RESULT_DIR)/floorplan.def
-	$(call run_stage,metal_report_paths_func,RESULT_DIR=$(METAL_DIR) REPORT_MODE=func $(PNR) scripts/report_paths.tcl)
-	$(call run_stage,metal_report_paths_shift,RESULT_DIR=$(METAL_DIR) REPORT_MODE=shift $(PNR) scripts/report_paths.tcl)
-	@$(MAKE) --no-print-directory metal-paths
-	@$(MAKE) --no-print-directory metal-bench-netlist
-
-metal-checks: private LOG_DIR = $(METAL_DIR)/logs
-
-# Picture of the rewired region, with the changed nets highlighted
-METAL_PICTURE_NETS = _008404_ metal_fab_rst_n metal_slave_reset net7809 net529 net533 spare2_low
-.PHONY: metal-picture
-metal-picture: $(METAL_DIR)/final.def
-	$(call run_stage,metal_picture,PICTURE_DEF=$(METAL_DIR)/final.def PICTURE_FILE=$(METAL_DIR)/changed.png \
-		PICTURE_RESOLUTION=0.05 PICTURE_AREA="82 14 127 46" PICTURE_NETS="$(METAL_PICTURE_NETS)" \
-		$(VIEW_GUI) metal/picture.tcl)
-
-metal-picture: private LOG_DIR = $(METAL_DIR)/logs
-
-metal-signoff: $(METAL_DIR)/final.gds $(METAL_NETLIST)
-	signoff run signoff/$(DESIGN_NAME)_metal.toml $(SIGNOFF_FLAGS)
-
-# Paths from rst_fab_n in both modes, in Release 1.1's layout and in the change's
-.PHONY: metal-paths
-metal-paths: $(METAL_DIR)/final.def
-	@mkdir -p $(METAL_DIR)/logs
-	@for mode in func shift; do for side in eco metal; do \
-		log=$(METAL_DIR)/logs/metal_paths_$${mode}_$${side}.log; \
-		echo "flow: paths from rst_fab_n, $$mode mode, $(DESIGN_NAME)_$$side"; \
-		PATHS_MODE=$$mode PATHS_DB=$(BUILD)/$(DESIGN_NAME)_$$side/final.odb \
-			PATHS_SPEF=$(BUILD)/$(DESIGN_NAME)_$$side/final.spef $(PNR) metal/reset_paths.tcl > $$log 2>&1 \
-			|| { tail -20 $$log; echo "flow: see $$log"; exit 1; }; \
-		grep -h -A6 "^paths:" $$log | grep -v "^Startpoint\|^--$$\|^-*$$\|^$$"; \
-	done; done
-
-
-# Fabric reset entry bench
-# It must pass on the changed copy. On Release 1.1's copy it fails, because that slave takes a transfer and a
-# report at the first edge of the reset, so make metal-bench-eco is expected to fail.
-.PHONY: metal-bench metal-bench-eco metal-bench-netlist
-
-metal-bench: $(METAL_DESIGN)
-	metal/fab_reset.sh --work $(METAL_DIR)/fab_reset $(METAL_DESIGN)
-
-metal-bench-eco: $(ECO_DESIGN)
-	metal/fab_reset.sh --work $(ECO_DIR)/fab_reset $(ECO_DESIGN)
-
-# The same bench on a netlist, by default the change's final one (make metal-bench-netlist NETLIST=FILE)
-metal-bench-netlist: NETLIST = $(METAL_DIR)/final.v
-metal-bench-netlist: $(METAL_DESIGN)
-	metal/fab_reset.sh --netlist $(NETLIST) $(METAL_DESIGN)
+# The same bench on a netlist, by default the block's routed one (make metal-bench-netlist NETLIST=FILE)
+metal-bench-netlist: NETLIST = $(RESULT_DIR)/final.v
+metal-bench-netlist:
+	metal/fab_reset.sh --netlist $(NETLIST) design.json
 
 # Four-lane derivative
 # A copy of the design with both changes gets its own top and LANES = 4, with the bench and cases to match, and runs through
@@ -654,11 +448,11 @@ X4_DIR = $(BUILD)/prs_engine_x4
 X4_DESIGN = $(X4_DIR)/design.json
 .PHONY: x4-copy
 
-$(X4_DIR)/copy.key: $(METAL_DESIGN) FORCE
-	@scripts/content_key $@ $(METAL_DESIGN) $(METAL_RTL_FILES) $(METAL_DIR)/copy.key scripts/derive_copy.py scripts/run_lanes.py
+$(X4_DIR)/copy.key: $(BENCH_DESIGN) FORCE
+	@scripts/content_key $@ $(BENCH_DESIGN) $(BENCH_RTL_FILES) $(BENCH_DIR)/copy.key scripts/derive_copy.py scripts/run_lanes.py
 
 $(X4_DESIGN): $(X4_DIR)/copy.key
-	$(call run_stage,x4_copy,$(PYTHON) scripts/derive_copy.py $(METAL_DESIGN) $(X4_DIR)/copy $@ --top prs_engine_x4 --lanes 4)
+	$(call run_stage,x4_copy,$(PYTHON) scripts/derive_copy.py $(BENCH_DESIGN) $(X4_DIR)/copy $@ --top prs_engine_x4 --lanes 4)
 
 $(X4_DIR)/%: private LOG_DIR = $(X4_DIR)/logs
 
@@ -684,11 +478,11 @@ LP_DESIGN = $(LP_DIR)/design.json
 .PHONY: lp-copy lp-fab-reset-bench lp-power-split equiv-final
 
 $(LP_DIR)/copy.key: FORCE
-	@scripts/content_key $@ $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES) eco/copy.py scripts/derive_copy.py \
+	@scripts/content_key $@ $(BENCH_PATCHES) $(LP_PATCHES) eco/copy.py scripts/derive_copy.py \
 		scripts/run_lanes.py design.json $$(git ls-files rtl tb tests model)
 
 $(LP_DESIGN): $(LP_DIR)/copy.key
-	$(call run_stage,lp_patch,$(PYTHON) eco/copy.py $(LP_PATCHED) $(LP_DIR)/patched.json $(ECO_PATCHES) $(METAL_PATCHES) \
+	$(call run_stage,lp_patch,$(PYTHON) eco/copy.py $(LP_PATCHED) $(LP_DIR)/patched.json $(BENCH_PATCHES) \
 		$(LP_PATCHES))
 	$(call run_stage,lp_copy,$(PYTHON) scripts/derive_copy.py $(LP_DIR)/patched.json $(LP_DIR)/copy $@ --top prs_engine_lp \
 		--lanes 2)
@@ -723,13 +517,13 @@ FAST_PERIOD_NS = 0.6781
 .PHONY: fast-copy fast-fab-reset-bench fast-output-mutants
 
 $(FAST_DIR)/copy.key: FORCE
-	@scripts/content_key $@ $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES) $(FAST_PATCHES) eco/copy.py \
+	@scripts/content_key $@ $(BENCH_PATCHES) $(LP_PATCHES) $(FAST_PATCHES) eco/copy.py \
 		scripts/derive_copy.py scripts/fast_copy.py scripts/run_lanes.py design.json FAST_PERIOD_NS=$(FAST_PERIOD_NS) \
 		$$(git ls-files rtl tb tests model)
 
 $(FAST_DESIGN): $(FAST_DIR)/copy.key
-	$(call run_stage,fast_patch,$(PYTHON) eco/copy.py $(FAST_PATCHED) $(FAST_DIR)/patched.json $(ECO_PATCHES) \
-		$(METAL_PATCHES) $(LP_PATCHES) $(FAST_PATCHES))
+	$(call run_stage,fast_patch,$(PYTHON) eco/copy.py $(FAST_PATCHED) $(FAST_DIR)/patched.json $(BENCH_PATCHES) \
+		$(LP_PATCHES) $(FAST_PATCHES))
 	$(call run_stage,fast_copy,$(PYTHON) scripts/fast_copy.py $(FAST_DIR)/patched.json $(FAST_DIR)/copy $@ \
 		--top prs_engine_fast --period-ns $(FAST_PERIOD_NS))
 
@@ -764,13 +558,13 @@ WIDE_MODEL = wide/models/$(WIDE_MACRO).sv
 .PHONY: wide-copy wide-fab-reset-bench
 
 $(WIDE_DIR)/copy.key: FORCE
-	@scripts/content_key $@ $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES) $(WIDE_PATCHES) $(WIDE_FAULT_PATCHES) \
+	@scripts/content_key $@ $(BENCH_PATCHES) $(LP_PATCHES) $(WIDE_PATCHES) $(WIDE_FAULT_PATCHES) \
 		eco/copy.py scripts/derive_copy.py scripts/wide_copy.py scripts/run_lanes.py design.json WIDE_MACRO=$(WIDE_MACRO) \
 		$$(git ls-files rtl tb tests model)
 
 $(WIDE_DESIGN): $(WIDE_DIR)/copy.key
-	$(call run_stage,wide_patch,$(PYTHON) eco/copy.py $(WIDE_PATCHED) $(WIDE_DIR)/patched.json $(ECO_PATCHES) \
-		$(METAL_PATCHES) $(LP_PATCHES) $(WIDE_PATCHES) $(WIDE_FAULT_PATCHES))
+	$(call run_stage,wide_patch,$(PYTHON) eco/copy.py $(WIDE_PATCHED) $(WIDE_DIR)/patched.json $(BENCH_PATCHES) \
+		$(LP_PATCHES) $(WIDE_PATCHES) $(WIDE_FAULT_PATCHES))
 	$(call run_stage,wide_copy,$(PYTHON) scripts/wide_copy.py $(WIDE_DIR)/patched.json $(WIDE_DIR)/copy $@ \
 		--top prs_engine_wide --macro $(WIDE_MACRO) --config $(WIDE_CONFIG) --sdc constraints/prs_engine_wide_func.sdc)
 
@@ -819,12 +613,12 @@ COMPACT_DESIGN = $(COMPACT_DIR)/design.json
 .PHONY: compact-copy compact-fab-reset-bench
 
 $(COMPACT_DIR)/copy.key: FORCE
-	@scripts/content_key $@ $(ECO_PATCHES) $(METAL_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) $(COMPACT_FAULT_PATCHES) \
+	@scripts/content_key $@ $(BENCH_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) $(COMPACT_FAULT_PATCHES) \
 		eco/copy.py scripts/derive_copy.py scripts/run_lanes.py design.json $$(git ls-files rtl tb tests model)
 
 $(COMPACT_DESIGN): $(COMPACT_DIR)/copy.key
-	$(call run_stage,compact_patch,$(PYTHON) eco/copy.py $(COMPACT_PATCHED) $(COMPACT_DIR)/patched.json $(ECO_PATCHES) \
-		$(METAL_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) $(COMPACT_FAULT_PATCHES))
+	$(call run_stage,compact_patch,$(PYTHON) eco/copy.py $(COMPACT_PATCHED) $(COMPACT_DIR)/patched.json $(BENCH_PATCHES) \
+		$(LP_PATCHES) $(COMPACT_PATCHES) $(COMPACT_FAULT_PATCHES))
 	$(call run_stage,compact_copy,$(PYTHON) scripts/derive_copy.py $(COMPACT_DIR)/patched.json $(COMPACT_DIR)/copy $@ \
 		--top prs_engine_compact --lanes 2)
 
@@ -885,7 +679,7 @@ cases-check:
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
 
-# Model checks on a copy of the tree with the patches of eco/ applied
+# Model checks on a copy of the tree with the estimator change's bench additions
 eco-model-check:
 	eco/run.sh --model-only $(BUILD)/eco
 

@@ -15,7 +15,7 @@ while [ $# -gt 0 ]; do
 done
 work=${1:-$root/build/eco}
 
-# copy the frozen tree
+# copy the tree
 echo "copying model, rtl, tb, tests and the bench scripts to $work"
 rm -rf "$work"
 mkdir -p "$work/scripts"
@@ -25,11 +25,9 @@ done
 cp "$root/design.json" "$work/"
 cp "$root/scripts/run_lanes.py" "$work/scripts/"
 
-# apply every patch in name order, failing on any hunk that does not apply
-for patch_file in "$root"/eco/*.patch; do
-    echo "applying eco/$(basename "$patch_file")"
-    patch -s -p1 -N -d "$work" < "$patch_file"
-done
+# add the change's cases and unit vectors to the locked benches, failing on any hunk that does not apply
+echo "applying eco/bench.patch"
+patch -s -p1 -N -d "$work" < "$root/eco/bench.patch"
 
 echo "running the model checks on the patched copy"
 python3 "$work/model/check_model.py"

@@ -11,12 +11,11 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = [
     "prs_engine",
-    "prs_engine_eco",
-    "prs_engine_metal",
     "prs_engine_x4",
     "prs_engine_lp",
     "prs_engine_fast",
     "prs_engine_wide",
+    "prs_engine_compact",
 ]
 FILES = ["final.def", "final.v"]
 DIGEST_LINE = re.compile(r"^(\S+) (\S+) sha256 ([0-9a-f]{64}) bytes (\d+)$")
