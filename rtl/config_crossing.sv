@@ -103,8 +103,8 @@ module config_crossing (
   );
 
   // The copy is taken on the first cycle of a request and confirmed three cycles later.
-  // A fabric reset clears the fields and the request on one edge, so a request still
-  // seen at the confirmation proves that the copied fields were not yet cleared.
+  // A fabric reset clears the fields one clk_fab edge before it drops the request, and
+  // the core sees that reset before it confirms, so a copy of cleared fields is never used.
   logic core_side_rst_n;
   logic [1:0] arm_count;
   logic copy_enable;

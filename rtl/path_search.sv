@@ -423,7 +423,7 @@ module path_search
 
   // form noise and peak
   // The report's fields have no reset, so that a core reset during the report handshake leaves the report that the
-  // fabric may still copy. Each search clears them at its start.
+  // fabric may still copy. Each search clears them at its start or loads them at its report step.
   always_ff @(posedge clk) begin
     if (clear) begin
       peak_power <= '0;
