@@ -19,9 +19,9 @@ Ports
 Every output comes from a register, and no path runs combinationally from an
 input to an output.
 
-===================  ===  =====  =========  ===========================================================
+===================  ===  =====  =========  ======================================================================
 Port                 Dir  Width  Clock      Use
-===================  ===  =====  =========  ===========================================================
+===================  ===  =====  =========  ======================================================================
 ``clk_core``         in   1                 core clock, 813.8 ps
 ``clk_fab``          in   1                 fabric clock, 2.5 ns, asynchronous to ``clk_core``
 ``rst_core_n``       in   1      none       core reset, active low, asynchronous at the pin
@@ -44,12 +44,12 @@ Port                 Dir  Width  Clock      Use
 ``ahb_hready``       in   1      fab        bus ready
 ``ahb_hreadyout``    out  1      fab        slave ready
 ``ahb_hresp``        out  1      fab        ERROR response
-``ahb_hrdata``       out  32     fab        read data, 0 outside a read data phase
+``ahb_hrdata``       out  32     fab        read data, 0 outside the data phase of a read that completes with OKAY
 ``irq``              out  1      fab        level interrupt, DONE and IRQ_ENABLE
 ``scan_en``          in   1                 scan shift enable, 0 in functional mode
 ``scan_in``          in   12                scan chain inputs
 ``scan_out``         out  12                scan chain outputs, 0 in functional mode
-===================  ===  =====  =========  ===========================================================
+===================  ===  =====  =========  ======================================================================
 
 That is 220 pins.
 
@@ -66,8 +66,9 @@ EVENT.DONE is set and ``irq`` rises if CTRL.IRQ_ENABLE is set. You read the
 report and clear DONE by writing 1 to it.
 
 To change the configuration, clear ENABLE, wait until STATUS.IDLE reads 1,
-write the registers and set ENABLE again. The core finishes the occasion in
-progress first, so IDLE can take up to one occasion to return.
+write the registers and set ENABLE again. The core first finishes an occasion
+that has taken its first beat, so IDLE can take up to the rest of that occasion
+to return.
 
 
 Input stream
@@ -82,6 +83,12 @@ start[*h*] + *t*. Occasions follow each other with no gap needed.
 after the last beat of the last hop and rises again when the next occasion
 starts, which needs an enabled configuration, the previous output sent and the
 previous report taken by the fabric. A beat that is offered meanwhile waits.
+
+An occasion that has taken no beat when ENABLE is cleared or the fabric is
+reset is dropped: ``s_axis_tready`` falls and the core is between occasions. No
+report is made and the occasion number does not advance. If a beat is taken at
+the edge at which the core would drop the occasion, the occasion goes on and is
+finished as usual.
 
 A stream that breaks these rules fails the occasion. The first failing beat sets
 the status below. From that beat on, every beat is taken and discarded up to and
@@ -203,14 +210,17 @@ Bits   Field       Reset  Access  Meaning
 =====  ==========  =====  ======  ==================================================================
 0      IDLE        0      RO      the core is out of reset, between occasions, has seen ENABLE at 0,
                                   and will not copy the configuration until ENABLE is next set
-1      CORE_RESET  0      RO      the core is in reset, seen through a synchronizer
+1      CORE_RESET  0      RO      the core is in reset; CORE_RESET changes two ``clk_fab`` edges after
+                                  the core's own reset, which follows ``rst_core_n`` by two
+                                  ``clk_core`` edges
 2      PLAN_ERROR  0      RO      the last write of ENABLE = 1 found an invalid plan
 =====  ==========  =====  ======  ==================================================================
 
-The Reset column gives the value while a reset is held. IDLE rises to 1 a few
-``clk_fab`` cycles after both resets are released, once the core's idle level
-has crossed, so STATUS reads 00000001 from then on. The four-state reset run
-reads it 40 ``clk_fab`` cycles after release.
+The Reset column gives the value while a reset is held. IDLE falls one
+``clk_fab`` edge after CORE_RESET is set. IDLE rises to 1 a few ``clk_fab``
+cycles after both resets are released, once the core's idle level has crossed,
+so STATUS reads 00000001 from then on. The four-state reset run reads it 40
+``clk_fab`` cycles after release.
 
 EVENT
 
@@ -241,8 +251,9 @@ REPORT
 
 REPORT[*i*] holds bits [32 * (*i* & 1) + 31 : 32 * (*i* & 1)] of report word
 *i* >> 1, so REPORT[0] is W0 [31:0] and REPORT[1] is W0 [63:32]. The sixteen
-registers are copied together at one ``clk_fab`` edge when the fabric takes a
-report and DONE is 0, and they do not change again until the next such copy.
+registers are copied together at the ``clk_fab`` edge after the one at which
+the fabric acknowledges a report with DONE at 0, and they do not change again
+until the next such copy.
 
 ``irq`` is DONE AND IRQ_ENABLE, from a register. It rises at the edge at which
 DONE is set with IRQ_ENABLE at 1, and falls at the edge at which the write that
@@ -264,71 +275,102 @@ IDLE rises only after the core has answered the falling request, is between
 occasions and has stopped taking occasions. From the edge at which ENABLE is
 written 1, IDLE reads 0 and configuration writes are refused.
 
-The figures below were measured in the crossing unit bench, with both clocks at
-their own periods so that every phase between them occurs.
+The figures of the crossing were measured in the crossing unit bench, with both
+clocks at their own periods so that every phase between them occurs. The rise
+of ``s_axis_tready`` is a fixed count of the core's start of an occasion with
+the report handshake idle. The row of a core waiting for its first beat was
+measured on the whole block in RUN-IDLE-WAITING.
 
-==================================================  ===============================================
-Event                                               Time after the write takes effect
-==================================================  ===============================================
-ENABLE written 1: request raised                    1 ``clk_fab`` cycle
-ENABLE written 1: configuration copied              4.2 to 4.9 ns
-ENABLE written 1: core may start an occasion        6.6 to 7.4 ns (3 ``clk_core`` cycles after the
-                                                    copy)
-ENABLE written 0, core between occasions: IDLE 1    5 to 7 ``clk_fab`` cycles
-ENABLE written 0, core busy: IDLE 1                 after the occasion's output has been sent, by
-                                                    the same handshake
-==================================================  ===============================================
+=========================================================  ===============================================
+Event                                                      Time after the write takes effect
+=========================================================  ===============================================
+ENABLE written 1: request raised                           1 ``clk_fab`` cycle
+ENABLE written 1: configuration copied                     4.2 to 4.9 ns
+ENABLE written 1: core may start an occasion               6.6 to 7.4 ns (3 ``clk_core`` cycles after the
+                                                           copy)
+ENABLE written 1: ``s_axis_tready`` rises                  5 ``clk_core`` cycles after the core may start
+ENABLE written 0, core between occasions: IDLE 1           5 to 7 ``clk_fab`` cycles
+ENABLE written 0, core waiting for the first beat: IDLE 1  FIGURE-IDLE-WAITING
+ENABLE written 0, occasion past its first beat: IDLE 1     after the occasion's output has been sent, by
+                                                           the same handshake
+=========================================================  ===============================================
 
 
 Report handshake
 ----------------
 
 A report crosses by a four-phase request and acknowledge, idle after any reset.
-The core raises the request when a report is complete and the handshake is
-idle. It holds the report unchanged from the moment it is complete until the
-next occasion starts or the core is reset, and no occasion starts before the
-handshake is idle again. The output stream and the copy in REPORT therefore
-carry the same report, however late the fabric takes it. The fabric
-acknowledges every request at once, two or three ``clk_fab`` edges after it is
-raised. If DONE is 0 it copies the report into REPORT and sets DONE at the
-following edge; otherwise it sets OVERRUN and drops the report. The core drops
-the request on the acknowledge, and the fabric drops the acknowledge when the
-request is low. The fabric never waits for software, so the core never stalls
-on an unread report.
+The core raises the request as its output starts, 6 ``clk_core`` cycles before
+W0 is first valid. It holds the report unchanged from the request until the
+search of its next occasion, apart from what a core reset clears (see Reset of
+one domain), and no occasion starts before the handshake is idle again. The
+output stream and the copy in REPORT therefore carry the same report, however
+late the fabric takes it.
+
+The fabric acknowledges every request at once, three or four ``clk_fab`` edges
+after it is raised. At the edge at which it acknowledges, the fabric judges
+DONE as a write in its data phase leaves it. If DONE is 0, it copies the report
+into REPORT and sets DONE at the next edge. Otherwise it sets OVERRUN at the
+next edge and drops the report. The core drops the request on the acknowledge,
+and the fabric drops the acknowledge when the request is low. The fabric never
+waits for software, so the core never stalls on an unread report.
 
 
 Requests that meet
 ------------------
 
-============================================================  ===========================================================
-Requests                                                      Outcome
-============================================================  ===========================================================
-two writes back to back, same or different register           both take effect in order; the second is judged with the
-                                                              first applied
-a write, then a read of the same register with no idle cycle  the read returns the written value
-CTRL with ENABLE = 1, then a configuration write              the configuration write gets ERROR and changes nothing
-CTRL with ENABLE = 0, then a configuration write              ERROR, because IDLE stays 0 until the handshake completes
-configuration write while IDLE is 0 or the core is in reset   ERROR, no change
-CTRL with ENABLE = 1 and an invalid plan                      OKAY, ENABLE stays 0, PLAN_ERROR is set
-ENABLE written 1 and back to 0 before the core acts           the core still sees the request; if it is between
-                                                              occasions it copies and may start one occasion, and IDLE
-                                                              returns after that occasion
-report arrives while DONE is 1                                OVERRUN is set, the report is dropped, REPORT and DONE are
-                                                              kept, the core is acknowledged
-report taken at the edge at which a write clearing DONE       the clear comes first, so the report is copied and DONE
-takes effect                                                  is 1 afterwards
-a write clearing OVERRUN at the edge at which an overrun      OVERRUN is 1 afterwards
-arrives
-a read of EVENT or REPORT sampled at the edge at which a      the read returns the values before the report; the next
-report is copied                                              read shows it
-report completed while the fabric is in reset                 dropped; DONE and ``irq`` stay 0 and the core goes on
-AHB transfer while ``rst_fab_n`` is low                       not taken; ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0
-transfer whose address phase is sampled at the first edge     taken; that edge is the first at which an AHB master may
-after the edge at which ``rst_fab_n`` is first seen high      start a transfer after reset
-input beat while the core is in reset                         not taken, ``s_axis_tready`` is 0
-input beat just after a core reset                            waits until the next occasion starts
-input beat during a fabric reset alone                        taken if the occasion in progress is still taking input
-============================================================  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requests
+     - Outcome
+   * - two writes back to back, same or different register
+     - both take effect in order; the second is judged with the first applied
+   * - a write, then a read of the same register with no idle cycle
+     - the read returns the written value
+   * - CTRL with ENABLE = 1, then a configuration write
+     - the configuration write gets ERROR and changes nothing
+   * - CTRL with ENABLE = 0, then a configuration write
+     - ERROR, because IDLE stays 0 until the handshake completes
+   * - configuration write while IDLE is 0 or the core is in reset
+     - ERROR, no change
+   * - CTRL with ENABLE = 1 and an invalid plan
+     - OKAY, ENABLE stays 0, PLAN_ERROR is set
+   * - ENABLE written 1 and back to 0 before the core acts
+     - the core still sees the request; if it is between occasions it copies
+       and may start an occasion, which it drops when it sees the request fall
+       unless the occasion's first beat has been taken, and IDLE returns after
+       the drop or after that occasion
+   * - report arrives while DONE is 1
+     - OVERRUN is set, the report is dropped, REPORT and DONE are kept, the
+       core is acknowledged
+   * - a write clearing DONE that takes effect at the edge at which the fabric
+       acknowledges a report
+     - the clear comes first, so the report is copied and DONE is 1 afterwards
+   * - a write clearing DONE that takes effect one edge later
+     - the report was judged an overrun, so DONE is 0 and OVERRUN is 1
+       afterwards, even if the write clears OVERRUN too
+   * - a write clearing OVERRUN at the edge at which an overrun arrives
+     - OVERRUN is 1 afterwards
+   * - a read of EVENT or REPORT sampled at the edge at which a report is
+       copied
+     - the read returns the values before the report; the next read shows it
+   * - report completed while the fabric is in reset
+     - dropped; DONE and ``irq`` stay 0 and the core goes on
+   * - AHB transfer while ``rst_fab_n`` is low
+     - not taken; ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0
+   * - transfer whose address phase is sampled at the first edge after the edge
+       at which ``rst_fab_n`` is first seen high
+     - taken; that edge is the first at which an AHB master may start a
+       transfer after reset
+   * - input beat while the core is in reset
+     - not taken, ``s_axis_tready`` is 0
+   * - input beat just after a core reset
+     - waits until the next occasion starts
+   * - input beat during a fabric reset alone
+     - taken if the occasion in progress has taken its first beat by the time
+       the core sees the reset and is still taking input
 
 Read the sixteen REPORT registers before you clear DONE. A report can be copied
 only while DONE is 0, so REPORT does not change while you read it with DONE at
@@ -341,19 +383,26 @@ Reset of one domain
 ==================  =========================================================================================
 Reset               Outcome
 ==================  =========================================================================================
-core reset alone    The occasion in progress is dropped and the calibration state clears.
-                    ``s_axis_tready`` and ``m_axis_tvalid`` stay low. The slave keeps working, STATUS shows
-                    CORE_RESET = 1 and IDLE = 0, so configuration writes get ERROR. When the core leaves
-                    reset with ENABLE at 1, it copies the configuration and resumes, and the next occasion
-                    number is 0. DONE is set only by a report that was complete before the reset. A report
-                    whose request the reset cut short can still be taken if the fabric had already sampled
-                    the request, and its W5 to W7 may then show the cleared loop states.
-fabric reset alone  Every register returns to 0, so ENABLE and IRQ_ENABLE are 0 and ``irq`` is low. The
-                    slave takes no transfer while ``rst_fab_n`` is low and takes the first one after it, as
-                    above. The core finishes the occasion in progress and then takes no new one. Its report is
-                    copied, with DONE set and ``irq`` masked, if the fabric has left reset when the report is
-                    offered, and dropped otherwise. After the reset you must write the configuration again.
+core reset alone    The occasion in progress is dropped and the calibration state clears. ``s_axis_tready``
+                    and ``m_axis_tvalid`` stay low. The slave keeps working, STATUS shows CORE_RESET = 1 and
+                    IDLE = 0, so configuration writes get ERROR. When the core leaves reset with ENABLE at 1,
+                    it copies the configuration and resumes, and the next occasion number is 0. The reset
+                    leaves W0 to W4 of the last finished report unchanged until the search of the next
+                    occasion. DONE is set only by a report that was complete before the reset. A report whose
+                    request the reset cut short can still be taken if the fabric had already sampled the
+                    request. REPORT then holds that report's W0 to W4 as they were finished, and its W5 to W7
+                    may show the cleared loop states.
+fabric reset alone  Every register returns to 0, so ENABLE and IRQ_ENABLE are 0 and ``irq`` is low. The slave
+                    takes no transfer while ``rst_fab_n`` is low and takes the first one after it, as above.
+                    The core finishes an occasion that has taken a beat and starts none after the fourth
+                    ``clk_core`` edge that follows the first ``clk_fab`` edge at which ``rst_fab_n`` is low.
+                    An occasion that has taken no beat by the time the core sees the reset is dropped. The
+                    report of a finished occasion is copied, with DONE set and ``irq`` masked, if the fabric
+                    has left reset when the report is offered, and dropped otherwise. After the reset you
+                    must write the configuration again.
 ==================  =========================================================================================
 
-After either reset the report handshake stays busy for 15 ``clk_core`` cycles,
-so that a request dropped by the reset is settled before a new one is raised.
+After either reset the report handshake stays busy for 15 ``clk_core`` cycles
+from the edge at which the core sees the reset released, and until an
+acknowledge still in flight has dropped, so that a request dropped by the reset
+is settled before a new one is raised.
