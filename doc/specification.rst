@@ -17,6 +17,11 @@ clocking, the budgets, and the arithmetic of every step exactly. The reference
 model in ``model/`` implements this arithmetic bit for bit, and the testbench
 compares the block's output with it.
 
+The block's RTL holds the functional change of the offset estimator, which
+carries the rest of each tone product into the next, and the fix of the slave's
+fabric reset entry. Every level in this document is built from that RTL with
+its own changes and laid out anew from it.
+
 
 Occasion flow
 -------------
@@ -153,31 +158,44 @@ at the fast corner.
 
 Every flop has a synchronous reset, or none where a datapath register is always
 written before it is read. ``rst_core_n`` is asynchronous at the pin and passes
-through a two-flop ``reset_sync`` in ``clk_core``. ``rst_fab_n`` is the AHB-Lite
-HRESETn, already synchronous to ``clk_fab``, so it is registered once and timed
-as an ordinary AHB input. The register delays the release by one edge, which
-leaves the master's first transfer to a slave already out of reset, but it would
-delay the entry as well. The AHB slave is therefore reset by the AND of the
-registered reset and the pin, so that it enters reset at the first edge at which
-``rst_fab_n`` is low and leaves it with the registered reset. The crossings take
-the registered reset alone, so no gate stands in front of their synchronizers.
-This is the change of Release 1.3, made in metal on the spare cells. Only ``rst_core_n`` is bounded by a maximum delay of
-813.8 ps with hold not checked. Each domain also sees the other's reset through
-a two-flop ``sync_cell``, and the endpoints of both crossings are held in reset
-while either domain is in reset.
+through a two-flop ``reset_sync`` in ``clk_core``. ``rst_fab_n`` is the
+AHB-Lite HRESETn, already synchronous to ``clk_fab``, so it is registered once
+and timed as an ordinary AHB input. The register delays the release by one
+edge, which leaves the master's first transfer to a slave already out of reset,
+but it would delay the entry as well. The AHB slave is therefore reset by the
+AND of the registered reset and the pin, so that it enters reset at the first
+edge at which ``rst_fab_n`` is low and leaves it with the registered reset. The
+crossings take the registered reset alone, so no gate stands in front of their
+synchronizers. Of the two reset inputs, only ``rst_core_n`` is bounded by a
+maximum delay of 813.8 ps with hold not checked. Each domain also sees the
+other's reset through a two-flop ``sync_cell``, and the endpoints of both
+crossings are held in reset while either domain is in reset. The crossing
+endpoints carry the same bound with hold not checked: the first stage of every
+synchronizer (request, acknowledge, idle level and each domain's view of the
+other's reset), the core's copy of the configuration and the REPORT registers.
 
 Every unit has a ``clock_gate`` enabled while its step is active or its domain
 is in reset, so that the synchronous reset reaches flops behind a stopped gate.
 Each bank has its own gate, enabled by its chip enable or reset.
 
 The configuration crosses as held data. The core copies every field into its
-own shadow registers when it is between occasions and sees the synchronized
-ENABLE rise, and a configuration write while ENABLE is 1 or IDLE is 0 is
-refused, so the fields are static during the copy. The report crosses the
-other way by a four-phase request and acknowledge that is idle after reset.
-The fabric acknowledges every report at once, copying it and setting DONE if
-DONE is clear, or setting OVERRUN and dropping it otherwise. The core holds its
-report registers until the handshake is idle and starts no occasion before.
+own shadow registers at the first ``clk_core`` edge at which it is between
+occasions and sees the synchronized request, and confirms the copy three edges
+later. A configuration write while ENABLE is 1 or IDLE is 0 is refused, so no
+write changes the fields during the copy. A fabric reset clears them one
+``clk_fab`` edge before it drops the request, but the core sees that reset
+through its synchronizer before it confirms the copy, so a copy of cleared
+fields is never used.
+
+The report crosses the other way by a four-phase request and acknowledge that
+is idle after reset. The fabric acknowledges every report at once, copying it
+and setting DONE if DONE is clear, or setting OVERRUN and dropping it
+otherwise. Report words W0 to W4 are registers of ``path_search`` that have no
+reset. Each search loads them anew, the status, occasion number and transform
+cycles at its report step, and the next search starts only after the handshake
+is idle. They therefore hold from the request until the acknowledge returns,
+through a core reset too. W5 to W7 are the loop states of ``cal_loop``, which
+the core reset clears.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -189,13 +207,15 @@ core reset alone              The occasion in progress is dropped and the calibr
                               ``s_axis_tready`` and ``m_axis_tvalid`` stay low. AHB keeps working, STATUS shows
                               CORE_RESET = 1 and IDLE = 0, so configuration writes get ERROR. When the core
                               leaves reset with ENABLE at 1, it copies the configuration and resumes, the value
-                              before its reset counting as 0. The next report number is 0.
+                              before its reset counting as 0. The next report number is 0. Report words W0 to
+                              W4 keep their values, and W5 to W7 show the cleared loop states.
 fabric reset alone            The registers return to their defaults, so ENABLE and IRQ_ENABLE are 0 and ``irq``
                               is low. The slave takes no transfer from the first edge at which ``rst_fab_n`` is
                               low, and takes the first transfer after ``rst_fab_n`` rises. The core
-                              finishes the occasion in progress and then takes no new one. Its report is
-                              captured, with DONE set and ``irq`` masked, if the fabric has left reset when the
-                              report is offered, and dropped otherwise.
+                              finishes an occasion that has taken a beat, drops one that has taken none, and
+                              then takes no new one. The report of a finished occasion is captured, with DONE
+                              set and ``irq`` masked, if the fabric has left reset when the report is offered,
+                              and dropped otherwise.
 ============================  ===================================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -211,7 +231,7 @@ whole bandwidth of a set.
 
 Each bank is 16.72 by 42 um in its LEF view, 702 um² and 5,618 um² for all
 eight. The plan estimated about 7,500 um² of cells. The first synthesis of the
-frozen RTL gave 50,814 cells in 6,926 um², so cells and banks take 12,544 um²,
+RTL gave 50,814 cells in 6,926 um², so cells and banks take 12,544 um²,
 and a utilization of 47 % gives a core of 12,544 / 0.47, about 26,690 um². On
 the site grid (0.054 um by 0.27 um rows) a 3:2 core of that area is 200.07 by
 133.38 um, 26,685 um², and the die is 202.23 by 135.54 um, 27,410 um².
@@ -321,6 +341,14 @@ not the ``length[h]``-th of its hop, or the ``length[h]``-th beat without
 tlast, sets BAD_LENGTH. From that beat on, itself included, beats are
 accepted and discarded up to and including the first beat with tlast = 1 and
 tid = ``hop_count - 1``. Ingest then ends with ``failed`` set.
+
+Ingest drops an occasion that has taken no beat when ``run_enable``, the core's
+copy of ENABLE, is low at a ``clk_core`` edge at which no beat is taken.
+``run_enable`` falls when the core sees the configuration request fall and when
+it sees a fabric reset. ``s_axis_tready`` falls at that edge,
+``occasion_control`` returns to idle one edge later, and the core is between
+occasions with no report made and the occasion number unchanged. A beat taken
+at that edge keeps the occasion going, and it is then finished as usual.
 
 Offset estimate
 ~~~~~~~~~~~~~~~
@@ -532,8 +560,9 @@ for *t* = 0 to 1023 gives taps *t* and *t + 1024* together.
 Report and output
 ~~~~~~~~~~~~~~~~~
 
-The report is eight 64-bit words held in ``path_search``. Bits not listed are 0,
-and a tap is ``{Q, I}`` in 32 bits.
+The report is eight 64-bit words. W0 to W4 are held in ``path_search`` and W5
+to W7 are the loop states of ``cal_loop``. Bits not listed are 0, and a tap is
+``{Q, I}`` in 32 bits.
 
 ====  =======================================================================================
 Word  Fields
@@ -551,7 +580,8 @@ W5+k  [23:0] ``ph[k]``, [47:24] ``sl[k]``, [58:48] ``cref[k]`` for pair *k* = 0 
 The occasion number counts the occasions finished since core reset, failed ones
 included, modulo 256, and the first is 0. The transform cycles are counted by
 ``fft_control`` from the edge of the first bank read of pass 1 to the edge of
-the last bank write of pass 10, both edges included.
+the last bank write of pass 10, both edges included, and ``path_search`` takes
+the count into a register of its own at its report step.
 
 The output sends W0 to W7 and then, if OUTPUT.IR_ENABLE is set and the
 occasion did not fail, 1,024 words in which word *j* is
@@ -763,23 +793,20 @@ base_ir         2          the same occasions with the impulse response on
 Four-lane derivative
 --------------------
 
-The derivative ``prs_engine_x4`` is the block with ``LANES`` = 4, the
-functional change of Release 1.1 and the fabric reset fix of Release 1.3, for
-a part that needs the transform in about half the time. The derivative takes
-the fix in its RTL copy, where the block has it in metal. Its ports, pin
-order, clocks, modes, budgets and registers are those of the block, and a
-library can hold its views beside the block's. The transform takes 2,650
-cycles against a limit of 2,900 (5,800 x 2/4), and a bank read reaches the
-bank write in 9 edges.
+The derivative ``prs_engine_x4`` is the block with ``LANES`` = 4, for a part
+that needs the transform in about half the time. Its ports, pin order, clocks,
+modes, budgets and registers are those of the block, and a library can hold its
+views beside the block's. The transform takes 2,650 cycles against a limit of
+2,900 (5,800 x 2/4), and a bank read reaches the bank write in 9 edges.
 
 Size
 ~~~~
 
-The synthesis of the derivative with the fix, with the block's script and
-constraints, gave 64,295 cells, 10,543 of them registers (64,287 by the
-sign-off's count). The planned size of about 65,000 cells (the block plus two
-lanes and the wider network) holds to within 1.1 %, so no figure of the plan
-changes.
+The synthesis of the derivative with the fabric reset fix, with the block's
+script and constraints, gave 64,295 cells, 10,543 of them registers (64,287 by
+the sign-off's count). The planned size of about 65,000 cells (the block plus
+two lanes and the wider network) holds to within 1.1 %, so no figure of the
+plan changes.
 
 ===========================================  =========  ==========
 Unit                                         Block      Derivative
@@ -923,13 +950,12 @@ spare cells    24 groups of 15 cells on a 6 by 4 grid, as in the block
 Low-power revision
 ------------------
 
-The revision ``prs_engine_lp`` is the block with both of its changes (the
-functional change of Release 1.1 and the fabric reset fix of Release 1.3),
-``LANES`` = 2, laid out anew from RTL on the block's outline and pins, with
-clock gates added for power. Its function is the block's, bit for bit, and a
-library can hold its views beside ``prs_engine`` and ``prs_engine_x4``. The
-power limit is 41.5 mW on the whole sustained workload at TT, measured as for
-the block, and the revision aims at 41.0 mW.
+The revision ``prs_engine_lp`` is the block at ``LANES`` = 2, laid out anew
+from RTL on the block's outline and pins, with clock gates added for power. Its
+function is the block's, bit for bit, and a library can hold its views beside
+``prs_engine`` and ``prs_engine_x4``. The power limit is 41.5 mW on the whole
+sustained workload at TT, measured as for the block, and the revision aims at
+41.0 mW.
 
 Power budget
 ~~~~~~~~~~~~
