@@ -30,8 +30,9 @@ module handshake_tb;
   localparam logic [3:0] BAD_LENGTH = 4'd3;
 
   // limits, in clk_fab cycles unless named otherwise
-  // IDLE_LIMIT: the handshake table gives 5 to 7 cycles for a core between occasions. A waiting core first drops its
-  // occasion, which adds the request's two-flop synchronizer and two core edges, under two clk_fab cycles.
+  // The interface guide (Configuration handshake) gives IDLE 5 to 7 cycles after ENABLE is written 0 with the core
+  // between occasions. A waiting core first drops its occasion, which adds two core edges, so IDLE_LIMIT allows two
+  // cycles more.
   localparam int IDLE_LIMIT = 9;
   localparam int PULSE_IDLE_LIMIT = 16;
   localparam int RELEASE_IDLE_LIMIT = 40;
