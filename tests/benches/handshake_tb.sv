@@ -331,6 +331,8 @@ module handshake_tb;
     repeat (8) @(posedge clk_core);
   endtask
 
+  int restart_edge = 0;
+
   // Stop both clocks in reset and start them again with clk_fab at the given phase, so that a trial repeats the
   // last one edge for edge up to the point where it differs.
   task automatic restart_clocks(input real phase_ns);
@@ -345,6 +347,7 @@ module handshake_tb;
     clocks_on = 1'b0;
     #(CLOCK_STOP_NS);
     fab_phase_ns = phase_ns;
+    restart_edge = core_edges;
     clocks_on = 1'b1;
     power_up();
     wait_idle(RELEASE_IDLE_LIMIT, "IDLE after the restart", cycles);
@@ -612,10 +615,13 @@ module handshake_tb;
   endtask
 
   // Fault 1, full occasion of the case with the impulse response off. The core reset falls the given count of core
-  // edges after the edge that sent W0.
+  // edges after the edge that sent W0 in the trial with no reset, which every trial from the same restart repeats.
   localparam int FULL_PHASE_STEP = 4;
-  localparam int FULL_OFFSET_FIRST = -12;
-  localparam int FULL_OFFSET_LAST = 12;
+  localparam int FULL_OFFSET_FIRST = -32;
+  localparam int FULL_OFFSET_LAST = 8;
+  localparam int NO_RESET = -1000;
+
+  int full_w0_edge = 0;
 
   task automatic full_report_trial(input int phase, input int offset, output logic [63:0] words [5]);
     int start;
@@ -632,17 +638,23 @@ module handshake_tb;
     feed_base = beats_taken;
     feed_on = 1'b1;
     start = core_edges;
-    while (w0_edge < 0) begin
-      @(posedge clk_core);
-      if (core_edges - start > 4 * REPORT_LIMIT) begin
-        abort_run("no report word on the stream");
+    if (offset == NO_RESET) begin
+      while (w0_edge < 0) begin
+        @(posedge clk_core);
+        if (core_edges - start > 4 * REPORT_LIMIT) begin
+          abort_run("no report word on the stream");
+        end
+      end
+      full_w0_edge = w0_edge - restart_edge;
+    end else begin
+      core_reset_after(restart_edge + full_w0_edge + offset, 12 + (offset - FULL_OFFSET_FIRST) % 5);
+      if (w0_edge >= 0 && w0_edge - restart_edge != full_w0_edge) begin
+        fail($sformatf("W0 sent at clk_core edge %0d of the restart, and at %0d with no reset", w0_edge - restart_edge,
+                       full_w0_edge));
       end
     end
     feed_on = 1'b0;
     s_axis_tvalid = 1'b0;
-    if (offset > -100) begin
-      core_reset_after(w0_edge + offset, 12 + (offset + 100) % 5);
-    end
     repeat (QUIET_CYCLES) @(negedge clk_fab);
     for (int word = 0; word < 5; word++) begin
       words[word] = word < stream_words.size() ? stream_words[word] : 'x;
@@ -654,7 +666,7 @@ module handshake_tb;
     logic [63:0] words [5];
     load_case();
     for (int phase = 0; phase < PHASE_COUNT; phase += FULL_PHASE_STEP) begin
-      full_report_trial(phase, -100, reference);
+      full_report_trial(phase, NO_RESET, reference);
       judge_report(reference, $sformatf("phase %0.2f ns, no reset", fab_phase(phase)));
       if (stream_words.size() != 8 || reference[0][35:32] !== 4'h0) begin
         abort_run($sformatf("no reset: %0d words sent, W0 %016h, expected 8 words and status FOUND",
@@ -672,6 +684,10 @@ module handshake_tb;
                fab_phase(phase), FULL_OFFSET_FIRST, FULL_OFFSET_LAST, dropped_count, copied_count, wrong_count);
       if (copied_count == 0) begin
         fail($sformatf("phase %0.2f ns: no offset took the report, so the sweep missed the capture",
+                       fab_phase(phase)));
+      end
+      if (dropped_count == 0) begin
+        fail($sformatf("phase %0.2f ns: no offset dropped the report, so the sweep began too late",
                        fab_phase(phase)));
       end
     end
