@@ -24,6 +24,11 @@ export BANK_MODEL = tb/models/fakeram_256x64.sv
 export CORE_UTILIZATION = 47
 export CORE_ASPECT = 1.5
 export CORE_MARGIN = 1.08
+
+# The outline fixed at the RTL freeze of Release 1.0 from the 47% starting utilization: core 200.07 x 133.38 um,
+# die 202.23 x 135.54 um
+export CORE_WIDTH = 200.07
+export CORE_HEIGHT = 133.38
 export MACRO_CHANNEL = 20
 export MACRO_ROWS_HALO = 2
 export PIN_FILE = flow/prs_engine.pins
