@@ -31,7 +31,7 @@ export NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SDC_FILES = $(SDC_FILE) $(SHIFT_SDC_FILE) $(COMMON_SDC_FILE)
 LIBRARIES = flow/libraries.tcl
 
-PHONY_CHECKS = endpoints bench-four-state lanes model-check cases-check eco-model-check eco-check unit-benches bench-function four-state four-state-netlist gate-enables scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
+PHONY_CHECKS = endpoints handshake-bench handshake-four-state bench-four-state lanes model-check cases-check eco-model-check eco-check unit-benches bench-function four-state four-state-netlist gate-enables scan-shift scan-shift-stitched scan-shift-four-state scan-shift-four-state-stitched unit-benches-four-state check-targets ci
 .PHONY: $(PHONY_CHECKS) layout-signoff all synth cells unit-places floorplan place spares repair detail cts global-route detail-route eco final gds picture-routed bump-sources check-clocks-final check-scan-enable report-paths signoff check-clocks picture check-place check-floorplan check-placed equiv early ci-flow clean FORCE
 all: gds
 
@@ -382,7 +382,7 @@ LAYOUT_CHECKS = check-place check-floorplan check-placed check-clocks-final chec
 	scan-shift-four-state check-targets
 signoff: $(RESULT_DIR)/final.gds
 	$(LAYOUT_DIGESTS) check --build $(BUILD) --level $(DESIGN_NAME)
-	@$(MAKE) --no-print-directory four-state $(LAYOUT_CHECKS) metal-bench-netlist
+	@$(MAKE) --no-print-directory four-state $(LAYOUT_CHECKS) metal-bench-netlist handshake-bench handshake-four-state
 	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(RESULT_DIR) VIEWS_DIR=$(RESULT_DIR)/views
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory x4-metal-bench
@@ -439,6 +439,16 @@ metal-bench:
 metal-bench-netlist: NETLIST = $(RESULT_DIR)/final.v
 metal-bench-netlist:
 	metal/fab_reset.sh --netlist $(NETLIST) design.json
+
+# Handshake benches: a core reset across the report handshake, and the drop of an occasion that has taken no beat
+# They run on the level's own design description, the block's by default, with the level's bank model.
+HANDSHAKE_DESIGN ?= $(or $(FOUR_STATE_DESIGN),design.json)
+.PHONY: handshake-bench handshake-four-state
+handshake-bench:
+	tests/benches/run.sh --work $(RESULT_DIR)/handshake $(HANDSHAKE_DESIGN)
+
+handshake-four-state:
+	tools/handshake_four_state.sh --work $(RESULT_DIR)/handshake_four_state $(HANDSHAKE_DESIGN)
 
 # Four-lane derivative
 # A copy of the design with both changes gets its own top and LANES = 4, with the bench and cases to match, and runs through
@@ -744,7 +754,9 @@ ci-flow: check-place check-floorplan equiv early
 # Everything that continuous integration runs
 # Steps joined by + run side by side, each flow at its own pinned thread count, so that their results repeat.
 CI_STEPS = model-check cases-check eco-check+lanes+metal-bench unit-benches unit-benches-four-state four-state \
-	bench-four-state bench-function+ci-flow check-place-targets scan-shift-four-state-stitched \
+	bench-four-state handshake-bench+handshake-four-state bench-function+ci-flow check-place-targets \
+	scan-shift-four-state-stitched \
+	x4-handshake-bench+lp-handshake-bench+fast-handshake-bench+wide-handshake-bench+compact-handshake-bench \
 	x4-ci-flow+lp-ci-flow+fast-ci-flow+wide-ci-flow+compact-ci-flow x4-check-place-targets lp-fab-reset-bench lp-check-place-targets \
 	lp-gate-enables fast-fab-reset-bench fast-check-place-targets fast-gate-enables wide-fab-reset-bench \
 	wide-check-place-targets wide-gate-enables wide-schedule+wide-unit-benches compact-fab-reset-bench \

@@ -53,5 +53,5 @@ VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
 # Four-state reset runs, the clock gate enable run, the fabric reset entry bench and the routed netlist's equivalence
 FOUR_STATE_DESIGN = $(REVISION_DESIGN)
 export FOUR_STATE_WORK = $(BUILD)/$(DESIGN_NAME)/four_state
-DERIVATIVE_CHECKS = four-state four-state-netlist gate-enables compact-fab-reset-bench equiv-final compact-unit-benches \
+DERIVATIVE_CHECKS = four-state four-state-netlist handshake-bench gate-enables compact-fab-reset-bench equiv-final compact-unit-benches \
 	compact-lanes compact-rate

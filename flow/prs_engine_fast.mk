@@ -48,4 +48,4 @@ VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
 # Four-state reset runs, the fabric reset entry bench and the routed netlist's equivalence
 FOUR_STATE_DESIGN = $(GRADE_DESIGN)
 export FOUR_STATE_WORK = $(BUILD)/$(DESIGN_NAME)/four_state
-DERIVATIVE_CHECKS = four-state four-state-netlist gate-enables fast-fab-reset-bench fast-output-mutants equiv-final
+DERIVATIVE_CHECKS = four-state four-state-netlist handshake-bench gate-enables fast-fab-reset-bench fast-output-mutants equiv-final

@@ -38,4 +38,4 @@ VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
 # The block's run reads rtl/, so the revision names its own copy, and its routed netlist gets the same run.
 FOUR_STATE_DESIGN = $(REVISION_DESIGN)
 export FOUR_STATE_WORK = $(BUILD)/$(DESIGN_NAME)/four_state
-DERIVATIVE_CHECKS = four-state four-state-netlist gate-enables lp-fab-reset-bench equiv-final
+DERIVATIVE_CHECKS = four-state four-state-netlist handshake-bench gate-enables lp-fab-reset-bench equiv-final

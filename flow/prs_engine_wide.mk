@@ -50,5 +50,5 @@ VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
 # Four-state reset runs, the clock gate enable run, the fabric reset entry bench and the routed netlist's equivalence
 FOUR_STATE_DESIGN = $(DERIVATIVE_DESIGN)
 export FOUR_STATE_WORK = $(BUILD)/$(DESIGN_NAME)/four_state
-DERIVATIVE_CHECKS = four-state four-state-netlist gate-enables wide-fab-reset-bench equiv-final wide-unit-benches \
+DERIVATIVE_CHECKS = four-state four-state-netlist handshake-bench gate-enables wide-fab-reset-bench equiv-final wide-unit-benches \
 	wide-schedule wide-lanes wide-lemmas

@@ -41,4 +41,4 @@ VIEWS_SOURCE = $(BUILD)/$(DESIGN_NAME)
 # The block's run reads rtl/, so the derivative names its own copy, and its routed netlist gets the same run.
 FOUR_STATE_DESIGN = $(DERIVATIVE_DESIGN)
 export FOUR_STATE_WORK = $(BUILD)/$(DESIGN_NAME)/four_state
-DERIVATIVE_CHECKS = four-state four-state-netlist
+DERIVATIVE_CHECKS = four-state four-state-netlist handshake-bench

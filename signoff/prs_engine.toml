@@ -180,3 +180,24 @@ name = "slave_reset_registered"
 build = "patch -R -p1 < metal/rtl.patch"
 command = "make metal-bench"
 says = "read at entry"
+
+# The handshake benches: a core reset across the report handshake, and the drop of an occasion with no beat
+[[extra_bench]]
+top = "handshake_tb"
+files = ["tests/benches/handshake_tb.sv"]
+defines = ["DUT_MODULE=prs_engine"]
+plusargs = ["+test=report_reset", "+test=report_reset_full", "+test=drop", "+test=drop_edge"]
+
+# The search's report fields reset again, so a core reset after the fabric has sampled the request copies zeros.
+[[fault]]
+name = "report_fields_reset"
+patch = "tests/faults/report_fields_reset.patch"
+command = "make handshake-bench"
+says = "REPORT W0 0000000000000000, the report was"
+
+# The ingest keeps an occasion that has taken no beat, so IDLE stays 0 after ENABLE is cleared.
+[[fault]]
+name = "first_beat_kept"
+patch = "tests/faults/first_beat_kept.patch"
+command = "make handshake-bench"
+says = "IDLE still 0 9 clk_fab cycles after the write"

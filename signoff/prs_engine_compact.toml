@@ -153,3 +153,10 @@ name = "compact_estimator_slow"
 build = "make lp-copy && make -B compact-copy COMPACT_FAULT_PATCHES=compact/faults/estimator_slow.patch"
 command = "python3 compact/rate/run_rate.py --reference build/prs_engine_lp/design.json --work build/compact_rate build/prs_engine_compact/design.json"
 says = "RATE FAIL"
+
+# The handshake benches: a core reset across the report handshake, and the drop of an occasion with no beat
+[[extra_bench]]
+top = "handshake_tb"
+files = ["tests/benches/handshake_tb.sv"]
+defines = ["DUT_MODULE=prs_engine_compact"]
+plusargs = ["+test=report_reset", "+test=report_reset_full", "+test=drop", "+test=drop_edge"]

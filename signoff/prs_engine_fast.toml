@@ -129,3 +129,10 @@ command = "make -o build/prs_engine_fast/final.def DESIGN_CONFIG=flow/prs_engine
 says = "SCAN FAIL"
 needs = ["build/prs_engine_fast/final.v"]
 release = true
+
+# The handshake benches, at the grade's clk_core period
+[[extra_bench]]
+top = "handshake_tb"
+files = ["tests/benches/handshake_tb.sv"]
+defines = ["DUT_MODULE=prs_engine_fast"]
+plusargs = ["+test=report_reset +period_ns=0.6781", "+test=report_reset_full +period_ns=0.6781", "+test=drop +period_ns=0.6781", "+test=drop_edge +period_ns=0.6781"]

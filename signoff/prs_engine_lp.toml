@@ -129,3 +129,10 @@ command = "make -o build/prs_engine_lp/final.def DESIGN_CONFIG=flow/prs_engine_l
 says = "SCAN FAIL"
 needs = ["build/prs_engine_lp/final.v"]
 release = true
+
+# The handshake benches: a core reset across the report handshake, and the drop of an occasion with no beat
+[[extra_bench]]
+top = "handshake_tb"
+files = ["tests/benches/handshake_tb.sv"]
+defines = ["DUT_MODULE=prs_engine_lp"]
+plusargs = ["+test=report_reset", "+test=report_reset_full", "+test=drop", "+test=drop_edge"]

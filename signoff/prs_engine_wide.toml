@@ -137,3 +137,10 @@ name = "wide_partial_word"
 build = "make -B wide-copy WIDE_FAULT_PATCHES=wide/faults/partial_word.patch"
 command = "wide/unit/transform/run.sh"
 says = "WIDE UNIT TRANSFORM FAIL"
+
+# The handshake benches: a core reset across the report handshake, and the drop of an occasion with no beat
+[[extra_bench]]
+top = "handshake_tb"
+files = ["tests/benches/handshake_tb.sv"]
+defines = ["DUT_MODULE=prs_engine_wide"]
+plusargs = ["+test=report_reset", "+test=report_reset_full", "+test=drop", "+test=drop_edge"]

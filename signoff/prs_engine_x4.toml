@@ -103,3 +103,10 @@ build = "python3 scripts/reset_netlist_fault.py build/prs_engine_x4/final.v"
 command = "make -o build/prs_engine_x4/final.def DESIGN_CONFIG=flow/prs_engine_x4.mk four-state-netlist"
 says = "FOUR-STATE FAIL"
 needs = ["build/prs_engine_x4/final.v"]
+
+# The handshake benches: a core reset across the report handshake, and the drop of an occasion with no beat
+[[extra_bench]]
+top = "handshake_tb"
+files = ["tests/benches/handshake_tb.sv"]
+defines = ["DUT_MODULE=prs_engine_x4"]
+plusargs = ["+test=report_reset", "+test=report_reset_full", "+test=drop", "+test=drop_edge"]
