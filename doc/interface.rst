@@ -279,7 +279,10 @@ The figures of the crossing were measured in the crossing unit bench, with both
 clocks at their own periods so that every phase between them occurs. The rise
 of ``s_axis_tready`` is a fixed count of the core's start of an occasion with
 the report handshake idle. The row of a core waiting for its first beat was
-measured on the whole block in RUN-IDLE-WAITING.
+measured on the whole block by the handshake bench (``make handshake-bench``,
+run ``+test=drop``) at eight phases of ``clk_core``, each from one fabric edge
+after a common start, so it does not cover every phase as the crossing bench
+does. That bench gave 6 ``clk_fab`` cycles for a core between occasions too.
 
 =========================================================  ===============================================
 Event                                                      Time after the write takes effect
@@ -290,7 +293,7 @@ ENABLE written 1: core may start an occasion               6.6 to 7.4 ns (3 ``cl
                                                            copy)
 ENABLE written 1: ``s_axis_tready`` rises                  5 ``clk_core`` cycles after the core may start
 ENABLE written 0, core between occasions: IDLE 1           5 to 7 ``clk_fab`` cycles
-ENABLE written 0, core waiting for the first beat: IDLE 1  FIGURE-IDLE-WAITING
+ENABLE written 0, core waiting for the first beat: IDLE 1  6 ``clk_fab`` cycles (15.0 ns)
 ENABLE written 0, occasion past its first beat: IDLE 1     after the occasion's output has been sent, by
                                                            the same handshake
 =========================================================  ===============================================
