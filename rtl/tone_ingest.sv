@@ -5,7 +5,7 @@ module tone_ingest
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   start,
-  input  logic                   run_enable,
+  input  logic                   run_enable = 1'b1,
   output logic                   done,
   output logic                   dropped,
   input  logic [2:0]             hop_count,
@@ -76,7 +76,8 @@ module tone_ingest
   assign final_beat = accept && s_axis_tlast && (s_axis_tid == last_hop);
 
   // Drop an occasion that has taken no beat once the run is no longer enabled. A beat taken at the same edge keeps
-  // the occasion going.
+  // the occasion going. run_enable defaults to 1, so that an instance that leaves it open, as the unit bench does,
+  // keeps every occasion.
   logic beat_taken;
   logic drop;
 
