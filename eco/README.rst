@@ -1,15 +1,17 @@
 Arithmetic changes after Release 1.0
 ====================================
 
-The RTL and the reference model of Release 1.0 are frozen, so that the released
-block can still be rebuilt from them. A change to the arithmetic is therefore
-kept here as patches against the released tree, while the specification
-describes the changed arithmetic.
+The change is part of ``rtl/`` and ``model/``. ``rtl.patch`` and
+``model.patch`` here are the change as it was made against Release 1.0's tree,
+and with ``apply.tcl``, ``route.tcl``, ``cones.py`` and ``check_removed.py``
+they take it into Release 1.0.1's routed layout at commit f15b465 only.
+``bench.patch`` holds the change's additions to the locked benches, which
+every copy of the design takes.
 
 Run ``eco/run.sh`` to check the change. It copies ``model/``, ``rtl/``,
 ``tb/``, ``tests/``, ``design.json`` and the lane script to ``build/eco`` (or
-the folder you give it), applies every ``eco/*.patch`` in name order with
-``patch -p1`` and stops if a hunk does not apply. In the copy it then runs the
+the folder you give it), applies ``eco/bench.patch`` with ``patch -p1`` and
+stops if a hunk does not apply. In the copy it then runs the
 model checks, writes the cases, runs the unit benches of the estimator, the
 sine table, the CORDIC and the calibration loop, and runs the testbench in
 Verilator at LANES 1 to 4, bit for bit against the patched model's cases. It
@@ -37,6 +39,9 @@ Run ``eco/mutants.sh`` after ``eco/run.sh`` to apply each patch of
 bench and the testbench's fullscale run at LANES 2. A mutant that both pass
 survives and fails the script, and a run that gives no verdict stops it. Its
 run after the LANES 1 to 4 run above took 2 min 1 s and killed all three.
+``carry_sign`` was drawn by the block's sign-off in Release 1.8, whose locked
+testbench does not run the change's cases, and survived there. This script,
+run after ``eco/run.sh --lanes 2`` on the RTL of Release 1.8, killed all four.
 The testbench's first errors come from cases fullscale and estimator_edge.
 With the fullscale run cut down to cases carried_rest and large_offset, in a
 copy made by hand, carried_rest alone failed each mutant.
@@ -48,6 +53,8 @@ rest_kept      the carry is not cleared at the first tone  unit bench and testbe
                of a pass
 sum_32_bits    the real sum wraps at 32 bits               unit bench and testbench
 no_limit       ``qi`` takes bits [32:16] without a limit   unit bench and testbench
+carry_sign     the sign bit of the real rest inverted      unit bench and testbench
+               where the turn negates it
 =============  ==========================================  ===============================
 
 Hardware
