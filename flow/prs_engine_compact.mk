@@ -16,14 +16,14 @@ export SYNTH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.lo
 SYNTH_SCRIPT = tools/synth_compact.tcl
 
 # Floorplan
-# The block's pin order, and the revision's own outline: its synthesis at the RTL freeze holds 11,505.5 um2 of cells
-# and banks by LEF areas, which at 47% and 3:2 gave a core of 191.646 x 127.710 um and, with the block's margin, a die
-# of 193.806 x 129.870 um. The core is set here, so that a change of a few gates cannot move the outline, and the
+# The block's pin order, and the revision's own outline: its synthesis at the RTL freeze holds 11,630.4 um2 of cells
+# and banks by LEF areas, which at 47% and 3:2 gave a core of 192.672 x 128.520 um and, with the block's margin, a die
+# of 194.832 x 130.680 um. The core is set here, so that a change of a few gates cannot move the outline, and the
 # checks derive it again from the netlist and hold the revision to the band of 46.5 to 47.1% by LEF areas.
 export CORE_UTILIZATION = 47
 export CORE_ASPECT = 1.5
-export CORE_WIDTH = 191.646
-export CORE_HEIGHT = 127.710
+export CORE_WIDTH = 192.672
+export CORE_HEIGHT = 128.520
 export UTILIZATION_BAND = 46.5 47.1
 export PIN_FILE = flow/prs_engine.pins
 
