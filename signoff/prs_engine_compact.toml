@@ -10,8 +10,8 @@ name = "fakeram_256x64"
 # Supply feeds at the chip's bumps, written by scripts/bump_sources.py (make compact-bump-sources) from the final DEF.
 # The bumps are assumed at 50 um for each rail, the rails staggered by half a pitch, with 16 um pads, so each
 # pad feeds the three M9 straps of its rail under it and the grid carries the current between bumps.
-sources.VDD = [["M9", 43.580, 14.935], ["M9", 43.580, 64.935], ["M9", 43.580, 114.935], ["M9", 48.980, 14.935], ["M9", 48.980, 64.935], ["M9", 48.980, 114.935], ["M9", 54.380, 14.935], ["M9", 54.380, 64.935], ["M9", 54.380, 114.935], ["M9", 92.180, 14.935], ["M9", 92.180, 64.935], ["M9", 92.180, 114.935], ["M9", 97.580, 14.935], ["M9", 97.580, 64.935], ["M9", 97.580, 114.935], ["M9", 102.980, 14.935], ["M9", 102.980, 64.935], ["M9", 102.980, 114.935], ["M9", 140.780, 14.935], ["M9", 140.780, 64.935], ["M9", 140.780, 114.935], ["M9", 146.180, 14.935], ["M9", 146.180, 64.935], ["M9", 146.180, 114.935], ["M9", 151.580, 14.935], ["M9", 151.580, 64.935], ["M9", 151.580, 114.935]]
-sources.VSS = [["M9", 19.280, 39.935], ["M9", 19.280, 89.935], ["M9", 24.680, 39.935], ["M9", 24.680, 89.935], ["M9", 67.880, 39.935], ["M9", 67.880, 89.935], ["M9", 73.280, 39.935], ["M9", 73.280, 89.935], ["M9", 78.680, 39.935], ["M9", 78.680, 89.935], ["M9", 116.480, 39.935], ["M9", 116.480, 89.935], ["M9", 121.880, 39.935], ["M9", 121.880, 89.935], ["M9", 127.280, 39.935], ["M9", 127.280, 89.935], ["M9", 165.080, 39.935], ["M9", 165.080, 89.935], ["M9", 170.480, 39.935], ["M9", 170.480, 89.935], ["M9", 175.880, 39.935], ["M9", 175.880, 89.935]]
+sources.VDD = [["M9", 43.580, 15.340], ["M9", 43.580, 65.340], ["M9", 43.580, 115.340], ["M9", 48.980, 15.340], ["M9", 48.980, 65.340], ["M9", 48.980, 115.340], ["M9", 54.380, 15.340], ["M9", 54.380, 65.340], ["M9", 54.380, 115.340], ["M9", 92.180, 15.340], ["M9", 92.180, 65.340], ["M9", 92.180, 115.340], ["M9", 97.580, 15.340], ["M9", 97.580, 65.340], ["M9", 97.580, 115.340], ["M9", 102.980, 15.340], ["M9", 102.980, 65.340], ["M9", 102.980, 115.340], ["M9", 140.780, 15.340], ["M9", 140.780, 65.340], ["M9", 140.780, 115.340], ["M9", 146.180, 15.340], ["M9", 146.180, 65.340], ["M9", 146.180, 115.340], ["M9", 151.580, 15.340], ["M9", 151.580, 65.340], ["M9", 151.580, 115.340]]
+sources.VSS = [["M9", 19.280, 40.340], ["M9", 19.280, 90.340], ["M9", 24.680, 40.340], ["M9", 24.680, 90.340], ["M9", 30.080, 40.340], ["M9", 30.080, 90.340], ["M9", 67.880, 40.340], ["M9", 67.880, 90.340], ["M9", 73.280, 40.340], ["M9", 73.280, 90.340], ["M9", 78.680, 40.340], ["M9", 78.680, 90.340], ["M9", 116.480, 40.340], ["M9", 116.480, 90.340], ["M9", 121.880, 40.340], ["M9", 121.880, 90.340], ["M9", 127.280, 40.340], ["M9", 127.280, 90.340], ["M9", 165.080, 40.340], ["M9", 165.080, 90.340], ["M9", 170.480, 40.340], ["M9", 170.480, 90.340], ["M9", 175.880, 40.340], ["M9", 175.880, 90.340]]
 
 # Layout files and modes
 # The netlist is the revision copy's, synthesized with the revision's own script.
