@@ -7,17 +7,24 @@ to find faults they could show. Their findings are R1 to R18 below. A second
 review of the changed plan found S1 to S6. After Release 1.0, a review of the
 carried rest of the tone products, with only the specification and the note
 of the change, found T1 to T8. A reading of Release 1.1 against the
-interface guide found U1, which the RTL patch of ``metal/`` fixes. Every fix
-is part of the block specification, and each row names the test or run that
+interface guide found U1. U2 and U3 are faults of the report handshake and
+of the ingest that the RTL repairs in Release 1.8. Every fix is part of the
+block specification and of the RTL, and each row names the test or run that
 covers it.
 
 Bench runs are the runs of the top-level testbench (``+test=NAME``). Model
 checks are the lettered checks of ``model/check_model.py``. The unit benches
 are under ``tb/unit/``.
-The T rows are covered on the patched copy that ``eco/run.sh`` builds, and the
-mutants are those of ``eco/mutants/``. The U row is covered by the fabric reset
-entry bench (``metal/fab_reset_tb.sv``, runs ``+test=transfers`` and
-``+test=report``) on the copy that ``make metal-copy`` builds.
+The T rows are covered on the copy that ``eco/run.sh`` builds, which is the
+RTL with only the bench additions of ``eco/bench.patch``, and the mutants are
+those of ``eco/mutants/``. U1 is covered by the fabric reset entry bench
+(``metal/fab_reset_tb.sv``, runs ``+test=transfers`` and ``+test=report``),
+which ``make metal-bench`` runs on the block's RTL (``design.json``) and
+``make metal-bench-netlist`` on its routed netlist
+(``build/prs_engine/final.v``). U2 and U3 are covered by the handshake bench
+(``tests/benches/handshake_tb.sv``), which ``make handshake-bench`` runs on
+the block's RTL with the runs ``+test=report_reset``,
+``+test=report_reset_full``, ``+test=drop`` and ``+test=drop_edge``.
 
 
 First review
@@ -209,8 +216,8 @@ the calibration loop. Its faults and risks are below.
    * - T5
      - The stage after the multipliers was said to still fit the cycle, but no slack of its endpoints was given.
      - moderate
-     - Each carry is selected and complemented into a register ahead of its sum, so that only a carry-save row and the limit's select are added to the stage. The synthesis of the patched copy gives the slack of its endpoints against that of Release 1.0 (``eco/README.rst``).
-     - synthesis of the patched copy
+     - Each carry is selected and complemented into a register ahead of its sum, so that only a carry-save row and the limit's select are added to the stage. The synthesis of the change's copy gives the slack of its endpoints against that of Release 1.0 (``eco/README.rst``).
+     - synthesis of the change's copy
    * - T6
      - The order of the tones is now part of the arithmetic. A rest cleared at lo+1, the first tone that the slope pass accumulates, or loaded in the wrong slot of the interleaved real and imaginary pipeline, or taken from the stale half-word below an odd lo, would make the passes differ.
      - serious
@@ -243,8 +250,18 @@ Reading against the interface
    * - U1
      - rst_fab_n falls just after an edge while the master presents a NONSEQ transfer. The slave's reset is rst_fab_n registered once, which is still high at the next edge, the first that samples rst_fab_n low, so the transfer is taken. For one cycle in reset the slave then answers ERROR to an unmapped address or a bad size, returns read data, or shows the second cycle of an ERROR whose first cycle ended at that edge. A report captured at that edge sets DONE and raises irq for one cycle with rst_fab_n low. The testbench's fabric resets start with the bus idle and its irq check skips their first two cycles.
      - serious
-     - The slave's reset is the registered reset AND rst_fab_n, so the slave enters reset at the first edge that samples rst_fab_n low and still takes the first transfer after the release. The crossings keep the registered reset. Release 1.3 makes this change on Release 1.1's layout in metal only, on the spare cells.
-     - fabric reset entry bench, which passes on the changed copy (``make metal-bench``), on the change's final netlist (``make metal-bench-netlist``) and on the derivative's copy (``make x4-metal-bench``), and fails on Release 1.1 (``make metal-bench-eco``)
+     - The slave's reset is the registered reset AND rst_fab_n, so the slave enters reset at the first edge that samples rst_fab_n low and still takes the first transfer after the release. The crossings keep the registered reset.
+     - fabric reset entry bench, which passes on the block's RTL (``make metal-bench``), on its routed netlist (``make metal-bench-netlist``) and on the derivative's copy (``make x4-metal-bench``), and fails with the change taken out of the RTL (fault ``slave_reset_registered`` of the block's sign-off)
+   * - U2
+     - A core reset during the report handshake, after the fabric has sampled the request, cleared the search's report fields before the fabric copied them, so the fabric took a report of zeros.
+     - serious
+     - The search's report fields (first path, peak, neighbours, noise, status, occasion and the transform cycle count, held at the report step) have no reset, so report words W0 to W4 hold through a core reset.
+     - handshake bench, runs report_reset and report_reset_full (``make handshake-bench``); fault ``tests/faults/report_fields_reset.patch`` of the block's sign-off, which did not apply to the RTL in the Release 1.8 sign-off (listed miss)
+   * - U3
+     - ENABLE cleared, or the fabric reset, while the core waits for the first beat of an occasion: the ingest kept the occasion, so IDLE stayed 0 until a beat arrived and configuration writes were refused.
+     - moderate
+     - The ingest drops an occasion that has taken no beat once ENABLE is cleared or the fabric is reset, so ``s_axis_tready`` falls and IDLE returns without input.
+     - handshake bench, runs drop and drop_edge (``make handshake-bench``); fault ``tests/faults/first_beat_kept.patch`` of the block's sign-off, which did not apply to the RTL in the Release 1.8 sign-off (listed miss)
 
 
 Review of the wide-bank plan
