@@ -5,8 +5,8 @@ The PRS engine (``prs_engine``) stitches the per-hop channel estimates of one
 positioning occasion onto a common grid of 2,048 tones, removes the phase and
 timing offsets between adjacent hops, transforms the stitched spectrum into a
 2,048-tap channel impulse response and reports the first arriving path. It is
-one flat ASAP7 block clocked at 1228.8 MHz, with eight 256x64 SRAMs and an
-estimated 50,000 placed cells.
+one flat ASAP7 block clocked at 1228.8 MHz, with eight 256x64 SRAMs and about
+51,600 synthesized cells.
 
 A host configures the hop plan, the thresholds and the loop gain over AHB-Lite
 on the fabric clock. The channel estimates arrive on an AXI4-Stream input, one
@@ -100,7 +100,10 @@ The outline is a 3:2 rectangle with its long edge south, against the
 positioning DSP. It was fixed at RTL freeze from the synthesized area at a
 starting utilization of 47 %: the core is 200.07 by 133.38 um and the die,
 with a margin of 1.08 um on each side, 202.23 by 135.54 um. The sizes are
-derived below.
+derived below. The outline is locked: ``flow/config.mk`` sets this core
+(``CORE_WIDTH`` and ``CORE_HEIGHT``) rather than deriving it again, because
+the larger netlist of the current RTL would derive a die of 27,622 um²
+against the goal of 27,411 um².
 
 =============  ===========================================================================
 Item           Placement
@@ -256,6 +259,18 @@ ingest, output, registers and crossings      4,000     9,588
 
 The transform figures include ``fft_control`` in the bank network row. The
 last row also holds the eight bank wrappers and the sequencer.
+
+The RTL now holds the functional change of the offset estimator, the slave's
+fabric reset entry and the repairs of the report fields and the ingest. Its
+synthesis gives 51,606 cells, 8,632 of them registers (51,598 by the count
+of the Release 1.8 sign-off), 3.2 % above the planned 50,000, so the planned
+size of the block is now about 51,600 cells. By the Liberty areas that
+``check-targets`` sums, the cells take 7,021.5 um² and the banks 5,503.8 um²,
+which fill the locked core to 46.94 %, within the band of 47 ± 1 %. The
+floorplan check gives 47.4 % by LEF areas. The layout of the Release 1.8
+sign-off places 57,540 standard cells besides the 360 spares, 9.68 % of them
+in SLVT (``check-targets``), with +26.0 ps of setup at SS and +9.3 ps of hold
+at FF, and draws 43.23 mW on the workload.
 
 The block has 220 pins.
 
@@ -802,59 +817,17 @@ views beside the block's. The transform takes 2,650 cycles against a limit of
 Size
 ~~~~
 
-The synthesis of the derivative with the fabric reset fix, with the block's
-script and constraints, gave 64,295 cells, 10,543 of them registers (64,287 by
-the sign-off's count). The planned size of about 65,000 cells (the block plus
-two lanes and the wider network) holds to within 1.1 %, so no figure of the
-plan changes.
+The synthesis of the derivative from the RTL of Release 1.8, with the block's
+script and constraints, gives 64,454 cells, 10,561 of them registers (64,446
+by the count of the Release 1.8 sign-off). The planned size of about 65,000
+cells (the block plus two lanes and the wider network) holds to within 0.9 %,
+so no figure of the plan changes.
 
-===========================================  =========  ==========
-Unit                                         Block      Derivative
-===========================================  =========  ==========
-lanes, multipliers and twiddle ROMs          10,688     20,966
-bank network and transform control           5,171      7,933
-estimator, CORDIC and loops                  12,830     13,317
-derotator and sine table                     7,011      6,960
-search                                       5,526      5,611
-ingest, output, registers and crossings      9,588      9,508
-total                                        50,814     64,295
-===========================================  =========  ==========
-
-The units are counted as for the block (``make x4-cells``). A lane takes
-about 5,240 cells, against 5,344 at two lanes. The network grows by 2,762
-cells, because each bank's read data now reaches four lanes and each bank
-input takes a write from four. The estimator carries the 470 cells of the
-functional change. The first synthesis, before the fix, gave 64,678 cells.
-The drop of 383 cells lies mostly in the lanes (306 fewer) and the derotator
-(88 fewer), which the fix does not touch.
-
-The drop is a new draw of the mapping, not an effect of the fix on the logic
-or the timing. Synthesis of one input repeats exactly: two runs of the copy
-with the fix, and two of a copy derived the same way from Release 1.1's copy
-without it (``scripts/derive_copy.py`` on ``build/prs_engine_eco/design.json``),
-each gave the same netlist byte for byte. Any change of the logic, however,
-makes synthesis cover the whole flat design anew. The fix gives 672 slave
-registers the AND of the two resets, and every unit's cells then change. The
-multipliers keep their planned form, but their adders take another mix of
-cells: against the copy with the fix, the lanes of the copy without it have
-91 fewer full adders, 154 more majority gates and 217 more XOR and XNOR gates,
-and AO332 in place of AO222 selects, with larger drives and 712 fewer LVT
-cells. The derotator shows the same pattern on a smaller scale. Other units
-move the other way (the calibration loop 98 cells fewer and the AHB registers
-51 fewer with the fix, the estimator and the search 71 more each).
-
-The timing did not force the change. The fabric reset path has over 600 ps
-of slack without wires, no fabric path fails in either synthesis report, and
-both netlists meet the core clock by the synthesis estimate of the layout,
-with 3 and 0 ps to spare. The difference lies within the spread of the
-synthesis itself: with three other seeds the copy with the fix gave 64,456 to
-64,971 cells and the copy without it 64,251 to 64,582, and at each of those
-seeds the copy with the fix came out larger, by 205 to 396 cells. The four
-lanes, one module built four times in one netlist, already differ by up to 90
-cells from each other. The register count is 10,543 in every run. A change of
-a few hundred cells in the derivative's synthesized count should therefore be
-read as a new draw of the mapping, and the register count and the sign-off
-figures compared instead.
+Synthesis of one input repeats exactly, but any change of the logic makes it
+cover the whole flat design anew, and with other seeds the same RTL has given
+counts some 500 cells apart. A change of a few hundred cells in the
+derivative's synthesized count should therefore be read as a new draw of the
+mapping, and the register count and the sign-off figures compared instead.
 
 Outline
 ~~~~~~~
@@ -871,11 +844,13 @@ stand 0.864 um apart, 18 tracks of M5.
 The outline is now locked. The flow sets this core (``CORE_WIDTH`` and
 ``CORE_HEIGHT`` in ``flow/prs_engine_x4.mk``) rather than deriving it from
 the utilization, so that a change of a few gates cannot move it. The
-synthesis with the fix takes 14,438.0 um² with the banks by their LEF areas,
-46.8 % of the core in the floorplan check, and 14,323.9 um² by the Liberty
-areas that ``check-targets`` sums (8,820.1 um² of cells and 5,503.8 um² of
-banks), 46.47 %. Both lie within the checks' bounds of 0.5 % and 1 % about
-the planned 47 %.
+synthesis of Release 1.8 fills 46.9 % of the core with the banks by their LEF
+areas in the floorplan check, and 46.52 % by the Liberty areas that
+``check-targets`` sums (8,834.3 um² of cells and 5,503.8 um² of banks). Both
+lie within the checks' bounds of 0.5 % and 1 % about the planned 47 %. In
+the Release 1.8 sign-off the derivative places 71,693 standard cells besides
+the spares, 10.27 % of them in SLVT, with +30.9 ps of setup at SS and
++12.1 ps of hold at FF, and draws 46.56 mW on the workload.
 
 Floorplan
 ~~~~~~~~~
@@ -890,50 +865,49 @@ the ROMs and the network is shortest. Only the banks are placed by hand, by the
 block's stage scripts on the derivative's outline.
 
 The table gives where each unit's registers stand after detailed placement
-(``scripts/unit_places.py`` on the placed DEF of the rebuild at commit
-884961d), as the median and the middle 80 % in x and y from the
+(``scripts/unit_places.py`` on the placed DEF of the layout of the Release
+1.8 sign-off), as the median and the middle 80 % in x and y from the
 southwest corner of the die, whose core begins 1.08 um in. The banks are
 given by their lower left corners.
 
 ===============================  ========================  ========================
 Unit                             x (um)                    y (um)
 ===============================  ========================  ========================
-lane 0 and its ROM               46 (33 to 60), ROM 39     63 (39 to 76), ROM 38
-lane 1 and its ROM               67 (58 to 79), ROM 59     41 (11 to 61), ROM 25
-lane 2 and its ROM               42 (25 to 93), ROM 27     102 (83 to 119), ROM 91
-lane 3 and its ROM               130 (64 to 145), ROM 138  89 (77 to 109), ROM 123
-bank network                     81 (46 to 129)            91 (60 to 131)
-transform control                105 (52 to 118)           63 (42 to 76)
-ingest                           107 (68 to 117)           44 (30 to 69)
-estimator                        119 (90 to 182)           24 (8 to 51)
-derotator                        93 (75 to 181)            89 (44 to 121)
-calibration loop                 177 (164 to 191)          43 (31 to 57)
-search                           165 (147 to 179)          74 (53 to 90)
-output                           159 (135 to 177)          14 (4 to 63)
-AHB registers                    152 (135 to 164)          43 (31 to 59)
-configuration crossing           124 (120 to 156)          31 (26 to 38)
+lane 0 and its ROM               63 (46 to 76), ROM 42     47 (23 to 79), ROM 39
+lane 1 and its ROM               83 (74 to 96), ROM 75     37 (13 to 73), ROM 18
+lane 2 and its ROM               44 (25 to 78), ROM 27     112 (95 to 127), ROM 102
+lane 3 and its ROM               47 (30 to 76), ROM 30     78 (57 to 93), ROM 57
+bank network                     82 (50 to 129)            97 (59 to 138)
+transform control                78 (36 to 110)            73 (49 to 85)
+ingest                           114 (81 to 121)           49 (30 to 84)
+estimator                        132 (102 to 186)          34 (8 to 56)
+derotator                        127 (106 to 182)          92 (57 to 116)
+calibration loop                 181 (168 to 190)          53 (41 to 72)
+search                           160 (138 to 175)          81 (61 to 96)
+output                           161 (134 to 176)          27 (16 to 63)
+AHB registers                    155 (138 to 169)          52 (35 to 67)
+configuration crossing           130 (122 to 157)          38 (32 to 43)
 banks 0 and 1                    1                         102 and 60
 banks 2 to 5                     55, 92, 109 and 145       102
 banks 6 and 7                    199                       102 and 60
 ===============================  ========================  ========================
 
-Lanes 0 to 2 stand in the west half, lane 1 in the south, lane 0 north-west
-of it and lane 2 further north, between the west banks and bank 2, each with
-its twiddle ROM on its south-west side. Lane 3 stands east of the centre,
-under bank 4, with its ROM in the 20 um channel between banks 4 and 5. In the
-derivative's first complete run the four lanes stood in a column in the west
-half, so the lanes' places can change from one netlist to the next. The bank network lies between the western lanes and the north row
-of banks, and reaches east past bank 4. The read data of banks 6 and 7 has
-the longest way, about 130 to 160 um west from their pins on the west side of
-the banks to the medians of lanes 0 to 2, within the cycle from the bank's
+The four lanes stand in the west half, lane 1 in the south, lane 0 west of
+it, lane 3 north of lane 0 and lane 2 furthest north, between the west banks
+and bank 2, each with its twiddle ROM on its west or south-west side. The
+lanes' places can change from one netlist to the next, because placement
+alone decides them. The bank network lies between the lanes and the north
+row of banks, and reaches east past bank 4. The read data of banks 6 and 7
+has the longest way, about 115 to 155 um west from their pins on the west
+side of the banks to the lanes' medians, within the cycle from the bank's
 clock edge to the word registers after the read crossbar. The front end and
-the back end stand mostly in the east half: the estimator and its sine table in the
-south, east of the clock pins, with its CORDIC near the south-east corner,
-the derotator spread across the centre under banks 3 and 4, and the search
-and output beside set B, with the output by the output stream pins at the
-east end of the south edge. The configuration crossing stands at the south
-centre, east of the clock pins, and the AHB registers east of it and of the
-AHB output pins.
+the back end stand mostly in the east half: the estimator and its sine table
+in the south, east of the clock pins, with its CORDIC near the south-east
+corner, the derotator spread across the centre under banks 4 and 5, and the
+search and output beside set B, with the output by the output stream pins at
+the east end of the south edge. The configuration crossing stands at the
+south centre, east of the clock pins, and the AHB registers east of it and
+of the AHB output pins.
 
 =============  ===========================================================================
 Item           Placement
@@ -1045,18 +1019,20 @@ Outline and result
 The revision is laid out on the block's core of 200.07 by 133.38 um, which
 ``flow/prs_engine_lp.mk`` sets, and keeps the block's pin order and layers,
 so its LEF abstract has the block's size and pins. The clock gates take the
-hold multiplexers of the gated registers out, and the synthesis at commit
-38be1e0 gave 49,564 cells, 1,698 fewer than the block with both changes.
-They fill the core to 46.8 % by LEF areas in the floorplan check and to
-46.36 % by the Liberty areas of ``check-targets`` (6,868.0 um² of cells and
-5,503.8 um² of banks), and both checks hold the revision to at most 47 % on
+hold multiplexers of the gated registers out, and the synthesis of the
+current RTL gives 49,974 cells, 1,632 fewer than the block. They fill the
+core to 46.9 % by LEF areas in the floorplan check and to 46.48 % by the
+Liberty areas of ``check-targets`` (6,900.6 um² of cells and 5,503.8 um² of
+banks), and both checks hold the revision to at most 47 % on
 the outline that its settings give, where the block and the derivative keep
 their bands about 47 %.
 
-The levers bought 2.54 mW in the units that they gate, against the budget's
-2.1 mW, and the revision signs off at 40.69 mW. The bank lever bought 1.61
-mW against 1.2, because the held write data also stops the toggles at the
-bank inputs. The record of Release 1.4 gives the split before and after.
+In the Release 1.8 sign-off the revision draws 40.60 mW on the workload,
+2.63 mW less than the block's 43.23 mW, with 7.48 % of its 55,601 standard
+cells in SLVT, +22.9 ps of setup at SS and +10.0 ps of hold at FF. The bank
+lever saves more than its budget, because the held write data also stops the
+toggles at the bank inputs. The record of Release 1.4 gives the split of the
+levers before and after.
 
 
 Faster speed grade
@@ -1209,15 +1185,16 @@ freeze, with the output stage changed, synthesis gives 12,688.2 um² of cells
 and banks by LEF areas against 12,689.2, which derives the same core. With
 the block's margin of 1.08 um, the die is 203.418 by 136.350 um, or 27,736
 um². ``flow/prs_engine_fast.mk`` sets that core, and both checks hold the
-grade to it and to the 47 % band.
+grade to it and to the 47 % band. The synthesis of Release 1.8 fills it to
+46.9 % by LEF areas and to 46.52 % by Liberty areas (7,061.1 um² of cells).
 
-The grade signs off at 678.1 ps with +14.4 ps of setup at SS and +10.7 ps of
-hold at FF, 51,420 synthesized cells, 8,614 registers and 43 clock gates,
-16.66 % of its cells in SLVT and 44.34 mW on the workload. The bank read to
-write count and the transform cycles are those of the schedule above, and
-the banks stand 65.5 to 71.0 ps ahead of the registers at SS, inside the
-window. The record of Release 1.5 gives the trials and the figures beside
-the revision's and the block's.
+In Release 1.8 the grade's synthesis gives 51,439 cells, 8,632 of them
+registers, and 43 clock gates. Its layout has 16.21 % of its 58,159 standard
+cells in SLVT (``check-targets``), and its banks stand 44.0 to 60.9 ps ahead
+of the registers at SS, inside the window. The bank read to write
+count and the transform cycles are those of the schedule above. The record of
+Release 1.5 gives the trials and the figures beside the revision's and the
+block's.
 
 
 Derivative with wide banks
@@ -1439,16 +1416,16 @@ the Liberty areas of ``check-targets``: 7,024.0 um² of cells and 5,503.8 um²
 of banks). With the block's margin of 1.08 um, the die is 203.040 by 136.080
 um, or 27,630 um², which is now the die goal. ``flow/prs_engine_wide.mk``
 sets that core, and both checks hold the derivative to it and to the 47 %
-band.
+band. The synthesis of Release 1.8 fills it to 47.0 % by LEF areas and to
+46.61 % by Liberty areas (7,033.9 um² of cells).
 
-The derivative signs off with +21.1 ps of setup at SS and +12.2 ps of hold at
-FF, 50,804 synthesized cells, 8,932 registers and 31 clock gates, 9.58 % of its
-cells in SLVT and 36.99 mW on the workload, of which the banks draw 4.84 mW by
-their Liberty view. The bank read to write count is 10, 10, 10 and 9 edges at
-``LANES`` 1 to 4, the transform cycles are the block's, and the banks stand
-69.6 to 76.6 ps ahead of the registers at SS, inside the window. The record of
-Release 1.6 gives the figures beside the revision's and how they compare with
-the estimates above.
+In Release 1.8 the derivative's synthesis gives 50,852 cells, 8,950 of them
+registers, and 31 clock gates. Its layout has 8.32 % of its 57,241 standard
+cells in SLVT (``check-targets``), and its banks stand 56.9 to 61.9 ps ahead
+of the registers at SS, inside the window. The bank read to write
+count is 10, 10, 10 and 9 edges at ``LANES`` 1 to 4, and the transform cycles
+are the block's. The record of Release 1.6 gives the figures of that release
+beside the revision's and how they compare with the estimates above.
 
 Area-recovery revision
 ----------------------
@@ -1631,14 +1608,16 @@ grows.
 As built
 ~~~~~~~~
 
-The freeze netlist holds 5,887.6 um² of standard cells and the banks'
-5,617.9 um² by LEF areas, which gives a core of 191.646 by 127.710 um and a
-die of 193.806 by 129.870 um, or 25,170 um². The first two levers took 907
-um² out of synthesis and the folded tables about 74 um² more. In its first
-form the fold undid the swap with a multiplexer ahead of the second stage's
-negation, and the estimator's ``sincos`` then missed by 44.2 ps before
-repair, against the estimator's own 24.9 ps on the revision's RTL under the
-same flow, so the swap was joined to the quadrant's choice in the first
-stage. The routed cells fill 0.301 of the core, and the revision draws 40.25
-mW on the workload. Release 1.7 gives the trials and the figures beside the
-low-power revision's.
+At the RTL freeze of Release 1.8 the synthesis holds 11,630.4 um² of cells
+and banks by LEF areas, which gives a core of 192.672 by 128.520 um and a die
+of 194.832 by 130.680 um, or 25,460.6 um², within the goal of 26,400 um².
+``flow/prs_engine_compact.mk`` sets that core. On the core of Release 1.7
+(191.646 by 127.710 um) the same netlist starts at 47.52 %, over the band of
+46.5 to 47.1 %, so the outline was derived again under the rule above. The
+first two levers took 907 um² out of synthesis and the folded tables about
+74 um² more. In its first form the fold undid the swap with a multiplexer
+ahead of the second stage's negation, and the estimator's ``sincos`` then
+missed by 44.2 ps before repair, against the estimator's own 24.9 ps on the
+revision's RTL under the same flow, so the swap was joined to the quadrant's
+choice in the first stage. Release 1.7 gives the trials and the figures
+beside the low-power revision's.
