@@ -7,18 +7,23 @@ PRS engine integration
 abuts, and its supplies enter from above on M9. This guide gives what you need
 to place the block in the modem.
 
-Unless a row names another run, the figures come from Release 1.1 (commit
-2e6f2c6). Its ``make signoff`` ran in a clean clone
-(``runs/release_1.1.rst``). It rebuilt the layout of Release 1.0.1 and signed
-it off, took the functional change into that routed database
-(``runs/eco_1.1.rst``), wrote the change's views and read them back, and
-passed the change's sign-off with the release bars. The layout described here
-is therefore that of Release 1.0.1 with the functional change. Figures named
-after a check of the sign-off (routing, power, ir, clocks, slack) are from the
-change's report. The clock tree and scan enable figures are from
-``make eco-checks``, which runs the block's own checks on the changed layout,
-and the latency from the clock pins and the models' figures are from
-``make check-views``, all in the same run.
+The block's layout is new in Release 1.8. It is laid out from the RTL, which
+holds the functional change of the offset estimator and the slave's fabric
+reset entry, on the locked outline of earlier releases. Its outline, pins and
+supply grid are those of Release 1.7, so it is pin-compatible with the block
+of that release. Its other figures are new, and this guide gives them.
+
+Unless a row names another run, the figures come from the Release 1.8
+sign-off of the block (``make layout-signoff``). That run checked the layout
+with the project's own checks, wrote the views and read them back, and ran
+the sign-off with ``--record``. Every check of that sign-off passed but the
+faults check, in which the two faults of the report handshake and the ingest
+no longer apply to the RTL (the design review, U2 and U3), so the run did not
+sign the block off. Figures named after a check of the sign-off (routing,
+power, ir, clocks, slack) are from its report. The clock tree figures are
+from ``make check-clocks-final``, the scan enable figures from
+``make check-scan-enable``, and the latency from the clock pins and the
+models' figures from ``make check-views``, all in the same run.
 
 
 Outline and pins
@@ -102,13 +107,13 @@ Layer  Contents                                                     Signal wire
                                                                     (mm)
 =====  ===========================================================  ===========
 M1     cell pins, supply rails on the cell rows                     0
-M2     supply rails on the cell rows, signals                       65.1
-M3     signals                                                      100.5
-M4     signals, the banks' supply stripes                           90.4
-M5     signal pins, signals, straps 0.12 um wide at 5.4 um for      59.3
+M2     supply rails on the cell rows, signals                       62.8
+M3     signals                                                      97.8
+M4     signals, the banks' supply stripes                           87.5
+M5     signal pins, signals, straps 0.12 um wide at 5.4 um for      56.5
        each rail, and 0.12 um straps at 2.16 um over each bank
-M6     signals, straps 0.288 um wide at 5.4 um for each rail        58.3
-M7     signals, straps 0.544 um wide at 10.8 um for each rail       19.7
+M6     signals, straps 0.288 um wide at 5.4 um for each rail        57.0
+M7     signals, straps 0.544 um wide at 10.8 um for each rail       17.7
 M8     horizontal straps 1.6 um wide at 5.4 um for each rail        0
 M9     vertical straps 1.6 um wide at 5.4 um for each rail, which   0
        form the VDD and VSS pins
@@ -163,8 +168,8 @@ leave out the package and your own grid. At the power of the workload below
 ====  ========  =====  ==================================================  ======
 Rail  Drop (%)  (mV)   Worst point (um)                                    Limit
 ====  ========  =====  ==================================================  ======
-VDD   1.17      8.2    ``u_bank6.u_ram`` at (192.79, 113.616)              2.5 %
-VSS   1.39      9.7    ``clkbuf_3_1__f__009081_`` at (66.96, 122.04)       2.5 %
+VDD   1.19      8.3    ``u_bank6.u_ram`` at (192.79, 113.616)              2.5 %
+VSS   1.48      10.4   ``_065881_`` at (66.879, 122.58)                    2.5 %
 ====  ========  =====  ==================================================  ======
 
 Your grid must feed each rail at least as densely as this, with pads of at
@@ -181,25 +186,25 @@ Power
 The sign-off's power check ran the workload case (``test=workload``, three
 occasions of four hops with the impulse response sent) on the final netlist
 with its extracted parasitics, in functional mode at the TT corner. It gave
-43.40 mW on average over the run's 32,345 ns, or 1,404 nJ. The split below
+43.23 mW on average over the run's 32,345 ns, or 1,398 nJ. The split below
 is from the same check and its power per instance, rounded to 0.1 mW.
 
 ============================================  ==========
 Part                                          Power (mW)
 ============================================  ==========
 clock tree (buffers and clock gates)          2.1
-registers                                     5.0
-combinational cells                           3.8
+registers                                     4.9
+combinational cells                           3.7
 banks, from their Liberty view                8.5
 banks, 3.0 mW added to each of the eight      24.0
-total                                         43.4
+total                                         43.2
 ============================================  ==========
 
 Leakage is 1.11 mW of the total, of which the banks' Liberty view gives
 1.03 mW (0.129 mW a bank) and the standard cells 0.08 mW. The 3.0 mW a bank
 is the specification's macro power, which the sign-off adds to the Liberty
 power of every bank. Of the Liberty power, each bank of set A (banks 0 to 3)
-draws 0.93 to 0.96 mW and each bank of set B (banks 4 to 7) 1.18 to 1.19 mW.
+draws 0.93 to 0.96 mW and each bank of set B (banks 4 to 7) 1.17 to 1.19 mW.
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The figure is an average over a sustained workload. No peak or
@@ -222,39 +227,39 @@ late one at a sharp edge.
 Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
                                  ps (ps)      (ps)              40 ps (ps)
 ============  ======  =========  ===========  ================  ===========
-``clk_core``  SS      7,893      229.9        219.7 to 250.4    240.3
-``clk_core``  TT      7,893      174.0        165.4 to 189.0    182.2
-``clk_core``  FF      7,893      142.0        132.4 to 153.8    148.1
-``clk_fab``   SS      721        101.7        97.5 to 105.7     112.8
-``clk_fab``   TT      721        77.7         74.5 to 81.0      87.0
-``clk_fab``   FF      721        63.9         61.3 to 66.8      71.2
+``clk_core``  SS      7,911      213.7        203.1 to 223.7    224.3
+``clk_core``  TT      7,911      162.9        152.7 to 170.2    171.4
+``clk_core``  FF      7,911      134.2        124.2 to 141.1    140.6
+``clk_fab``   SS      721        100.1        95.6 to 104.4     110.9
+``clk_fab``   TT      721        77.0         73.4 to 80.2      85.7
+``clk_fab``   FF      721        63.7         60.7 to 66.3      70.3
 ============  ======  =========  ===========  ================  ===========
 
 The latency grows with the slew at the pin, as the second mean shows, and the
 models' tables carry that growth, so a top that times the models gets it for
 the slew it delivers. Each model's clock tree paths run from the pin to the
 earliest sink, which is a bank (below), and to the latest register, for
-example 157.8 to 250.4 ps for ``clk_core`` at SS. Your own clock driver adds
+example 154.5 to 223.7 ps for ``clk_core`` at SS. Your own clock driver adds
 its whole delay in front of the pin, which your timer takes from your
 netlist. A ``BUFx4_ASAP7_75t_R`` driving the ``clk_core`` pin at SS in the
-small top of ``make check-views``, for example, takes 46.1 to 46.9 ps, and
-the registers then see the edge 289.8 ps after its input on average.
+small top of ``make check-views``, for example, takes 44.2 to 45.0 ps, and
+the registers then see the edge 270.9 ps after its input on average.
 
 The block's own checks instead put the constraints' driving cell
 (``BUFx4_ASAP7_75t_R``) on each clock port, of which the timer counts only
 the delay above the cell's delay with no load, together with the effect of
-its slew. They therefore read the registers 34 ps later at SS and 12 ps later
-at FF than the table above. The clock check of ``make eco-checks`` (that of
-``make check-clocks-final``, run on the changed layout) gave these figures,
-which are the block's internal references and not a latency to balance to.
+its slew. They therefore read the registers about 30 ps later at SS and
+11 ps later at FF than the table above. The clock check of
+``make check-clocks-final`` gave these figures, which are the block's
+internal references and not a latency to balance to.
 
 ============  ======  =========  ==============  ================  =========
 Clock         Corner  Registers  Insertion (ps)  Range (ps)        Skew (ps)
 ============  ======  =========  ==============  ================  =========
-``clk_core``  SS      7,893      264.2           258.2 to 278.5    20.4
-``clk_core``  FF      7,893      154.4           146.7 to 162.9    16.2
-``clk_fab``   SS      721        126.1           124.3 to 127.6    3.3
-``clk_fab``   FF      721        73.6            72.3 to 75.0      2.7
+``clk_core``  SS      7,911      245.3           238.8 to 250.6    11.8
+``clk_core``  FF      7,911      145.9           138.2 to 149.9    11.7
+``clk_fab``   SS      721        129.8           127.8 to 131.3    3.5
+``clk_fab``   FF      721        74.8            73.2 to 75.8      2.7
 ============  ======  =========  ==============  ================  =========
 
 The banks and the clock gates are left out of these counts. Each bank is
@@ -266,19 +271,20 @@ offset from the mean register arrival.
 ======  ===========  ===========
 Bank    SS (ps)      FF (ps)
 ======  ===========  ===========
-0       60.4         35.7
-1       68.8         37.4
-2       65.8         40.7
-3       66.3         40.8
-4       50.8         32.0
-5       50.7         32.0
-6       61.5         36.6
-7       60.3         35.0
+0       49.5         28.7
+1       48.2         28.0
+2       55.8         34.9
+3       55.1         34.3
+4       49.3         29.5
+5       48.0         28.6
+6       42.6         22.1
+7       50.3         30.7
 ======  ===========  ===========
 
 The offsets lie within the window of 40 to 80 ps at SS and above the floor of
-20 ps at FF that the check applies. They are internal to the block and need
-nothing from you.
+20 ps at FF that the check applies. The nearest bank to a bound is bank 6,
+2.6 ps inside the window at SS and 2.1 ps above the floor at FF. The offsets
+are internal to the block and need nothing from you.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -292,11 +298,11 @@ on the clock ports as above.
 ============  ========  ========  ========
 Clock         SS (ps)   TT (ps)   FF (ps)
 ============  ========  ========  ========
-``clk_core``  264.5     194.5     155.0
-``clk_fab``   125.4     91.9      73.4
+``clk_core``  246.4     182.6     146.8
+``clk_fab``   129.5     94.4      74.7
 ============  ========  ========  ========
 
-They differ from the block's own check above by up to 0.7 ps, because the
+They differ from the block's own check above by up to 1.1 ps, because the
 sign-off extracts the layout afresh. To use the budgets as they stand, your
 tree must deliver the edge to the DSP's stream registers and to the fabric's
 AHB-Lite registers when the block's registers receive it, that is, with the
@@ -347,36 +353,31 @@ constraints drive every input through a BUFx4_ASAP7_75t_R, so your drivers
 must be at least that strong, and your loads must not exceed those in the
 table. ``rst_core_n`` has no budget. It is bounded instead by a maximum delay
 of 813.8 ps from the pin to the first stage of its synchronizer, with hold
-not checked. In functional mode the port registers of ``clk_core`` lie
-within 11.0 ps of the mean at SS (6.8 ps at FF), and those of ``clk_fab``
-within 1.5 ps (the sign-off's clocks check).
+not checked. In functional mode the 221 port registers of ``clk_core`` lie
+within 5.8 ps of the mean at SS (7.3 ps at FF), and the 708 of ``clk_fab``
+within 1.9 ps (1.5 ps at FF), by the sign-off's clocks check.
 
-The sign-off of the change timed the block at these budgets with 5 % OCV on
-the cells and wires and 10 % on the banks. Its worst slack in ps:
+The sign-off timed the block at these budgets with 5 % OCV on the cells and
+wires and 10 % on the banks. Its worst slack in ps:
 
 ======  =====  ========  ========  ========
 Mode    Check  SS        TT        FF
 ======  =====  ========  ========  ========
-func    setup  +14.6     +226.2    +270.0
-func    hold   +28.8     +19.0     +10.9
-shift   setup  +469.0    +586.9    +653.0
-shift   hold   +28.8     +19.0     +10.9
+func    setup  +26.0     +221.3    +272.9
+func    hold   +27.3     +16.5     +9.3
+shift   setup  +480.5    +597.7    +659.7
+shift   hold   +27.3     +16.5     +9.3
 ======  =====  ========  ========  ========
 
-In the same sign-off the worst path to an output port had +208.9 ps of setup
-at SS (``m_axis_tvalid``) and +51.6 ps of hold at FF (``m_axis_tdata[5]``).
-
-Release 1.3 changed that layout in metal only, to fix the slave's entry into
-the fabric reset. The section Release 1.3 gives what it changed. Its
-sign-off gave the same worst setup and hold slack, power and clock figures as
-Release 1.1's, so the figures elsewhere in this guide hold for both.
+In the same sign-off the worst path to an output port had +268.5 ps of setup
+at SS (``m_axis_tlast``) and +47.1 ps of hold at FF (``m_axis_tdata[3]``).
 
 
 Resets
 ------
 
-Each clock domain has its own active-low reset, and every register resets
-synchronously. Both clocks must therefore run while a reset is held.
+Each clock domain has its own active-low reset, and every register that has
+a reset takes it synchronously. Both clocks must therefore run while a reset is held.
 
 ============== ===============================================================================
 Reset          Use
@@ -408,14 +409,16 @@ core reset alone       The occasion in progress is dropped and the calibration s
                        partial output and send the next occasion from hop 0, because the rest of
                        an interrupted input would be taken as a new occasion and fail with
                        BAD_HOP or BAD_LENGTH. The AHB-Lite slave keeps working, with
-                       STATUS.CORE_RESET at 1 and configuration writes refused. When the core
-                       leaves reset with ENABLE at 1, it copies the configuration and resumes,
-                       and the next occasion number is 0.
-fabric reset alone     Every register returns to 0, so ENABLE and IRQ_ENABLE are 0 and ``irq``
-                       is low. The core finishes the occasion in progress and takes no new one.
-                       Its report is copied, with DONE set and ``irq`` masked, if the fabric has
-                       left reset when the report is offered, and dropped otherwise. Software
-                       must write the configuration again.
+                       STATUS.CORE_RESET at 1 and configuration writes refused. Report words W0
+                       to W4 keep their values, so a report that was being handed over is copied
+                       whole. When the core leaves reset with ENABLE at 1, it copies the
+                       configuration and resumes, and the next occasion number is 0.
+fabric reset alone     Every register returns to its default, so ENABLE and IRQ_ENABLE are 0
+                       and ``irq`` is low. The core finishes an occasion that has taken a beat,
+                       drops one that has taken none, and then takes no new one. The report of
+                       a finished occasion is copied, with DONE set and ``irq`` masked, if the
+                       fabric has left reset when the report is offered, and dropped otherwise.
+                       Software must write the configuration again.
 =====================  =============================================================================
 
 The testbench asserts the core reset in mid-ingest, mid-transform and
@@ -425,24 +428,27 @@ fabric reset for 8 ``clk_fab`` cycles, and once for over 200. At power-up it
 holds both resets for 24 ``clk_core`` cycles and releases ``rst_fab_n`` at a
 falling ``clk_fab`` edge and ``rst_core_n`` two ``clk_core`` cycles later.
 Shorter pulses were not run, so keep each reset asserted at least that long.
-The four-state run (``runs/targets.rst``) holds both resets for 123
-``clk_core`` edges and finds no output unknown after the release.
+The handshake bench (``make handshake-bench``) also places a core reset at
+41 ``clk_core`` offsets around the report handshake, and clears ENABLE or
+resets the fabric while the core waits for a first beat. The four-state run
+(``make four-state``) holds both resets for 123 ``clk_core`` edges and finds
+no output unknown after the release.
 
 
 Scan
 ----
 
 Every register is a scan flop on one of twelve chains, and no chain mixes
-clocks. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The functional
-change put its new registers on the shortest core chains. The lengths are
-those of the change's scan stitch, and the scan shift run of
-``make eco-checks`` found the same lengths on the changed netlist.
+clocks. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths
+are those of the scan stitch, and the scan shift runs of the sign-off
+(``make scan-shift`` and ``make scan-shift-four-state``) found the same
+lengths on the final netlist.
 
 =====================  ============  =====
 Chains                 Clock         Flops
 =====================  ============  =====
-0, 1, 5, 6, 7 and 9    ``clk_core``  718
-2, 3, 4, 8 and 10      ``clk_core``  717
+0 and 1                ``clk_core``  720
+2 to 10                ``clk_core``  719
 11                     ``clk_fab``   721
 =====================  ============  =====
 
@@ -451,8 +457,7 @@ gate. Shift runs at 100 MHz, with both clocks at 10 ns
 (``constraints/prs_engine_shift.sdc``). The kit's scan flop passes only its
 inverted output to the next scan input, so a bit shifted into a chain of L
 flops appears at its ``scan_out`` L - 1 shifts later, inverted if L is odd.
-Chains 2, 3, 4, 8, 10 and 11 therefore invert, and chains 0, 1, 5, 6, 7
-and 9 do not.
+Chains 2 to 11 therefore invert, and chains 0 and 1 do not.
 
 In functional mode you must hold ``scan_en`` at 0. Each ``scan_out`` is the
 last flop of its chain ANDed with ``scan_en`` and driven through a buffer of
@@ -463,15 +468,16 @@ budget of every shift-mode port: it may change from 0 to 2.5 ns after the
 clock's mean register arrival. Its tree reaches the SE pin of every scan flop
 and clock gate and the gates on ``scan_out`` through four levels of buffers,
 at most 16 loads a net, and the capture paths between its edges are timed at
-the tester's 10 ns too. The table gives the routed block's insertion from the
-pin and its worst slack on the SE pins, from the scan enable check of
-``make eco-checks``.
+the tester's 10 ns too. It reaches 8,659 pins (8,647 SE pins and the 12
+gates on ``scan_out``) through 580 buffers, and the worst slew at an SE pin
+is 136.1 ps. The table gives the routed block's insertion from the pin and
+its worst slack on the SE pins, from ``make check-scan-enable``.
 
 ======  ==============  ============================  ============================
 Corner  Insertion (ps)  Against ``clk_core``          Against ``clk_fab``
 ======  ==============  ============================  ============================
-SS      243.7 to 423.7  setup 6.78 ns, hold 181.3 ps  setup 6.92 ns, hold 53.5 ps
-FF      151.3 to 251.2  setup 7.04 ns, hold 120.6 ps  setup 7.12 ns, hold 46.2 ps
+SS      289.7 to 407.2  setup 6.80 ns, hold 243.2 ps  setup 6.92 ns, hold 136.9 ps
+FF      164.7 to 240.3  setup 7.05 ns, hold 135.6 ps  setup 7.12 ns, hold 69.8 ps
 ======  ==============  ============================  ============================
 
 Measured from a rising clock edge, with both clocks in phase as the tester
@@ -479,21 +485,21 @@ drives them and the clock pins and ``scan_en`` driven by like cells (the
 constraints put a ``BUFx4_ASAP7_75t_R`` on each), the block needs ``scan_en``
 to change no earlier than the clock's mean register arrival less the hold
 slack, and no later than that arrival plus 2.5 ns plus the setup slack. The
-mean arrivals are those behind the driving cell, from the clock check of
-``make eco-checks``, which the Clocks section sets against the latency from
-the bare pin.
+mean arrivals are those behind the driving cell, from
+``make check-clocks-final``, which the Clocks section sets against the
+latency from the bare pin.
 
 =============  ======  ===============  =========================  ========================
 Clock          Corner  Mean arrival     Earliest change after      Latest change after
                        (ps)             the edge (ps)              the edge (ns)
 =============  ======  ===============  =========================  ========================
-``clk_core``   SS      264.2            82.9                       9.54
-``clk_fab``    SS      126.1            72.6                       9.55
-``clk_core``   FF      154.4            33.8                       9.69
-``clk_fab``    FF      73.6             27.4                       9.70
+``clk_core``   SS      245.3            2.1                        9.54
+``clk_fab``    SS      129.8            -7.0                       9.55
+``clk_core``   FF      145.9            10.3                       9.70
+``clk_fab``    FF      74.8             5.0                        9.70
 =============  ======  ===============  =========================  ========================
 
-So at the ``scan_en`` pin the tester must meet a hold of 83 ps after each
+So at the ``scan_en`` pin the tester must meet a hold of 10.3 ps after each
 rising edge and a setup of 0.46 ns before the next, with both clocks running.
 The clocks need not be stopped while ``scan_en`` changes.
 
@@ -509,11 +515,8 @@ Twenty-four groups of spare cells stand on a 6 by 4 grid over the core, each
 moved toward the core's centre until it clears the banks and their channels
 by 3 um. Each group is set into the cell row under its site, and detailed
 placement legalizes it with the rest. The sites are those that the spare
-cell stage of the layout (``make spares``) reported. The functional change
-used none of the spare cells and moved no cell. The metal-only change of
-Release 1.3 connected the NAND2x2 and one INVx2 of group 2 (``spare2_6`` and
-``spare2_10``), so that group has one INVx2 and no NAND2x2 left, and the other
-23 groups are whole and in place.
+cell stage of the layout (``make spares``) reported. No change uses them, so
+all 24 groups are whole and their outputs open.
 
 =========  ===================================================================
 Groups     Sites, west to east (x, y in um)
@@ -540,60 +543,16 @@ The cells are named ``spare<group>_<index>`` and ``spare<group>_tie``, their
 outputs are open, and every cell but the flop is dont_touch. The 360 cells
 cover 49.3 um² (``make check-placed``). They are left out of the design's own
 cell, utilization and SLVT figures, which the floorplan check reports without
-them and beside them. After placement the core of Release 1.0.1 was 50.6 %
-used without the spares and 50.8 % with them. The functional change adds
-177.6 um² of cells (8,386 against 8,208 um² in the two sign-offs), about
-0.7 % of the core, and no check reports the utilization after it. The
-metal-only change adds no cell.
-
-
-Release 1.3
------------
-
-Release 1.3 changes the layout of Release 1.1 in metal only, so that the
-AHB-Lite slave enters reset at the first ``clk_fab`` edge at which
-``rst_fab_n`` is low. Two spare cells of group 2 are connected by new wires
-on M2 to M4, and no cell is added, removed, moved or resized. The masks of
-M1, V1, M2, V2, M3, V3 and M4 change, and the change's sign-off holds V4 and
-every layer above it, the base layers and the placement as released
-(``runs/release_1.3.rst``).
-
-At the pins, only ``rst_fab_n`` changes its paths. It now reaches every
-register of the slave through the NAND and the slave's reset tree, with
-+202.5 ps of setup at SS in functional mode (+1013.0 ps before, to the
-reset's flop alone), and +37.1 ps of hold at FF (+26.5 ps before). Its budget
-is still the AHB-Lite 1.25 ns. The outline, the pins, the clock trees, the
-scan chains and the supplies are those of Release 1.1, and the clock and
-skew figures in this guide hold for both.
-
-=============================  ==============================================================
-View                           Change from Release 1.1
-=============================  ==============================================================
-GDS                            M1 to M4 and V1 to V3 in the rewired region
-LEF abstract                   the same outline, pins and obstructions, with the supply
-                               pins written in another order
-pin file                       the same
-netlists                       two spare cells connected, sixteen pins on other nets
-SPEF                           extracted again; the changed nets and their neighbours differ
-Liberty models                 ``rst_fab_n``'s setup and hold arcs, and small changes of
-                               other arcs from the new extraction
-stand-alone SDC                the same constraints, with the mean-arrival port references
-                               moved by under 1 ps by the new extraction
-=============================  ==============================================================
-
-``make check-views`` read the views of Release 1.3 back with the same 108
-checks as Release 1.1's, all passed.
+them and beside them. After placement the core was 50.9 % used without the
+spares and 51.1 % with them (``make check-placed``).
 
 
 Views
 -----
 
-``make views`` writes the hand-off views of the released layout into
-``build/prs_engine_metal/views/``, which is that of Release 1.3. Release 1.1's
-views come from ``make views VIEWS_SOURCE=build/prs_engine_eco``. The
-read-back of these views, with their sizes, is recorded in
-``runs/handoff.rst`` for Release 1.1 and in ``runs/release_1.3.rst`` for
-Release 1.3.
+``make views`` writes the hand-off views of the block's layout into
+``build/prs_engine/views/``, and ``make check-views`` reads them back. In
+the Release 1.8 sign-off the read-back passed all 108 of its checks.
 
 =============================  ==============================================================
 File                           Contents
@@ -634,7 +593,7 @@ carries the block's derates (5 % on cells and wires, 10 % on the banks) in
 its setup and hold arcs, and leaves its delays and clock tree paths nominal.
 Time the models with derates of your own on, equal to the block's, so that
 they scale the delays. ``make check-views`` timed the slow models so in a
-small top and agreed with the routed netlist within 2.8 ps.
+small top and agreed with the routed netlist within 3.0 ps.
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 parasitics and the corners differ only in their cells. The kit has no layout
@@ -646,9 +605,8 @@ before you stream out the chip.
 Four-lane derivative
 --------------------
 
-``prs_engine_x4`` is the block with four butterfly lanes (``LANES`` = 4), the
-functional change of Release 1.1 and the fabric reset fix of Release 1.3,
-which the derivative takes in its RTL copy and synthesizes. It takes the
+``prs_engine_x4`` is the block with four butterfly lanes (``LANES`` = 4),
+synthesized from a copy of the block's RTL (``make x4-copy``). It takes the
 transform in 2,650 cycles against the block's 5,210. It is a layout of its
 own, built by the block's flow scripts on a larger outline, so its outline,
 pin positions, supplies, clock latency, scan chains and power differ from the
@@ -668,20 +626,11 @@ that placement put on ``ahb_haddr[1]`` and left that port driving logic
 directly. Every port of the derivative meets a buffer of its own, as in the
 block.
 
-The figures in this section come from the rebuild at commit 884961d, whose
-layout carries the fix. That run made the derivative's copy again and redid
-the layout from the repair stage to the GDS, with the synthesis, floorplan
-and placement that the same build had already made from unchanged inputs. It
-ran the project's checks on the layout (``check-clocks-final``,
-``check-scan-enable``, the scan shift in both simulators, ``check-targets``
-and the four-state reset runs on the copy and on the routed netlist, each as
-``make x4-TARGET``), wrote the views and read them back (``check: 108
-passed, 0 failed``), and signed the layout off with ``signoff run
-signoff/prs_engine_x4.toml --record``, without the release bars (``SIGNOFF
-PASS``, 29 checks passed). The clean ``make signoff`` of Release 1.3, at
-commit 30fa69a, rebuilt the derivative from RTL with these inputs and signed
-it off under the release bars (``SIGNOFF PASS``, 30 checks passed), and its
-record check found the same figures.
+The figures in this section come from the Release 1.8 sign-off of the
+derivative (``make x4-layout-signoff``). Like the block's, it ran the
+project's checks on the layout, wrote the views and read them back (``check:
+108 passed, 0 failed``), and signed the layout off (``SIGNOFF PASS``, 29
+checks passed).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -743,8 +692,8 @@ pins.
      - 201.420 to 210.924
 
 The groups hold the same ports as in the block (Outline and pins). The
-router kept every signal net on M2 to M7, as in the block, with 472.3 mm of
-signal wire against the block's 393.3 mm.
+router kept every signal net on M2 to M7, as in the block, with 468.7 mm of
+signal wire against the block's 379.2 mm.
 
 Supplies
 ~~~~~~~~
@@ -778,44 +727,45 @@ VSS   33.567, 83.567, 133.567, 183.567  47.765, 97.765   8     24
 
 At the power of the workload below the sign-off's ir check gave:
 
-====  ========  =====  ===========================================  ======
-Rail  Drop (%)  (mV)   Worst point (um)                             Limit
-====  ========  =====  ===========================================  ======
-VDD   0.81      5.65   ``hold7089`` at (128.007, 128.79)            2.5 %
-VSS   1.33      9.33   ``u_bank6.u_ram`` at (207.694, 123.216)      2.5 %
-====  ========  =====  ===========================================  ======
+====  ========  =====  ==============================================  ======
+Rail  Drop (%)  (mV)   Worst point (um)                                Limit
+====  ========  =====  ==============================================  ======
+VDD   0.89      6.25   ``clkbuf_bank_west9098`` at (74.574, 132.57)    2.5 %
+VSS   1.34      9.38   ``u_bank6.u_ram`` at (207.694, 123.216)         2.5 %
+====  ========  =====  ==============================================  ======
 
 The worst VSS point lies at bank 6 on the east edge, beyond the last column
-of VSS bumps. The rules of the block's Supplies section for your own grid
-apply here too.
+of VSS bumps, and the worst VDD point at a bank clock buffer by the north
+edge, above the last row of VDD bumps. The rules of the block's Supplies
+section for your own grid apply here too.
 
 Power
 ~~~~~
 
 The sign-off's power check ran the block's workload case on the final
 netlist with its extracted parasitics, in functional mode at the TT corner.
-It gave 46.54 mW on average over the run's 26,095 ns, or 1,214 nJ. The run
-is shorter than the block's 32,345 ns because each transform takes about half
-the cycles, so the energy of the workload is lower than the block's 1,404 nJ
-although the power is higher. The split is from the same check. Each part
-and the total are rounded to 0.1 mW separately, so the parts add up to
-0.1 mW more than the total.
+It gave 46.56 mW on average over the run's 26,095 ns, or 1,215 nJ. The run
+is shorter than the block's 32,345 ns because each transform takes about
+half the cycles, so the energy of the workload is lower than the block's
+1,398 nJ although the power is higher. The split is from the same check.
+Each part and the total are rounded to 0.1 mW separately, so the parts add up
+to 0.1 mW less than the total.
 
 ============================================  ==========  ==========
 Part                                          Derivative  Block
                                               (mW)        (mW)
 ============================================  ==========  ==========
-clock tree (buffers and clock gates)          2.2         2.1
-registers                                     5.7         5.0
-combinational cells                           4.4         3.8
+clock tree (buffers and clock gates)          2.3         2.1
+registers                                     5.6         4.9
+combinational cells                           4.3         3.7
 banks, from their Liberty view                10.3        8.5
 banks, 3.0 mW added to each of the eight      24.0        24.0
-total                                         46.5        43.4
+total                                         46.6        43.2
 ============================================  ==========  ==========
 
 Leakage is 1.12 mW, of which the banks give 1.03 mW (0.129 mW a bank) and the
 standard cells 0.09 mW. Of the Liberty power, each bank of set A draws 1.13 to
-1.15 mW and each bank of set B 1.41 to 1.46 mW. The limits of the block's
+1.16 mW and each bank of set B 1.43 to 1.45 mW. The limits of the block's
 figure (no glitch power, an average over a sustained workload, no peak or idle
 power) hold here too.
 
@@ -831,34 +781,35 @@ edge.
 Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
                                  ps (ps)      (ps)              40 ps (ps)
 ============  ======  =========  ===========  ================  ===========
-``clk_core``  SS      9,822      207.8        196.3 to 221.4    218.1
-``clk_core``  TT      9,822      158.9        150.0 to 168.7    166.8
-``clk_core``  FF      9,822      131.4        122.5 to 138.9    137.3
-``clk_fab``   SS      721        89.4         84.9 to 93.9      99.6
-``clk_fab``   TT      721        70.1         66.2 to 73.4      78.1
-``clk_fab``   FF      721        59.1         55.6 to 61.8      65.0
+``clk_core``  SS      9,840      209.3        185.4 to 222.0    219.5
+``clk_core``  TT      9,840      160.2        141.1 to 169.7    168.2
+``clk_core``  FF      9,840      132.6        116.0 to 140.1    138.6
+``clk_fab``   SS      721        133.0        128.9 to 137.2    144.7
+``clk_fab``   TT      721        101.9        98.9 to 105.1     112.0
+``clk_fab``   FF      721        84.0         81.6 to 86.9      92.0
 ============  ======  =========  ===========  ================  ===========
 
-Against the block, ``clk_core`` arrives 22.1 ps earlier at SS and
-``clk_fab`` 12.3 ps earlier, so a top that holds both blocks must balance
+Against the block, ``clk_core`` arrives 4.4 ps earlier at SS and
+``clk_fab`` 32.9 ps later, so a top that holds both blocks must balance
 each pin to its own figure. The models' clock tree paths of ``clk_core`` at
-SS run from 140.0 ps at the earliest bank to 221.4 ps at the latest register.
+SS run from 139.3 ps at the earliest bank to 222.0 ps at the latest register.
 A ``BUFx4_ASAP7_75t_R`` driving the ``clk_core`` pin at SS in the small top
-takes 45.8 to 46.5 ps, and the registers then see the edge 267.1 ps after its
+takes 45.6 to 46.3 ps, and the registers then see the edge 268.3 ps after its
 input on average.
 
-The block's own clock check, with the constraints' driving cell on each
-clock port, reads both clocks about 34 ps later at SS and 12 ps later at FF
-than the table above, as for the block. These are internal references, not
-a latency to balance to.
+The block's own clock check (``make x4-check-clocks-final``), with the
+constraints' driving cell on each clock port, reads ``clk_core`` about 33 ps
+later at SS and 12 ps later at FF than the table above, and ``clk_fab`` about
+11 ps and 5 ps later. These are internal references, not a latency to
+balance to.
 
 ============  ======  =========  ==============  ================  =========
 Clock         Corner  Registers  Insertion (ps)  Range (ps)        Skew (ps)
 ============  ======  =========  ==============  ================  =========
-``clk_core``  SS      9,822      241.5           236.1 to 249.4    13.3
-``clk_core``  FF      9,822      143.5           138.3 to 147.7    9.4
-``clk_fab``   SS      721        123.5           121.9 to 124.8    2.9
-``clk_fab``   FF      721        71.3            69.5 to 72.3      2.7
+``clk_core``  SS      9,840      242.7           222.4 to 250.7    28.3
+``clk_core``  FF      9,840      144.6           130.1 to 149.3    19.2
+``clk_fab``   SS      721        143.7           142.3 to 145.1    2.8
+``clk_fab``   FF      721        88.9            87.9 to 90.2      2.2
 ============  ======  =========  ==============  ================  =========
 
 The same check gave each bank's offset ahead of the mean register arrival.
@@ -866,19 +817,20 @@ The same check gave each bank's offset ahead of the mean register arrival.
 ======  ===========  ===========
 Bank    SS (ps)      FF (ps)
 ======  ===========  ===========
-0       58.3         30.9
-1       59.5         32.7
-2       62.3         35.7
-3       62.6         35.7
-4       63.7         37.0
-5       64.6         37.8
-6       57.2         30.3
-7       56.1         29.6
+0       58.9         32.7
+1       58.0         32.0
+2       66.5         40.6
+3       65.3         39.5
+4       56.2         35.3
+5       55.1         34.5
+6       62.3         36.0
+7       60.8         34.9
 ======  ===========  ===========
 
 The offsets lie within the check's window of 40 to 80 ps at SS and above its
-floor of 20 ps at FF. The nearest bank to a bound is bank 7, 16.1 ps inside
-the window at SS and 9.6 ps above the floor at FF. They need nothing from you.
+floor of 20 ps at FF. The nearest to a bound are bank 2 at SS, 13.5 ps inside
+the window, and bank 1 at FF, 12.0 ps above the floor. They need nothing from
+you.
 
 The banks' clock feeds are stronger than the block's. A ``BUFx16f`` trunk
 buffer drives the feeds of banks 0 to 3 and another those of banks 4 to 7, in
@@ -897,28 +849,27 @@ constraints' driving cell on the clock ports.
 ============  ========  ========  ========
 Clock         SS (ps)   TT (ps)   FF (ps)
 ============  ========  ========  ========
-``clk_core``  241.0     178.3     143.6
-``clk_fab``   123.6     90.1      71.5
+``clk_core``  244.0     180.6     145.6
+``clk_fab``   143.7     109.0     89.2
 ============  ========  ========  ========
 
-In functional mode the port registers of ``clk_core`` lie within 2.5 ps of
-the mean at SS (4.7 ps at FF), and those of ``clk_fab`` within 1.8 ps
-(1.9 ps at FF). Of ``clk_fab``, 708 registers now count as port registers,
-against 196 in the derivative of Release 1.2, because ``rst_fab_n`` reaches
-every register of the slave, as in Release 1.3. The sign-off timed the
+In functional mode the 222 port registers of ``clk_core`` lie within 3.8 ps
+of the mean at SS (2.9 ps at FF), and the 708 of ``clk_fab`` within 1.4 ps
+(1.2 ps at FF). ``clk_fab`` has that many port registers because
+``rst_fab_n`` reaches every register of the slave. The sign-off timed the
 derivative at the block's budgets and derates. Its worst slack in ps:
 
 ======  =====  ========  ========  ========
 Mode    Check  SS        TT        FF
 ======  =====  ========  ========  ========
-func    setup  +16.7     +197.2    +252.2
-func    hold   +30.8     +19.3     +12.2
-shift   setup  +493.3    +601.4    +663.0
-shift   hold   +30.8     +19.3     +12.2
+func    setup  +30.9     +209.3    +266.8
+func    hold   +30.5     +17.9     +12.1
+shift   setup  +512.1    +615.5    +672.2
+shift   hold   +30.5     +17.9     +12.1
 ======  =====  ========  ========  ========
 
-The worst path to an output port had +233.9 ps of setup at SS
-(``m_axis_tdata[28]``) and +55.0 ps of hold at FF (``m_axis_tdata[43]``).
+The worst path to an output port had +211.3 ps of setup at SS
+(``m_axis_tvalid``) and +60.6 ps of hold at FF (``m_axis_tdata[7]``).
 
 Scan
 ~~~~
@@ -926,32 +877,33 @@ Scan
 The twelve chains run as in the block, from ``scan_in[i]`` to
 ``scan_out[i]``, with no chain mixing clocks, but the core chains are
 longer. The lengths are those of the derivative's scan stitch, and the scan
-shift in Verilator and in the four-state simulator found the same lengths on
-the routed netlist.
+shift runs of the sign-off in both simulators found the same lengths on the
+routed netlist.
 
 =====================  ============  =====
 Chains                 Clock         Flops
 =====================  ============  =====
-0 to 9                 ``clk_core``  893
-10                     ``clk_core``  892
+0 to 5                 ``clk_core``  895
+6 to 10                ``clk_core``  894
 11                     ``clk_fab``   721
 =====================  ============  =====
 
 A bit shifted into a chain of L flops appears at its ``scan_out`` L - 1
-shifts later, inverted if L is odd (Scan). Chains 0 to 9 and 11 therefore
-invert, and chain 10 does not.
+shifts later, inverted if L is odd (Scan). Chains 0 to 5 and 11 therefore
+invert, and chains 6 to 10 do not.
 
-The scan enable is built as in the block. Its tree reaches 10,570 pins
-(10,558 SE pins and the 12 gates on ``scan_out``) through 707 buffers, at
-most four deep, and the worst slew at an SE pin is 123.3 ps. The clock tree
-stage added no delay at its root, because it met hold with 142.7 ps to
-spare. The scan enable check of the derivative gave:
+The scan enable is built as in the block. Its tree reaches 10,588 pins
+(10,576 SE pins and the 12 gates on ``scan_out``) through 708 buffers, at
+most four deep, and the worst slew at an SE pin is 162.0 ps. The clock tree
+stage added no delay at its root, because it met hold with 156.9 ps to
+spare. The scan enable check of the derivative (``make
+x4-check-scan-enable``) gave:
 
 ======  ==============  ============================  ============================
 Corner  Insertion (ps)  Against ``clk_core``          Against ``clk_fab``
 ======  ==============  ============================  ============================
-SS      291.5 to 417.4  setup 6.78 ns, hold 239.8 ps  setup 6.90 ns, hold 134.9 ps
-FF      161.7 to 246.9  setup 7.04 ns, hold 127.0 ps  setup 7.12 ns, hold 63.7 ps
+SS      293.3 to 429.7  setup 6.76 ns, hold 247.3 ps  setup 6.87 ns, hold 154.9 ps
+FF      165.6 to 252.4  setup 7.03 ns, hold 133.1 ps  setup 7.08 ns, hold 84.3 ps
 ======  ==============  ============================  ============================
 
 As in the block, the tester's window for ``scan_en`` opens at the clock's mean
@@ -962,16 +914,16 @@ plus the setup slack. The mean arrivals are those of the clock check above.
 Clock          Corner  Mean arrival     Earliest change after      Latest change after
                        (ps)             the edge (ps)              the edge (ns)
 =============  ======  ===============  =========================  ========================
-``clk_core``   SS      241.5            1.7                        9.52
-``clk_fab``    SS      123.5            -11.4                      9.53
-``clk_core``   FF      143.5            16.5                       9.69
-``clk_fab``    FF      71.3             7.6                        9.69
+``clk_core``   SS      242.7            -4.6                       9.50
+``clk_fab``    SS      143.7            -11.2                      9.51
+``clk_core``   FF      144.6            11.5                       9.67
+``clk_fab``    FF      88.9             4.6                        9.67
 =============  ======  ===============  =========================  ========================
 
-So at the ``scan_en`` pin the tester must meet a hold of 17 ps after each
-rising edge and a setup of 0.48 ns before the next, with both clocks
-running, against 83 ps and 0.46 ns for the block. A tester program that
-changes ``scan_en`` between 83 ps and 9.52 ns after the edge serves both.
+So at the ``scan_en`` pin the tester must meet a hold of 11.5 ps after each
+rising edge and a setup of 0.50 ns before the next, with both clocks
+running, against 10.3 ps and 0.46 ns for the block. A tester program that
+changes ``scan_en`` between 11.5 ps and 9.50 ns after the edge serves both.
 The scan shift covered shifting alone, as for the block.
 
 Spare cells
@@ -994,7 +946,7 @@ Groups     Sites, west to east (x, y in um)
            (140.30, 104.51), (189.18, 121.15)
 =========  ===================================================================
 
-After placement the core was 50.5 % used without the spares and 50.7 % with
+After placement the core was 50.7 % used without the spares and 50.8 % with
 them (``make x4-check-placed``).
 
 Views
@@ -1003,19 +955,17 @@ Views
 The derivative's views stand in ``build/prs_engine_x4/views/``. They are the
 block's set of files (Views), with ``prs_engine_x4`` in place of
 ``prs_engine`` in every name. The read-back timed the slow models in the
-small top and agreed with the routed netlist within 3.1 ps.
+small top and agreed with the routed netlist within 2.9 ps.
 
 Estimates
 ~~~~~~~~~
 
 The estimates of the next section apply to the derivative as well. Its
-sign-off's DRC ran on 66 of the die's 330 windows and left out 69,109
-markers in the 13 rules that the kit's own blocks also break. These points
+sign-off's DRC ran on 66 of the die's 330 windows and left out 68,452
+markers in the 14 rules that the kit's own blocks also break. These points
 are the derivative's own:
 
-* The figures come from the rebuild at commit 884961d, not yet from a clean
-  run of the release.
-* The sign-off of that run was not under the release bars. It ran with
+* The Release 1.8 sign-off was not under the release bars. It ran with
   ``--record``, so its record check wrote the figures to ``runs/signoff.csv``
   and compared none. Every other check that applies passed, and the faults
   check saw the four-state reset runs of the copy and of the routed netlist
@@ -1027,8 +977,8 @@ are the derivative's own:
 Low-power revision
 ------------------
 
-``prs_engine_lp`` is the block with both of its changes, laid out anew from
-RTL with 28 clock gates more than the block, so that registers that hold
+``prs_engine_lp`` is the block, laid out from a copy of its RTL with 28
+clock gates more than the block, so that registers that hold
 their value take no clock edge. Its function, ports, pin order and pin
 positions, outline, layers, supplies, modes, port budgets, resets, spare cell
 groups and kinds of view are the block's, and the sections above apply to it
@@ -1040,11 +990,10 @@ clock latency, the scan chains' clock gates and the power, which this section
 gives. ``make lp-views`` and ``make lp-check-views`` write and read its views
 in ``build/prs_engine_lp/views/``.
 
-The figures come from the revision's layout as built at commit 0696bf5,
-whose inputs commit 38be1e0 left unchanged: the project's checks and views of
-``make lp-layout-signoff``, whose read-back gave ``check: 108 passed, 0
-failed``, and ``signoff run signoff/prs_engine_lp.toml --record`` (``SIGNOFF
-PASS``, 29 checks passed).
+The figures come from the Release 1.8 sign-off of the revision
+(``make lp-layout-signoff``): the project's checks on the layout, the views
+and their read-back (``check: 108 passed, 0 failed``), and the sign-off with
+``--record`` (``SIGNOFF PASS``, 29 checks passed).
 
 Clocks
 ~~~~~~
@@ -1056,22 +1005,23 @@ latency from the pin, which the read-back of its views gave as follows.
 Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
                                  ps (ps)      (ps)              40 ps (ps)
 ============  ======  =========  ===========  ================  ===========
-``clk_core``  SS      7,893      202.9        187.5 to 217.3    213.2
-``clk_core``  TT      7,893      153.8        141.3 to 166.4    161.9
-``clk_core``  FF      7,893      126.2        115.4 to 136.9    132.2
-``clk_fab``   SS      721        118.7        112.4 to 123.9    129.3
-``clk_fab``   TT      721        90.6         86.4 to 94.4      99.2
-``clk_fab``   FF      721        74.5         71.2 to 78.0      81.1
+``clk_core``  SS      7,911      223.4        207.4 to 237.8    233.7
+``clk_core``  TT      7,911      169.4        159.6 to 180.0    177.4
+``clk_core``  FF      7,911      138.6        130.0 to 150.5    144.6
+``clk_fab``   SS      721        113.5        108.7 to 119.3    124.4
+``clk_fab``   TT      721        86.2         82.1 to 90.1      95.2
+``clk_fab``   FF      721        70.8         66.9 to 74.0      77.8
 ============  ======  =========  ===========  ================  ===========
 
-Against the block, ``clk_core`` arrives 27.0 ps earlier at SS and ``clk_fab``
-17.0 ps later, because the AHB registers' report and configuration now sit
-behind clock gates of their own. A top that replaces the block by the
-revision must balance both pins again. The eight banks are clocked 139.6 to
-159.0 ps after the ``clk_core`` pin at SS. The block's own clock check, with
-the constraints' driving cell on each clock port, reads ``clk_core`` at
-237.3 ps (230.3 to 245.5) with 15.2 ps of skew at SS, and ``clk_fab`` at
-148.4 ps with 3.5 ps of skew, as internal references.
+Against the block, ``clk_core`` arrives 9.7 ps later at SS and ``clk_fab``
+13.4 ps later. A top that replaces the block by the revision must balance
+both pins again. The eight banks are clocked 153.5 to 182.0 ps after the
+``clk_core`` pin at SS. The block's own clock check
+(``make lp-check-clocks-final``), with the constraints' driving cell on each
+clock port, reads ``clk_core`` at 259.2 ps (249.5 to 266.5) with 17.0 ps of
+skew at SS, and ``clk_fab`` at 139.5 ps with 4.4 ps of skew, as internal
+references. It puts the banks 52.0 to 64.3 ps ahead of the registers at SS
+and 32.0 to 37.5 ps at FF.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1097,30 +1047,28 @@ value. The gates are not seen at the ports and need nothing from the top.
 Scan
 ~~~~
 
-The revision's scan stitch gave 718 flops on chains 0 to 5, 717 on chains
-6 to 10 and 721 on chain 11 (``clk_fab``), the block's lengths on other core
-chains. Chains 6 to 11 therefore invert (Scan), and chains 0 to 5 do not.
-The scan shift in
-Verilator and in the four-state simulator shifted every chain end to end on
-the routed netlist, through every clock gate. ``scan_en`` reaches 8,657 SE
-pins (8,614 flops and 43 clock gates) and the 12 gates on ``scan_out``
-through 580 buffers, at most 4 deep.
+The revision's scan stitch gave the block's lengths, 720 flops on chains 0
+and 1, 719 on chains 2 to 10 and 721 on chain 11 (``clk_fab``), so chains 2
+to 11 invert (Scan). The scan shift runs of the sign-off in both simulators
+shifted every chain end to end on the routed netlist, through every clock
+gate. ``scan_en`` reaches 8,675 SE pins (8,632 flops and 43 clock gates) and
+the 12 gates on ``scan_out`` through 581 buffers, at most 4 deep.
 
 Power
 ~~~~~
 
-The sign-off's power check on the same workload gave 40.69 mW, against the
-block's 43.40 mW.
+The sign-off's power check on the same workload gave 40.60 mW, against the
+block's 43.23 mW.
 
 ============================================  ==========  ==========
 Part                                          Block (mW)  Revision
 ============================================  ==========  ==========
 clock tree (buffers and clock gates)          2.1         1.5
-registers                                     5.0         3.4
-combinational cells, hold and repair buffers  3.8         3.2
+registers                                     4.9         3.5
+combinational cells, hold and repair buffers  3.7         3.1
 banks, from their Liberty view                8.5         8.5
 banks, 3.0 mW added to each of the eight      24.0        24.0
-total                                         43.4        40.7
+total                                         43.2        40.6
 ============================================  ==========  ==========
 
 The bank write data and addresses now hold their last value between
@@ -1147,10 +1095,11 @@ core cycle at 678.1 ps (``constraints/prs_engine_fast_func.sdc`` and
 ``constraints/prs_engine_fast_shift.sdc``). The port budgets are the block's
 in ps, so the stream's 325 ps now take 48 % of the core period.
 
-The figures come from the grade's layout at commit 0e0baab: the project's
-checks and views of ``make fast-layout-signoff``, whose read-back gave
-``check: 108 passed, 0 failed``, and ``signoff run
-signoff/prs_engine_fast.toml --record`` (``SIGNOFF PASS``, 29 checks passed).
+The figures come from the Release 1.8 sign-off of the grade
+(``make fast-layout-signoff``), from the project's checks on the layout and
+the read-back of its views (``check: 108 passed, 0 failed``). The sign-off's
+own checks had not finished when this guide was written, so this section
+gives no power, drop or slack figures from them.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1223,19 +1172,19 @@ from the pin, which the read-back of its views gave as follows.
 Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
                                  ps (ps)      (ps)              40 ps (ps)
 ============  ======  =========  ===========  ================  ===========
-``clk_core``  SS      7,893      229.2        213.3 to 244.0    239.6
-``clk_core``  TT      7,893      173.0        161.4 to 185.4    181.2
-``clk_core``  FF      7,893      140.9        130.3 to 153.3    147.0
-``clk_fab``   SS      721        145.3        139.2 to 151.2    155.7
-``clk_fab``   TT      721        110.6        103.8 to 115.1    118.7
-``clk_fab``   FF      721        90.7         83.4 to 94.5      96.7
+``clk_core``  SS      7,911      207.9        189.4 to 223.8    218.2
+``clk_core``  TT      7,911      158.1        145.2 to 171.9    166.1
+``clk_core``  FF      7,911      130.1        119.5 to 143.5    136.0
+``clk_fab``   SS      721        116.2        109.9 to 121.7    127.0
+``clk_fab``   TT      721        88.5         83.8 to 92.6      97.4
+``clk_fab``   FF      721        72.8         68.7 to 76.4      79.6
 ============  ======  =========  ===========  ================  ===========
 
-The eight banks are clocked 152.6 to 169.6 ps after the ``clk_core`` pin at
-SS. The block's own clock check, with the constraints' driving cell on each
-clock port, reads ``clk_core`` at 263.0 ps (250.5 to 271.4) with 20.9 ps of
-skew at SS, and the banks 65.5 to 71.0 ps ahead of the registers at SS and
-37.6 to 43.0 ps at FF.
+The eight banks are clocked 144.1 to 168.1 ps after the ``clk_core`` pin at
+SS. The block's own clock check (``make fast-check-clocks-final``), with the
+constraints' driving cell on each clock port, reads ``clk_core`` at 242.2 ps
+(230.0 to 252.6) with 22.6 ps of skew at SS, and the banks 44.0 to 60.9 ps
+ahead of the registers at SS and 26.3 to 32.8 ps at FF.
 
 Port timing
 ~~~~~~~~~~~
@@ -1247,12 +1196,12 @@ are these.
 ==============================  ======  ===========  ======================
 Arc                             Corner  Margin (ps)  Port
 ==============================  ======  ===========  ======================
-stream input setup              SS      6.7          ``s_axis_tdata[22]``
-stream input hold               FF      13.9         ``s_axis_tdata[23]``
-stream output, late             SS      105.7        ``m_axis_tvalid``
-stream output, early            FF      18.2         ``m_axis_tdata[42]``
-AHB input setup                 SS      357.0        ``ahb_haddr[2]``
-AHB input hold                  FF      26.9         ``ahb_haddr[1]``
+stream input setup              SS      9.3          ``s_axis_tvalid``
+stream input hold               FF      11.2         ``s_axis_tdata[6]``
+stream output, late             SS      131.1        ``m_axis_tvalid``
+stream output, early            FF      14.5         ``m_axis_tdata[10]``
+AHB input setup                 SS      361.0        ``ahb_haddr[0]``
+AHB input hold                  FF      25.1         ``ahb_haddr[10]``
 ==============================  ======  ===========  ======================
 
 The stream inputs have little room at SS. A driver in your design that is
@@ -1261,21 +1210,18 @@ transition over 40 ps at the pin, can take the rest. The grade's input hold
 buffers were trimmed to the 10 ps hold margin for that reason (the
 specification, Faster speed grade).
 
-Scan and power
-~~~~~~~~~~~~~~
+Scan
+~~~~
 
-The grade's scan stitch gave 718 flops on chains 0 to 5, 717 on chains 6 to
-10 and 721 on chain 11 (``clk_fab``), as in the revision, so chains 6 to 11
-invert. ``scan_en`` reaches 8,657 SE pins (8,614 flops and 43 clock gates)
-and the 12 gates on ``scan_out`` through 580 buffers, at most 4 deep. Shift
-stays at 100 MHz.
+The grade's scan stitch gave 720 flops on chains 0 and 1, 719 on chains 2
+to 10 and 721 on chain 11 (``clk_fab``), as in the revision, so chains 2 to
+11 invert. ``scan_en`` reaches 8,675 SE pins (8,632 flops and 43 clock
+gates) and the 12 gates on ``scan_out`` through 581 buffers, at most 4 deep
+(``make fast-check-scan-enable``). Shift stays at 100 MHz.
+``make fast-check-targets`` counts 16.21 % of its 58,159 standard cells in
+SLVT.
 
-The sign-off's power check on the same workload, run at the grade's clock,
-gave 44.34 mW against the limit of 47.0 mW, of which the banks draw 9.97 mW
-by their Liberty view and 24.0 mW by the specification's 3.0 mW a bank. The
-workload ends in 26,973 ns and takes 1,195.9 nJ. Leakage is 1.16 mW at TT,
-with 16.66 % of the cells in SLVT. The estimates below
-hold for the grade too.
+The estimates below hold for the grade too.
 
 Derivative with wide banks
 --------------------------
@@ -1295,10 +1241,11 @@ are the block's, with the banks' derate on the wide SRAM
 (``constraints/prs_engine_wide_func.sdc`` and
 ``constraints/prs_engine_wide_shift.sdc``).
 
-The figures come from the derivative's layout at commit 9e57978: the
-project's checks and views of ``make wide-layout-signoff``, whose read-back
-gave ``check: 108 passed, 0 failed``, and ``signoff run
-signoff/prs_engine_wide.toml --record`` (``SIGNOFF PASS``, 29 checks passed).
+The figures come from the Release 1.8 sign-off of the derivative
+(``make wide-layout-signoff``), from the project's checks on the layout and
+the read-back of its views (``check: 108 passed, 0 failed``). The sign-off's
+own checks had not finished when this guide was written, so this section
+gives no power, drop or slack figures from them.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1380,19 +1327,19 @@ latency from the pin, which the read-back of its views gave as follows.
 Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
                                  ps (ps)      (ps)              40 ps (ps)
 ============  ======  =========  ===========  ================  ===========
-``clk_core``  SS      8,211      215.0        197.0 to 228.4    225.9
-``clk_core``  TT      8,211      162.3        147.8 to 173.2    171.3
-``clk_core``  FF      8,211      132.5        119.7 to 142.2    139.3
-``clk_fab``   SS      721        117.3        111.9 to 122.2    128.0
-``clk_fab``   TT      721        89.4         85.7 to 93.1      98.1
-``clk_fab``   FF      721        73.5         70.5 to 76.4      80.1
+``clk_core``  SS      8,229      201.4        185.4 to 213.1    212.0
+``clk_core``  TT      8,229      152.0        141.2 to 162.4    160.5
+``clk_core``  FF      8,229      124.2        115.2 to 133.6    130.6
+``clk_fab``   SS      721        113.5        108.4 to 118.4    124.7
+``clk_fab``   TT      721        85.9         81.9 to 90.0      95.5
+``clk_fab``   FF      721        70.4         66.7 to 74.1      77.9
 ============  ======  =========  ===========  ================  ===========
 
-The four banks are clocked 162.1 to 178.2 ps after the ``clk_core`` pin at
-SS. The block's own clock check, with the constraints' driving cell on each
-clock port, reads ``clk_core`` at 243.3 ps (230.3 to 250.0) with 19.7 ps of
-skew at SS, and the banks 69.6 to 76.6 ps ahead of the registers at SS and
-37.7 to 43.3 ps at FF.
+The four banks are clocked 136.0 to 150.4 ps after the ``clk_core`` pin at
+SS. The block's own clock check (``make wide-check-clocks-final``), with the
+constraints' driving cell on each clock port, reads ``clk_core`` at 233.6 ps
+(222.6 to 241.7) with 19.1 ps of skew at SS, and the banks 56.9 to 61.9 ps
+ahead of the registers at SS and 29.8 to 35.3 ps at FF.
 
 Port timing
 ~~~~~~~~~~~
@@ -1404,27 +1351,25 @@ are these.
 ==============================  ======  ===========  ======================
 Arc                             Corner  Margin (ps)  Port
 ==============================  ======  ===========  ======================
-stream input setup              SS      18.8         ``m_axis_tready``
-stream input hold               FF      30.9         ``s_axis_tdata[20]``
-stream output, late             SS      229.0        ``m_axis_tdata[3]``
-stream output, early            FF      21.0         ``m_axis_tdata[59]``
-AHB input setup                 SS      424.2        ``ahb_haddr[0]``
-AHB input hold                  FF      22.4         ``ahb_haddr[0]``
+stream input setup              SS      64.7         ``m_axis_tready``
+stream input hold               FF      32.4         ``s_axis_tdata[5]``
+stream output, late             SS      277.6        ``m_axis_tdata[18]``
+stream output, early            FF      11.2         ``m_axis_tdata[34]``
+AHB input setup                 SS      418.5        ``ahb_haddr[10]``
+AHB input hold                  FF      19.1         ``ahb_haddr[9]``
 ==============================  ======  ===========  ======================
 
-Scan and power
-~~~~~~~~~~~~~~
+Scan
+~~~~
 
-The derivative's scan stitch gave 747 flops on chains 0 to 4, 746 on chains
-5 to 10 and 721 on chain 11 (``clk_fab``). ``scan_en`` reaches 8,975 pins
-(8,932 flops, 31 clock gates and the 12 gates on ``scan_out``) through 601
-buffers, at most 4 deep. Shift stays at 100 MHz.
+The derivative's scan stitch gave 749 flops on chain 0, 748 on chains 1 to
+10 and 721 on chain 11 (``clk_fab``). ``scan_en`` reaches 8,993 pins (8,950
+flops, 31 clock gates and the 12 gates on ``scan_out``) through 603
+buffers, at most 4 deep (``make wide-check-scan-enable``). Shift stays at
+100 MHz. ``make wide-check-targets`` counts 8.32 % of its 57,241 standard
+cells in SLVT.
 
-The sign-off's power check on the sustained workload gave 36.99 mW against
-the limit of 38.5 mW, of which the banks draw 4.84 mW by their Liberty view
-and 24.0 mW by the specification's 6.0 mW a wide bank. The workload ends in
-32,375 ns and takes 1,197.4 nJ. Leakage is 0.59 mW at TT, with 9.58 % of the
-cells in SLVT. The estimates below hold for the derivative too, with 6.0 mW a
+The estimates below hold for the derivative too, with 6.0 mW a
 bank in place of 3.0 mW.
 
 Area-recovery revision
@@ -1442,10 +1387,11 @@ otherwise. The LEF macro, the Liberty cell and the netlist module are named
 compact-check-views`` write and read its views in
 ``build/prs_engine_compact/views/``. Its constraints are the block's.
 
-The figures come from the revision's layout at commit e153576: the
-project's checks and views of ``make compact-layout-signoff``, whose read-back
-gave ``check: 108 passed, 0 failed``, and ``signoff run
-signoff/prs_engine_compact.toml --record``.
+The outline, pins and scan chains below are those of the revision's
+Release 1.8 layout, from its floorplan, the final DEF and its scan stitch.
+The Release 1.8 sign-off of the revision (``make compact-layout-signoff``)
+had not finished when this guide was written, so this section gives no clock
+latency, clock check, scan enable, power or drop figures for it.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1456,14 +1402,14 @@ The origin is the lower left corner of the die, and the core is inset by
 ==========  ==========  ===========  ============  ===========================
 Outline     Width (um)  Height (um)  Area (um²)    Corners (um)
 ==========  ==========  ===========  ============  ===========================
-die         193.806     129.870      25,169.6      (0, 0) to (193.806, 129.870)
-core        191.646     127.710      24,475.1      (1.08, 1.08) to
-                                                   (192.726, 128.790)
+die         194.832     130.680      25,460.6      (0, 0) to (194.832, 130.680)
+core        192.672     128.520      24,762.2      (1.08, 1.08) to
+                                                   (193.752, 129.600)
 ==========  ==========  ===========  ============  ===========================
 
 The eight banks stand in the block's ring: banks 0 and 1 on the west edge,
 banks 6 and 7 on the east edge and banks 2 to 5 along the north edge, each
-flush with the core edge. The die is 8.4 um narrower and 5.7 um lower than
+flush with the core edge. The die is 7.4 um narrower and 4.9 um lower than
 the block's, so the north channels between the banks and the corners below
 the west and east pairs are smaller. The kit has no layout of
 ``fakeram_256x64``, so the GDS holds each bank as its LEF abstract, as for
@@ -1472,21 +1418,21 @@ the block.
 The signal pins are the block's rectangles of 0.024 by 0.4 um on M5 on the
 south edge, in the order of ``flow/prs_engine.pins``, at a pitch of 0.768 um
 (0.816 um on the block) and 1.920 um around the clocks and resets. The
-positions below are pin centres from ``prs_engine_compact_pins.csv``.
+positions below are pin centres read from the final DEF.
 
 ===============================  ====  ====================
 Group, west to east              Pins  x of centres (um)
 ===============================  ====  ====================
-``scan_en``, ``scan_in[11:0]``   13    14.748 to 23.964
-input stream                     37    24.732 to 52.380
-AHB inputs                       52    53.148 to 92.316
-``clk_fab``                      1     94.044
-``rst_fab_n``                    1     95.964
-``clk_core``                     1     97.884
-``rst_core_n``                   1     99.804
-AHB outputs                      35    101.532 to 127.644
-output stream                    67    128.412 to 179.100
-``scan_out[11:0]``               12    179.868 to 188.316
+``scan_en``, ``scan_in[11:0]``   13    15.228 to 24.444
+input stream                     37    25.212 to 52.860
+AHB inputs                       52    53.628 to 92.796
+``clk_fab``                      1     94.524
+``rst_fab_n``                    1     96.444
+``clk_core``                     1     98.364
+``rst_core_n``                   1     100.284
+AHB outputs                      35    102.012 to 128.124
+output stream                    67    128.892 to 179.580
+``scan_out[11:0]``               12    180.348 to 188.796
 ===============================  ====  ====================
 
 The supply grid is the block's, repeated over this core. Each supply pin is
@@ -1499,41 +1445,15 @@ Clocks
 ~~~~~~
 
 Balance each clock pin as for the block (Clocks), to the revision's own
-latency from the pin, which the read-back of its views gave as follows.
+latency from the pin, which ``make compact-check-views`` gives from its
+models. Its Release 1.8 figures are not given here.
 
-============  ======  =========  ===========  ================  ===========
-Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
-                                 ps (ps)      (ps)              40 ps (ps)
-============  ======  =========  ===========  ================  ===========
-``clk_core``  SS      7,895      240.0        226.6 to 255.3    250.6
-``clk_core``  TT      7,895      181.9        171.9 to 194.4    190.4
-``clk_core``  FF      7,895      148.6        138.8 to 159.7    155.0
-``clk_fab``   SS      721        139.1        133.0 to 144.7    150.0
-``clk_fab``   TT      721        105.7        101.6 to 109.9    114.6
-``clk_fab``   FF      721        86.6         83.7 to 90.1      93.4
-============  ======  =========  ===========  ================  ===========
+Scan
+~~~~
 
-The eight banks are clocked 162.2 to 201.8 ps after the ``clk_core`` pin at
-SS. The block's own clock check, with the constraints' driving cell on each
-clock port, reads ``clk_core`` at 272.1 ps (264.9 to 281.2) with 16.3 ps of
-skew at SS, and the banks 49.0 to 67.2 ps ahead of the registers at SS and
-30.0 to 42.9 ps at FF. Every port arc of the six models fits its budget
-(``make compact-check-views``).
-
-Scan and power
-~~~~~~~~~~~~~~
-
-The revision's scan stitch gave 718 flops on chains 0 to 7, 717 on chains 8
-to 10 and 721 on chain 11 (``clk_fab``). ``scan_en`` reaches 8,671 pins
-(8,616 flops, 43 clock gates and the 12 gates on ``scan_out``) through 580
-buffers, at most 4 deep. Shift stays at 100 MHz.
-
-The sign-off's power check on the sustained workload gave 40.25 mW against
-the limit of 41.0 mW, of which the banks draw 8.43 mW by their Liberty view
-and 24.0 mW by the specification's 3.0 mW a bank. The workload ends in
-32,345 ns and takes 1,301.8 nJ. Leakage is 1.09 mW at TT, with 9.80 % of the
-cells in SLVT. The static drop is 1.12 % on VDD and 1.03 % on VSS at the
-assumed bumps. The estimates below hold for this revision too.
+The revision's scan stitch gave 720 flops on chains 0 to 3, 719 on chains 4
+to 10 and 721 on chain 11 (``clk_fab``), so chains 4 to 11 invert (Scan).
+Shift stays at 100 MHz. The estimates below hold for this revision too.
 
 Estimates and open items
 ------------------------
@@ -1548,7 +1468,7 @@ These figures are estimates, and these checks were not made.
 * The bank power is the Liberty view's plus the specification's 3.0 mW a bank,
   and glitch power is left out.
 * Both SPEF files come from one set of extraction rules.
-* The sign-off's DRC ran on 59 of the die's 294 windows, and left out 60,759
+* The sign-off's DRC ran on 59 of the die's 294 windows, and left out 59,417
   markers in 14 rules that the kit's own blocks also break. Its LVS traced the
   metal to the cells' pins with no device extraction, because the kit has no
   LVS deck. ASAP7 has no antenna rules, so the LEF carries no antenna data.
@@ -1562,6 +1482,10 @@ These figures are estimates, and these checks were not made.
   in a small top on a few paths only. A top whose derates differ from the
   block's still times the block's inputs with the block's derates, which the
   models' setup and hold arcs carry.
-* Four surviving mutants of the mutants check stay open
-  (``runs/mutants.rst``). Two more, in the path search, are proved equal at
-  unit level, which the sign-off's own draws do not count.
+* The sign-off's mutants check caught 28 of its 30 mutants and 17 of its 20
+  control mutants. The two and three survivors are named in its report and
+  stay open.
+* The Release 1.8 sign-offs ran with ``--record``, so their record check
+  wrote the figures to ``runs/signoff.csv`` and compared none. The block's
+  faults check could not plant its two handshake faults, so the block is not
+  signed off by that run.
