@@ -382,7 +382,8 @@ LAYOUT_CHECKS = check-place check-floorplan check-placed check-clocks-final chec
 	scan-shift-four-state check-targets
 signoff: $(RESULT_DIR)/final.gds
 	$(LAYOUT_DIGESTS) check --build $(BUILD) --level $(DESIGN_NAME)
-	@$(MAKE) --no-print-directory four-state $(LAYOUT_CHECKS) metal-bench-netlist handshake-bench handshake-four-state
+	@$(MAKE) --no-print-directory four-state four-state-netlist $(LAYOUT_CHECKS) metal-bench-netlist handshake-bench \
+		handshake-four-state
 	@$(MAKE) --no-print-directory views check-views VIEWS_SOURCE=$(RESULT_DIR) VIEWS_DIR=$(RESULT_DIR)/views
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory x4-metal-bench
