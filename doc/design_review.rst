@@ -256,12 +256,12 @@ Reading against the interface
      - A core reset during the report handshake, after the fabric has sampled the request, cleared the search's report fields before the fabric copied them, so the fabric took a report of zeros.
      - serious
      - The search's report fields (first path, peak, neighbours, noise, status, occasion and the transform cycle count, held at the report step) have no reset, so report words W0 to W4 hold through a core reset.
-     - handshake bench, runs report_reset and report_reset_full (``make handshake-bench``); fault ``tests/faults/report_fields_reset.patch`` of the block's sign-off, which did not apply to the RTL in the Release 1.8 sign-off (listed miss)
+     - handshake bench, runs report_reset and report_reset_full (``make handshake-bench``); fault ``tests/faults/report_fields_reset.patch`` of the block's sign-off, which fails that bench
    * - U3
      - ENABLE cleared, or the fabric reset, while the core waits for the first beat of an occasion: the ingest kept the occasion, so IDLE stayed 0 until a beat arrived and configuration writes were refused.
      - moderate
      - The ingest drops an occasion that has taken no beat once ENABLE is cleared or the fabric is reset, so ``s_axis_tready`` falls and IDLE returns without input.
-     - handshake bench, runs drop and drop_edge (``make handshake-bench``); fault ``tests/faults/first_beat_kept.patch`` of the block's sign-off, which did not apply to the RTL in the Release 1.8 sign-off (listed miss)
+     - handshake bench, runs drop and drop_edge (``make handshake-bench``); fault ``tests/faults/first_beat_kept.patch`` of the block's sign-off, which fails that bench
 
 
 Review of the wide-bank plan
