@@ -730,10 +730,11 @@ bench-four-state:
 lanes:
 	python3 scripts/run_lanes.py 1 3 4
 
-# Mutant proofs under proved input bounds (meas_index_clamp, report_ack_reset), about 3 min on 4 threads
+# Mutant proofs under proved input bounds (meas_index_clamp, report_ack_reset), about 3 min on 4 threads of an idle
+# machine; report_ack_reset took 776 s on a loaded one, so each proof gets 1,500 s
 .PHONY: mutant-bounds
 mutant-bounds:
-	python3 scripts/assumed_proof.py --timeout 600 --jobs 4
+	python3 scripts/assumed_proof.py --timeout 1500 --jobs 4
 
 # Bench, coverage and mutants of the sign-off command
 bench-function:

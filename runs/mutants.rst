@@ -623,3 +623,35 @@ The two-clock proofs model ideal sampling without metastability and start
 from a power-up with both resets held together. A run of ``cal_target_phase``
 against the bounded calibration miter, as a second mutant that matters, did
 not finish at a depth of 30 in 600 s and was left out.
+
+Release 1.8
+-----------
+
+The block's sign-off of this release draws its mutants from ``rtl/``, which
+now holds the estimator change, the slave's reset entry and the two repairs.
+Its record run left five survivors (93.3% of all modules, 85.0% of control
+logic, by the design's own bench). Four are those above: the calibration
+loop's ``target_phase`` and ``target_slope``, the search's ``noise_product``
+and the report crossing's ``report_pending``. The fifth inverts bit 15 of the
+real rest where the turn negates it, in the logic of the estimator's
+``carry_real``. The locked testbench does not run the estimator change's
+cases, which only copies with ``eco/bench.patch`` hold, so the block's draw
+cannot see it. As ``eco/mutants/carry_sign.patch`` it is killed by the
+estimator unit bench and the ``fullscale`` run of ``eco/mutants.sh`` (0 of 4
+survived), and the derived levels' sign-offs, whose copies hold the
+change's cases, run that bench.
+
+A first draw, before the handshake benches were in the block's sign-off,
+also left ``beat_taken`` inverted in the ingest (the drop of an occasion
+after its first beat). The handshake bench's ``drop_edge`` run kills it: the
+occasion whose first beat was taken at the drop edge is dropped and gives no
+report within 12,000 ``clk_fab`` cycles. With the handshake benches as extra
+benches of the sign-off it was not a survivor.
+
+``make mutant-bounds`` ran again on this RTL on a loaded machine. Every proof
+and failing run gave its expected result except ``report_ack_reset``, which
+timed out at 600 s (``report_ack_reset: TIMEOUT (expected PASS)``), so the
+script failed. Run alone with a limit of 1,500 s on the same loaded machine it
+passed (``report_ack_reset: PASS (as expected), passed (776 s)``), and ``make
+mutant-bounds`` now gives each proof 1,500 s. The whole target was not run
+again with that limit.
