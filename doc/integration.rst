@@ -17,8 +17,8 @@ Unless a row names another run, the figures come from the Release 1.8
 sign-off of the block (``make layout-signoff``). That run checked the layout
 with the project's own checks, wrote the views and read them back, and ran
 the sign-off with ``--record``, and the block's release sign-off passed on the
-same layout (``runs/release_1.8.rst``). Figures named after a check of the sign-off (routing,
-power, ir, clocks, slack) are from its report. The clock tree figures are
+same layout (the record of Release 1.8). Figures named after a check of the
+sign-off (routing, power, ir, clocks, slack) are from its report. The clock tree figures are
 from ``make check-clocks-final``, the scan enable figures from
 ``make check-scan-enable``, and the latency from the clock pins and the
 models' figures from ``make check-views``, all in the same run.
@@ -1093,11 +1093,12 @@ core cycle at 678.1 ps (``constraints/prs_engine_fast_func.sdc`` and
 ``constraints/prs_engine_fast_shift.sdc``). The port budgets are the block's
 in ps, so the stream's 325 ps now take 48 % of the core period.
 
-The figures come from the Release 1.8 sign-off of the grade
+The figures come from the Release 1.8 sign-off run of the grade
 (``make fast-layout-signoff``), from the project's checks on the layout and
-the read-back of its views (``check: 108 passed, 0 failed``). The sign-off's
-own checks had not finished when this guide was written, so this section
-gives no power, drop or slack figures from them.
+the read-back of its views (``check: 108 passed, 0 failed``). The sign-off
+that follows those checks in the same run stopped before it finished and
+wrote no report, so this section gives no power, drop or slack figures for
+the grade.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1179,10 +1180,41 @@ Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
 ============  ======  =========  ===========  ================  ===========
 
 The eight banks are clocked 144.1 to 168.1 ps after the ``clk_core`` pin at
-SS. The block's own clock check (``make fast-check-clocks-final``), with the
-constraints' driving cell on each clock port, reads ``clk_core`` at 242.2 ps
-(230.0 to 252.6) with 22.6 ps of skew at SS, and the banks 44.0 to 60.9 ps
-ahead of the registers at SS and 26.3 to 32.8 ps at FF.
+SS. A ``BUFx4_ASAP7_75t_R`` driving the ``clk_core`` pin at SS in the small
+top takes 46.1 to 46.8 ps, and the registers then see the edge 267.7 ps after
+its input on average.
+
+The block's own clock check (``make fast-check-clocks-final``), with the
+constraints' driving cell on each clock port, gave these internal references,
+which are not a latency to balance to.
+
+============  ======  =========  ==============  ================  =========
+Clock         Corner  Registers  Insertion (ps)  Range (ps)        Skew (ps)
+============  ======  =========  ==============  ================  =========
+``clk_core``  SS      7,911      242.2           230.0 to 252.6    22.6
+``clk_core``  FF      7,911      142.3           135.3 to 151.1    15.8
+``clk_fab``   SS      721        143.8           141.2 to 145.7    4.5
+``clk_fab``   FF      721        83.5            81.5 to 84.9      3.4
+============  ======  =========  ==============  ================  =========
+
+The same check gave each bank's offset ahead of the mean register arrival.
+
+======  ===========  ===========
+Bank    SS (ps)      FF (ps)
+======  ===========  ===========
+0       60.2         30.3
+1       60.9         31.7
+2       55.3         31.1
+3       55.0         30.8
+4       49.7         32.1
+5       50.3         32.8
+6       46.3         29.2
+7       44.0         26.3
+======  ===========  ===========
+
+The offsets lie within the window of 40 to 80 ps at SS and above the floor of
+20 ps at FF. The nearest to a bound is bank 7, 4.0 ps inside the window at SS
+and 6.3 ps above the floor at FF. They need nothing from you.
 
 Port timing
 ~~~~~~~~~~~
@@ -1213,13 +1245,29 @@ Scan
 
 The grade's scan stitch gave 720 flops on chains 0 and 1, 719 on chains 2
 to 10 and 721 on chain 11 (``clk_fab``), as in the revision, so chains 2 to
-11 invert. ``scan_en`` reaches 8,675 SE pins (8,632 flops and 43 clock
-gates) and the 12 gates on ``scan_out`` through 581 buffers, at most 4 deep
-(``make fast-check-scan-enable``). Shift stays at 100 MHz.
+11 invert. The scan shift runs of the same run in both simulators found the
+same lengths on the routed netlist. Shift stays at 100 MHz.
+
+``scan_en`` reaches 8,675 SE pins (8,632 flops and 43 clock gates) and the 12
+gates on ``scan_out`` through 581 buffers, at most 4 deep, and the worst slew
+at an SE pin is 158.6 ps. The scan enable check of the grade (``make
+fast-check-scan-enable``) gave:
+
+======  ==============  ============================  ============================
+Corner  Insertion (ps)  Against ``clk_core``          Against ``clk_fab``
+======  ==============  ============================  ============================
+SS      280.9 to 410.6  setup 6.79 ns, hold 236.9 ps  setup 6.90 ns, hold 141.8 ps
+FF      158.4 to 241.3  setup 7.05 ns, hold 130.6 ps  setup 7.12 ns, hold 72.8 ps
+======  ==============  ============================  ============================
+
 ``make fast-check-targets`` counts 16.21 % of its 58,159 standard cells in
 SLVT.
 
-The estimates below hold for the grade too.
+Views and estimates
+~~~~~~~~~~~~~~~~~~~
+
+The read-back timed the slow models in the small top and agreed with the
+routed netlist within 2.9 ps. The estimates below hold for the grade too.
 
 Derivative with wide banks
 --------------------------
@@ -1240,10 +1288,9 @@ are the block's, with the banks' derate on the wide SRAM
 ``constraints/prs_engine_wide_shift.sdc``).
 
 The figures come from the Release 1.8 sign-off of the derivative
-(``make wide-layout-signoff``), from the project's checks on the layout and
-the read-back of its views (``check: 108 passed, 0 failed``). The sign-off's
-own checks had not finished when this guide was written, so this section
-gives no power, drop or slack figures from them.
+(``make wide-layout-signoff``): the project's checks on the layout, the views
+and their read-back (``check: 108 passed, 0 failed``), and the sign-off with
+``--record`` (``SIGNOFF PASS``, 29 checks passed).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1310,10 +1357,68 @@ pin centres from ``prs_engine_wide_pins.csv``.
      - 12
      - 189.420 to 198.396
 
+Supplies
+~~~~~~~~
+
 The supply grid is the block's, repeated over this core. Each supply pin is
 the set of its rail's M9 straps, 1.6 um wide, which run from y = 1.071 to
 135.009 um: VDD at x = 5.78 + 5.4 k and VSS at x = 3.08 + 5.4 k, for k = 0 to
 36, 37 straps each.
+
+The drop figures rest on the block's assumed bumps (50 um a rail, the rails
+staggered by half a pitch, 16 um pads), centred on the derivative's die at
+(101.52, 68.04) um, each pad feeding the three M9 straps of its rail under
+it. ``make wide-bump-sources`` writes these feed points, and they stand in
+the ``[power]`` sources of ``signoff/prs_engine_wide.toml``.
+
+====  ==============================  ===============  ====  ===========
+Rail  Bump centres, x (um)            y (um)           Pads  Feed points
+====  ==============================  ===============  ====  ===========
+VDD   51.52, 101.52, 151.52           18.04, 68.04,    9     27
+                                      118.04
+VSS   26.52, 76.52, 126.52, 176.52    43.04, 93.04     8     24
+====  ==============================  ===============  ====  ===========
+
+At the power of the workload below (TT corner) the sign-off's ir check gave:
+
+====  ========  =====  ==============================================  ======
+Rail  Drop (%)  (mV)   Worst point (um)                                Limit
+====  ========  =====  ==============================================  ======
+VDD   1.04      7.26   ``u_bank3.u_ram`` at (193.6, 93.096)            2.5 %
+VSS   0.82      5.71   ``u_bank3.u_ram`` at (193.6, 93.096)            2.5 %
+====  ========  =====  ==============================================  ======
+
+Both worst points lie in bank 3 at the east edge, beyond the last column of
+bumps of either rail. The rules of the block's Supplies section for your own
+grid apply here too.
+
+Power
+~~~~~
+
+The sign-off's power check ran the block's workload case on the final
+netlist with its extracted parasitics, in functional mode at the TT corner.
+It gave 36.92 mW on average over the run's 32,375 ns, or 1,195 nJ, against
+the low-power revision's 40.60 mW. The split is from the same check.
+
+============================================  ==========  ==========
+Part                                          Derivative  Revision
+                                              (mW)        (mW)
+============================================  ==========  ==========
+clock tree (buffers and clock gates)          1.5         1.5
+registers                                     3.6         3.5
+combinational cells                           3.1         3.1
+banks, from their Liberty view                4.7         8.5
+banks, macro power added                      24.0        24.0
+total                                         36.9        40.6
+============================================  ==========  ==========
+
+The macro power is the specification's 6.0 mW for each of the four wide
+banks, against 3.0 mW for each of the revision's eight. Leakage is 0.58 mW,
+of which the banks give 0.52 mW (0.129 mW a bank) and the standard cells
+0.07 mW. Of the Liberty power, banks 0 and 1 (set A) draw 0.99 and 1.01 mW
+and banks 2 and 3 (set B) 1.36 and 1.39 mW. The limits of the block's figure
+(no glitch power, an average over a sustained workload, no peak or idle
+power) hold here too.
 
 Clocks
 ~~~~~~
@@ -1334,10 +1439,65 @@ Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
 ============  ======  =========  ===========  ================  ===========
 
 The four banks are clocked 136.0 to 150.4 ps after the ``clk_core`` pin at
-SS. The block's own clock check (``make wide-check-clocks-final``), with the
-constraints' driving cell on each clock port, reads ``clk_core`` at 233.6 ps
-(222.6 to 241.7) with 19.1 ps of skew at SS, and the banks 56.9 to 61.9 ps
-ahead of the registers at SS and 29.8 to 35.3 ps at FF.
+SS. A ``BUFx4_ASAP7_75t_R`` driving the ``clk_core`` pin at SS in the small
+top takes 44.7 to 45.4 ps, and the registers then see the edge 259.2 ps after
+its input on average.
+
+The block's own clock check (``make wide-check-clocks-final``), with the
+constraints' driving cell on each clock port, gave these internal references,
+which are not a latency to balance to.
+
+============  ======  =========  ==============  ================  =========
+Clock         Corner  Registers  Insertion (ps)  Range (ps)        Skew (ps)
+============  ======  =========  ==============  ================  =========
+``clk_core``  SS      8,229      233.6           222.6 to 241.7    19.1
+``clk_core``  FF      8,229      136.1           130.4 to 143.0    12.6
+``clk_fab``   SS      721        133.2           131.7 to 135.4    3.7
+``clk_fab``   FF      721        78.6            76.8 to 80.0      3.1
+============  ======  =========  ==============  ================  =========
+
+The same check gave each bank's offset ahead of the mean register arrival.
+
+======  ===========  ===========
+Bank    SS (ps)      FF (ps)
+======  ===========  ===========
+0       58.9         29.8
+1       57.5         35.3
+2       56.9         35.0
+3       61.9         33.3
+======  ===========  ===========
+
+The offsets lie within the window of 40 to 80 ps at SS and above the floor of
+20 ps at FF. The nearest to a bound are bank 2 at SS, 16.9 ps inside the
+window, and bank 0 at FF, 9.8 ps above the floor. They need nothing from you.
+
+The port budgets count from the mean register arrival, as in the block (Port
+budgets). The sign-off's clocks check measured these references, with the
+constraints' driving cell on the clock ports.
+
+============  ========  ========  ========
+Clock         SS (ps)   TT (ps)   FF (ps)
+============  ========  ========  ========
+``clk_core``  236.3     173.1     137.8
+``clk_fab``   132.3     97.4      78.2
+============  ========  ========  ========
+
+In functional mode the 221 port registers of ``clk_core`` lie within 10.1 ps
+of the mean at SS (5.4 ps at FF), and the 647 of ``clk_fab`` within 2.3 ps
+(1.7 ps at FF). The sign-off timed the derivative at the block's budgets and
+derates. Its worst slack in ps:
+
+======  =====  ========  ========  ========
+Mode    Check  SS        TT        FF
+======  =====  ========  ========  ========
+func    setup  +22.3     +213.5    +273.9
+func    hold   +30.3     +19.4     +12.1
+shift   setup  +530.9    +630.3    +678.6
+shift   hold   +30.3     +19.4     +12.1
+======  =====  ========  ========  ========
+
+The worst path to an output port had +296.0 ps of setup at SS
+(``m_axis_tdata[18]``) and +41.5 ps of hold at FF (``m_axis_tdata[34]``).
 
 Port timing
 ~~~~~~~~~~~
@@ -1361,14 +1521,33 @@ Scan
 ~~~~
 
 The derivative's scan stitch gave 749 flops on chain 0, 748 on chains 1 to
-10 and 721 on chain 11 (``clk_fab``). ``scan_en`` reaches 8,993 pins (8,950
-flops, 31 clock gates and the 12 gates on ``scan_out``) through 603
-buffers, at most 4 deep (``make wide-check-scan-enable``). Shift stays at
-100 MHz. ``make wide-check-targets`` counts 8.32 % of its 57,241 standard
-cells in SLVT.
+10 and 721 on chain 11 (``clk_fab``), so chains 0 and 11 invert (Scan). The
+scan shift runs of the sign-off in both simulators found the same lengths on
+the routed netlist. Shift stays at 100 MHz.
 
-The estimates below hold for the derivative too, with 6.0 mW a
-bank in place of 3.0 mW.
+``scan_en`` reaches 8,993 pins (8,950 flops, 31 clock gates and the 12 gates
+on ``scan_out``) through 603 buffers, at most 4 deep, and the worst slew at an
+SE pin is 148.4 ps. The scan enable check of the derivative (``make
+wide-check-scan-enable``) gave:
+
+======  ==============  ============================  ============================
+Corner  Insertion (ps)  Against ``clk_core``          Against ``clk_fab``
+======  ==============  ============================  ============================
+SS      287.6 to 392.7  setup 6.82 ns, hold 241.0 ps  setup 6.92 ns, hold 146.5 ps
+FF      162.8 to 229.2  setup 7.08 ns, hold 129.3 ps  setup 7.14 ns, hold 80.1 ps
+======  ==============  ============================  ============================
+
+``make wide-check-targets`` counts 8.32 % of its 57,241 standard cells in
+SLVT.
+
+Views and estimates
+~~~~~~~~~~~~~~~~~~~
+
+The read-back timed the slow models in the small top and agreed with the
+routed netlist within 3.0 ps. The estimates below hold for the derivative
+too, with 6.0 mW a bank in place of 3.0 mW. Its sign-off's DRC ran on 59 of
+the die's 294 windows and left out 59,730 markers in the 13 rules that the
+kit's own blocks also break.
 
 Area-recovery revision
 ----------------------
@@ -1378,18 +1557,18 @@ and ``LANES`` = 2, with its ports, pin order, layers, clocks, modes, port
 budgets, resets, clock gates, spare cell groups and kinds of view, on a
 smaller outline. It is a layout of its own, built by the block's flow scripts
 from RTL on an outline derived from its own cells, so its outline, pin
-positions, supplies, clock latency, scan chains and power differ from the
-block's, and this section gives them. The sections above apply to it
-otherwise. The LEF macro, the Liberty cell and the netlist module are named
+positions, supplies, clock latency, port timing, scan chains and power differ
+from the block's. The sections above apply to it otherwise. The LEF macro, the Liberty cell and the netlist module are named
 ``prs_engine_compact``. ``make compact-views`` and ``make
 compact-check-views`` write and read its views in
 ``build/prs_engine_compact/views/``. Its constraints are the block's.
 
-The outline, pins and scan chains below are those of the revision's
-Release 1.8 layout, from its floorplan, the final DEF and its scan stitch.
-The Release 1.8 sign-off of the revision (``make compact-layout-signoff``)
-had not finished when this guide was written, so this section gives no clock
-latency, clock check, scan enable, power or drop figures for it.
+The figures come from the Release 1.8 sign-off run of the revision
+(``make compact-layout-signoff``): the outline and pins from its floorplan
+and the final DEF, and the clock, scan and port figures from the project's
+checks on the layout and the read-back of its views (``check: 108 passed, 0
+failed``), and the power, drop and slack figures from the sign-off with
+``--record`` (``SIGNOFF PASS``, 29 checks passed).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1436,22 +1615,193 @@ output stream                    67    128.892 to 179.580
 The supply grid is the block's, repeated over this core. Each supply pin is
 the set of its rail's M9 straps, 1.6 um wide, which run the height of the
 core: VDD at x = 5.78 + 5.4 k for k = 0 to 34, and VSS at x = 3.08 + 5.4 k for
-k = 0 to 35. The sign-off's drop analysis feeds them from bumps assumed at a
-50 um pitch for each rail, written in ``signoff/prs_engine_compact.toml``.
+k = 0 to 35.
+
+The drop figures rest on the block's assumed bumps (50 um a rail, the rails
+staggered by half a pitch, 16 um pads), centred on the revision's die at
+(97.416, 65.34) um, each pad feeding the three M9 straps of its rail under
+it. ``make compact-bump-sources`` writes these feed points, and they stand in
+the ``[power]`` sources of ``signoff/prs_engine_compact.toml``.
+
+====  ================================  ===============  ====  ===========
+Rail  Bump centres, x (um)              y (um)           Pads  Feed points
+====  ================================  ===============  ====  ===========
+VDD   47.416, 97.416, 147.416           15.34, 65.34,    9     27
+                                        115.34
+VSS   22.416, 72.416, 122.416, 172.416  40.34, 90.34     8     24
+====  ================================  ===============  ====  ===========
+
+At the power of the workload below (TT corner) the sign-off's ir check gave:
+
+====  ========  =====  ==============================================  ======
+Rail  Drop (%)  (mV)   Worst point (um)                                Limit
+====  ========  =====  ==============================================  ======
+VDD   1.39      9.71   ``u_bank0.u_ram`` at (9.44, 108.768)            2.5 %
+VSS   0.82      5.72   ``clkbuf_bank_west7316`` at (63.396, 116.64)    2.5 %
+====  ========  =====  ==============================================  ======
+
+The worst VDD point lies at bank 0 on the west edge, beyond the first column
+of VDD bumps. The rules of the block's Supplies section for your own grid
+apply here too.
+
+Power
+~~~~~
+
+The sign-off's power check ran the block's workload case on the final
+netlist with its extracted parasitics, in functional mode at the TT corner.
+It gave 40.07 mW on average over the run's 32,345 ns, or 1,296 nJ, against
+the low-power revision's 40.60 mW. The split is from the same check.
+
+============================================  ==========  ==========
+Part                                          This        Low-power
+                                              revision    revision
+                                              (mW)        (mW)
+============================================  ==========  ==========
+clock tree (buffers and clock gates)          1.6         1.5
+registers                                     3.5         3.5
+combinational cells                           2.5         3.1
+banks, from their Liberty view                8.5         8.5
+banks, 3.0 mW added to each of the eight      24.0        24.0
+total                                         40.1        40.6
+============================================  ==========  ==========
+
+Leakage is 1.09 mW, of which the banks give 1.03 mW (0.129 mW a bank) and the
+standard cells 0.06 mW. The limits of the block's figure (no glitch power, an
+average over a sustained workload, no peak or idle power) hold here too.
 
 Clocks
 ~~~~~~
 
 Balance each clock pin as for the block (Clocks), to the revision's own
-latency from the pin, which ``make compact-check-views`` gives from its
-models. Its Release 1.8 figures are not given here.
+latency from the pin, which the read-back of its views gave as follows.
+
+============  ======  =========  ===========  ================  ===========
+Clock         Corner  Registers  Mean at 0    Range at 0 ps     Mean at
+                                 ps (ps)      (ps)              40 ps (ps)
+============  ======  =========  ===========  ================  ===========
+``clk_core``  SS      7,913      240.1        220.5 to 254.4    250.5
+``clk_core``  TT      7,913      181.6        165.5 to 193.7    189.9
+``clk_core``  FF      7,913      148.4        134.1 to 158.9    154.6
+``clk_fab``   SS      721        113.3        107.7 to 118.2    124.1
+``clk_fab``   TT      721        86.3         81.8 to 90.2      95.1
+``clk_fab``   FF      721        71.0         66.9 to 74.4      77.7
+============  ======  =========  ===========  ================  ===========
+
+Against the low-power revision, ``clk_core`` arrives 16.7 ps later at SS, so
+a top that replaces that revision by this one must balance the pin again.
+The eight banks are clocked 165.2 to 199.9 ps after the ``clk_core`` pin at
+SS. A ``BUFx4_ASAP7_75t_R`` driving the ``clk_core`` pin at SS in the small
+top takes 44.9 to 45.7 ps, and the registers then see the edge 298.3 ps after
+its input on average.
+
+The block's own clock check (``make compact-check-clocks-final``), with the
+constraints' driving cell on each clock port, gave these internal references,
+which are not a latency to balance to.
+
+============  ======  =========  ==============  ================  =========
+Clock         Corner  Registers  Insertion (ps)  Range (ps)        Skew (ps)
+============  ======  =========  ==============  ================  =========
+``clk_core``  SS      7,913      272.7           259.3 to 281.5    22.2
+``clk_core``  FF      7,913      160.3           151.0 to 167.8    16.8
+``clk_fab``   SS      721        140.8           139.2 to 143.0    3.8
+``clk_fab``   FF      721        81.6            79.7 to 82.9      3.2
+============  ======  =========  ==============  ================  =========
+
+The same check gave each bank's offset ahead of the mean register arrival.
+
+======  ===========  ===========
+Bank    SS (ps)      FF (ps)
+======  ===========  ===========
+0       63.0         35.3
+1       64.3         37.1
+2       55.8         39.0
+3       56.8         39.7
+4       61.1         43.7
+5       60.6         43.5
+6       52.6         35.2
+7       52.8         35.6
+======  ===========  ===========
+
+The offsets lie within the window of 40 to 80 ps at SS and above the floor of
+20 ps at FF. The nearest to a bound is bank 6, 12.6 ps inside the window at
+SS and 15.2 ps above the floor at FF. They need nothing from you.
+
+The port budgets count from the mean register arrival, as in the block (Port
+budgets). The sign-off's clocks check measured these references, with the
+constraints' driving cell on the clock ports.
+
+============  ========  ========  ========
+Clock         SS (ps)   TT (ps)   FF (ps)
+============  ========  ========  ========
+``clk_core``  273.2     201.3     160.7
+``clk_fab``   139.6     101.9     81.0
+============  ========  ========  ========
+
+In functional mode the 220 port registers of ``clk_core`` lie within 13.5 ps
+of the mean at SS (9.1 ps at FF), and the 647 of ``clk_fab`` within 1.8 ps
+(2.0 ps at FF). The sign-off timed the revision at the block's budgets and
+derates. Its worst slack in ps:
+
+======  =====  ========  ========  ========
+Mode    Check  SS        TT        FF
+======  =====  ========  ========  ========
+func    setup  +21.9     +192.3    +257.7
+func    hold   +26.9     +18.0     +11.8
+shift   setup  +521.3    +617.3    +666.4
+shift   hold   +26.9     +18.0     +11.8
+======  =====  ========  ========  ========
+
+The worst path to an output port had +218.2 ps of setup at SS
+(``m_axis_tvalid``) and +46.4 ps of hold at FF (``m_axis_tdata[47]``).
+
+Port timing
+~~~~~~~~~~~
+
+The read-back timed each model's port arcs against the stand-alone
+constraints at input and clock transitions up to 40 ps. The tightest margins
+are these.
+
+==============================  ======  ===========  ======================
+Arc                             Corner  Margin (ps)  Port
+==============================  ======  ===========  ======================
+stream input setup              SS      23.9         ``s_axis_tvalid``
+stream input hold               FF      34.5         ``m_axis_tready``
+stream output, late             SS      199.5        ``m_axis_tvalid``
+stream output, early            FF      13.9         ``m_axis_tdata[47]``
+AHB input setup                 SS      433.1        ``ahb_haddr[7]``
+AHB input hold                  FF      23.9         ``ahb_haddr[0]``
+==============================  ======  ===========  ======================
+
+The stream input setup margin is about a third of the block's. A driver in
+your design that is slower than the budget's ``BUFx4_ASAP7_75t_R`` with 4 fF,
+or an input transition over 40 ps at the pin, can take it. The read-back
+timed the slow models in the small top and agreed with the routed netlist
+within 2.8 ps.
 
 Scan
 ~~~~
 
 The revision's scan stitch gave 720 flops on chains 0 to 3, 719 on chains 4
 to 10 and 721 on chain 11 (``clk_fab``), so chains 4 to 11 invert (Scan).
-Shift stays at 100 MHz. The estimates below hold for this revision too.
+The scan shift runs of the sign-off run in both simulators found the same
+lengths on the routed netlist. Shift stays at 100 MHz.
+
+``scan_en`` reaches 8,677 SE pins (8,634 flops and 43 clock gates) and the 12
+gates on ``scan_out`` through 582 buffers, at most 4 deep, and the worst slew
+at an SE pin is 200.8 ps. The scan enable check of the revision (``make
+compact-check-scan-enable``) gave:
+
+======  ==============  ============================  ============================
+Corner  Insertion (ps)  Against ``clk_core``          Against ``clk_fab``
+======  ==============  ============================  ============================
+SS      278.1 to 425.4  setup 6.75 ns, hold 217.5 ps  setup 6.89 ns, hold 101.2 ps
+FF      155.7 to 247.1  setup 7.03 ns, hold 112.8 ps  setup 7.11 ns, hold 45.6 ps
+======  ==============  ============================  ============================
+
+``make compact-check-targets`` counts 11.47 % of its 55,618 standard cells in
+SLVT. The estimates below hold for this revision too. Its sign-off's DRC ran
+on 56 of the die's 280 windows and left out 54,697 markers in the 13 rules
+that the kit's own blocks also break.
 
 Estimates and open items
 ------------------------
@@ -1484,4 +1834,6 @@ These figures are estimates, and these checks were not made.
   control mutants. The two and three survivors are named in its report and
   stay open.
 * The Release 1.8 sign-offs with ``--record`` wrote the figures to
-  ``runs/signoff.csv``, and the release sign-offs compared theirs with them.
+  ``runs/signoff.csv``. Of the release sign-offs, which compare their
+  figures with those, only the block's has passed (``SIGNOFF PASS``, 30
+  checks passed).
