@@ -1424,8 +1424,16 @@ registers, and 31 clock gates. Its layout has 8.32 % of its 57,241 standard
 cells in SLVT (``check-targets``), and its banks stand 56.9 to 61.9 ps ahead
 of the registers at SS, inside the window. The bank read to write
 count is 10, 10, 10 and 9 edges at ``LANES`` 1 to 4, and the transform cycles
-are the block's. The record of Release 1.6 gives the figures of that release
-beside the revision's and how they compare with the estimates above.
+are the block's.
+
+In the Release 1.8 sign-off the derivative draws 36.92 mW on the workload,
+1.58 mW under its limit of 38.5 mW and 3.68 mW less than the revision's
+40.60 mW. The banks' Liberty power is 4.74 mW of it, against the estimate of
+about 4.4 mW. The derivative signs off with +22.3 ps of setup at SS and
++12.1 ps of hold at FF, on a die at its goal of 27,630 um², and its routed
+standard cells cover 8,344.7 um². The record of Release 1.6 gives the
+figures of that release beside the revision's and how they compare with the
+estimates above.
 
 Area-recovery revision
 ----------------------
@@ -1621,3 +1629,29 @@ missed by 44.2 ps before repair, against the estimator's own 24.9 ps on the
 revision's RTL under the same flow, so the swap was joined to the quadrant's
 choice in the first stage. Release 1.7 gives the trials and the figures
 beside the low-power revision's.
+
+On the Release 1.8 layout, ``check-targets`` counts 6,012.5 um² of cells and
+5,617.9 um² of banks by LEF areas, a starting utilization of 46.97 % within
+the band, and finds the set core equal to the one derived from the freeze
+netlist. It counts 11.47 % of the 55,618 standard cells in SLVT, and the bank
+read to write count is 10, 9, 10 and 9 edges at ``LANES`` 1 to 4, with the
+transform at 5,210 cycles at ``LANES`` 2. The clock check puts the banks
+52.6 to 64.3 ps ahead of the registers at SS, inside the window.
+
+The Release 1.8 sign-off meets every goal of the revision.
+
+==========================  ==================  ==========
+Goal                        Result              Limit
+==========================  ==================  ==========
+die                         25,460.6 um²        26,400 um²
+routed standard cells       0.3006 of the core  0.306
+workload power at TT        40.07 mW            41.0 mW
+occasion of the workload    13,063 cycles       13,150
+transform at ``LANES`` 2    5,210 cycles        5,800
+==========================  ==================  ==========
+
+The routed standard cells cover 7,443.7 um², against 8,113.0 um² in the
+low-power revision's Release 1.8 sign-off. The power is 0.53 mW under that
+revision's 40.60 mW. Its combinational cells draw 0.62 mW less and its clock
+tree 0.12 mW more. The area-recovery revision signs off with +21.9 ps of
+setup at SS and +11.8 ps of hold at FF.
