@@ -171,5 +171,6 @@ run again alone or with fewer jobs (``-j 5``). The clean build checked the
 layouts only. CI ran on a clean clone before the final documents:
 a run on 13a437e passed its first twelve steps (the unit benches, the
 handshake benches of every level and the function bench among them) before
-it was stopped to free memory, and the full run on a clean clone of 9a0b565
-was started before the last documents.
+it was stopped to free memory, and the full run on a clean clone of 9a0b565,
+with HOME unset, passed every step (``ci: 28 of 28 steps passed``) in 33 min
+4 s. The commits after 9a0b565 change documents only.
